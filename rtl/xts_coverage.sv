@@ -1,0 +1,402 @@
+// Coverage unit
+module xts_coverage #(
+    parameter int NUM_SLOTS = 32,
+    parameter int LANES     = 8
+) (
+    input  logic                 clk_core,
+    input  logic                 core_rst_n,
+    input  logic                 scan_en,
+    input  logic                 pkt_edge_next,
+
+    input  logic [LANES-1:0]     out_valid,
+    output logic [LANES-1:0]     out_ready,
+    input  logic [128*LANES-1:0] out_data,
+    input  logic [16*LANES-1:0]  out_crc,
+    input  logic [6*LANES-1:0]   out_slot,
+    input  logic [2*LANES-1:0]   out_gen,
+    input  logic [5*LANES-1:0]   out_granule,
+
+    input  logic                 free_valid,
+    input  logic [5:0]           free_slot,
+
+    output logic                 push,
+    input  logic                 push_room,
+    output logic [1:0]           push_valid,
+    output logic [11:0]          push_slot,
+    output logic [3:0]           push_gen,
+    output logic [9:0]           push_granule,
+    output logic [255:0]         push_data,
+    output logic [1:0]           push_marker,
+    output logic [31:0]          push_crc,
+
+    input  logic [5:0]           sent_count,
+    output logic                 quiet
+);
+
+    localparam int SW = $clog2(NUM_SLOTS);
+
+    localparam int N = NUM_SLOTS;
+    localparam int L = LANES;
+
+    // Per-slot coverage state
+    logic [31:0]  bitmap      [N];
+    logic [15:0]  accumulator [N];
+    logic [1:0]   generation  [N];
+    logic [N-1:0] full_seen;
+    logic [N-1:0] clear;
+    logic [N-1:0] row_full;
+
+    // Retirement registers, one per lane
+    logic [L-1:0] busy;
+    logic [5:0]   held_slot    [L];
+    logic [1:0]   held_gen     [L];
+    logic [4:0]   held_granule [L];
+    logic [15:0]  held_crc     [L];
+    logic [127:0] held_data    [L];
+    logic [L-1:0] held_clk;
+    logic [L-1:0] capture;
+    logic [L-1:0] marker;
+
+    // Arrival order, one mask per capture cycle
+    logic [L-1:0] arrival [8];
+    logic [2:0]   arrival_head;
+    logic [2:0]   arrival_tail;
+    logic [3:0]   arrival_count;
+    logic [L-1:0] first_mask;
+    logic [L-1:0] second_mask;
+    logic [L-1:0] rest_mask;
+    logic [2:0]   pick   [2];
+    logic [1:0]   picked;
+    logic         from_next;
+    logic         pop_first;
+    logic         pop_second;
+
+    // Update pair and the pair before it
+    logic [1:0]   write_valid;
+    logic [2:0]   write_lane [2];
+    logic [1:0]   write_seen;
+    logic [1:0]   candidate;
+    logic [1:0]   accept;
+    logic [1:0]   mark_valid;
+    logic [2:0]   mark_lane  [2];
+    logic [1:0]   mark_now;
+    logic [31:0]  row_set    [N];
+
+    // Drain order of accepted entries
+    logic [2:0]   order [8];
+    logic [2:0]   order_head;
+    logic [2:0]   order_tail;
+    logic [3:0]   order_count;
+    logic [2:0]   lane_a;
+    logic [2:0]   lane_b;
+    logic         found_a;
+    logic         found_b;
+    logic         drain;
+    logic [L-1:0] drained;
+    logic [L-1:0] dropped;
+    logic         current_a;
+    logic         current_b;
+    logic         same_pair;
+    logic [3:0]   captured;
+    logic [5:0]   retired;
+
+    function automatic logic same_granule(input logic [2:0] a, input logic [2:0] b);
+        return held_slot[a] == held_slot[b] && held_granule[a] == held_granule[b];
+    endfunction
+
+    // Take retirements into free registers
+    // Up to eight lanes retire in one cycle. The update below takes two a cycle in
+    // arrival order, lowest lane first within a cycle, which is more than the
+    // crossing FIFO drains.
+    assign out_ready = ~busy;
+    assign capture   = out_valid & ~busy;
+
+    always_comb begin
+        for (int s = 0; s < N; s++) begin
+            clear[s]    = free_valid && pkt_edge_next && free_slot == 6'(s);
+            row_full[s] = bitmap[s] == 32'hffffffff;
+        end
+    end
+
+    for (genvar l = 0; l < L; l++) begin : g_held
+        xts_icg u_gate (
+            .clk        (clk_core),
+            .enable     (capture[l]),
+            .test_enable(scan_en),
+            .gated_clk  (held_clk[l])
+        );
+
+        logic [5:0]   slot_q;
+        logic [1:0]   gen_q;
+        logic [4:0]   granule_q;
+        logic [15:0]  crc_q;
+        logic [127:0] data_q;
+
+        always_ff @(posedge held_clk[l]) begin
+            slot_q    <= out_slot[6*l +: 6];
+            gen_q     <= out_gen[2*l +: 2];
+            granule_q <= out_granule[5*l +: 5];
+            crc_q     <= out_crc[16*l +: 16];
+            data_q    <= out_data[128*l +: 128];
+        end
+
+        assign held_slot[l]    = slot_q;
+        assign held_gen[l]     = gen_q;
+        assign held_granule[l] = granule_q;
+        assign held_crc[l]     = crc_q;
+        assign held_data[l]    = data_q;
+    end
+
+    // Pick the next two retirements in arrival order
+    always_comb begin
+        first_mask  = arrival[arrival_head];
+        second_mask = arrival[arrival_head + 3'd1];
+        picked      = 2'b00;
+        pick[0]     = '0;
+        pick[1]     = '0;
+        from_next   = 1'b0;
+        for (int l = L - 1; l >= 0; l--) begin
+            if (first_mask[l])
+                pick[0] = 3'(l);
+        end
+        picked[0] = arrival_count != 4'd0;
+        rest_mask = first_mask;
+        rest_mask[pick[0]] = 1'b0;
+        for (int l = L - 1; l >= 0; l--) begin
+            if (rest_mask[l]) begin
+                pick[1]   = 3'(l);
+                picked[1] = picked[0];
+            end
+        end
+        if (rest_mask == '0 && arrival_count >= 4'd2) begin
+            for (int l = L - 1; l >= 0; l--) begin
+                if (second_mask[l]) begin
+                    pick[1]   = 3'(l);
+                    picked[1] = 1'b1;
+                    from_next = 1'b1;
+                end
+            end
+        end
+    end
+
+    assign pop_first  = picked[0] && (rest_mask == '0 || (!from_next && picked[1]
+                                      && (rest_mask & ~(L'(1) << pick[1])) == '0));
+    assign pop_second = from_next && (second_mask & ~(L'(1) << pick[1])) == '0;
+
+    always_ff @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            arrival_head  <= '0;
+            arrival_tail  <= '0;
+            arrival_count <= '0;
+        end else begin
+            if (capture != '0) begin
+                arrival[arrival_tail] <= capture;
+                arrival_tail          <= arrival_tail + 3'd1;
+            end
+            if (picked[0] && !pop_first)
+                arrival[arrival_head] <= rest_mask & ~((picked[1] && !from_next) ? L'(1) << pick[1] : '0);
+            if (from_next && !pop_second)
+                arrival[arrival_head + 3'd1] <= second_mask & ~(L'(1) << pick[1]);
+            arrival_head  <= arrival_head + 3'(pop_first) + 3'(pop_second);
+            arrival_count <= arrival_count + 4'(capture != '0) - 4'(pop_first) - 4'(pop_second);
+        end
+    end
+
+    // Read the bitmap bits of the pair
+    always_ff @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            write_valid <= '0;
+        end else begin
+            write_valid <= picked;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        for (int p = 0; p < 2; p++) begin
+            write_lane[p] <= pick[p];
+            write_seen[p] <= bitmap[held_slot[pick[p]][SW-1:0]][held_granule[pick[p]]];
+        end
+    end
+
+    // Resolve duplicates
+    // The second of a pair loses to the first, and a copy accepted by the pair
+    // before is forwarded because its bit was not yet in the bitmap when read.
+    always_comb begin
+        for (int p = 0; p < 2; p++) begin
+            candidate[p] = write_valid[p] && !write_seen[p]
+                           && held_gen[write_lane[p]] == generation[held_slot[write_lane[p]][SW-1:0]];
+            accept[p]    = candidate[p];
+            for (int q = 0; q < 2; q++) begin
+                if (mark_valid[q] && same_granule(mark_lane[q], write_lane[p]))
+                    accept[p] = 1'b0;
+            end
+        end
+        if (candidate[0] && same_granule(write_lane[0], write_lane[1]))
+            accept[1] = 1'b0;
+    end
+
+    always_comb begin
+        dropped = '0;
+        for (int p = 0; p < 2; p++) begin
+            if (write_valid[p] && !accept[p])
+                dropped[write_lane[p]] = 1'b1;
+        end
+        for (int s = 0; s < N; s++) begin
+            row_set[s] = '0;
+            for (int p = 0; p < 2; p++) begin
+                if (accept[p] && held_slot[write_lane[p]] == 6'(s))
+                    row_set[s][held_granule[write_lane[p]]] = 1'b1;
+            end
+        end
+    end
+
+    // Update bitmap rows
+    always_ff @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            for (int s = 0; s < N; s++) begin
+                bitmap[s]     <= '0;
+                generation[s] <= '0;
+            end
+        end else begin
+            for (int s = 0; s < N; s++) begin
+                if (clear[s]) begin
+                    bitmap[s]     <= '0;
+                    generation[s] <= generation[s] + 2'd1;
+                end else begin
+                    bitmap[s] <= bitmap[s] | row_set[s];
+                end
+            end
+        end
+    end
+
+    // Mark the entry that completes its row
+    always_comb begin
+        for (int p = 0; p < 2; p++)
+            mark_now[p] = mark_valid[p] && row_full[held_slot[mark_lane[p]][SW-1:0]]
+                          && !full_seen[held_slot[mark_lane[p]][SW-1:0]];
+        if (mark_valid[1] && held_slot[mark_lane[0]] == held_slot[mark_lane[1]])
+            mark_now[0] = 1'b0;
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            mark_valid <= '0;
+            full_seen  <= '0;
+        end else begin
+            mark_valid <= accept;
+            for (int s = 0; s < N; s++) begin
+                for (int p = 0; p < 2; p++) begin
+                    if (mark_now[p] && held_slot[mark_lane[p]] == 6'(s))
+                        full_seen[s] <= 1'b1;
+                end
+                if (clear[s])
+                    full_seen[s] <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        mark_lane <= write_lane;
+        for (int p = 0; p < 2; p++) begin
+            if (mark_valid[p])
+                marker[mark_lane[p]] <= mark_now[p];
+        end
+    end
+
+    // Queue accepted entries in acceptance order
+    always_ff @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            order_head  <= '0;
+            order_tail  <= '0;
+            order_count <= '0;
+        end else begin
+            if (mark_valid[0])
+                order[order_tail] <= mark_lane[0];
+            if (mark_valid[1])
+                order[order_tail + 3'(mark_valid[0])] <= mark_lane[1];
+            order_tail  <= order_tail + 3'(mark_valid[0]) + 3'(mark_valid[1]);
+            order_head  <= order_head + 3'(drain && found_a) + 3'(drain && found_b);
+            order_count <= order_count + 4'(mark_valid[0]) + 4'(mark_valid[1])
+                           - 4'(drain && found_a) - 4'(drain && found_b);
+        end
+    end
+
+    // Drain two entries a clk_pkt cycle
+    // The crossing registers are written only on clk_core edges where clk_pkt
+    // does not rise, because clk_pkt logic reads them.
+    assign found_a = order_count != 4'd0;
+    assign found_b = order_count >= 4'd2;
+    assign lane_a  = order[order_head];
+    assign lane_b  = order[order_head + 3'd1];
+    assign drain   = found_a && !pkt_edge_next && push_room;
+
+    always_comb begin
+        drained = '0;
+        if (drain)
+            drained[lane_a] = 1'b1;
+        if (drain && found_b)
+            drained[lane_b] = 1'b1;
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (!core_rst_n)
+            busy <= '0;
+        else
+            busy <= (busy | capture) & ~drained & ~dropped;
+    end
+
+    // Add CRC terms as entries drain
+    // Drain order is acceptance order, so the marked entry, which is the last
+    // of its sector, sees every other term of that sector already added.
+    always_comb begin
+        current_a = held_gen[lane_a] == generation[held_slot[lane_a][SW-1:0]];
+        current_b = held_gen[lane_b] == generation[held_slot[lane_b][SW-1:0]];
+        same_pair = held_slot[lane_a] == held_slot[lane_b];
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            for (int s = 0; s < N; s++)
+                accumulator[s] <= '0;
+        end else begin
+            for (int s = 0; s < N; s++) begin
+                if (clear[s])
+                    accumulator[s] <= '0;
+                else
+                    accumulator[s] <= accumulator[s]
+                                      ^ ((drain && current_a && held_slot[lane_a] == 6'(s)) ? held_crc[lane_a] : 16'd0)
+                                      ^ ((drain && found_b && current_b && held_slot[lane_b] == 6'(s)) ? held_crc[lane_b] : 16'd0);
+            end
+        end
+    end
+
+    // Report when every granule sent to the lanes has left this unit
+    always_comb begin
+        captured = '0;
+        for (int l = 0; l < L; l++)
+            captured = captured + 4'(capture[l]);
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            retired <= '0;
+            quiet   <= 1'b0;
+        end else begin
+            retired <= retired + 6'(captured);
+            if (!pkt_edge_next)
+                quiet <= sent_count == retired && busy == '0 && capture == '0;
+        end
+    end
+
+    // Present the pair to the crossing FIFO
+    assign push         = drain;
+    assign push_valid   = {found_b, found_a};
+    assign push_slot    = {held_slot[lane_b], held_slot[lane_a]};
+    assign push_gen     = {held_gen[lane_b], held_gen[lane_a]};
+    assign push_granule = {held_granule[lane_b], held_granule[lane_a]};
+    assign push_data    = {held_data[lane_b], held_data[lane_a]};
+    assign push_marker  = {marker[lane_b], marker[lane_a]};
+    assign push_crc     = {accumulator[held_slot[lane_b][SW-1:0]] ^ held_crc[lane_b] ^ (same_pair ? held_crc[lane_a] : 16'd0),
+                           accumulator[held_slot[lane_a][SW-1:0]] ^ held_crc[lane_a]};
+
+endmodule
