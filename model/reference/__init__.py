@@ -1,0 +1,1 @@
+# Raynel-XTS reference model
