@@ -1,0 +1,183 @@
+# Raynel-XTS implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+THREADS ?= 4
+OUT := build/flow
+export FLOW_HOME PLATFORM THREADS
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+STAMP := flow/stamp.sh
+
+# Threshold flavours, primary first: flops, ties and clock buffers come from the first.
+VT ?= RVT LVT
+
+# Liberty views, decompressed at run time
+LIB_SRC := $(PLATFORM)/lib/NLDM
+LIB_OUT := $(OUT)/lib
+lib_views = $(foreach vt,$(VT),$(LIB_OUT)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+    $(foreach vt,$(VT),$(LIB_OUT)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib \
+        $(LIB_OUT)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib \
+        $(LIB_OUT)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib \
+        $(LIB_OUT)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib)
+export LIBS_SS := $(call lib_views,SS)
+export LIBS_TT := $(call lib_views,TT)
+export LIBS_FF := $(call lib_views,FF)
+
+$(LIB_OUT)/%.lib: $(LIB_SRC)/%.lib.gz
+	@mkdir -p $(@D)
+	zcat $< > $@
+
+$(LIB_OUT)/%.lib: $(LIB_SRC)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# SRAMs, read where they lie
+SRAMS := fakeram_256x128 fakeram7_64x256
+SRAM_LEFS := $(foreach m,$(SRAMS),$(PLATFORM)/lef/$(m).lef)
+SRAM_LIBS := $(foreach m,$(SRAMS),$(LIB_SRC)/$(m).lib)
+
+# RTL of each level
+LANE_RTL := $(sort $(wildcard rtl/xts_lane*.sv rtl/xts_aes_*.sv)) rtl/xts_phase.sv rtl/xts_icg.sv rtl/xts_sync.sv
+TOP_RTL := $(sort $(wildcard rtl/*.sv))
+
+.PHONY: all ci early-lane early-top lane-synth lane-floorplan lane-pdn lane-place lane-abstract top-synth top-floorplan top-pdn top-place \
+    ci-flow check-floorplan clean-flow FORCE
+all: lane-place top-place
+
+# ---------------------------------------------------------------- lane
+LANE := $(OUT)/lane
+
+$(LANE)/synth.stamp: $(LIBS_SS) FORCE
+	@$(STAMP) $@ $(VT) -- $(LANE_RTL) flow/synth.tcl $(LIBS_SS)
+
+$(LANE)/1_synth.v: $(LANE)/synth.stamp
+	@echo "flow: lane synthesis"
+	DESIGN=xts_lane STAGE_DIR=$(LANE) PERIOD_PS=941 SYNTH_LIBS="$(LIBS_SS)" MACRO_LIBS="" BLACKBOXES="" \
+	    RTL_FILES="$(LANE_RTL)" yosys -c flow/synth.tcl > $(LANE)/1_synth.log 2>&1
+	@grep -A60 "Chip area" $(LANE)/synth_stat.txt | head -3
+
+$(LANE)/floorplan.stamp: $(LANE)/1_synth.v FORCE
+	@$(STAMP) $@ -- $< flow/platform.tcl flow/lane_floorplan.tcl flow/scan_swap.tcl constraints/xts_lane.func.sdc
+
+$(LANE)/2_floorplan.odb: $(LANE)/floorplan.stamp
+	@echo "flow: lane floorplan"
+	STAGE_DIR=$(LANE) CORNER=SS MACRO_LEFS="" MACRO_LIBS_SS="" $(OPENROAD) flow/lane_floorplan.tcl > $(LANE)/2_floorplan.log 2>&1
+
+$(LANE)/pdn.stamp: $(LANE)/2_floorplan.odb FORCE
+	@$(STAMP) $@ -- $< flow/platform.tcl flow/lane_pdn.tcl
+
+$(LANE)/3_pdn.odb: $(LANE)/pdn.stamp
+	@echo "flow: lane power grid"
+	STAGE_DIR=$(LANE) CORNER=SS MACRO_LEFS="" MACRO_LIBS_SS="" $(OPENROAD) flow/lane_pdn.tcl > $(LANE)/3_pdn.log 2>&1
+
+$(LANE)/place.stamp: $(LANE)/3_pdn.odb FORCE
+	@$(STAMP) $@ TIMING_DRIVEN=1 REPAIR_TIMING=1 -- $< flow/platform.tcl flow/place.tcl flow/scan_stitch.tcl constraints/xts_lane.func.sdc
+
+$(LANE)/4_place.odb: $(LANE)/place.stamp
+	@echo "flow: lane placement"
+	STAGE_DIR=$(LANE) DESIGN=xts_lane CORNER=SS MACRO_LEFS="" MACRO_LIBS_SS="" SDC=constraints/xts_lane.func.sdc \
+	    SCAN_CHAINS=2 SCAN_FIRST_PORT=0 TIMING_DRIVEN=1 REPAIR_TIMING=1 $(OPENROAD) flow/place.tcl > $(LANE)/4_place.log 2>&1
+	@grep "^place:" $(LANE)/4_place.log
+
+lane-synth: $(LANE)/1_synth.v
+lane-floorplan: $(LANE)/2_floorplan.odb
+lane-pdn: $(LANE)/3_pdn.odb
+lane-place: $(LANE)/4_place.odb
+
+# Lane abstract for the top: LEF and one Liberty view per corner, each written in a session of its own
+$(LANE)/abstract.stamp: $(LANE)/4_place.odb $(LIBS_TT) $(LIBS_FF) FORCE
+	@$(STAMP) $@ -- $< flow/platform.tcl flow/abstract.tcl constraints/xts_lane.func.sdc
+
+$(LANE)/xts_lane.lef: $(LANE)/abstract.stamp
+	@echo "flow: lane abstract"
+	for corner in SS TT FF; do \
+	    env STAGE_DIR=$(LANE) CORNER=$$corner MACRO_LEFS="" MACRO_LIBS_$$corner="" $(OPENROAD) flow/abstract.tcl \
+	        > $(LANE)/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
+lane-abstract: $(LANE)/xts_lane.lef
+
+# ---------------------------------------------------------------- top
+TOP := $(OUT)/top
+LANE_VIEWS := $(LANE)/xts_lane.lef
+TOP_MACRO_LEFS := $(SRAM_LEFS) $(LANE)/xts_lane.lef
+
+$(TOP)/synth.stamp: $(LIBS_SS) FORCE
+	@$(STAMP) $@ $(VT) -- $(TOP_RTL) flow/synth.tcl $(LIBS_SS)
+
+$(TOP)/1_synth.v: $(TOP)/synth.stamp
+	@echo "flow: top synthesis"
+	@mkdir -p $(TOP)
+	DESIGN=xts_top STAGE_DIR=$(TOP) PERIOD_PS=941 SYNTH_LIBS="$(LIBS_SS)" MACRO_LIBS="$(SRAM_LIBS)" BLACKBOXES="xts_lane" \
+	    RTL_FILES="$(TOP_RTL)" yosys -c flow/synth.tcl > $(TOP)/1_synth.log 2>&1
+	@grep -A60 "Chip area" $(TOP)/synth_stat.txt | head -3
+
+$(TOP)/floorplan.stamp: $(TOP)/1_synth.v $(LANE_VIEWS) FORCE
+	@$(STAMP) $@ -- $< $(LANE_VIEWS) $(LANE)/xts_lane_SS.lib flow/platform.tcl flow/top_floorplan.tcl flow/scan_swap.tcl \
+	    constraints/xts_top.func.sdc
+
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
+	@echo "flow: top floorplan"
+	STAGE_DIR=$(TOP) CORNER=SS MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SS="$(SRAM_LIBS) $(LANE)/xts_lane_SS.lib" \
+	    $(OPENROAD) flow/top_floorplan.tcl > $(TOP)/2_floorplan.log 2>&1
+
+$(TOP)/pdn.stamp: $(TOP)/2_floorplan.odb FORCE
+	@$(STAMP) $@ -- $< flow/platform.tcl flow/top_pdn.tcl
+
+$(TOP)/3_pdn.odb: $(TOP)/pdn.stamp
+	@echo "flow: top power grid"
+	STAGE_DIR=$(TOP) CORNER=SS MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SS="$(SRAM_LIBS) $(LANE)/xts_lane_SS.lib" \
+	    $(OPENROAD) flow/top_pdn.tcl > $(TOP)/3_pdn.log 2>&1
+
+$(TOP)/place.stamp: $(TOP)/3_pdn.odb FORCE
+	@$(STAMP) $@ TIMING_DRIVEN=0 REPAIR_TIMING=0 -- $< $(LANE)/xts_lane_SS.lib flow/platform.tcl flow/place.tcl flow/scan_stitch.tcl constraints/xts_top.func.sdc
+
+$(TOP)/4_place.odb: $(TOP)/place.stamp
+	@echo "flow: top placement"
+	STAGE_DIR=$(TOP) DESIGN=xts_top CORNER=SS MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SS="$(SRAM_LIBS) $(LANE)/xts_lane_SS.lib" \
+	    SDC=constraints/xts_top.func.sdc SCAN_CHAINS=4 SCAN_FIRST_PORT=16 TIMING_DRIVEN=0 REPAIR_TIMING=0 \
+	    $(OPENROAD) flow/place.tcl > $(TOP)/4_place.log 2>&1
+	@grep "^place:" $(TOP)/4_place.log
+
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-place: $(TOP)/4_place.odb
+
+# ---------------------------------------------------------------- checks
+# CI: the lane through global placement, then its constraint, macro and supply checks
+ci-flow: $(LANE)/4_place.odb
+	@echo "flow: lane checks"
+	STAGE_DIR=$(LANE) CORNER=SS MACRO_LEFS="" MACRO_LIBS_SS="" SDC=constraints/xts_lane.func.sdc \
+	    $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(LANE)/ci_checks.log
+	scripts/check_floorplan lane $(LANE)/4_place.odb
+
+# sign-off constraint checks before routing
+early-lane: $(LANE)/4_place.odb
+	signoff run signoff/xts_lane.toml --early $(LANE)/4_place.odb --out build/signoff-early-lane
+
+early-top: $(TOP)/4_place.odb
+	signoff run signoff/xts_top.toml --early $(TOP)/4_place.odb --out build/signoff-early-top
+
+# what CI runs on every landing
+ci:
+	signoff run signoff/xts_lane.toml --only lock,design,bench
+	signoff run signoff/xts_top.toml --only lock,design,bench
+	$(MAKE) ci-flow
+	signoff run signoff/xts_lane.toml --early $(LANE)/4_place.odb --out build/signoff-early-lane
+	$(MAKE) $(TOP)/1_synth.v
+	signoff run signoff/xts_top.toml --early $(TOP)/1_synth.v --out build/signoff-early-top
+
+check-floorplan: $(LANE)/4_place.odb $(TOP)/4_place.odb
+	scripts/check_floorplan lane $(LANE)/4_place.odb
+	scripts/check_floorplan top $(TOP)/4_place.odb
+
+clean-flow:
+	rm -rf $(OUT)
+
+FORCE:

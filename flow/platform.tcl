@@ -1,0 +1,23 @@
+# Kit views
+set platform $::env(PLATFORM)
+set corner $::env(CORNER)
+
+# technology, cells and macros
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+
+# Liberty at one corner
+source $platform/liberty_suppressions.tcl
+foreach lib $::env(LIBS_$corner) {
+    read_liberty $lib
+}
+foreach lib $::env(MACRO_LIBS_$corner) {
+    read_liberty $lib
+}
+
+set_thread_count $::env(THREADS)
