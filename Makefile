@@ -45,7 +45,7 @@ SRAM_LIBS := $(foreach m,$(SRAMS),$(LIB_SRC)/$(m).lib)
 LANE_RTL := $(sort $(wildcard rtl/xts_lane*.sv rtl/xts_aes_*.sv)) rtl/xts_phase.sv rtl/xts_icg.sv rtl/xts_sync.sv
 TOP_RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all ci early-lane early-top lane-synth lane-floorplan lane-pdn lane-place lane-abstract top-synth top-floorplan top-pdn top-place \
+.PHONY: all ci model early-lane early-top lane-synth lane-floorplan lane-pdn lane-place lane-abstract top-synth top-floorplan top-pdn top-place \
     ci-flow check-floorplan clean-flow FORCE
 all: lane-place top-place
 
@@ -166,12 +166,11 @@ early-top: $(TOP)/4_place.odb
 
 # what CI runs on every landing
 ci:
-	signoff run signoff/xts_lane.toml --only lock,design,bench
-	signoff run signoff/xts_top.toml --only lock,design,bench
-	$(MAKE) ci-flow
-	signoff run signoff/xts_lane.toml --early $(LANE)/4_place.odb --out build/signoff-early-lane
-	$(MAKE) $(TOP)/1_synth.v
-	signoff run signoff/xts_top.toml --early $(TOP)/1_synth.v --out build/signoff-early-top
+	scripts/ci
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model
 
 check-floorplan: $(LANE)/4_place.odb $(TOP)/4_place.odb
 	scripts/check_floorplan lane $(LANE)/4_place.odb

@@ -73,7 +73,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_lane0",
+    "instance": "dut.g_lane[0].u_lane",
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=1",

@@ -4,8 +4,9 @@ Raynel-XTS design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. Every finding below was accepted and
 the plan was changed as the fix column says. No requirement was eased. The
-runs named ``test=...`` are testbench runs, and ``test=murphi`` also covers
-the rules that model checking added (see the interface document).
+runs named ``test=...`` are testbench runs. Rows M1 to M3 are the rules
+that model checking of the slot protocol and the coverage pipeline added,
+and they were worked through in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +122,26 @@ the rules that model checking added (see the interface document).
      - A plain two-flop synchronizer and timed distribution, so assertion
        and release are synchronous.
      - ``test=resets``
+   * - M1
+     - A granule stays in a lane while its slot is freed four times by
+       short-lived sectors, so the 2-bit generation wraps and the fourth
+       sector accepts the stale granule.
+     - high
+     - A freed slot is allocated again no earlier than 64 ``clk_pkt``
+       cycles after its free.
+     - ``test=reuse``
+   * - M2
+     - A key load takes effect while a complete sector's granules are in
+       lanes, and a retransmitted copy decrypted with the new key retires
+       first and is accepted.
+     - high
+     - A key load waits until no granule is queued, in a lane, in the
+       coverage unit or in the crossing FIFO.
+     - ``test=keys``
+   * - M3
+     - A slot is freed in the cycle that the coverage unit accepts one of
+       its granules, and the update lands in the next sector's cleared row.
+     - high
+     - Every bitmap and accumulator update checks the generation in the
+       cycle it lands.
+     - ``test=overlap`` (partly, the race is not visible at the ports)

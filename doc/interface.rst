@@ -373,7 +373,7 @@ without contention, from the ``clk_pkt`` edge that accepts the beat carrying a
 sector's last payload bytes (its guard already sent) to the lane retirement of
 its last granule.
 
-INGRESS_TO_RETIRE = (set from RTL)
+``INGRESS_TO_RETIRE`` is 42 ``clk_core`` cycles.
 
 The release latency is measured from that accepting edge to the first
 ``dma_valid`` of the sector, less ``INGRESS_TO_RETIRE``, rounded up to whole
@@ -524,7 +524,8 @@ Rules from model checking
 -------------------------
 
 Each rule below was forced by a counterexample of the Murphi models. The
-testbench covers each in ``test=murphi``.
+testbench covers M1 in ``test=reuse``, M2 in ``test=keys`` and M3 in
+``test=overlap``.
 
 .. list-table::
    :header-rows: 1
@@ -541,15 +542,20 @@ testbench covers each in ``test=murphi``.
      - A freed slot is allocated again no earlier than 64 ``clk_pkt``
        cycles after its free. A granule spends at most 256 ``clk_core``
        cycles from dispatch to C3, so it meets its slot before three more
-       frees. The RTL asserts that bound, and the testbench drives the
-       fastest slot reuse that the ports allow (a run of sectors under an
-       unloaded key while every other slot is open).
+       frees. The testbench drives the fastest slot reuse that the ports
+       allow (a run of sectors under an unloaded key while every other slot
+       is open) and checks the 64-cycle spacing. The 256-cycle bound is not
+       asserted in the RTL.
    * - M2
      - Sector A is complete at ingress with its granules in lanes. A key
        load to A's index takes effect, a retransmitted granule of A is
        dispatched with the new round-10 key, and it retires before the
        original copy. A is then released with plaintext from the wrong key.
-     - Every piece of a complete sector is dropped at ingress.
+     - A key load waits at ingress until no granule is queued, in a lane,
+       in the coverage unit or in the crossing FIFO, and no T0 job is
+       pending. A copy of a complete sector that arrives after the key load
+       is decrypted with the new key and then dropped by the coverage unit,
+       because the first copy of each granule has already been accepted.
    * - M3
      - A slot is freed in the cycle in which C2 accepts a granule of it.
        The accepted item moves to C3 and sets a bit and an accumulator term

@@ -1,6 +1,15 @@
 include = "signoff/xts_lane.limits.toml"
 design = "designs/xts_lane.json"
 
+# SRAMs of the top, which the lane's bench simulates around it
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/sram/fakeram7_64x256.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/xts_lane.func.sdc"]

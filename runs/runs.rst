@@ -1,0 +1,44 @@
+Runs
+====
+
+One row for each run of the flow. Slack is at SS with 5% OCV and the
+specification's uncertainty. Figures that include the SRAMs rest on their
+typical-only views and are estimates. A record of each run that decided
+something is in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - trial-1
+     - working tree before 4d66d2e
+     - ``xts_lane``
+     - placement
+     - +40.2 (clk_core)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,141
+     - placement-trial.rst
+   * - trial-1
+     - working tree before 4d66d2e
+     - ``xts_top``
+     - placement
+     - -808.4 (clk_pkt), -680.9 (clk_core)
+     - -3.05e6
+     - not run
+     - not run
+     - not run
+     - 87,162 with lanes and SRAMs
+     - first-synthesis.rst, placement-trial.rst

@@ -1,0 +1,2286 @@
+// XTS engine testbench
+module xts_tb;
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    // Specification figures
+    localparam int NUM_SLOTS = 32;
+    // clk_core cycles from the accept of a lone last granule to its retirement, as the interface states
+    localparam int INGRESS_TO_RETIRE = 42;
+    localparam int RESET_CYCLES = 16;
+    localparam int RESET_OUTPUT_DMA_CYCLES = 4;
+    localparam int TIMEOUT_MIN = 7937;
+    localparam int TIMEOUT_MAX = 8192;
+    localparam int ORDER_DISTANCE = 256;
+    localparam int REALLOCATE_PKT = 64;
+
+    // Bench settings, in ns and clk_pkt cycles
+    localparam real DRIVE_DELAY = 0.1;
+
+    // Allow this long from an ingress decision (status 2, 3 or 4) to the block's ready record
+    localparam int DECIDE_SLACK = 32;
+
+    // Fail when an overdue record has not come for this long while the link is free
+    localparam int RELEASE_SLACK = 96;
+
+    // A dropped copy must be taken within this many cycles, with no slot to wait for
+    localparam int PROMPT_ACCEPT = 64;
+
+    // Status codes
+    localparam int VERIFIED = 0;
+    localparam int GUARD_MISMATCH = 1;
+    localparam int KEY_NOT_LOADED = 2;
+    localparam int KEY_RELOADED = 3;
+    localparam int TIMED_OUT = 4;
+
+    // Packet types
+    localparam int DATA = 0;
+    localparam int PI = 1;
+    localparam int KEY_LOAD = 2;
+    localparam int RESERVED = 3;
+
+    // Track states
+    localparam int OPEN = 0;
+    localparam int DECIDED = 1;
+
+    // Ports
+    logic         clk_core = 1'b0;
+    logic         div_sync = 1'b0;
+    logic         rst_core_n = 1'b0;
+    logic         rst_pkt_n = 1'b0;
+    logic         rst_dma_n = 1'b0;
+    logic         test_mode = 1'b0;
+    logic         scan_en = 1'b0;
+    logic [19:0]  scan_in = '0;
+    wire  [19:0]  scan_out;
+    logic         s_axis_tvalid = 1'b0;
+    logic [255:0] s_axis_tdata = '0;
+    logic [31:0]  s_axis_tkeep = '0;
+    logic         s_axis_tlast = 1'b0;
+    logic [105:0] s_axis_tuser = '0;
+    wire          s_axis_tready;
+    wire          dma_valid;
+    wire  [511:0] dma_data;
+    wire          dma_first;
+    wire          dma_last;
+    wire  [15:0]  dma_tag;
+    wire  [63:0]  dma_lba;
+    wire  [2:0]   dma_status;
+    logic         dma_ready = 1'b0;
+
+    xts_top dut (
+        .clk_core     (clk_core),
+        .div_sync     (div_sync),
+        .rst_core_n   (rst_core_n),
+        .rst_pkt_n    (rst_pkt_n),
+        .rst_dma_n    (rst_dma_n),
+        .test_mode    (test_mode),
+        .scan_en      (scan_en),
+        .scan_in      (scan_in),
+        .scan_out     (scan_out),
+        .s_axis_tvalid(s_axis_tvalid),
+        .s_axis_tdata (s_axis_tdata),
+        .s_axis_tkeep (s_axis_tkeep),
+        .s_axis_tlast (s_axis_tlast),
+        .s_axis_tuser (s_axis_tuser),
+        .s_axis_tready(s_axis_tready),
+        .dma_valid    (dma_valid),
+        .dma_data     (dma_data),
+        .dma_first    (dma_first),
+        .dma_last     (dma_last),
+        .dma_tag      (dma_tag),
+        .dma_lba      (dma_lba),
+        .dma_status   (dma_status),
+        .dma_ready    (dma_ready)
+    );
+
+    // Run control
+    string       test_name = "workload";
+    int          seed = 1;
+    real         period_ns = 0.9412;
+    int          errors = 0;
+    bit          verbose = 1'b0;
+
+    class SectorData;
+        logic [15:0]  tag;
+        logic [7:0]   cmd;
+        logic [63:0]  lba;
+        int           key;
+        byte unsigned plain [512];
+        byte unsigned cipher [512];
+        logic [15:0]  crc;
+    endclass
+
+    class Track;
+        string        id;
+        SectorData    data;
+        logic [15:0]  tag;
+        logic [63:0]  lba;
+        int           key;
+        int           state;
+        int           order;
+        bit [31:0]    done_mask;
+        bit [15:0]    fragment_mask [32];
+        byte unsigned fragment_bytes [32][16];
+        bit           guard_present;
+        logic [15:0]  guard;
+        bit           altered;
+        bit           late;
+        int           allowed;
+        longint       counted;
+        longint       expirable_at;
+        longint       low;
+        longint       high;
+    endclass
+
+    class Packet;
+        int           kind;
+        int           key;
+        int           offset;
+        logic [63:0]  lba;
+        logic [15:0]  tag;
+        logic [7:0]   cmd;
+        bit           no_sop;
+        logic [127:0] key1;
+        logic [127:0] key2;
+        int           extra_beats;
+        byte unsigned payload [];
+        int           gap;
+        string        label;
+        Track         sector [];
+        bit           resolved [];
+        longint       presented;
+        longint       accepted_edge;
+        longint       accepted_pkt;
+        bit           done;
+    endclass
+
+    // AES-128 (FIPS-197), XTS (IEEE Std 1619) and T10-DIF CRC
+    class Cipher;
+
+        static byte unsigned sbox [256];
+
+        static function byte unsigned gf_multiply(byte unsigned a, byte unsigned b);
+            byte unsigned product = 0;
+            for (int i = 0; i < 8; i++) begin
+                if (b[0])
+                    product = product ^ a;
+                a = (a[7]) ? ((a << 1) ^ 8'h1b) : (a << 1);
+                b = b >> 1;
+            end
+            return product;
+        endfunction
+
+        static function byte unsigned rotate_left(byte unsigned value, int amount);
+            return (value << amount) | (value >> (8 - amount));
+        endfunction
+
+        // Build the S-box from the field inverse and the affine map
+        static function void build_sbox();
+            for (int x = 0; x < 256; x++) begin
+                byte unsigned inverse = 0;
+                byte unsigned power = 1;
+                if (x != 0) begin
+                    for (int k = 0; k < 254; k++)
+                        power = gf_multiply(power, byte'(x));
+                    inverse = power;
+                end
+                sbox[x] = inverse ^ rotate_left(inverse, 1) ^ rotate_left(inverse, 2)
+                          ^ rotate_left(inverse, 3) ^ rotate_left(inverse, 4) ^ 8'h63;
+            end
+        endfunction
+
+        static function logic [127:0] aes_encrypt(logic [127:0] key, logic [127:0] block);
+            byte unsigned round_key [11][16];
+            byte unsigned state [16];
+            byte unsigned shifted [16];
+            byte unsigned rcon = 8'h01;
+
+            // Expand the key
+            for (int i = 0; i < 16; i++)
+                round_key[0][i] = key[8*i +: 8];
+            for (int r = 1; r <= 10; r++) begin
+                byte unsigned t [4];
+                for (int i = 0; i < 4; i++)
+                    t[i] = sbox[round_key[r-1][12 + ((i + 1) % 4)]];
+                t[0] = t[0] ^ rcon;
+                rcon = gf_multiply(rcon, 8'h02);
+                for (int i = 0; i < 4; i++)
+                    round_key[r][i] = round_key[r-1][i] ^ t[i];
+                for (int i = 4; i < 16; i++)
+                    round_key[r][i] = round_key[r-1][i] ^ round_key[r][i-4];
+            end
+
+            // Run the rounds
+            for (int i = 0; i < 16; i++)
+                state[i] = block[8*i +: 8] ^ round_key[0][i];
+            for (int r = 1; r <= 10; r++) begin
+                for (int c = 0; c < 4; c++)
+                    for (int row = 0; row < 4; row++)
+                        shifted[row + 4*c] = sbox[state[row + 4*((c + row) % 4)]];
+                if (r < 10) begin
+                    for (int c = 0; c < 4; c++) begin
+                        byte unsigned a0 = shifted[4*c];
+                        byte unsigned a1 = shifted[4*c+1];
+                        byte unsigned a2 = shifted[4*c+2];
+                        byte unsigned a3 = shifted[4*c+3];
+                        shifted[4*c]   = gf_multiply(a0, 2) ^ gf_multiply(a1, 3) ^ a2 ^ a3;
+                        shifted[4*c+1] = a0 ^ gf_multiply(a1, 2) ^ gf_multiply(a2, 3) ^ a3;
+                        shifted[4*c+2] = a0 ^ a1 ^ gf_multiply(a2, 2) ^ gf_multiply(a3, 3);
+                        shifted[4*c+3] = gf_multiply(a0, 3) ^ a1 ^ a2 ^ gf_multiply(a3, 2);
+                    end
+                end
+                for (int i = 0; i < 16; i++)
+                    state[i] = shifted[i] ^ round_key[r][i];
+            end
+
+            for (int i = 0; i < 16; i++)
+                block[8*i +: 8] = state[i];
+            return block;
+        endfunction
+
+        static function logic [127:0] multiply_alpha(logic [127:0] tweak);
+            return {tweak[126:0], 1'b0} ^ (tweak[127] ? 128'h87 : 128'h0);
+        endfunction
+
+        // Encrypt the first granules of one data unit
+        static function void xts_encrypt(logic [127:0] key1, logic [127:0] key2, logic [63:0] unit,
+                                            SectorData sector, int granules);
+            logic [127:0] tweak = aes_encrypt(key2, {64'h0, unit});
+            for (int j = 0; j < granules; j++) begin
+                logic [127:0] block;
+                for (int i = 0; i < 16; i++)
+                    block[8*i +: 8] = sector.plain[16*j + i];
+                block = aes_encrypt(key1, block ^ tweak) ^ tweak;
+                for (int i = 0; i < 16; i++)
+                    sector.cipher[16*j + i] = block[8*i +: 8];
+                tweak = multiply_alpha(tweak);
+            end
+        endfunction
+
+        static function logic [15:0] crc16_byte(logic [15:0] crc, byte unsigned value);
+            crc = crc ^ {value, 8'h00};
+            for (int i = 0; i < 8; i++)
+                crc = crc[15] ? ((crc << 1) ^ 16'h8bb7) : (crc << 1);
+            return crc;
+        endfunction
+
+        static function logic [15:0] crc16_sector(SectorData sector);
+            logic [15:0] crc = 16'h0;
+            for (int i = 0; i < 512; i++)
+                crc = crc16_byte(crc, sector.plain[i]);
+            return crc;
+        endfunction
+
+        // Check the functions against published vectors
+
+    endclass
+
+    // Stimulus builders
+    class Stimulus;
+
+        static function string identity(logic [15:0] tag, logic [7:0] cmd, logic [63:0] lba);
+            return $sformatf("%h/%h/%h", tag, cmd, lba);
+        endfunction
+
+        static longint unsigned random_state = 64'h1;
+        static SectorData truth [string];
+        static logic [127:0] build_key1 [64];
+        static logic [127:0] build_key2 [64];
+        static int next_tag = 1;
+
+        static function int unsigned random32();
+            random_state = random_state ^ (random_state << 13);
+            random_state = random_state ^ (random_state >> 7);
+            random_state = random_state ^ (random_state << 17);
+            return random_state[63:32];
+        endfunction
+
+        static function int random_range(int low, int high);
+            return low + int'(random32() % (high - low + 1));
+        endfunction
+
+        static function logic [127:0] random128();
+            return {random32(), random32(), random32(), random32()};
+        endfunction
+
+        static function SectorData make_sector(logic [15:0] tag, logic [7:0] cmd, logic [63:0] lba, int key);
+            SectorData sector = new;
+            sector.tag = tag;
+            sector.cmd = cmd;
+            sector.lba = lba;
+            sector.key = key;
+            for (int i = 0; i < 512; i++)
+                sector.plain[i] = byte'(random32());
+            Cipher::xts_encrypt(build_key1[key], build_key2[key], lba, sector, 32);
+            sector.crc = Cipher::crc16_sector(sector);
+            truth[identity(tag, cmd, lba)] = sector;
+            return sector;
+        endfunction
+
+        static function logic [15:0] new_tag();
+            next_tag++;
+            return 16'(next_tag * 37 + 5);
+        endfunction
+
+        static function logic [63:0] new_lba();
+            return {8'h00, random32(), random32()} & 64'h00ff_ffff_ffff_ff00;
+        endfunction
+
+        // Data packet over bytes [start, start + length) of the run from lba
+        static function Packet data_packet(logic [15:0] tag, logic [7:0] cmd, int key, logic [63:0] lba,
+                                              int start, int length, int alter_low = 0, int alter_high = 0);
+            Packet packet = new;
+            packet.kind = DATA;
+            packet.key = key;
+            packet.tag = tag;
+            packet.cmd = cmd;
+            packet.lba = lba + 64'(start / 512);
+            packet.offset = start % 512;
+            packet.payload = new[length];
+            for (int p = 0; p < length; p++) begin
+                int position = start + p;
+                string id = identity(tag, cmd, lba + 64'(position / 512));
+                if (!truth.exists(id))
+                    packet.payload[p] = byte'(random32());
+                else
+                    packet.payload[p] = truth[id].cipher[position % 512];
+                if (position >= alter_low && position < alter_high)
+                    packet.payload[p] = packet.payload[p] ^ 8'h5a;
+            end
+            packet.label = $sformatf("data %s +%0d len %0d", identity(tag, cmd, lba), start, length);
+            return packet;
+        endfunction
+
+        // PI packet for count sectors from lba
+        static function Packet pi_packet(logic [15:0] tag, logic [7:0] cmd, int key, logic [63:0] lba,
+                                            int count, int bad_index = -1);
+            Packet packet = new;
+            packet.kind = PI;
+            packet.key = key;
+            packet.tag = tag;
+            packet.cmd = cmd;
+            packet.lba = lba;
+            packet.offset = random_range(0, 511);
+            packet.payload = new[8 * count];
+            for (int k = 0; k < count; k++) begin
+                string id = identity(tag, cmd, lba + 64'(k));
+                logic [15:0] guard = truth.exists(id) ? truth[id].crc : 16'(random32());
+                if (k == bad_index)
+                    guard = guard ^ 16'h0100;
+                packet.payload[8*k] = guard[15:8];
+                packet.payload[8*k+1] = guard[7:0];
+                for (int i = 2; i < 8; i++)
+                    packet.payload[8*k+i] = byte'(random32());
+            end
+            packet.label = $sformatf("pi %s x%0d", identity(tag, cmd, lba), count);
+            return packet;
+        endfunction
+
+        static function Packet key_packet(int index, int extra = 0);
+            Packet packet = new;
+            build_key1[index] = random128();
+            build_key2[index] = random128();
+            packet.kind = KEY_LOAD;
+            packet.key = index;
+            packet.key1 = build_key1[index];
+            packet.key2 = build_key2[index];
+            packet.extra_beats = extra;
+            packet.payload = new[32 * (1 + extra)];
+            packet.label = $sformatf("key load %0d", index);
+            return packet;
+        endfunction
+
+        static function Packet reserved_packet(logic [15:0] tag, logic [7:0] cmd, int key, logic [63:0] lba, int length);
+            Packet packet = data_packet(tag, cmd, key, lba, 0, length);
+            packet.kind = RESERVED;
+            for (int p = 0; p < length; p++)
+                packet.payload[p] = byte'(random32());
+            packet.label = "reserved";
+            return packet;
+        endfunction
+
+    endclass
+
+    function automatic int unsigned random32();
+        return Stimulus::random32();
+    endfunction
+
+    function automatic int random_range(int low, int high);
+        return Stimulus::random_range(low, high);
+    endfunction
+
+    function automatic SectorData make_sector(logic [15:0] tag, logic [7:0] cmd, logic [63:0] lba, int key);
+        return Stimulus::make_sector(tag, cmd, lba, key);
+    endfunction
+
+    function automatic logic [15:0] new_tag();
+        return Stimulus::new_tag();
+    endfunction
+
+    function automatic logic [63:0] new_lba();
+        return Stimulus::new_lba();
+    endfunction
+
+    function automatic Packet data_packet(logic [15:0] tag, logic [7:0] cmd, int key, logic [63:0] lba,
+                                          int start, int length, int alter_low = 0, int alter_high = 0);
+        return Stimulus::data_packet(tag, cmd, key, lba, start, length, alter_low, alter_high);
+    endfunction
+
+    function automatic Packet pi_packet(logic [15:0] tag, logic [7:0] cmd, int key, logic [63:0] lba,
+                                        int count, int bad_index = -1);
+        return Stimulus::pi_packet(tag, cmd, key, lba, count, bad_index);
+    endfunction
+
+    function automatic Packet key_packet(int index, int extra = 0);
+        return Stimulus::key_packet(index, extra);
+    endfunction
+
+    function automatic Packet reserved_packet(logic [15:0] tag, logic [7:0] cmd, int key, logic [63:0] lba, int length);
+        return Stimulus::reserved_packet(tag, cmd, key, lba, length);
+    endfunction
+
+    function automatic void fail(string message);
+        errors++;
+        if (errors <= 40)
+            $display("ERROR at %0.1f ns: %s", $realtime, message);
+        else if (errors == 41)
+            $display("ERROR at %0.1f ns: further errors are counted but not printed", $realtime);
+    endfunction
+
+    task automatic known_answers();
+        logic [127:0] block;
+        SectorData unit = new;
+        logic [255:0] xts_expected;
+        logic [15:0] crc = 16'h0;
+        string digits = "123456789";
+        bit bad = 1'b0;
+
+        // FIPS-197 Appendix C.1
+        block = Cipher::aes_encrypt(128'h0f0e0d0c0b0a09080706050403020100, 128'hffeeddccbbaa99887766554433221100);
+        if (block != 128'h5ac5b47080b7cdd830047b6ad8e0c469) begin
+            fail($sformatf("AES-128 known answer: got %h", block));
+            bad = 1'b1;
+        end
+
+        // IEEE Std 1619 Annex B, vector 1
+        xts_expected = 256'h917cf69ebd68b2ec9b9fe9a3eadda692cd43d2f59598ed858c02c2652fbf922e;
+        for (int i = 0; i < 512; i++)
+            unit.plain[i] = 8'h00;
+        Cipher::xts_encrypt(128'h0, 128'h0, 64'h0, unit, 2);
+        for (int i = 0; i < 32; i++)
+            if (unit.cipher[i] != xts_expected[255 - 8*i -: 8])
+                bad = 1'b1;
+        if (bad)
+            fail("XTS-AES-128 known answer mismatch");
+
+        // CRC check value
+        for (int i = 0; i < 9; i++)
+            crc = Cipher::crc16_byte(crc, digits[i]);
+        if (crc != 16'hd0db)
+            fail($sformatf("CRC-16 check value: got %h", crc));
+        $display("known answers: AES-128, XTS-AES-128 and CRC-16 %s", (errors == 0) ? "match" : "FAIL");
+    endtask
+
+    // Model state
+    Track        tracks [$];
+    string       history [$];
+    bit          key_valid [64];
+    int          order_count = 0;
+    int          fragments_used = 0;
+    int          released_count [string];
+    int          records = 0;
+    longint      release_wait = 0;
+    longint      record_edges [$];
+    int          record_status [$];
+    string       record_ids [$];
+
+    // Ingress driver state
+    Packet       ingress_queue [$];
+    Packet       ingress_packet = null;
+    int          ingress_beat = 0;
+    int          ingress_gap = 0;
+    int          idle_percent = 0;
+
+    // DMA side state
+    int          dma_ready_percent = 100;
+    bit          dma_hold_low = 1'b0;
+    Track        record_track = null;
+    int          record_beat = 0;
+    int          record_state = 0;
+    bit          held_valid = 1'b0;
+    logic [511:0] held_data;
+    logic [15:0] held_tag;
+    logic [63:0] held_lba;
+    logic [2:0]  held_status;
+    logic        held_first;
+    logic        held_last;
+
+    // Clock phase state
+    longint      core_edges = 0;
+    longint      phase = -1;
+    longint      pkt_count = 0;
+    bit          paused = 1'b0;
+
+    // Samples just before each edge
+    logic         sample_tready = 1'b0;
+    logic         sample_valid = 1'b0;
+    logic [511:0] sample_data = '0;
+    logic         sample_first = 1'b0;
+    logic         sample_last = 1'b0;
+    logic [15:0]  sample_tag = '0;
+    logic [63:0]  sample_lba = '0;
+    logic [2:0]   sample_status = '0;
+    longint       valid_rise_edge = -1;
+    int           tready_changes = 0;
+    int           dma_changes = 0;
+
+    // Reset observation
+    bit          reset_low = 1'b0;
+    realtime     reset_fall = 0.0;
+
+    // The synchronizer keeps every domain in reset for two clk_core edges after the pins rise
+    realtime     reset_rise = 0.0;
+    bit          reset_applied = 1'b1;
+
+    // Sectors opened by their PI alone
+    SectorData   filler_sectors [$];
+    int          burst_filler = 0;
+    int          burst_granule = 0;
+
+    // Figures
+    longint      beats_accepted = 0;
+    longint      beats_held = 0;
+    longint      beats_idle = 0;
+
+    function automatic string identity(logic [15:0] tag, logic [7:0] cmd, logic [63:0] lba);
+        return Stimulus::identity(tag, cmd, lba);
+    endfunction
+
+    function automatic void send(Packet packet, int gap = 0);
+        packet.gap = gap;
+        ingress_queue.push_back(packet);
+    endfunction
+
+    // Whole sector with its PI in front
+    function automatic SectorData send_sector(int key, int pi_first = 1, int gap = 0);
+        SectorData sector = make_sector(new_tag(), 8'(random32()), new_lba(), key);
+        if (pi_first != 0)
+            send(pi_packet(sector.tag, sector.cmd, key, sector.lba, 1), gap);
+        send(data_packet(sector.tag, sector.cmd, key, sector.lba, 0, 512), (pi_first != 0) ? 0 : gap);
+        if (pi_first == 0)
+            send(pi_packet(sector.tag, sector.cmd, key, sector.lba, 1));
+        return sector;
+    endfunction
+
+    // Commands of several sectors
+
+    class Command;
+        logic [15:0] tag;
+        logic [7:0]  cmd;
+        logic [63:0] lba;
+        int          key;
+        int          sectors;
+        int          sent;
+        int          pi_sent;
+    endclass
+
+    function automatic Command new_command(int key, int sectors);
+        Command command = new;
+        command.tag = new_tag();
+        command.cmd = 8'(random32());
+        command.lba = new_lba();
+        command.key = key;
+        command.sectors = sectors;
+        command.sent = 0;
+        command.pi_sent = 0;
+        for (int s = 0; s < sectors; s++)
+            void'(make_sector(command.tag, command.cmd, command.lba + 64'(s), key));
+        return command;
+    endfunction
+
+    function automatic bit command_done(Command command);
+        return command.sent >= 512 * command.sectors;
+    endfunction
+
+    // Next packet of a command, its PI before or after it
+    function automatic void command_packet(Command command, int length, bit pi_before, int overlap = 0,
+                                           bit alter = 0, int gap = 0);
+        int total = 512 * command.sectors;
+        int start = command.sent - overlap;
+        int stop = command.sent + length;
+        int last_sector;
+        int alter_high = 0;
+        Packet data;
+        Packet tuples = null;
+        if (stop > total)
+            stop = total;
+        if (start < 0)
+            start = 0;
+        if (alter && (start % 16) != 0 && (start / 16) == (command.sent / 16) && (command.sent % 16) != 0)
+            alter_high = command.sent;
+        data = data_packet(command.tag, command.cmd, command.key, command.lba, start, stop - start, start, alter_high);
+        last_sector = (stop - 1) / 512;
+        if (last_sector >= command.pi_sent)
+            tuples = pi_packet(command.tag, command.cmd, command.key, command.lba + 64'(command.pi_sent),
+                               last_sector + 1 - command.pi_sent);
+        if (pi_before && tuples != null) begin
+            send(tuples, gap);
+            send(data);
+        end else begin
+            send(data, gap);
+            if (tuples != null)
+                send(tuples);
+        end
+        command.sent = stop;
+        command.pi_sent = last_sector + 1;
+    endfunction
+
+    // Model of the specified behaviour
+
+    function automatic Track find_live(string id);
+        foreach (tracks[i])
+            if (tracks[i].id == id)
+                return tracks[i];
+        return null;
+    endfunction
+
+    function automatic bit in_history(string id);
+        foreach (history[i])
+            if (history[i] == id)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    function automatic void decide(Track track, int status, longint low, longint high);
+        track.state = DECIDED;
+        track.allowed = 1 << status;
+        track.low = low;
+        track.high = high;
+        if (track.late) begin
+            track.allowed = track.allowed | (1 << TIMED_OUT);
+            track.low = track.expirable_at;
+        end
+    endfunction
+
+    // Find or open the sector of a data or PI piece
+    function automatic Track resolve(Packet packet, logic [63:0] lba);
+        string id = identity(packet.tag, packet.cmd, lba);
+        Track track = find_live(id);
+        if (track != null)
+            return (track.state == OPEN) ? track : null;
+        if (in_history(id))
+            return null;
+        if (!Stimulus::truth.exists(id) && key_valid[packet.key]) begin
+            fail($sformatf("bench: sector %s opened without stimulus data", id));
+            return null;
+        end
+        track = new;
+        track.id = id;
+        track.tag = packet.tag;
+        track.lba = lba;
+        track.key = packet.key;
+        track.data = Stimulus::truth.exists(id) ? Stimulus::truth[id] : null;
+        track.state = OPEN;
+        track.order = order_count++;
+        track.counted = 0;
+        track.expirable_at = -1;
+        tracks.push_back(track);
+        if (!key_valid[packet.key]) begin
+            decide(track, KEY_NOT_LOADED, pkt_count, pkt_count + DECIDE_SLACK);
+            return null;
+        end
+        return track;
+    endfunction
+
+    function automatic void note_late(Track track);
+        if (track.counted >= TIMEOUT_MIN)
+            track.late = 1'b1;
+    endfunction
+
+    function automatic void check_complete(Track track);
+        int status;
+        if (track == null || track.state != OPEN)
+            return;
+        if (track.done_mask != 32'hffff_ffff || !track.guard_present)
+            return;
+        status = (track.altered || track.guard != track.data.crc) ? GUARD_MISMATCH : VERIFIED;
+        decide(track, status, pkt_count, pkt_count + ORDER_DISTANCE - 1);
+    endfunction
+
+    function automatic void accept_granule(Track track, int granule, Packet packet, int first_position);
+        if (track.done_mask[granule])
+            return;
+        track.done_mask[granule] = 1'b1;
+        for (int i = 0; i < 16; i++)
+            if (packet.payload[first_position + i] != track.data.cipher[16*granule + i])
+                track.altered = 1'b1;
+    endfunction
+
+    function automatic void merge_fragment(Track track, int granule, int low, int high, Packet packet, int first_position);
+        if (track.fragment_mask[granule] == 16'h0) begin
+            fragments_used++;
+            if (fragments_used > NUM_SLOTS)
+                fail("bench: stimulus needs more fragment entries than the block has");
+        end
+        for (int i = low; i < high; i++) begin
+            if (!track.fragment_mask[granule][i]) begin
+                track.fragment_mask[granule][i] = 1'b1;
+                track.fragment_bytes[granule][i] = packet.payload[first_position + i - low];
+            end
+        end
+        if (track.fragment_mask[granule] == 16'hffff) begin
+            track.fragment_mask[granule] = 16'h0;
+            fragments_used--;
+            if (!track.done_mask[granule]) begin
+                track.done_mask[granule] = 1'b1;
+                for (int i = 0; i < 16; i++)
+                    if (track.fragment_bytes[granule][i] != track.data.cipher[16*granule + i])
+                        track.altered = 1'b1;
+            end
+        end
+    endfunction
+
+    function automatic void release_fragments(Track track);
+        for (int g = 0; g < 32; g++)
+            if (track.fragment_mask[g] != 16'h0) begin
+                track.fragment_mask[g] = 16'h0;
+                fragments_used--;
+            end
+    endfunction
+
+    function automatic void model_data_beat(Packet packet, int beat);
+        int length = packet.payload.size();
+        int run_low = packet.offset;
+        int run_high = packet.offset + length;
+        int beat_low = packet.offset + 32 * beat;
+        int beat_high = beat_low + 32;
+        if (beat_high > run_high)
+            beat_high = run_high;
+
+        // Open sectors first touched by this beat
+        for (int s = beat_low / 512; s <= (beat_high - 1) / 512; s++) begin
+            if (!packet.resolved[s]) begin
+                packet.resolved[s] = 1'b1;
+                packet.sector[s] = resolve(packet, packet.lba + 64'(s));
+            end
+        end
+
+        // Apply granule pieces that end in this beat
+        for (int g = beat_low / 16; g <= (beat_high - 1) / 16; g++) begin
+            int piece_low = (16 * g > run_low) ? 16 * g : run_low;
+            int piece_high = (16 * g + 16 < run_high) ? 16 * g + 16 : run_high;
+            Track track = packet.sector[g / 32];
+            if (piece_high - 1 < beat_low || piece_high - 1 >= beat_high)
+                continue;
+            if (track == null || track.state != OPEN)
+                continue;
+            note_late(track);
+            if (piece_high - piece_low == 16)
+                accept_granule(track, g % 32, packet, piece_low - run_low);
+            else
+                merge_fragment(track, g % 32, piece_low - 16 * g, piece_high - 16 * g, packet, piece_low - run_low);
+        end
+
+        for (int s = beat_low / 512; s <= (beat_high - 1) / 512; s++)
+            check_complete(packet.sector[s]);
+    endfunction
+
+    function automatic void model_pi_beat(Packet packet, int beat);
+        int count = packet.payload.size() / 8;
+        for (int k = 4 * beat; k < 4 * beat + 4 && k < count; k++) begin
+            Track track = resolve(packet, packet.lba + 64'(k));
+            if (track == null)
+                continue;
+            note_late(track);
+            if (!track.guard_present) begin
+                track.guard_present = 1'b1;
+                track.guard = {packet.payload[8*k], packet.payload[8*k+1]};
+            end
+            check_complete(track);
+        end
+    endfunction
+
+    function automatic void model_key_load(Packet packet);
+        key_valid[packet.key] = 1'b1;
+        foreach (tracks[i])
+            if (tracks[i].state == OPEN && tracks[i].key == packet.key)
+                decide(tracks[i], KEY_RELOADED, pkt_count, pkt_count + DECIDE_SLACK);
+    endfunction
+
+    function automatic void model_beat(Packet packet, int beat);
+        if (packet.no_sop)
+            return;
+        case (packet.kind)
+            DATA: model_data_beat(packet, beat);
+            PI: model_pi_beat(packet, beat);
+            KEY_LOAD: if (beat == 0) model_key_load(packet);
+            default: ;
+        endcase
+    endfunction
+
+    // Count timers on one clk_pkt cycle
+    function automatic void model_timers(bit stalled);
+        bit overdue = 1'b0;
+        foreach (tracks[i]) begin
+            Track track = tracks[i];
+            if (track.state == OPEN) begin
+                if (!stalled)
+                    track.counted++;
+                if (track.counted == TIMEOUT_MIN)
+                    track.expirable_at = pkt_count;
+                if (track.counted >= TIMEOUT_MAX + DECIDE_SLACK) begin
+                    track.late = 1'b0;
+                    decide(track, TIMED_OUT, track.expirable_at, pkt_count);
+                end
+            end else if (!stalled && pkt_count > track.high) begin
+                overdue = 1'b1;
+            end
+        end
+
+        // Overdue records must keep coming while the link is free
+        release_wait = overdue ? release_wait + 1 : 0;
+        if (release_wait > RELEASE_SLACK) begin
+            fail($sformatf("%0d decided sectors not released, oldest %s", tracks.size(), tracks[0].id));
+            release_wait = -1000000;
+        end
+    endfunction
+
+    // Discard everything that a reset clears
+    function automatic void model_reset();
+        foreach (tracks[i])
+            release_fragments(tracks[i]);
+        tracks.delete();
+        history.delete();
+        for (int k = 0; k < 64; k++)
+            key_valid[k] = 1'b0;
+        fragments_used = 0;
+        record_track = null;
+        record_state = 0;
+        held_valid = 1'b0;
+        ingress_packet = null;
+        ingress_queue.delete();
+        s_axis_tvalid = 1'b0;
+    endfunction
+
+    // DMA records
+
+    function automatic void record_done(Track track, int status);
+        int index = -1;
+        foreach (tracks[i])
+            if (tracks[i] == track)
+                index = i;
+        if (index >= 0)
+            tracks.delete(index);
+        release_fragments(track);
+        history.push_back(track.id);
+        while (history.size() > NUM_SLOTS)
+            void'(history.pop_front());
+        if (!released_count.exists(track.id))
+            released_count[track.id] = 0;
+        released_count[track.id]++;
+        if (verbose)
+            $display("record %0d: %s status %0d at clk_pkt %0d", records, track.id, status, pkt_count);
+        record_ids.push_back(track.id);
+        record_status.push_back(status);
+        records++;
+        release_wait = 0;
+    endfunction
+
+    function automatic void dma_beat(logic first, logic last, logic [15:0] tag, logic [63:0] lba,
+                                     logic [2:0] status, logic [511:0] data);
+        if (record_state == 0) begin
+            Track found = null;
+            int effective;
+            if (!first) begin
+                fail($sformatf("DMA beat without dma_first (tag %h lba %h)", tag, lba));
+                return;
+            end
+
+            // Match the record to the oldest candidate of its identity
+            foreach (tracks[i]) begin
+                Track track = tracks[i];
+                if (track.tag == tag && track.lba == lba) begin
+                    if (found == null || track.order < found.order)
+                        found = track;
+                end
+            end
+            if (found == null) begin
+                fail($sformatf("unexpected DMA record tag %h lba %h status %0d", tag, lba, status));
+                record_state = (status == VERIFIED && !last) ? 2 : 0;
+                record_track = null;
+                record_beat = 1;
+                return;
+            end
+            effective = found.allowed;
+            if (found.state == OPEN)
+                effective = (found.counted >= TIMEOUT_MIN) ? (1 << TIMED_OUT) : 0;
+            if (status > 7 || !effective[status])
+                fail($sformatf("sector %s released with status %0d, expected mask %b (counted %0d)",
+                               found.id, status, effective[4:0], found.counted));
+
+            // Check the release order
+            if (found.state == DECIDED) begin
+                Track passed = null;
+                int count = 0;
+                foreach (tracks[i]) begin
+                    if (tracks[i] != found && tracks[i].state == DECIDED && tracks[i].high < found.low) begin
+                        count++;
+                        if (passed == null || tracks[i].low < passed.low)
+                            passed = tracks[i];
+                    end
+                end
+                if (passed != null)
+                    fail($sformatf("sector %s released ahead of %0d sectors decided at least %0d clk_pkt cycles earlier, oldest %s",
+                                   found.id, count, ORDER_DISTANCE, passed.id));
+            end
+            record_edges.push_back(core_edges);
+            record_track = found;
+            record_beat = 0;
+            record_state = (status == VERIFIED) ? 2 : 1;
+            held_tag = tag;
+        end
+
+        // Check one beat
+        if (record_state == 2) begin
+            if (first != (record_beat == 0) || last != (record_beat == 7))
+                fail($sformatf("verified record beat %0d has first %b last %b", record_beat, first, last));
+            if (status != VERIFIED)
+                fail($sformatf("status changed within a record: %0d", status));
+            if (record_track != null) begin
+                if (tag != record_track.tag || lba != record_track.lba)
+                    fail("tag or lba changed within a record");
+                for (int i = 0; i < 64; i++)
+                    if (data[8*i +: 8] != record_track.data.plain[64*record_beat + i]) begin
+                        fail($sformatf("sector %s beat %0d byte %0d: got %h expected %h", record_track.id,
+                                       record_beat, i, data[8*i +: 8], record_track.data.plain[64*record_beat + i]));
+                        break;
+                    end
+            end
+            record_beat++;
+            if (last || record_beat == 8) begin
+                if (record_track != null)
+                    record_done(record_track, VERIFIED);
+                record_state = 0;
+                record_track = null;
+            end
+        end else if (record_state == 1) begin
+            if (!first || !last)
+                fail($sformatf("error record with first %b last %b", first, last));
+            if (data != '0)
+                fail("error record with nonzero data");
+            if (record_track != null)
+                record_done(record_track, status);
+            record_state = 0;
+            record_track = null;
+        end
+    endfunction
+
+    // Clock, phase and sampling
+
+    // Count clk_core edges from the one that samples div_sync
+    always @(posedge clk_core) begin
+        core_edges++;
+        if (div_sync)
+            phase = 0;
+        else if (phase >= 0)
+            phase++;
+    end
+
+    // Sample outputs just before each edge and check where they change
+    always @(negedge clk_core) begin
+        bit tready_changed;
+        bit dma_changed;
+        tready_changed = (s_axis_tready !== sample_tready);
+        dma_changed = (dma_valid !== sample_valid) || (dma_data !== sample_data) || (dma_first !== sample_first)
+                      || (dma_last !== sample_last) || (dma_tag !== sample_tag) || (dma_lba !== sample_lba)
+                      || (dma_status !== sample_status);
+        if (phase > 0 && !paused && !test_mode) begin
+            if (tready_changed) begin
+                tready_changes++;
+                if (phase % 2 != 1)
+                    fail($sformatf("s_axis_tready changed at clk_core edge %0d after div_sync, not a clk_pkt edge", phase));
+            end
+            if (dma_changed) begin
+                dma_changes++;
+                if (phase % 4 != 1)
+                    fail($sformatf("dma outputs changed at clk_core edge %0d after div_sync, not a clk_dma edge", phase));
+            end
+            if (dma_valid && !sample_valid)
+                valid_rise_edge = core_edges;
+            if ((reset_low || $realtime < reset_rise + 2.0 * period_ns)
+                && $realtime >= reset_fall + 4.0 * RESET_OUTPUT_DMA_CYCLES * period_ns) begin
+                if (s_axis_tready !== 1'b0)
+                    fail("s_axis_tready high while a reset pin is low");
+                if (dma_valid !== 1'b0)
+                    fail("dma_valid high while a reset pin is low");
+            end
+            if ($isunknown({s_axis_tready, dma_valid}) && reset_applied)
+                fail("s_axis_tready or dma_valid unknown after reset");
+        end
+        sample_tready = s_axis_tready;
+        sample_valid = dma_valid;
+        sample_data = dma_data;
+        sample_first = dma_first;
+        sample_last = dma_last;
+        sample_tag = dma_tag;
+        sample_lba = dma_lba;
+        sample_status = dma_status;
+    end
+
+    // Ingress driver
+
+    function automatic int packet_beats(Packet packet);
+        if (packet.kind == KEY_LOAD)
+            return 1 + packet.extra_beats;
+        return (packet.payload.size() + 31) / 32;
+    endfunction
+
+    function automatic void drive_beat(Packet packet, int beat);
+        logic [255:0] data;
+        logic [31:0] keep;
+        logic [105:0] user;
+        int beats = packet_beats(packet);
+        int length = packet.payload.size();
+        for (int i = 0; i < 8; i++)
+            data[32*i +: 32] = random32();
+        keep = '0;
+        for (int i = 0; i < 32; i++) begin
+            if (32 * beat + i < length) begin
+                data[8*i +: 8] = packet.payload[32*beat + i];
+                keep[i] = 1'b1;
+            end
+        end
+        if (packet.kind == KEY_LOAD && beat == 0) begin
+            data = {packet.key2, packet.key1};
+            keep = random32();
+        end
+        user = {random32(), random32(), random32(), random32()};
+        if (beat == 0)
+            user = {packet.cmd, packet.tag, packet.lba, 9'(packet.offset), 6'(packet.key), 2'(packet.kind), !packet.no_sop};
+        else
+            user[0] = random32() % 2;
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata = data;
+        s_axis_tkeep = keep;
+        s_axis_tlast = (beat == beats - 1);
+        s_axis_tuser = user;
+    endfunction
+
+    function automatic void ingress_cycle(bit tready_before);
+        if (s_axis_tvalid && tready_before)
+            beats_accepted++;
+        else if (s_axis_tvalid)
+            beats_held++;
+        else
+            beats_idle++;
+
+        // Take an accepted beat into the model
+        if (s_axis_tvalid && tready_before && ingress_packet != null) begin
+            model_beat(ingress_packet, ingress_beat);
+            ingress_beat++;
+            if (ingress_beat == packet_beats(ingress_packet)) begin
+                ingress_packet.done = 1'b1;
+                ingress_packet.accepted_edge = core_edges;
+                ingress_packet.accepted_pkt = pkt_count;
+                ingress_packet = null;
+            end
+            s_axis_tvalid = 1'b0;
+        end
+
+        // Hold an offered beat
+        if (s_axis_tvalid)
+            return;
+
+        // Start the next packet after its gap
+        if (ingress_packet == null) begin
+            if (reset_low || ingress_queue.size() == 0)
+                return;
+            if (ingress_gap < ingress_queue[0].gap) begin
+                ingress_gap++;
+                return;
+            end
+            ingress_gap = 0;
+            ingress_packet = ingress_queue.pop_front();
+            ingress_beat = 0;
+            ingress_packet.presented = pkt_count;
+            ingress_packet.sector = new[(ingress_packet.offset + ingress_packet.payload.size()) / 512 + 1];
+            ingress_packet.resolved = new[(ingress_packet.offset + ingress_packet.payload.size()) / 512 + 1];
+        end
+
+        // Offer a beat or an idle cycle
+        if (idle_percent > 0 && random_range(1, 100) <= idle_percent)
+            return;
+        drive_beat(ingress_packet, ingress_beat);
+    endfunction
+
+    // DMA receiver
+
+    function automatic void dma_cycle(bit ready_before);
+        // Hold rule
+        if (held_valid && !reset_low) begin
+            if (!sample_valid || sample_data !== held_data || sample_tag !== held_tag || sample_lba !== held_lba
+                || sample_status !== held_status || sample_first !== held_first || sample_last !== held_last)
+                fail("dma outputs changed while dma_valid waited for dma_ready");
+        end
+        held_valid = sample_valid && !ready_before;
+        held_data = sample_data;
+        held_tag = sample_tag;
+        held_lba = sample_lba;
+        held_status = sample_status;
+        held_first = sample_first;
+        held_last = sample_last;
+
+        // Accepted beat
+        if (sample_valid && ready_before)
+            dma_beat(sample_first, sample_last, sample_tag, sample_lba, sample_status, sample_data);
+
+        // Next ready
+        if (dma_hold_low)
+            dma_ready = 1'b0;
+        else
+            dma_ready = (random_range(1, 100) <= dma_ready_percent);
+    endfunction
+
+    // One process for every edge keeps the model's order fixed
+    initial begin : edge_loop
+        forever begin
+            bit ready_before;
+            bit tready_before;
+            @(posedge clk_core);
+            #(DRIVE_DELAY);
+            if (phase <= 0 || paused)
+                continue;
+            ready_before = dma_ready;
+            tready_before = sample_tready;
+            if (reset_low && !reset_applied && $realtime >= reset_fall + 4.0 * RESET_OUTPUT_DMA_CYCLES * period_ns) begin
+                model_reset();
+                reset_applied = 1'b1;
+            end
+            if (phase % 4 == 1) begin
+                dma_cycle(ready_before);
+            end
+            if (phase % 2 == 1) begin
+                pkt_count++;
+                model_timers(sample_valid && !ready_before);
+                ingress_cycle(tready_before);
+            end
+        end
+    end
+
+    // Sequencing helpers
+
+    task automatic wait_core(int cycles);
+        repeat (cycles) @(posedge clk_core);
+        #(DRIVE_DELAY);
+    endtask
+
+    task automatic wait_pkt(int cycles);
+        longint target = pkt_count + cycles;
+        while (pkt_count < target)
+            @(posedge clk_core);
+        #(DRIVE_DELAY);
+    endtask
+
+    function automatic bit ingress_idle();
+        return ingress_queue.size() == 0 && ingress_packet == null && !s_axis_tvalid;
+    endfunction
+
+    task automatic wait_ingress(int limit = 200000);
+        longint start = pkt_count;
+        while (!ingress_idle()) begin
+            @(posedge clk_core);
+            if (pkt_count - start > limit) begin
+                fail("ingress did not accept its packets in time");
+                break;
+            end
+        end
+        wait_pkt(1);
+    endtask
+
+    // Wait until every modelled sector has its record
+    task automatic wait_records(int limit = 20000);
+        longint start = pkt_count;
+        wait_ingress(limit);
+        while (tracks.size() != 0 || record_state != 0) begin
+            @(posedge clk_core);
+            if (pkt_count - start > limit) begin
+                fail($sformatf("%0d sectors still without a record, first %s", tracks.size(),
+                               (tracks.size() > 0) ? tracks[0].id : "-"));
+                break;
+            end
+        end
+        wait_pkt(2);
+    endtask
+
+    task automatic wait_released(string id, int limit = 20000);
+        longint start = pkt_count;
+        while (!released_count.exists(id)) begin
+            @(posedge clk_core);
+            if (pkt_count - start > limit) begin
+                fail($sformatf("sector %s not released", id));
+                break;
+            end
+        end
+    endtask
+
+    task automatic wait_accepted(Packet packet, int limit = 20000);
+        longint start = pkt_count;
+        while (!packet.done) begin
+            @(posedge clk_core);
+            if (pkt_count - start > limit) begin
+                fail($sformatf("packet %s not accepted", packet.label));
+                break;
+            end
+        end
+    endtask
+
+    // Hold the chosen pins low for a number of clk_core cycles
+    task automatic pulse_reset(bit core, bit pkt, bit dma, int cycles);
+        @(posedge clk_core);
+        #(DRIVE_DELAY);
+        reset_fall = $realtime;
+        reset_low = 1'b1;
+        reset_applied = 1'b0;
+        rst_core_n = !core;
+        rst_pkt_n = !pkt;
+        rst_dma_n = !dma;
+        repeat (cycles) @(posedge clk_core);
+        #(DRIVE_DELAY);
+        if (!reset_applied) begin
+            model_reset();
+            reset_applied = 1'b1;
+        end
+        rst_core_n = 1'b1;
+        rst_pkt_n = 1'b1;
+        rst_dma_n = 1'b1;
+        reset_low = 1'b0;
+        reset_rise = $realtime;
+    endtask
+
+    // Pulse div_sync so that it is sampled at an edge of the given index modulo 4
+    task automatic pulse_div_sync(int edge_mod);
+        do
+            @(posedge clk_core);
+        while (phase >= 0 && ((phase + 1) % 4) != edge_mod);
+        #(DRIVE_DELAY);
+        div_sync = 1'b1;
+        @(posedge clk_core);
+        #(DRIVE_DELAY);
+        div_sync = 1'b0;
+    endtask
+
+    function automatic void load_key(int index, int gap = 0);
+        send(key_packet(index), gap);
+    endfunction
+
+    // Open sectors with their PI only
+    function automatic void open_fillers(int count, int key);
+        for (int i = 0; i < count; i++) begin
+            SectorData sector = make_sector(new_tag(), 8'(random32()), new_lba(), key);
+            filler_sectors.push_back(sector);
+            send(pi_packet(sector.tag, sector.cmd, key, sector.lba, 1));
+        end
+    endfunction
+
+    // Send the first 31 granules of fillers in order, as lane load that frees no slot
+    function automatic void send_burst(int granules);
+        while (granules > 0) begin
+            int count = 31 - burst_granule;
+            if (count > granules)
+                count = granules;
+            send_granules(filler_sectors[burst_filler], burst_granule, count);
+            granules -= count;
+            burst_granule += count;
+            if (burst_granule == 31) begin
+                burst_filler++;
+                burst_granule = 0;
+            end
+        end
+    endfunction
+
+    function automatic void complete_fillers();
+        for (int f = 0; f < filler_sectors.size(); f++) begin
+            if (f < burst_filler)
+                send_granules(filler_sectors[f], 31, 1);
+            else if (f == burst_filler)
+                send_granules(filler_sectors[f], burst_granule, 32 - burst_granule);
+            else
+                send_granules(filler_sectors[f], 0, 32);
+        end
+        filler_sectors.delete();
+        burst_filler = 0;
+        burst_granule = 0;
+    endfunction
+
+    function automatic void send_granules(SectorData sector, int first, int count, int gap = 0);
+        send(data_packet(sector.tag, sector.cmd, sector.key, sector.lba, 16 * first, 16 * count), gap);
+    endfunction
+
+    function automatic int count_status(int status);
+        int count = 0;
+        foreach (record_status[i])
+            if (record_status[i] == status)
+                count++;
+        return count;
+    endfunction
+
+    function automatic string sector_id(SectorData sector);
+        return identity(sector.tag, sector.cmd, sector.lba);
+    endfunction
+
+    function automatic int releases_of(SectorData sector);
+        string id = sector_id(sector);
+        return released_count.exists(id) ? released_count[id] : 0;
+    endfunction
+
+    function automatic int status_of(SectorData sector);
+        string id = sector_id(sector);
+        int status = -1;
+        foreach (record_ids[i])
+            if (record_ids[i] == id)
+                status = record_status[i];
+        return status;
+    endfunction
+
+    // Runs
+
+    // Sustained traffic from interleaved commands
+    task automatic run_workload();
+        Command active [$];
+        int planned = random_range(40, 52);
+        int opened = 0;
+        int first_index;
+        int last_index;
+        real cycles;
+
+        for (int k = 0; k < 4; k++)
+            load_key(k);
+        wait_ingress();
+
+        while (opened < planned || active.size() != 0) begin
+            int pick;
+            Command command;
+
+            // Keep six commands open
+            while (active.size() < 6 && opened < planned) begin
+                int sectors = random_range(1, 6);
+                if (sectors > planned - opened)
+                    sectors = planned - opened;
+                active.push_back(new_command(random_range(0, 3), sectors));
+                opened += sectors;
+            end
+
+            // Next packet from a random command
+            pick = random_range(0, active.size() - 1);
+            command = active[pick];
+            if (command.sectors <= 2 && command.sent % 512 == 0)
+                command_packet(command, 512, random32() % 2);
+            else
+                command_packet(command, random_range(96, 1400), random32() % 2,
+                               (random32() % 4 == 0) ? random_range(1, 40) : 0);
+            if (command_done(command))
+                active.delete(pick);
+            while (ingress_queue.size() > 8)
+                wait_pkt(1);
+        end
+        wait_records();
+
+        // Steady state from the first quarter to the last eighth
+        first_index = records / 4;
+        last_index = records - 1 - records / 8;
+        if (records < 16 || last_index <= first_index) begin
+            fail("workload released too few sectors to measure");
+        end else begin
+            cycles = real'(record_edges[last_index] - record_edges[first_index]) / real'(last_index - first_index);
+            $display("workload: %0d sectors released, records %0d to %0d measured", records, first_index, last_index);
+            $display("workload: ingress beats accepted %0d, held by s_axis_tready %0d, idle %0d clk_pkt cycles",
+                     beats_accepted, beats_held, beats_idle);
+            $display("FIGURE sector_cycles %0.1f", cycles);
+        end
+    endtask
+
+    // One sector on an idle block
+    task automatic run_latency();
+        SectorData sector;
+        Packet data;
+        longint accept_edge;
+        longint valid_edge;
+        int core_cycles;
+        int dma_cycles;
+
+        load_key(0);
+        wait_ingress();
+        wait_pkt(200);
+        sector = make_sector(new_tag(), 8'h01, new_lba(), 0);
+        send(pi_packet(sector.tag, sector.cmd, 0, sector.lba, 1));
+        wait_ingress();
+        wait_pkt(100);
+        data = data_packet(sector.tag, sector.cmd, 0, sector.lba, 0, 480);
+        send(data);
+        wait_accepted(data);
+        wait_pkt(200);
+
+        // send the last granule alone, so that it retires a fixed time after its accept
+        data = data_packet(sector.tag, sector.cmd, 0, sector.lba, 480, 32);
+        valid_rise_edge = -1;
+        send(data);
+        wait_accepted(data);
+        accept_edge = data.accepted_edge;
+        wait_records();
+        valid_edge = valid_rise_edge;
+        if (valid_edge < 0 || status_of(sector) != VERIFIED) begin
+            fail("latency sector was not released verified");
+        end else begin
+            core_cycles = int'(valid_edge - accept_edge) - INGRESS_TO_RETIRE;
+            dma_cycles = (core_cycles + 3) / 4;
+            $display("latency: accept at edge %0d, dma_valid from edge %0d, INGRESS_TO_RETIRE %0d",
+                     accept_edge, valid_edge, INGRESS_TO_RETIRE);
+            $display("FIGURE release_latency %0d", dma_cycles);
+        end
+    endtask
+
+    // Retransmissions and overlapping bytes
+    task automatic run_overlap();
+        SectorData a;
+        SectorData b;
+        SectorData x;
+        SectorData y;
+
+        load_key(0);
+        load_key(1);
+        wait_ingress();
+
+        // Duplicates that meet in one cycle or in the update pipeline
+        $display("overlap: back-to-back copies");
+        a = make_sector(new_tag(), 8'h10, new_lba(), 0);
+        send(pi_packet(a.tag, a.cmd, 0, a.lba, 1));
+        send(data_packet(a.tag, a.cmd, 0, a.lba, 0, 512));
+        send(data_packet(a.tag, a.cmd, 0, a.lba, 0, 512));
+        wait_records();
+        b = make_sector(new_tag(), 8'h11, new_lba(), 0);
+        send(pi_packet(b.tag, b.cmd, 0, b.lba, 1));
+        send(data_packet(b.tag, b.cmd, 0, b.lba, 0, 256));
+        for (int i = 0; i < 6; i++)
+            send_granules(b, 16, 1);
+        send(data_packet(b.tag, b.cmd, 0, b.lba, 256, 256));
+        send(data_packet(b.tag, b.cmd, 0, b.lba, 250, 262));
+        wait_records();
+        if (releases_of(a) != 1 || releases_of(b) != 1)
+            fail("overlap: duplicate copies gave other than one record");
+
+        // Stale copies that retire after their slot is reused
+        $display("overlap: retransmission after slot reuse");
+        open_fillers(31, 1);
+        wait_ingress();
+        for (int variant = 0; variant < 12; variant++) begin
+            a = make_sector(new_tag(), 8'h20, new_lba(), 0);
+            b = make_sector(new_tag(), 8'h21, new_lba(), 0);
+
+            // Sector A complete but for its guard
+            send(data_packet(a.tag, a.cmd, 0, a.lba, 0, 512));
+            wait_ingress();
+            wait_pkt(60);
+
+            // Load the lanes, then copies of A, then A's guard frees its slot to B (a wrong guard frees it sooner)
+            send_burst(8 * (variant / 2));
+            send_granules(a, 24, 8);
+            send_granules(a, 31, 1);
+            send(pi_packet(a.tag, a.cmd, 0, a.lba, 1, (variant % 2 == 1) ? 0 : -1));
+            send(pi_packet(b.tag, b.cmd, 0, b.lba, 1));
+            send_granules(b, 0, 24);
+            send_granules(b, 24, 8, 40);
+            wait_ingress();
+            wait_released(sector_id(b));
+            if (status_of(b) != VERIFIED)
+                fail($sformatf("overlap: sector on a reused slot not verified (variant %0d)", variant));
+        end
+        complete_fillers();
+        wait_records();
+
+        // Full copy just after release, then after the history window
+        $display("overlap: copy after release and after the history window");
+        x = send_sector(0);
+        wait_records();
+        send(pi_packet(x.tag, x.cmd, 0, x.lba, 1));
+        send(data_packet(x.tag, x.cmd, 0, x.lba, 0, 512));
+        wait_records();
+        if (releases_of(x) != 1)
+            fail("overlap: a copy just after release gave a second record");
+        for (int i = 0; i < NUM_SLOTS + 2; i++) begin
+            void'(send_sector(0));
+            if (i % 8 == 7)
+                wait_records();
+        end
+        wait_records();
+        send(pi_packet(x.tag, x.cmd, 0, x.lba, 1));
+        send(data_packet(x.tag, x.cmd, 0, x.lba, 0, 512));
+        wait_records();
+        if (releases_of(x) != 2)
+            fail("overlap: a copy after the history window did not give a new record");
+
+        // Overlapping bytes of partial granules merge with the first copy kept
+        $display("overlap: fragment merges");
+        y = make_sector(new_tag(), 8'h30, new_lba(), 0);
+        send(pi_packet(y.tag, y.cmd, 0, y.lba, 1));
+        send(data_packet(y.tag, y.cmd, 0, y.lba, 0, 200));
+        send(data_packet(y.tag, y.cmd, 0, y.lba, 195, 110, 195, 200));
+        send(data_packet(y.tag, y.cmd, 0, y.lba, 100, 200));
+        send(data_packet(y.tag, y.cmd, 0, y.lba, 305, 207));
+        wait_records();
+        if (status_of(y) != VERIFIED)
+            fail("overlap: merged sector not verified");
+    endtask
+
+    // PI before and after data, and a stream that breaks the interface rule
+    task automatic run_pi_order();
+        Command active [$];
+        Command long_command;
+        int statuses [33];
+        int first_verified = 33;
+        int built = 0;
+
+        load_key(0);
+        load_key(1);
+        wait_ingress();
+
+        $display("pi_order: PI before and after at full load");
+        while (built < 12 || active.size() != 0) begin
+            int pick;
+            while (active.size() < 4 && built < 12) begin
+                active.push_back(new_command(built % 2, 3));
+                built += 3;
+            end
+            pick = random_range(0, active.size() - 1);
+            command_packet(active[pick], random_range(300, 900), (pick % 2) == 0);
+            if (command_done(active[pick]))
+                active.delete(pick);
+        end
+        wait_records();
+
+        $display("pi_order: 33 sectors with trailing PI");
+        long_command = new_command(0, 33);
+        for (int p = 0; p < 33; p++)
+            send(data_packet(long_command.tag, long_command.cmd, 0, long_command.lba, 512 * p, 512));
+        send(pi_packet(long_command.tag, long_command.cmd, 0, long_command.lba, 33));
+        wait_records(TIMEOUT_MAX + 4000);
+
+        // Expiry goes oldest first, the rest are verified
+        for (int s = 0; s < 33; s++) begin
+            string id = identity(long_command.tag, long_command.cmd, long_command.lba + 64'(s));
+            statuses[s] = -1;
+            foreach (record_ids[i])
+                if (record_ids[i] == id)
+                    statuses[s] = record_status[i];
+        end
+        if (statuses[0] != TIMED_OUT)
+            fail("pi_order: sector 0 of the 33 did not time out");
+        if (statuses[32] != VERIFIED)
+            fail("pi_order: sector 32 of the 33 not verified");
+        for (int s = 0; s < 33; s++) begin
+            if (statuses[s] == VERIFIED && first_verified == 33)
+                first_verified = s;
+            if (statuses[s] == TIMED_OUT && first_verified < s)
+                fail($sformatf("pi_order: sector %0d timed out after sector %0d was verified", s, first_verified));
+        end
+        $display("pi_order: %0d sectors timed out, %0d verified", first_verified, 33 - first_verified);
+    endtask
+
+    // DMA backpressure longer than the timeout
+    task automatic run_dma_stall();
+        SectorData sectors [$];
+        SectorData waiting;
+        SectorData open_sector;
+        longint stall_start;
+        int previous = -1;
+
+        load_key(0);
+        wait_ingress();
+
+        $display("dma_stall: 32 ready sectors while dma_ready is low");
+        dma_hold_low = 1'b1;
+        for (int i = 0; i < NUM_SLOTS; i++)
+            sectors.push_back(send_sector(0, 1, (i == 0) ? 0 : ORDER_DISTANCE));
+        while (!sample_valid)
+            wait_pkt(1);
+        stall_start = pkt_count;
+        waiting = send_sector(0);
+        while (pkt_count - stall_start < TIMEOUT_MAX + 300)
+            wait_pkt(16);
+        if (waiting != null && releases_of(waiting) != 0)
+            fail("dma_stall: a 33rd sector was released during the stall");
+        dma_hold_low = 1'b0;
+        dma_ready_percent = 100;
+        wait_records();
+        foreach (sectors[i]) begin
+            int position = -1;
+            foreach (record_ids[r])
+                if (record_ids[r] == sector_id(sectors[i]))
+                    position = r;
+            if (status_of(sectors[i]) != VERIFIED)
+                fail($sformatf("dma_stall: sector %0d not verified", i));
+            if (position <= previous)
+                fail($sformatf("dma_stall: sector %0d released out of order", i));
+            previous = position;
+        end
+
+        $display("dma_stall: open sector with bytes waiting at ingress");
+        sectors.delete();
+        dma_hold_low = 1'b1;
+        for (int i = 0; i < NUM_SLOTS - 1; i++)
+            sectors.push_back(send_sector(0));
+        open_sector = make_sector(new_tag(), 8'h40, new_lba(), 0);
+        send(pi_packet(open_sector.tag, open_sector.cmd, 0, open_sector.lba, 1));
+        send_granules(open_sector, 0, 16);
+        wait_ingress();
+        while (!sample_valid)
+            wait_pkt(1);
+        stall_start = pkt_count;
+        waiting = send_sector(0);
+        send_granules(open_sector, 16, 16);
+        while (pkt_count - stall_start < TIMEOUT_MAX + 300)
+            wait_pkt(16);
+        dma_hold_low = 1'b0;
+        dma_ready_percent = 70;
+        wait_records();
+        if (status_of(open_sector) != VERIFIED)
+            fail("dma_stall: an open sector timed out while the link was stalled");
+    endtask
+
+    // Divider restarts at every phase
+    task automatic run_div_phase();
+        for (int variant = 0; variant < 5; variant++) begin
+            int tready_before;
+            int dma_before;
+            if (variant == 4) begin
+                $display("div_phase: scan shift, then back to functional");
+                paused = 1'b1;
+                dma_ready = 1'b0;
+                s_axis_tvalid = 1'b0;
+                wait_core(4);
+                test_mode = 1'b1;
+                scan_en = 1'b1;
+                for (int i = 0; i < 40; i++) begin
+                    scan_in = 20'(random32());
+                    wait_core(1);
+                end
+                scan_en = 1'b0;
+                scan_in = '0;
+                test_mode = 1'b0;
+                wait_core(4);
+            end else begin
+                $display("div_phase: div_sync sampled at an edge of index %0d modulo 4", variant);
+            end
+
+            // Restart the dividers inside a reset
+            fork
+                pulse_reset(1'b1, 1'b1, 1'b1, RESET_CYCLES + 8);
+                begin
+                    wait_core(3);
+                    pulse_div_sync(variant % 4);
+                    paused = 1'b0;
+                end
+            join
+            tready_before = tready_changes;
+            dma_before = dma_changes;
+            idle_percent = 10 * variant;
+            load_key(0);
+            void'(send_sector(0));
+            void'(send_sector(0, 0));
+            dma_ready_percent = 60;
+            wait_records();
+            if (tready_changes - tready_before < 2 || dma_changes - dma_before < 4)
+                fail($sformatf("div_phase: too few port changes to judge the clock phase (%0d, %0d)",
+                               tready_changes - tready_before, dma_changes - dma_before));
+        end
+    endtask
+
+    // Unaligned 1,400-byte packets from 32 interleaved commands
+    task automatic run_fragments();
+        Command waiting [$];
+        Command active [$];
+
+        for (int k = 0; k < 4; k++)
+            load_key(k);
+        wait_ingress();
+        for (int c = 0; c < 32; c++)
+            waiting.push_back(new_command(c % 4, 6));
+
+        // At most 28 commands hold a parked partial at once
+        while (waiting.size() != 0 || active.size() != 0) begin
+            while (active.size() < 28 && waiting.size() != 0)
+                active.push_back(waiting.pop_front());
+            for (int i = 0; i < active.size(); i++) begin
+                Command command = active[i];
+                int overlap = (command.sent % 16 > 1 && random32() % 2 == 0) ? random_range(1, command.sent % 16 - 1) : 0;
+                command_packet(command, 1400 + overlap, 1'b1, overlap, 1'b1);
+            end
+            for (int i = active.size() - 1; i >= 0; i--)
+                if (command_done(active[i]))
+                    active.delete(i);
+            while (ingress_queue.size() > 16)
+                wait_pkt(4);
+        end
+        wait_records();
+        if (count_status(VERIFIED) != 32 * 6)
+            fail($sformatf("fragments: %0d of %0d sectors verified", count_status(VERIFIED), 32 * 6));
+    endtask
+
+    // Key loads against open, queued and prefetched work
+    task automatic run_keys();
+        SectorData sector;
+        SectorData backlog [$];
+        SectorData next_sector;
+        Command first_command;
+        Command second_command;
+        Packet load;
+
+        load_key(0);
+        load_key(3);
+        load_key(5);
+        load_key(6);
+        wait_ingress();
+
+        $display("keys: key not loaded");
+        sector = make_sector(new_tag(), 8'h50, new_lba(), 9);
+        send(data_packet(sector.tag, sector.cmd, 9, sector.lba, 0, 512));
+        send(pi_packet(sector.tag, sector.cmd, 9, sector.lba, 1));
+        next_sector = make_sector(new_tag(), 8'h51, new_lba(), 10);
+        send(pi_packet(next_sector.tag, next_sector.cmd, 10, next_sector.lba, 1));
+        send(data_packet(next_sector.tag, next_sector.cmd, 10, next_sector.lba, 0, 512));
+        wait_records();
+        if (status_of(sector) != KEY_NOT_LOADED || status_of(next_sector) != KEY_NOT_LOADED)
+            fail("keys: sectors under an unloaded key not given status 2");
+
+        $display("keys: reload between commands with consecutive LBAs");
+        first_command = new_command(3, 4);
+        command_packet(first_command, 2048, 1'b1);
+        wait_records();
+        load_key(3);
+        second_command = new_command(3, 2);
+        second_command.lba = first_command.lba + 64'd4;
+        for (int s = 0; s < 2; s++)
+            void'(make_sector(second_command.tag, second_command.cmd, second_command.lba + 64'(s), 3));
+        command_packet(second_command, 1024, 1'b1);
+        wait_records();
+        if (count_status(VERIFIED) != 6)
+            fail("keys: commands around a key reload not all verified");
+
+        $display("keys: reload while a sector is open");
+        sector = make_sector(new_tag(), 8'h52, new_lba(), 6);
+        send(pi_packet(sector.tag, sector.cmd, 6, sector.lba, 1));
+        send(data_packet(sector.tag, sector.cmd, 6, sector.lba, 0, 300));
+        load_key(6);
+        send(data_packet(sector.tag, sector.cmd, 6, sector.lba, 300, 212));
+        wait_records();
+        if (status_of(sector) != KEY_RELOADED)
+            fail("keys: open sector not given status 3 at a key reload");
+
+        $display("keys: reload while complete sectors have queued granules");
+        for (int i = 0; i < 3; i++)
+            backlog.push_back(send_sector(0));
+        sector = send_sector(5);
+        load = key_packet(5, 1);
+        send(load);
+        next_sector = send_sector(5);
+        wait_records();
+        if (status_of(sector) != VERIFIED)
+            fail("keys: a complete sector lost its key to a reload");
+        if (status_of(next_sector) != VERIFIED)
+            fail("keys: a sector after the reload not verified under the new key");
+
+        $display("keys: reload while granules of an open sector are in flight");
+        open_fillers(NUM_SLOTS - 1, 0);
+        wait_ingress();
+        sector = make_sector(new_tag(), 8'h53, new_lba(), 5);
+        send(pi_packet(sector.tag, sector.cmd, 5, sector.lba, 1));
+        send_burst(62);
+        send_granules(sector, 0, 31);
+        load_key(5);
+        next_sector = make_sector(new_tag(), 8'h54, new_lba(), 5);
+        send(pi_packet(next_sector.tag, next_sector.cmd, 5, next_sector.lba, 1));
+        send_granules(next_sector, 0, 31);
+        send_granules(next_sector, 31, 1, 30);
+        wait_released(sector_id(next_sector));
+        if (status_of(sector) != KEY_RELOADED)
+            fail("keys: open sector with queued granules not given status 3");
+        if (status_of(next_sector) != VERIFIED)
+            fail("keys: sector on the freed slot not verified");
+        complete_fillers();
+        wait_records();
+
+        $display("keys: reload, then a copy of a complete sector in flight");
+        sector = send_sector(6);
+        load_key(6);
+        send_granules(sector, 0, 32);
+        wait_records();
+        if (status_of(sector) != VERIFIED || releases_of(sector) != 1)
+            fail("keys: a copy of a complete sector after a reload changed its record");
+    endtask
+
+    // Tag reuse and retransmissions while every slot is busy
+    task automatic run_reuse();
+        SectorData first;
+        SectorData second;
+        SectorData third;
+        SectorData open_sector;
+        SectorData released;
+        Packet copy;
+        int first_record;
+
+        load_key(0);
+        wait_ingress();
+
+        $display("reuse: tag and LBA reused with a new cmd");
+        first = send_sector(0);
+        wait_records();
+        second = make_sector(first.tag, first.cmd + 8'd1, first.lba, 0);
+        send(pi_packet(second.tag, second.cmd, 0, second.lba, 1));
+        send(data_packet(second.tag, second.cmd, 0, second.lba, 0, 512));
+        wait_records();
+        third = make_sector(first.tag, first.cmd + 8'd2, first.lba, 0);
+        send(pi_packet(third.tag, third.cmd, 0, third.lba, 1));
+        send(data_packet(third.tag, third.cmd, 0, third.lba, 0, 512));
+        wait_records();
+        if (status_of(second) != VERIFIED || status_of(third) != VERIFIED)
+            fail("reuse: a reused tag and LBA with a new cmd not released");
+
+        $display("reuse: retransmissions while every slot is busy");
+        released = send_sector(0);
+        wait_records();
+        open_fillers(NUM_SLOTS - 2, 0);
+        open_sector = make_sector(new_tag(), 8'h60, new_lba(), 0);
+        send(pi_packet(open_sector.tag, open_sector.cmd, 0, open_sector.lba, 1));
+        send(data_packet(open_sector.tag, open_sector.cmd, 0, open_sector.lba, 0, 256));
+        first = send_sector(0);
+        wait_released(sector_id(first));
+        second = make_sector(new_tag(), 8'h61, new_lba(), 0);
+        send(pi_packet(second.tag, second.cmd, 0, second.lba, 1));
+        send(data_packet(second.tag, second.cmd, 0, second.lba, 0, 100));
+        wait_ingress();
+
+        // Every slot is busy now
+        copy = data_packet(first.tag, first.cmd, 0, first.lba, 0, 512);
+        send(copy);
+        wait_accepted(copy, PROMPT_ACCEPT + 16);
+        if (copy.accepted_pkt - copy.presented > PROMPT_ACCEPT)
+            fail("reuse: a copy of a released sector stalled ingress");
+        copy = data_packet(released.tag, released.cmd, 0, released.lba, 0, 512);
+        send(copy);
+        wait_accepted(copy, PROMPT_ACCEPT + 16);
+        if (copy.accepted_pkt - copy.presented > PROMPT_ACCEPT)
+            fail("reuse: a copy of an older released sector stalled ingress");
+        copy = data_packet(open_sector.tag, open_sector.cmd, 0, open_sector.lba, 128, 200);
+        send(copy);
+        wait_accepted(copy, PROMPT_ACCEPT + 16);
+        if (copy.accepted_pkt - copy.presented > PROMPT_ACCEPT)
+            fail("reuse: a copy into an open sector stalled ingress");
+        send(data_packet(open_sector.tag, open_sector.cmd, 0, open_sector.lba, 256, 256));
+        send(data_packet(second.tag, second.cmd, 0, second.lba, 100, 412));
+        complete_fillers();
+        wait_records();
+        if (releases_of(first) != 1 || releases_of(released) != 1)
+            fail("reuse: a retransmission gave a second record");
+
+        $display("reuse: fastest slot reuse under an unloaded key");
+        wait_records();
+        first_record = records;
+        load_key(2);
+        open_fillers(NUM_SLOTS - 1, 0);
+        wait_ingress();
+        first = make_sector(new_tag(), 8'h62, new_lba(), 2);
+        send(pi_packet(first.tag, first.cmd, 2, first.lba, 1));
+        send_burst(31);
+        send_granules(first, 0, 31);
+        load_key(2);
+        for (int i = 0; i < 6; i++) begin
+            SectorData unkeyed = make_sector(new_tag(), 8'h63, new_lba(), 9);
+            send(pi_packet(unkeyed.tag, unkeyed.cmd, 9, unkeyed.lba, 1));
+        end
+        second = make_sector(new_tag(), 8'h64, new_lba(), 2);
+        send(pi_packet(second.tag, second.cmd, 2, second.lba, 1));
+        send_granules(second, 0, 32);
+        wait_released(sector_id(second));
+        if (status_of(first) != KEY_RELOADED || status_of(second) != VERIFIED)
+            fail("reuse: a stale granule reached a sector after fast slot reuse");
+
+        // Records through the one free slot are at least one reallocation apart
+        for (int r = first_record + 1; r < records; r++)
+            if (record_status[r] == KEY_NOT_LOADED && record_status[r - 1] == KEY_NOT_LOADED
+                && record_edges[r] - record_edges[r - 1] < 2 * REALLOCATE_PKT)
+                fail($sformatf("reuse: a slot was reused %0d clk_core cycles after the previous record",
+                               record_edges[r] - record_edges[r - 1]));
+        complete_fillers();
+        wait_records();
+    endtask
+
+    // Reset pins alone and together
+    task automatic reset_case(bit core, bit pkt, bit dma, int offset, bit data_first, string what);
+        SectorData stale;
+        SectorData fresh;
+        int length = RESET_CYCLES + ((offset >= 0) ? 0 : random_range(0, 6));
+
+        $display("resets: %s", what);
+
+        // Traffic in flight
+        for (int i = 0; i < 3; i++)
+            void'(send_sector(i % 2, i % 2));
+        stale = make_sector(new_tag(), 8'h70, new_lba(), 0);
+        send(data_packet(stale.tag, stale.cmd, 0, stale.lba, 0, 300));
+        if (offset >= 0) begin
+            while (record_state != 2)
+                @(posedge clk_core);
+            while (phase % 4 != 1)
+                @(posedge clk_core);
+            repeat (offset) @(posedge clk_core);
+        end else begin
+            wait_pkt(random_range(20, 120));
+        end
+
+        // Some resets meet a record that waits for dma_ready
+        dma_hold_low = (offset >= 0) ? (offset % 2 == 1) : (core && pkt && dma);
+        pulse_reset(core, pkt, dma, length);
+        dma_hold_low = 1'b0;
+
+        // First access right after the reset ends
+        if (data_first) begin
+            stale = make_sector(new_tag(), 8'h71, new_lba(), 0);
+            send(data_packet(stale.tag, stale.cmd, 0, stale.lba, 0, 512));
+            send(pi_packet(stale.tag, stale.cmd, 0, stale.lba, 1));
+            load_key(0);
+            load_key(1);
+        end else begin
+            load_key(0);
+            stale = make_sector(new_tag(), 8'h71, new_lba(), 1);
+            send(data_packet(stale.tag, stale.cmd, 1, stale.lba, 0, 512));
+            send(pi_packet(stale.tag, stale.cmd, 1, stale.lba, 1));
+            load_key(1);
+        end
+        fresh = send_sector(0);
+        void'(send_sector(1, 0));
+        wait_records();
+        if (status_of(stale) != KEY_NOT_LOADED)
+            fail($sformatf("resets: %s: key valid flag survived the reset", what));
+        if (status_of(fresh) != VERIFIED)
+            fail($sformatf("resets: %s: traffic after the reset not verified", what));
+    endtask
+
+    task automatic run_resets();
+        load_key(0);
+        load_key(1);
+        wait_ingress();
+        dma_ready_percent = 80;
+        idle_percent = 20;
+        reset_case(1, 0, 0, -1, 1, "rst_core_n alone in traffic");
+        reset_case(0, 1, 0, -1, 0, "rst_pkt_n alone in traffic");
+        reset_case(0, 0, 1, -1, 1, "rst_dma_n alone in traffic");
+        reset_case(1, 1, 1, -1, 0, "all pins together from a random state");
+        for (int offset = 0; offset < 8; offset++) begin
+            bit [2:0] pins = (offset % 4 == 3) ? 3'b111 : 3'b001 << (offset % 3);
+            reset_case(pins[0], pins[1], pins[2], offset, offset % 2,
+                       $sformatf("minimum length at clk_core cycle %0d of a DMA transfer", offset));
+        end
+    endtask
+
+    // Missing pieces expire
+    task automatic run_timeout();
+        SectorData no_granule;
+        SectorData no_guard;
+        SectorData guard_only;
+        SectorData stalled;
+        SectorData after;
+
+        load_key(0);
+        wait_ingress();
+
+        $display("timeout: three incomplete sectors and a stall");
+        no_granule = make_sector(new_tag(), 8'h80, new_lba(), 0);
+        send(pi_packet(no_granule.tag, no_granule.cmd, 0, no_granule.lba, 1));
+        send_granules(no_granule, 0, 31);
+        no_guard = make_sector(new_tag(), 8'h81, new_lba(), 0);
+        send(data_packet(no_guard.tag, no_guard.cmd, 0, no_guard.lba, 0, 512));
+        guard_only = make_sector(new_tag(), 8'h82, new_lba(), 0);
+        send(pi_packet(guard_only.tag, guard_only.cmd, 0, guard_only.lba, 1));
+        wait_pkt(1000);
+
+        // Timers stop while the link is stalled
+        dma_hold_low = 1'b1;
+        stalled = send_sector(0);
+        wait_pkt(1500);
+        dma_hold_low = 1'b0;
+        wait_records(TIMEOUT_MAX + 2000);
+        if (status_of(no_granule) != TIMED_OUT || status_of(no_guard) != TIMED_OUT || status_of(guard_only) != TIMED_OUT)
+            fail("timeout: incomplete sectors not released with status 4");
+
+        $display("timeout: late pieces after expiry");
+        send_granules(no_granule, 31, 1);
+        send(pi_packet(no_guard.tag, no_guard.cmd, 0, no_guard.lba, 1));
+        send(data_packet(guard_only.tag, guard_only.cmd, 0, guard_only.lba, 0, 512));
+        after = send_sector(0);
+        wait_records();
+        if (releases_of(no_granule) != 1 || releases_of(no_guard) != 1 || releases_of(guard_only) != 1)
+            fail("timeout: a late piece gave a second record");
+        if (status_of(after) != VERIFIED)
+            fail("timeout: sector after the expiry not verified");
+    endtask
+
+    // Guard mismatch, dropped packets and slot exhaustion
+    task automatic run_errors();
+        SectorData sector;
+        SectorData sectors [$];
+        SectorData extra;
+        Packet packet;
+        Packet blocked;
+
+        load_key(0);
+        wait_ingress();
+
+        $display("errors: guard mismatch");
+        sector = make_sector(new_tag(), 8'h90, new_lba(), 0);
+        send(pi_packet(sector.tag, sector.cmd, 0, sector.lba, 1, 0));
+        send(data_packet(sector.tag, sector.cmd, 0, sector.lba, 0, 512));
+        wait_records();
+        if (status_of(sector) != GUARD_MISMATCH)
+            fail("errors: wrong guard not reported as status 1");
+
+        $display("errors: reserved and sop-less packets are dropped");
+        sector = make_sector(new_tag(), 8'h91, new_lba(), 0);
+        send(pi_packet(sector.tag, sector.cmd, 0, sector.lba, 1));
+        send(data_packet(sector.tag, sector.cmd, 0, sector.lba, 0, 200));
+        send(reserved_packet(sector.tag, sector.cmd, 0, sector.lba, 480));
+        packet = data_packet(sector.tag, sector.cmd, 0, sector.lba, 190, 100);
+        for (int p = 0; p < 100; p++)
+            packet.payload[p] = ~packet.payload[p];
+        packet.no_sop = 1'b1;
+        send(packet);
+        send(reserved_packet(new_tag(), 8'h92, 0, new_lba(), 64));
+        send(data_packet(sector.tag, sector.cmd, 0, sector.lba, 200, 312));
+        wait_records();
+        if (status_of(sector) != VERIFIED)
+            fail("errors: a dropped packet changed a sector");
+
+        $display("errors: a trailing partial PI tuple is ignored");
+        sector = make_sector(new_tag(), 8'h94, new_lba(), 0);
+        extra = make_sector(sector.tag, sector.cmd, sector.lba + 64'd1, 0);
+        packet = pi_packet(sector.tag, sector.cmd, 0, sector.lba, 2, 1);
+        packet.payload = new[15](packet.payload);
+        send(packet);
+        send(data_packet(sector.tag, sector.cmd, 0, sector.lba, 0, 1024));
+        send(pi_packet(extra.tag, extra.cmd, 0, extra.lba, 1));
+        wait_records();
+        if (status_of(sector) != VERIFIED || status_of(extra) != VERIFIED)
+            fail("errors: a partial PI tuple was taken as a guard");
+
+        $display("errors: slot exhaustion stalls ingress");
+        dma_hold_low = 1'b1;
+        for (int i = 0; i < NUM_SLOTS; i++)
+            sectors.push_back(send_sector(0));
+        extra = make_sector(new_tag(), 8'h93, new_lba(), 0);
+        blocked = data_packet(extra.tag, extra.cmd, 0, extra.lba, 0, 512);
+        send(blocked);
+        send(pi_packet(extra.tag, extra.cmd, 0, extra.lba, 1));
+        wait_pkt(1200);
+        if (blocked.done)
+            fail("errors: a 33rd sector was accepted while every slot was busy");
+        dma_hold_low = 1'b0;
+        wait_records();
+        if (status_of(extra) != VERIFIED)
+            fail("errors: the stalled sector not verified after a slot was freed");
+    endtask
+
+    // One process for each run keeps each compiled routine small
+    bit start_run = 1'b0;
+    bit run_done = 1'b0;
+
+    initial begin : workload_run
+        wait (start_run);
+        if (test_name == "workload") begin
+            run_workload();
+            run_done = 1'b1;
+        end
+    end
+
+    initial begin : latency_run
+        wait (start_run);
+        if (test_name == "latency") begin
+            run_latency();
+            run_done = 1'b1;
+        end
+    end
+
+    initial begin : overlap_run
+        wait (start_run);
+        if (test_name == "overlap") begin
+            run_overlap();
+            run_done = 1'b1;
+        end
+    end
+
+    initial begin : pi_order_run
+        wait (start_run);
+        if (test_name == "pi_order") begin
+            run_pi_order();
+            run_done = 1'b1;
+        end
+    end
+
+    initial begin : dma_stall_run
+        wait (start_run);
+        if (test_name == "dma_stall") begin
+            run_dma_stall();
+            run_done = 1'b1;
+        end
+    end
+
+    initial begin : div_phase_run
+        wait (start_run);
+        if (test_name == "div_phase") begin
+            run_div_phase();
+            run_done = 1'b1;
+        end
+    end
+
+    initial begin : fragments_run
+        wait (start_run);
+        if (test_name == "fragments") begin
+            run_fragments();
+            run_done = 1'b1;
+        end
+    end
+
+    initial begin : keys_run
+        wait (start_run);
+        if (test_name == "keys") begin
+            run_keys();
+            run_done = 1'b1;
+        end
+    end
+
+    initial begin : reuse_run
+        wait (start_run);
+        if (test_name == "reuse") begin
+            run_reuse();
+            run_done = 1'b1;
+        end
+    end
+
+    initial begin : resets_run
+        wait (start_run);
+        if (test_name == "resets") begin
+            run_resets();
+            run_done = 1'b1;
+        end
+    end
+
+    initial begin : timeout_run
+        wait (start_run);
+        if (test_name == "timeout") begin
+            run_timeout();
+            run_done = 1'b1;
+        end
+    end
+
+    initial begin : errors_run
+        wait (start_run);
+        if (test_name == "errors") begin
+            run_errors();
+            run_done = 1'b1;
+        end
+    end
+
+    initial begin : unknown_run
+        wait (start_run);
+        if (!(test_name inside {"workload", "latency", "overlap", "pi_order", "dma_stall", "div_phase", "fragments",
+                                "keys", "reuse", "resets", "timeout", "errors"})) begin
+            fail($sformatf("unknown test %s", test_name));
+            run_done = 1'b1;
+        end
+    end
+
+    // Main sequence
+
+    initial begin : main
+        real high_ns;
+        real watchdog_ns;
+        longint unsigned seed_mix;
+
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        verbose = $test$plusargs("verbose");
+        void'($value$plusargs("period_ns=%f", period_ns));
+        seed_mix = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
+        Stimulus::random_state = (seed_mix == 0) ? 64'h1 : seed_mix;
+        for (int i = 0; i < 64; i++) begin
+            key_valid[i] = 1'b0;
+            Stimulus::build_key1[i] = Stimulus::random128();
+            Stimulus::build_key2[i] = Stimulus::random128();
+        end
+        $display("xts_tb: test=%s seed=%0d period %0.4f ns", test_name, seed, period_ns);
+
+        // Check the bench's own arithmetic
+        Cipher::build_sbox();
+        known_answers();
+
+        // Watchdog
+        case (test_name)
+            "workload", "latency", "overlap", "fragments", "keys", "reuse", "errors", "div_phase", "resets":
+                watchdog_ns = 120000.0 * period_ns;
+            default:
+                watchdog_ns = 400000.0 * period_ns;
+        endcase
+        fork
+            begin
+                #(watchdog_ns);
+                fail("watchdog expired");
+                $display("BENCH FAIL");
+                $error("watchdog");
+                $finish;
+            end
+        join_none
+
+        // Clock
+        high_ns = $floor(period_ns * 500.0) / 1000.0;
+        fork
+            forever begin
+                #(period_ns - high_ns);
+                clk_core = 1'b1;
+                #(high_ns);
+                clk_core = 1'b0;
+            end
+        join_none
+
+        // Start the dividers and reset every domain
+        wait_core(4);
+        reset_low = 1'b1;
+        reset_fall = $realtime;
+        reset_applied = 1'b1;
+        pulse_div_sync(0);
+        wait_core(RESET_CYCLES + 4);
+        rst_core_n = 1'b1;
+        rst_pkt_n = 1'b1;
+        rst_dma_n = 1'b1;
+        reset_low = 1'b0;
+        reset_rise = $realtime;
+        dma_ready = 1'b1;
+        wait_core(8);
+
+        start_run = 1'b1;
+        wait (run_done);
+
+        // Nothing more may come out
+        wait_records();
+        wait_pkt(400);
+        if (records == 0)
+            fail("no records were released");
+        $display("%s: %0d records, %0d verified, %0d errors", test_name, records, count_status(VERIFIED), errors);
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL");
+            $error("%0d checks failed", errors);
+        end
+        $finish;
+    end
+
+endmodule
