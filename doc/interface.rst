@@ -341,10 +341,15 @@ Timeout
 
 A prescaler counts the ``clk_pkt`` cycles in which the DMA link is not stalled
 (a stall is ``dma_valid`` high with ``dma_ready`` low) and ticks once every 256
-such cycles. It starts at 0 when ``pkt_rst_n`` is released. Each open sector's
+such cycles. It starts at 0 when ``pkt_rst_n`` is released, which is within
+two ``clk_dma`` cycles of the last reset pin rising, and its first tick ends
+its 256th counted cycle. Each open sector's
 timer starts at 0 when the sector opens and counts ticks while the sector is
 open. At 32 ticks the sector expires, which is after 7,937 to 8,192 counted
-``clk_pkt`` cycles (14.9 to 15.4 us without stalls). An expired sector joins
+``clk_pkt`` cycles (14.9 to 15.4 us without stalls). A sector that opens
+before the first tick after reset therefore expires at the tick that ends the
+8,192nd counted cycle, and without contention its status beat is on the DMA
+link at most 32 ``clk_pkt`` cycles later. An expired sector joins
 the release order with status 4, and its slot is freed only after that beat is
 accepted. A complete sector never times out, and DMA backpressure never makes
 one expire.
@@ -515,7 +520,9 @@ Clocks and div_sync
 The ``clk_core`` rising edge that samples ``div_sync`` high is edge 0.
 ``clk_pkt`` rises at ``clk_core`` edges 1, 3, 5 and so on, and ``clk_dma`` at
 edges 1, 5, 9 and so on. Hold ``div_sync`` high for one ``clk_core`` cycle. A
-longer pulse restarts the dividers at each sampled edge. The dividers are in
+longer pulse restarts the dividers at each sampled edge. A pulse while the
+block is out of reset also restarts them, and the block must then be reset
+before it carries traffic again. The dividers are in
 no reset, so send ``div_sync`` after power-up and after every scan shift,
 before reset is released. With ``test_mode`` high, every register runs on
 ``clk_core``.

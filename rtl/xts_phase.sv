@@ -40,4 +40,32 @@ module xts_phase #(
 
     assign slow_edge_next = (count == CW'(RATIO - 1)) && (slow_toggle == fast_seen);
 
+`ifndef SYNTHESIS
+
+    // Check the phase against the slow clock
+    // Sample the slow clock at falling fast edges, where it never changes. Check only after 2*RATIO
+    // fast cycles of regular division out of reset, which skips test mode and divider restarts.
+    logic [RATIO-1:0] slow_levels;
+    logic             edge_predicted;
+    logic             regular;
+    int               steady_cycles = 0;
+
+    assign regular = fast_rst_n && slow_rst_n && slow_levels[RATIO-1] == slow_clk && slow_levels[RATIO/2-1] != slow_clk;
+
+    always_ff @(negedge fast_clk) begin
+        if (regular && steady_cycles == 2 * RATIO)
+            assert (edge_predicted == (slow_clk && !slow_levels[0]))
+                else $error("slow_edge_next was %b before a fast edge where the slow clock went from %b to %b",
+                            edge_predicted, slow_levels[0], slow_clk);
+
+        if (!regular)
+            steady_cycles <= 0;
+        else if (steady_cycles < 2 * RATIO)
+            steady_cycles <= steady_cycles + 1;
+        slow_levels    <= {slow_levels[RATIO-2:0], slow_clk};
+        edge_predicted <= slow_edge_next;
+    end
+
+`endif
+
 endmodule

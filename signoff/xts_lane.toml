@@ -83,3 +83,9 @@ reason = "scan flops are swapped in and chained after synthesis, so scan_out is 
 synth = "build/flow/lane/1_synth.v"
 odb = "build/flow/lane/6_final.odb"
 gds = "build/flow/lane/6_final.gds"
+
+# the lane's own unit bench, with output stalls and known answers
+[[extra_bench]]
+top = "lane_unit_tb"
+files = ["tb/aes_model_pkg.sv", "tb/lane_unit_tb.sv"]
+plusargs = ["+seed=1"]

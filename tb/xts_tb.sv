@@ -12,6 +12,8 @@ module xts_tb;
     localparam int RESET_OUTPUT_DMA_CYCLES = 4;
     localparam int TIMEOUT_MIN = 7937;
     localparam int TIMEOUT_MAX = 8192;
+    localparam int PRESCALE = 256;
+    localparam int TIMEOUT_TICKS = 32;
     localparam int ORDER_DISTANCE = 256;
     localparam int REALLOCATE_PKT = 64;
 
@@ -23,6 +25,13 @@ module xts_tb;
 
     // Fail when an overdue record has not come for this long while the link is free
     localparam int RELEASE_SLACK = 96;
+
+    // Allow a status 4 record this many clk_pkt cycles before the 32nd prescaler tick after a reset
+    // This covers the tick's place within its counted cycle.
+    localparam int EXPIRY_EARLY = 2;
+
+    // Send copies of an expiring sector this many clk_pkt cycles before its expiry
+    localparam int EXPIRY_LEAD = 70;
 
     // A dropped copy must be taken within this many cycles, with no slot to wait for
     localparam int PROMPT_ACCEPT = 64;
@@ -1537,6 +1546,7 @@ module xts_tb;
     task automatic run_pi_order();
         Command active [$];
         Command long_command;
+        Command spread;
         int statuses [33];
         int first_verified = 33;
         int built = 0;
@@ -1544,6 +1554,21 @@ module xts_tb;
         load_key(0);
         load_key(1);
         wait_ingress();
+
+        // Send the second sector's data while its T0 waits behind the first sector's T0 job
+        // Slots are freed in pairs, second sector first, so 32 pairs put that sector on every slot.
+        $display("pi_order: one PI opens two sectors, the second sector's data first, on every slot");
+        for (int pair = 0; pair < NUM_SLOTS; pair++) begin
+            spread = new_command(0, 2);
+            send(pi_packet(spread.tag, spread.cmd, 0, spread.lba, 2));
+            send(data_packet(spread.tag, spread.cmd, 0, spread.lba, 512, 512));
+            send(data_packet(spread.tag, spread.cmd, 0, spread.lba, 0, 512));
+            send(pi_packet(spread.tag, spread.cmd, 0, spread.lba, 1));
+            wait_records();
+            for (int s = 0; s < 2; s++)
+                if (status_of(Stimulus::truth[identity(spread.tag, spread.cmd, spread.lba + 64'(s))]) != VERIFIED)
+                    fail($sformatf("pi_order: sector %0d of PI-opened pair %0d not verified", s, pair));
+        end
 
         $display("pi_order: PI before and after at full load");
         while (built < 12 || active.size() != 0) begin
@@ -1671,6 +1696,21 @@ module xts_tb;
                 wait_core(4);
             end else begin
                 $display("div_phase: div_sync sampled at an edge of index %0d modulo 4", variant);
+            end
+
+            // Restart the dividers out of reset on an idle block, where clk_pkt would rise
+            // That clk_pkt edge comes one clk_core cycle late, and the phase trackers must follow it
+            // before the reset below.
+            if (variant % 2 == 1) begin
+                paused = 1'b1;
+                wait_core(1);
+                while (phase % 4 != variant - 1)
+                    wait_core(1);
+                $display("div_phase: div_sync out of reset at an edge of index %0d modulo 4", (phase + 1) % 4);
+                div_sync = 1'b1;
+                wait_core(1);
+                div_sync = 1'b0;
+                wait_core(32);
             end
 
             // Restart the dividers inside a reset
@@ -1990,6 +2030,62 @@ module xts_tb;
         SectorData guard_only;
         SectorData stalled;
         SectorData after;
+        SectorData expiring;
+        SectorData successor;
+        Packet copies;
+        longint release_edge;
+        longint expiry_edge;
+        longint record_edge = -1;
+
+        // Reset with the prescaler halfway through a period
+        $display("timeout: expiry timed from a reset in mid-count");
+        wait_pkt(PRESCALE / 2);
+        pulse_reset(1'b1, 1'b1, 1'b1, RESET_CYCLES);
+        release_edge = core_edges;
+        expiry_edge = release_edge + 2 * PRESCALE * TIMEOUT_TICKS;
+        dma_ready_percent = 100;
+
+        // Open a sector at once, then every other slot one prescaler period later
+        load_key(0);
+        expiring = make_sector(new_tag(), 8'h83, new_lba(), 0);
+        send(data_packet(expiring.tag, expiring.cmd, 0, expiring.lba, 0, 512));
+        wait_ingress();
+        if (core_edges - release_edge >= 2 * PRESCALE)
+            fail("timeout: the first sector after the reset opened after the first prescaler tick");
+        wait_pkt(PRESCALE + 40);
+        open_fillers(NUM_SLOTS - 1, 0);
+        wait_ingress();
+
+        // Queue copies of the expiring sector behind lane load just before it expires
+        // Its slot is then freed with the copies still in flight, and the next sector takes that slot.
+        while (core_edges < expiry_edge - 2 * EXPIRY_LEAD)
+            wait_pkt(1);
+        send_burst(62);
+        copies = data_packet(expiring.tag, expiring.cmd, 0, expiring.lba, 0, 512);
+        send(copies);
+        successor = make_sector(new_tag(), 8'h84, new_lba(), 0);
+        send(pi_packet(successor.tag, successor.cmd, 0, successor.lba, 1));
+        send(data_packet(successor.tag, successor.cmd, 0, successor.lba, 0, 512));
+        wait_released(sector_id(successor), 2 * PRESCALE);
+        foreach (record_ids[i])
+            if (record_ids[i] == sector_id(expiring))
+                record_edge = record_edges[i];
+        $display("timeout: copies accepted %0d, record %0d clk_core cycles after the reset pins rose, expiry due at %0d",
+                 copies.accepted_edge - release_edge, record_edge - release_edge, expiry_edge - release_edge);
+        if (!copies.done || copies.accepted_edge >= expiry_edge)
+            fail("timeout: the copies of the expiring sector were not queued before its expiry");
+        if (status_of(expiring) != TIMED_OUT || record_edge < 0)
+            fail("timeout: the sector opened after the reset not released with status 4");
+        else if (record_edge < expiry_edge - 2 * EXPIRY_EARLY || record_edge > expiry_edge + 2 * DECIDE_SLACK)
+            fail($sformatf("timeout: status 4 record %0d clk_core cycles after the reset, expected %0d to %0d",
+                           record_edge - release_edge, expiry_edge - release_edge - 2 * EXPIRY_EARLY,
+                           expiry_edge - release_edge + 2 * DECIDE_SLACK));
+        if (status_of(successor) != VERIFIED)
+            fail("timeout: the sector on the slot freed by expiry not verified");
+        wait_records(2 * PRESCALE + 2000);
+        filler_sectors.delete();
+        burst_filler = 0;
+        burst_granule = 0;
 
         load_key(0);
         wait_ingress();
