@@ -378,7 +378,9 @@ without contention, from the ``clk_pkt`` edge that accepts the beat carrying a
 sector's last payload bytes (its guard already sent) to the lane retirement of
 its last granule.
 
-``INGRESS_TO_RETIRE`` is 42 ``clk_core`` cycles.
+``INGRESS_TO_RETIRE`` is 41 ``clk_core`` cycles, counted from the accepting
+``clk_pkt`` edge to the ``clk_core`` edge at which the lane hands the granule
+to the coverage unit (``out_valid`` and ``out_ready`` both high).
 
 The release latency is measured from that accepting edge to the first
 ``dma_valid`` of the sector, less ``INGRESS_TO_RETIRE``, rounded up to whole

@@ -74,6 +74,7 @@ module xts_aligner (
     logic [15:0]  part_second_mask;
     logic [4:0]   part_second_index;
     logic         row_clk;
+    logic         residue_clk;
     logic         part_clk;
     logic         spare_clk;
     logic         load_part;
@@ -166,14 +167,19 @@ module xts_aligner (
         end
     end
 
-    always_ff @(posedge clk_pkt) begin
-        if (take && is_rest != 3'd0) begin
-            residue_slot    <= align_slot;
-            residue_gen     <= align_gen;
-            residue_granule <= granule_index[highest];
-            residue_data    <= granule_data[highest];
-            residue_mask    <= granule_mask[highest];
-        end
+    xts_icg u_residue_gate (
+        .clk        (clk_pkt),
+        .enable     (take && is_rest != 3'd0),
+        .test_enable(scan_en),
+        .gated_clk  (residue_clk)
+    );
+
+    always_ff @(posedge residue_clk) begin
+        residue_slot    <= align_slot;
+        residue_gen     <= align_gen;
+        residue_granule <= granule_index[highest];
+        residue_data    <= granule_data[highest];
+        residue_mask    <= granule_mask[highest];
     end
 
     // Register full granules as one queue row

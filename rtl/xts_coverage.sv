@@ -55,35 +55,56 @@ module xts_coverage #(
     logic [127:0] held_data    [L];
     logic [L-1:0] held_clk;
     logic [L-1:0] capture;
-    logic [L-1:0] marker;
 
     // Arrival order, one mask per capture cycle
     logic [L-1:0] arrival [8];
     logic [2:0]   arrival_head;
     logic [2:0]   arrival_tail;
     logic [3:0]   arrival_count;
-    logic [L-1:0] first_mask;
-    logic [L-1:0] second_mask;
+    logic [L-1:0] current_mask;
     logic [L-1:0] rest_mask;
+    logic [L-1:0] left_mask;
     logic [2:0]   pick   [2];
     logic [1:0]   picked;
-    logic         from_next;
-    logic         pop_first;
-    logic         pop_second;
+    logic         refill;
+    logic         from_queue;
+    logic         queue_push;
 
-    // Update pair and the pair before it
-    logic [1:0]   write_valid;
-    logic [2:0]   write_lane [2];
-    logic [1:0]   write_seen;
-    logic [1:0]   candidate;
-    logic [1:0]   accept;
-    logic [1:0]   mark_valid;
-    logic [2:0]   mark_lane  [2];
-    logic [1:0]   mark_now;
-    logic [31:0]  row_set    [N];
+    // Read pair, update pair and the pair before it
+    logic [1:0]    read_valid;
+    logic [2:0]    read_lane    [2];
+    logic [SW-1:0] read_slot    [2];
+    logic [4:0]    read_granule [2];
+    logic [1:0]    read_gen     [2];
+    logic [1:0]    write_valid;
+    logic [2:0]    write_lane    [2];
+    logic [SW-1:0] write_slot    [2];
+    logic [4:0]    write_granule [2];
+    logic [1:0]    write_gen     [2];
+    logic [1:0]    write_seen;
+    logic [1:0]    candidate;
+    logic [1:0]    accept;
+    logic [1:0]    mark_valid;
+    logic [2:0]    mark_lane    [2];
+    logic [SW-1:0] mark_slot    [2];
+    logic [4:0]    mark_granule [2];
+    logic [1:0]    mark_gen     [2];
+    logic [1:0]    mark_now;
+    logic [31:0]   row_set      [N];
 
     // Drain order of accepted entries
-    logic [2:0]   order [8];
+    logic [2:0]    order         [8];
+    logic [SW-1:0] order_slot    [8];
+    logic [1:0]    order_gen     [8];
+    logic [4:0]    order_granule [8];
+    logic [15:0]   order_crc     [8];
+    logic [7:0]    order_marker;
+    logic [7:0]    order_current;
+    logic [1:0]    mark_current;
+    logic [SW-1:0] slot_a;
+    logic [SW-1:0] slot_b;
+    logic [15:0]   crc_a;
+    logic [15:0]   crc_b;
     logic [2:0]   order_head;
     logic [2:0]   order_tail;
     logic [3:0]   order_count;
@@ -100,14 +121,22 @@ module xts_coverage #(
     logic [3:0]   captured;
     logic [5:0]   retired;
 
-    function automatic logic same_granule(input logic [2:0] a, input logic [2:0] b);
-        return held_slot[a] == held_slot[b] && held_granule[a] == held_granule[b];
+    function automatic logic same_granule(input logic [SW-1:0] slot_x, input logic [4:0] granule_x,
+                                          input logic [SW-1:0] slot_y, input logic [4:0] granule_y);
+        return slot_x == slot_y && granule_x == granule_y;
+    endfunction
+
+    function automatic logic at_most_two(input logic [L-1:0] mask);
+        logic [3:0] count;
+        count = '0;
+        for (int l = 0; l < L; l++)
+            count = count + 4'(mask[l]);
+        return count <= 4'd2;
     endfunction
 
     // Take retirements into free registers
-    // Up to eight lanes retire in one cycle. The update below takes two a cycle in
-    // arrival order, lowest lane first within a cycle, which is more than the
-    // crossing FIFO drains.
+    // Up to eight lanes retire in one cycle. The update below takes up to two a
+    // cycle in arrival order, lowest lane first within a cycle.
     assign out_ready = ~busy;
     assign capture   = out_valid & ~busy;
 
@@ -148,73 +177,94 @@ module xts_coverage #(
     end
 
     // Pick the next two retirements in arrival order
+    // Picks come from one capture cycle at a time, held in a register of its
+    // own, so that the pick does not start with a read of the mask queue.
     always_comb begin
-        first_mask  = arrival[arrival_head];
-        second_mask = arrival[arrival_head + 3'd1];
-        picked      = 2'b00;
-        pick[0]     = '0;
-        pick[1]     = '0;
-        from_next   = 1'b0;
+        picked  = 2'b00;
+        pick[0] = '0;
+        pick[1] = '0;
         for (int l = L - 1; l >= 0; l--) begin
-            if (first_mask[l])
-                pick[0] = 3'(l);
+            if (current_mask[l]) begin
+                pick[0]   = 3'(l);
+                picked[0] = 1'b1;
+            end
         end
-        picked[0] = arrival_count != 4'd0;
-        rest_mask = first_mask;
+        rest_mask = current_mask;
         rest_mask[pick[0]] = 1'b0;
         for (int l = L - 1; l >= 0; l--) begin
             if (rest_mask[l]) begin
                 pick[1]   = 3'(l);
-                picked[1] = picked[0];
+                picked[1] = 1'b1;
             end
         end
-        if (rest_mask == '0 && arrival_count >= 4'd2) begin
-            for (int l = L - 1; l >= 0; l--) begin
-                if (second_mask[l]) begin
-                    pick[1]   = 3'(l);
-                    picked[1] = 1'b1;
-                    from_next = 1'b1;
-                end
-            end
-        end
+        left_mask = rest_mask;
+        left_mask[pick[1]] = 1'b0;
     end
 
-    assign pop_first  = picked[0] && (rest_mask == '0 || (!from_next && picked[1]
-                                      && (rest_mask & ~(L'(1) << pick[1])) == '0));
-    assign pop_second = from_next && (second_mask & ~(L'(1) << pick[1])) == '0;
+    // Count the mask bits directly, which is shallower than the two picks.
+    assign refill     = at_most_two(current_mask);
+    assign from_queue = refill && arrival_count != 4'd0;
+    assign queue_push = capture != '0 && !(refill && arrival_count == 4'd0);
+
+    // Write the tail entry on every capture, since the entry is free until the
+    // tail moves past it.
+    always_ff @(posedge clk_core) begin
+        if (capture != '0)
+            arrival[arrival_tail] <= capture;
+    end
 
     always_ff @(posedge clk_core) begin
         if (!core_rst_n) begin
+            current_mask  <= '0;
             arrival_head  <= '0;
             arrival_tail  <= '0;
             arrival_count <= '0;
         end else begin
-            if (capture != '0) begin
-                arrival[arrival_tail] <= capture;
-                arrival_tail          <= arrival_tail + 3'd1;
-            end
-            if (picked[0] && !pop_first)
-                arrival[arrival_head] <= rest_mask & ~((picked[1] && !from_next) ? L'(1) << pick[1] : '0);
-            if (from_next && !pop_second)
-                arrival[arrival_head + 3'd1] <= second_mask & ~(L'(1) << pick[1]);
-            arrival_head  <= arrival_head + 3'(pop_first) + 3'(pop_second);
-            arrival_count <= arrival_count + 4'(capture != '0) - 4'(pop_first) - 4'(pop_second);
+            if (!refill)
+                current_mask <= left_mask;
+            else if (from_queue)
+                current_mask <= arrival[arrival_head];
+            else
+                current_mask <= capture;
+            if (queue_push)
+                arrival_tail <= arrival_tail + 3'd1;
+            if (from_queue)
+                arrival_head <= arrival_head + 3'd1;
+            arrival_count <= arrival_count + 4'(queue_push) - 4'(from_queue);
         end
     end
 
-    // Read the bitmap bits of the pair
+    // Latch the picked pair
+    // The pair's slot, granule and generation are copied out of the retirement
+    // registers here, so that the bitmap read and the update below start from
+    // flops and not from an eight-way select.
     always_ff @(posedge clk_core) begin
         if (!core_rst_n) begin
+            read_valid  <= '0;
             write_valid <= '0;
         end else begin
-            write_valid <= picked;
+            read_valid  <= picked;
+            write_valid <= read_valid;
         end
     end
 
     always_ff @(posedge clk_core) begin
         for (int p = 0; p < 2; p++) begin
-            write_lane[p] <= pick[p];
-            write_seen[p] <= bitmap[held_slot[pick[p]][SW-1:0]][held_granule[pick[p]]];
+            read_lane[p]    <= pick[p];
+            read_slot[p]    <= held_slot[pick[p]][SW-1:0];
+            read_granule[p] <= held_granule[pick[p]];
+            read_gen[p]     <= held_gen[pick[p]];
+        end
+    end
+
+    // Read the bitmap bits of the pair
+    always_ff @(posedge clk_core) begin
+        for (int p = 0; p < 2; p++) begin
+            write_lane[p]    <= read_lane[p];
+            write_slot[p]    <= read_slot[p];
+            write_granule[p] <= read_granule[p];
+            write_gen[p]     <= read_gen[p];
+            write_seen[p]    <= bitmap[read_slot[p]][read_granule[p]];
         end
     end
 
@@ -223,15 +273,14 @@ module xts_coverage #(
     // before is forwarded because its bit was not yet in the bitmap when read.
     always_comb begin
         for (int p = 0; p < 2; p++) begin
-            candidate[p] = write_valid[p] && !write_seen[p]
-                           && held_gen[write_lane[p]] == generation[held_slot[write_lane[p]][SW-1:0]];
+            candidate[p] = write_valid[p] && !write_seen[p] && write_gen[p] == generation[write_slot[p]];
             accept[p]    = candidate[p];
             for (int q = 0; q < 2; q++) begin
-                if (mark_valid[q] && same_granule(mark_lane[q], write_lane[p]))
+                if (mark_valid[q] && same_granule(mark_slot[q], mark_granule[q], write_slot[p], write_granule[p]))
                     accept[p] = 1'b0;
             end
         end
-        if (candidate[0] && same_granule(write_lane[0], write_lane[1]))
+        if (candidate[0] && same_granule(write_slot[0], write_granule[0], write_slot[1], write_granule[1]))
             accept[1] = 1'b0;
     end
 
@@ -244,8 +293,8 @@ module xts_coverage #(
         for (int s = 0; s < N; s++) begin
             row_set[s] = '0;
             for (int p = 0; p < 2; p++) begin
-                if (accept[p] && held_slot[write_lane[p]] == 6'(s))
-                    row_set[s][held_granule[write_lane[p]]] = 1'b1;
+                if (accept[p] && write_slot[p] == SW'(s))
+                    row_set[s][write_granule[p]] = 1'b1;
             end
         end
     end
@@ -272,9 +321,8 @@ module xts_coverage #(
     // Mark the entry that completes its row
     always_comb begin
         for (int p = 0; p < 2; p++)
-            mark_now[p] = mark_valid[p] && row_full[held_slot[mark_lane[p]][SW-1:0]]
-                          && !full_seen[held_slot[mark_lane[p]][SW-1:0]];
-        if (mark_valid[1] && held_slot[mark_lane[0]] == held_slot[mark_lane[1]])
+            mark_now[p] = mark_valid[p] && row_full[mark_slot[p]] && !full_seen[mark_slot[p]];
+        if (mark_valid[1] && mark_slot[0] == mark_slot[1])
             mark_now[0] = 1'b0;
     end
 
@@ -286,7 +334,7 @@ module xts_coverage #(
             mark_valid <= accept;
             for (int s = 0; s < N; s++) begin
                 for (int p = 0; p < 2; p++) begin
-                    if (mark_now[p] && held_slot[mark_lane[p]] == 6'(s))
+                    if (mark_now[p] && mark_slot[p] == SW'(s))
                         full_seen[s] <= 1'b1;
                 end
                 if (clear[s])
@@ -296,24 +344,58 @@ module xts_coverage #(
     end
 
     always_ff @(posedge clk_core) begin
-        mark_lane <= write_lane;
-        for (int p = 0; p < 2; p++) begin
-            if (mark_valid[p])
-                marker[mark_lane[p]] <= mark_now[p];
-        end
+        mark_lane    <= write_lane;
+        mark_slot    <= write_slot;
+        mark_granule <= write_granule;
+        mark_gen     <= write_gen;
     end
 
     // Queue accepted entries in acceptance order
+    // Keep a current flag with each queued entry
+    // The flag is cleared when the entry's slot is freed, so that the drain does
+    // not have to look up the slot's generation again.
+    always_comb begin
+        for (int p = 0; p < 2; p++)
+            mark_current[p] = mark_gen[p] == generation[mark_slot[p]] && !clear[mark_slot[p]];
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            order_current <= '0;
+        end else begin
+            for (int e = 0; e < 8; e++) begin
+                if (free_valid && pkt_edge_next && free_slot == 6'(order_slot[e]))
+                    order_current[e] <= 1'b0;
+            end
+            if (mark_valid[0])
+                order_current[order_tail] <= mark_current[0];
+            if (mark_valid[1])
+                order_current[order_tail + 3'(mark_valid[0])] <= mark_current[1];
+        end
+    end
+
     always_ff @(posedge clk_core) begin
         if (!core_rst_n) begin
             order_head  <= '0;
             order_tail  <= '0;
             order_count <= '0;
         end else begin
-            if (mark_valid[0])
-                order[order_tail] <= mark_lane[0];
-            if (mark_valid[1])
-                order[order_tail + 3'(mark_valid[0])] <= mark_lane[1];
+            if (mark_valid[0]) begin
+                order[order_tail]         <= mark_lane[0];
+                order_slot[order_tail]    <= mark_slot[0];
+                order_gen[order_tail]     <= mark_gen[0];
+                order_granule[order_tail] <= mark_granule[0];
+                order_crc[order_tail]     <= held_crc[mark_lane[0]];
+                order_marker[order_tail]  <= mark_now[0];
+            end
+            if (mark_valid[1]) begin
+                order[order_tail + 3'(mark_valid[0])]         <= mark_lane[1];
+                order_slot[order_tail + 3'(mark_valid[0])]    <= mark_slot[1];
+                order_gen[order_tail + 3'(mark_valid[0])]     <= mark_gen[1];
+                order_granule[order_tail + 3'(mark_valid[0])] <= mark_granule[1];
+                order_crc[order_tail + 3'(mark_valid[0])]     <= held_crc[mark_lane[1]];
+                order_marker[order_tail + 3'(mark_valid[0])]  <= mark_now[1];
+            end
             order_tail  <= order_tail + 3'(mark_valid[0]) + 3'(mark_valid[1]);
             order_head  <= order_head + 3'(drain && found_a) + 3'(drain && found_b);
             order_count <= order_count + 4'(mark_valid[0]) + 4'(mark_valid[1])
@@ -328,6 +410,10 @@ module xts_coverage #(
     assign found_b = order_count >= 4'd2;
     assign lane_a  = order[order_head];
     assign lane_b  = order[order_head + 3'd1];
+    assign slot_a  = order_slot[order_head];
+    assign slot_b  = order_slot[order_head + 3'd1];
+    assign crc_a   = order_crc[order_head];
+    assign crc_b   = order_crc[order_head + 3'd1];
     assign drain   = found_a && !pkt_edge_next && push_room;
 
     always_comb begin
@@ -349,9 +435,9 @@ module xts_coverage #(
     // Drain order is acceptance order, so the marked entry, which is the last
     // of its sector, sees every other term of that sector already added.
     always_comb begin
-        current_a = held_gen[lane_a] == generation[held_slot[lane_a][SW-1:0]];
-        current_b = held_gen[lane_b] == generation[held_slot[lane_b][SW-1:0]];
-        same_pair = held_slot[lane_a] == held_slot[lane_b];
+        current_a = order_current[order_head];
+        current_b = order_current[order_head + 3'd1];
+        same_pair = slot_a == slot_b;
     end
 
     always_ff @(posedge clk_core) begin
@@ -364,8 +450,8 @@ module xts_coverage #(
                     accumulator[s] <= '0;
                 else
                     accumulator[s] <= accumulator[s]
-                                      ^ ((drain && current_a && held_slot[lane_a] == 6'(s)) ? held_crc[lane_a] : 16'd0)
-                                      ^ ((drain && found_b && current_b && held_slot[lane_b] == 6'(s)) ? held_crc[lane_b] : 16'd0);
+                                      ^ ((drain && current_a && slot_a == SW'(s)) ? crc_a : 16'd0)
+                                      ^ ((drain && found_b && current_b && slot_b == SW'(s)) ? crc_b : 16'd0);
             end
         end
     end
@@ -391,12 +477,12 @@ module xts_coverage #(
     // Present the pair to the crossing FIFO
     assign push         = drain;
     assign push_valid   = {found_b, found_a};
-    assign push_slot    = {held_slot[lane_b], held_slot[lane_a]};
-    assign push_gen     = {held_gen[lane_b], held_gen[lane_a]};
-    assign push_granule = {held_granule[lane_b], held_granule[lane_a]};
+    assign push_slot    = {6'(slot_b), 6'(slot_a)};
+    assign push_gen     = {order_gen[order_head + 3'd1], order_gen[order_head]};
+    assign push_granule = {order_granule[order_head + 3'd1], order_granule[order_head]};
     assign push_data    = {held_data[lane_b], held_data[lane_a]};
-    assign push_marker  = {marker[lane_b], marker[lane_a]};
-    assign push_crc     = {accumulator[held_slot[lane_b][SW-1:0]] ^ held_crc[lane_b] ^ (same_pair ? held_crc[lane_a] : 16'd0),
-                           accumulator[held_slot[lane_a][SW-1:0]] ^ held_crc[lane_a]};
+    assign push_marker  = {order_marker[order_head + 3'd1], order_marker[order_head]};
+    assign push_crc     = {accumulator[slot_b] ^ crc_b ^ (same_pair ? crc_a : 16'd0),
+                           accumulator[slot_a] ^ crc_a};
 
 endmodule

@@ -38,6 +38,7 @@ module xts_fragment_buffer #(
     logic [127:0]  entry_data    [N];
     logic [15:0]   entry_mask    [N];
     logic [N-1:0]  entry_clk;
+    logic          done_clk;
 
     logic          current;
     logic          take;
@@ -151,13 +152,18 @@ module xts_fragment_buffer #(
             done_valid <= take && complete;
     end
 
-    always_ff @(posedge clk_pkt) begin
-        if (take && complete) begin
-            done_slot    <= part_slot;
-            done_gen     <= part_gen;
-            done_granule <= part_granule;
-            done_data    <= merged_data;
-        end
+    xts_icg u_done_gate (
+        .clk        (clk_pkt),
+        .enable     (take && complete),
+        .test_enable(scan_en),
+        .gated_clk  (done_clk)
+    );
+
+    always_ff @(posedge done_clk) begin
+        done_slot    <= part_slot;
+        done_gen     <= part_gen;
+        done_granule <= part_granule;
+        done_data    <= merged_data;
     end
 
 endmodule

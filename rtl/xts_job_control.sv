@@ -26,7 +26,6 @@ module xts_job_control (
     output logic [127:0] key_job_round10,
 
     output logic         key_read_valid,
-    input  logic         key_read_grant,
     output logic [5:0]   key_read_index,
     input  logic         key_read_return,
     input  logic [127:0] key_read_data,
@@ -76,6 +75,11 @@ module xts_job_control (
     logic [5:0]   prefetch_key_q;
     logic [63:0]  prefetch_lba_q;
     logic [127:0] prefetch_t0_q;
+    logic         t0_clk;
+    logic         prefetch_t0_clk;
+    logic         prefetch_clk;
+    logic         prep_clk;
+    logic [DEPTH-1:0] demand_clk;
     logic         prefetch_bound;
     logic [5:0]   prefetch_slot;
     logic [1:0]   prefetch_gen;
@@ -138,9 +142,15 @@ module xts_job_control (
     assign key_job_ready  = !prep_busy && !request_valid && key_job_valid;
     assign prep_demand    = !key_job_valid && demand_count != 3'd0;
     assign prep_prefetch  = !key_job_valid && demand_count == 3'd0 && prefetch_state == PREFETCH_WANT;
-    assign key_read_valid = !prep_busy && !request_valid && (prep_demand || prep_prefetch);
     assign key_read_index = prep_demand ? demand_key[demand_head] : prefetch_key_q;
-    assign prep_start     = key_read_valid && key_read_grant;
+
+    // Read the key without waiting for a grant
+    // The only other user of the key table port is the write at the end of a
+    // key job, so the read is held off while a key job runs. That keeps the
+    // tweak result, which arrives late in the cycle, out of this decision.
+    assign key_read_valid = !prep_busy && !request_valid && !(run_valid && run_source == SOURCE_KEY)
+                            && (prep_demand || prep_prefetch);
+    assign prep_start     = key_read_valid;
     assign demand_pop     = prep_start && prep_demand;
 
     always_ff @(posedge clk_pkt) begin
@@ -153,13 +163,18 @@ module xts_job_control (
         end
     end
 
-    always_ff @(posedge clk_pkt) begin
-        if (prep_start) begin
-            prep_source <= prep_demand ? SOURCE_DEMAND : SOURCE_PREFETCH;
-            prep_slot   <= demand_slot[demand_head];
-            prep_gen    <= demand_gen[demand_head];
-            prep_lba    <= prep_demand ? demand_lba[demand_head] : prefetch_lba_q;
-        end
+    xts_icg u_prep_gate (
+        .clk        (clk_pkt),
+        .enable     (prep_start),
+        .test_enable(scan_en),
+        .gated_clk  (prep_clk)
+    );
+
+    always_ff @(posedge prep_clk) begin
+        prep_source <= prep_demand ? SOURCE_DEMAND : SOURCE_PREFETCH;
+        prep_slot   <= demand_slot[demand_head];
+        prep_gen    <= demand_gen[demand_head];
+        prep_lba    <= prep_demand ? demand_lba[demand_head] : prefetch_lba_q;
     end
 
     // Load the request
@@ -207,8 +222,12 @@ module xts_job_control (
 
     // Hand the request to clk_core
     // The tweak unit takes a job on a clk_pkt edge and changes job_ready only
-    // between them, so the handshake is seen once on this side.
-    assign job_valid = request_valid && (!run_valid || run_done);
+    // between them, so the handshake is seen once on this side. It raises
+    // job_ready only in the cycle that it publishes or drops its job, so a
+    // ready unit never has a result that this side has not seen, and the
+    // request needs no term from done_id (which would put the id compare in
+    // front of the tweak unit's state register).
+    assign job_valid = request_valid;
     assign accepted  = job_valid && job_ready;
 
     // Abort an unbound prefetch when a demand waits
@@ -261,12 +280,17 @@ module xts_job_control (
         end
     end
 
-    always_ff @(posedge clk_pkt) begin
-        if (run_done && run_source != SOURCE_KEY) begin
-            t0_write_slot <= (run_source == SOURCE_DEMAND) ? run_slot : prefetch_slot;
-            t0_write_gen  <= (run_source == SOURCE_DEMAND) ? run_gen : prefetch_gen;
-            t0_write_data <= done_data;
-        end
+    xts_icg u_t0_gate (
+        .clk        (clk_pkt),
+        .enable     (run_done && run_source != SOURCE_KEY),
+        .test_enable(scan_en),
+        .gated_clk  (t0_clk)
+    );
+
+    always_ff @(posedge t0_clk) begin
+        t0_write_slot <= (run_source == SOURCE_DEMAND) ? run_slot : prefetch_slot;
+        t0_write_gen  <= (run_source == SOURCE_DEMAND) ? run_gen : prefetch_gen;
+        t0_write_data <= done_data;
     end
 
     // Update the prefetch register
@@ -307,17 +331,34 @@ module xts_job_control (
         end
     end
 
+    xts_icg u_prefetch_gate (
+        .clk        (clk_pkt),
+        .enable     (replace),
+        .test_enable(scan_en),
+        .gated_clk  (prefetch_clk)
+    );
+
+    always_ff @(posedge prefetch_clk) begin
+        prefetch_key_q <= prefetch_key;
+        prefetch_lba_q <= request_lba;
+    end
+
     always_ff @(posedge clk_pkt) begin
-        if (replace) begin
-            prefetch_key_q <= prefetch_key;
-            prefetch_lba_q <= request_lba;
-        end
         if (adopt) begin
             prefetch_slot <= alloc_slot;
             prefetch_gen  <= alloc_gen;
         end
-        if (run_done && run_source == SOURCE_PREFETCH)
-            prefetch_t0_q <= done_data;
+    end
+
+    xts_icg u_prefetch_t0_gate (
+        .clk        (clk_pkt),
+        .enable     (run_done && run_source == SOURCE_PREFETCH),
+        .test_enable(scan_en),
+        .gated_clk  (prefetch_t0_clk)
+    );
+
+    always_ff @(posedge prefetch_t0_clk) begin
+        prefetch_t0_q <= done_data;
     end
 
     // Keep the demand queue
@@ -335,12 +376,19 @@ module xts_job_control (
         end
     end
 
-    always_ff @(posedge clk_pkt) begin
-        if (demand_push) begin
-            demand_slot[demand_tail] <= alloc_slot;
-            demand_gen[demand_tail]  <= alloc_gen;
-            demand_key[demand_tail]  <= alloc_key;
-            demand_lba[demand_tail]  <= alloc_lba;
+    for (genvar e = 0; e < DEPTH; e++) begin : g_demand
+        xts_icg u_gate (
+            .clk        (clk_pkt),
+            .enable     (demand_push && demand_tail == 2'(e)),
+            .test_enable(scan_en),
+            .gated_clk  (demand_clk[e])
+        );
+
+        always_ff @(posedge demand_clk[e]) begin
+            demand_slot[e] <= alloc_slot;
+            demand_gen[e]  <= alloc_gen;
+            demand_key[e]  <= alloc_key;
+            demand_lba[e]  <= alloc_lba;
         end
     end
 

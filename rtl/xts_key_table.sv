@@ -8,7 +8,6 @@ module xts_key_table (
     input  logic [255:0] write_word,
 
     input  logic         job_valid,
-    output logic         job_grant,
     input  logic [5:0]   job_index,
     output logic         job_return,
 
@@ -24,7 +23,6 @@ module xts_key_table (
     logic [5:0] address;
 
     // Arbitrate the single port
-    assign job_grant     = job_valid && !write_valid;
     assign context_grant = context_valid && !write_valid && !job_valid;
     assign enable        = write_valid || job_valid || context_valid;
 
@@ -42,7 +40,7 @@ module xts_key_table (
             job_return     <= 1'b0;
             context_return <= 1'b0;
         end else begin
-            job_return     <= job_grant;
+            job_return     <= job_valid;
             context_return <= context_grant;
         end
     end

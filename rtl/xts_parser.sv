@@ -70,6 +70,8 @@ module xts_parser (
     logic        load_piece;
     logic        start;
     logic        piece_clk;
+    logic        descriptor_clk;
+    logic        lba_clk;
 
     // Select descriptor fields
     assign first       = !in_packet;
@@ -167,25 +169,38 @@ module xts_parser (
         end
     end
 
+    xts_icg u_descriptor_gate (
+        .clk        (clk_pkt),
+        .enable     (start),
+        .test_enable(scan_en),
+        .gated_clk  (descriptor_clk)
+    );
+
+    always_ff @(posedge descriptor_clk) begin
+        type_q   <= kind;
+        key_q    <= key;
+        tag_q    <= tag;
+        cmd_q    <= cmd;
+        rotate_q <= rotate;
+    end
+
     always_ff @(posedge clk_pkt) begin
-        if (start) begin
-            type_q   <= kind;
-            key_q    <= key;
-            tag_q    <= tag;
-            cmd_q    <= cmd;
-            rotate_q <= rotate;
-        end
         if (take && kind == KIND_DATA)
             position_q <= position + 9'd32;
         else if (start)
             position_q <= position;
-        if (advance) begin
-            lba_q      <= lba_next;
-            lba_next_q <= lba_next + 64'd1;
-        end else if (start) begin
-            lba_q      <= lba;
-            lba_next_q <= lba_next;
-        end
+    end
+
+    xts_icg u_lba_gate (
+        .clk        (clk_pkt),
+        .enable     (advance || start),
+        .test_enable(scan_en),
+        .gated_clk  (lba_clk)
+    );
+
+    always_ff @(posedge lba_clk) begin
+        lba_q      <= advance ? lba_next : lba;
+        lba_next_q <= advance ? lba_next + 64'd1 : lba_next;
     end
 
     // Register the piece

@@ -4,6 +4,7 @@ module xts_ready_records #(
 ) (
     input  logic         clk_pkt,
     input  logic         pkt_rst_n,
+    input  logic         scan_en,
 
     input  logic         event_valid,
     output logic         event_ready,
@@ -48,12 +49,26 @@ module xts_ready_records #(
     logic [2:0]    read_status;
     logic [15:0]   guard;
     logic [15:0]   crc;
+    logic [N-1:0]  crc_clk;
+    logic [N-1:0]  entry_clk;
+    logic          record_clk;
 
     // Keep each sector's final CRC
-    always_ff @(posedge clk_pkt) begin
-        for (int p = 0; p < 2; p++) begin
-            if (complete_valid[p])
-                sector_crc[complete_slot[6*p +: PW]] <= complete_crc[16*p +: 16];
+    for (genvar s = 0; s < N; s++) begin : g_crc
+        logic [1:0] hit;
+
+        assign hit[0] = complete_valid[0] && complete_slot[PW-1:0] == PW'(s);
+        assign hit[1] = complete_valid[1] && complete_slot[6 +: PW] == PW'(s);
+
+        xts_icg u_gate (
+            .clk        (clk_pkt),
+            .enable     (hit != 2'b00),
+            .test_enable(scan_en),
+            .gated_clk  (crc_clk[s])
+        );
+
+        always_ff @(posedge crc_clk[s]) begin
+            sector_crc[s] <= hit[1] ? complete_crc[31:16] : complete_crc[15:0];
         end
     end
 
@@ -82,10 +97,17 @@ module xts_ready_records #(
         end
     end
 
-    always_ff @(posedge clk_pkt) begin
-        if (push_event) begin
-            order_slot[order_tail]   <= event_slot;
-            order_status[order_tail] <= event_status;
+    for (genvar e = 0; e < N; e++) begin : g_entry
+        xts_icg u_gate (
+            .clk        (clk_pkt),
+            .enable     (push_event && order_tail == PW'(e)),
+            .test_enable(scan_en),
+            .gated_clk  (entry_clk[e])
+        );
+
+        always_ff @(posedge entry_clk[e]) begin
+            order_slot[e]   <= event_slot;
+            order_status[e] <= event_status;
         end
     end
 
@@ -119,16 +141,21 @@ module xts_ready_records #(
             ready_valid <= 1'b0;
     end
 
-    always_ff @(posedge clk_pkt) begin
-        if (table_return) begin
-            ready_slot <= read_slot;
-            ready_tag  <= table_tag;
-            ready_lba  <= table_lba;
-            if (read_status == 3'd0)
-                ready_status <= (crc == guard) ? 3'd0 : 3'd1;
-            else
-                ready_status <= read_status;
-        end
+    xts_icg u_record_gate (
+        .clk        (clk_pkt),
+        .enable     (table_return),
+        .test_enable(scan_en),
+        .gated_clk  (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+        ready_slot <= read_slot;
+        ready_tag  <= table_tag;
+        ready_lba  <= table_lba;
+        if (read_status == 3'd0)
+            ready_status <= (crc == guard) ? 3'd0 : 3'd1;
+        else
+            ready_status <= read_status;
     end
 
 endmodule

@@ -57,6 +57,19 @@ module xts_retire_fifo #(
     logic          head_valid;
     logic [PW-1:0] head;
 
+    // Output row in clk_pkt
+    logic          out_valid;
+    logic          out_load;
+    logic          out_done;
+    logic          out_clk;
+    logic [1:0]    out_row_valid;
+    logic [11:0]   out_slot;
+    logic [3:0]    out_gen;
+    logic [9:0]    out_granule;
+    logic [255:0]  out_data;
+    logic [1:0]    out_marker;
+    logic [31:0]   out_crc;
+
     // Write side in clk_core
     assign push_room = (write_pointer - read_pointer) != (PW+1)'(ROWS);
 
@@ -103,43 +116,77 @@ module xts_retire_fifo #(
     end
 
     // Read side in clk_pkt
+    // Move the head row into a clk_pkt register first, so that the slot state
+    // lookup and the staging handshake start from a clk_pkt flop and not from
+    // a clk_core flop with one clk_core period to the pointer.
     assign head       = read_pointer[PW-1:0];
     assign head_valid = read_pointer != write_pointer;
-    assign empty      = !head_valid;
-
-    always_comb begin
-        for (int p = 0; p < 2; p++) begin
-            current[p] = slot_open[row_slot[head][6*p +: SW]]
-                         && slot_gen[2*row_slot[head][6*p +: 6] +: 2] == row_gen[head][2*p +: 2];
-            live[p]    = head_valid && row_valid[head][p] && current[p] && !written[p];
-        end
-    end
-
-    assign wr_valid   = live;
-    assign wr_slot    = row_slot[head];
-    assign wr_granule = row_granule[head];
-    assign wr_data    = row_data[head];
-    assign finished   = ~live | wr_ready;
+    assign out_done   = out_valid && finished == 2'b11;
+    assign out_load   = head_valid && (!out_valid || out_done);
+    assign empty      = !head_valid && !out_valid;
 
     always_ff @(posedge clk_pkt) begin
         if (!pkt_rst_n) begin
             read_pointer <= '0;
-            written      <= '0;
-        end else if (head_valid && finished == 2'b11) begin
-            read_pointer <= read_pointer + (PW+1)'(1);
-            written      <= '0;
+            out_valid    <= 1'b0;
         end else begin
-            written <= written | (live & wr_ready);
+            if (out_load) begin
+                read_pointer <= read_pointer + (PW+1)'(1);
+                out_valid    <= 1'b1;
+            end else if (out_done) begin
+                out_valid <= 1'b0;
+            end
         end
+    end
+
+    xts_icg u_out_gate (
+        .clk        (clk_pkt),
+        .enable     (out_load),
+        .test_enable(scan_en),
+        .gated_clk  (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+        out_row_valid <= row_valid[head];
+        out_slot      <= row_slot[head];
+        out_gen       <= row_gen[head];
+        out_granule   <= row_granule[head];
+        out_data      <= row_data[head];
+        out_marker    <= row_marker[head];
+        out_crc       <= row_crc[head];
+    end
+
+    // Write the output row to staging
+    always_comb begin
+        for (int p = 0; p < 2; p++) begin
+            current[p] = slot_open[out_slot[6*p +: SW]]
+                         && slot_gen[2*out_slot[6*p +: 6] +: 2] == out_gen[2*p +: 2];
+            live[p]    = out_valid && out_row_valid[p] && current[p] && !written[p];
+        end
+    end
+
+    assign wr_valid   = live;
+    assign wr_slot    = out_slot;
+    assign wr_granule = out_granule;
+    assign wr_data    = out_data;
+    assign finished   = ~live | wr_ready;
+
+    always_ff @(posedge clk_pkt) begin
+        if (!pkt_rst_n)
+            written <= '0;
+        else if (out_done)
+            written <= '0;
+        else
+            written <= written | (live & wr_ready);
     end
 
     // Report sectors whose last write has gone
     always_comb begin
         for (int p = 0; p < 2; p++)
-            complete_valid[p] = head_valid && finished == 2'b11 && row_valid[head][p] && row_marker[head][p] && current[p];
+            complete_valid[p] = out_done && out_row_valid[p] && out_marker[p] && current[p];
     end
 
-    assign complete_slot = row_slot[head];
-    assign complete_crc  = row_crc[head];
+    assign complete_slot = out_slot;
+    assign complete_crc  = out_crc;
 
 endmodule

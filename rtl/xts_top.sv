@@ -118,7 +118,6 @@ module xts_top #(
     logic [5:0]   key_write_index;
     logic [255:0] key_write_word;
     logic         key_job_read_valid;
-    logic         key_job_read_grant;
     logic [5:0]   key_job_read_index;
     logic         key_job_read_return;
     logic         key_context_valid;
@@ -435,7 +434,6 @@ module xts_top #(
         .key_job_done    (key_job_done),
         .key_job_round10 (key_job_round10),
         .key_read_valid  (key_job_read_valid),
-        .key_read_grant  (key_job_read_grant),
         .key_read_index  (key_job_read_index),
         .key_read_return (key_job_read_return),
         .key_read_data   (key_read_data[127:0]),
@@ -481,7 +479,6 @@ module xts_top #(
         .write_index   (key_write_index),
         .write_word    (key_write_word),
         .job_valid     (key_job_read_valid),
-        .job_grant     (key_job_read_grant),
         .job_index     (key_job_read_index),
         .job_return    (key_job_read_return),
         .context_valid (key_context_valid),
@@ -748,6 +745,7 @@ module xts_top #(
     ) u_ready_records (
         .clk_pkt       (clk_pkt),
         .pkt_rst_n     (pkt_rst_n),
+        .scan_en       (scan_en),
         .event_valid   (event_valid),
         .event_ready   (event_ready),
         .event_slot    (event_slot),

@@ -9,6 +9,9 @@ module lane_unit_tb;
     localparam realtime CORE_PERIOD  = 2 * CORE_HALF;
     localparam int      LANE_LATENCY = 25;
     localparam int      SECTOR_SLOT  = 6'd63;
+    localparam int      STALL_CYCLES  = 80;
+    localparam int      FREE_CYCLES   = 20;
+    localparam int      FREE_GRANULES = 2 + FREE_CYCLES / 10;
 
     // FIPS-197 appendix C.1
     localparam logic [127:0] FIPS_KEY      = 128'h000102030405060708090a0b0c0d0e0f;
@@ -168,6 +171,9 @@ module lane_unit_tb;
                 in_valid   <= 1'b0;
                 in_first   <= 1'($urandom);
                 in_data    <= {4{$urandom}};
+                in_slot    <= 6'($urandom);
+                in_gen     <= 2'($urandom);
+                in_granule <= 5'($urandom);
             end
         end
     end
@@ -225,6 +231,44 @@ module lane_unit_tb;
         repeat (4) @(posedge clk_pkt);
     endtask
 
+    // Pulse reset over one clk_core edge that is also a clk_pkt edge
+    // Drive it on falling edges, so that flops behind the clock gates see it on that edge.
+    task automatic pulse_reset();
+        @(posedge clk_pkt);
+        repeat (2) @(negedge clk_core);
+        rst_n = 1'b0;
+        @(negedge clk_core);
+        requests.delete();
+        beats.delete();
+        expected.delete();
+        rst_n = 1'b1;
+    endtask
+
+    // Fill both output registers and the round loop while out_ready is low
+    task automatic hold_output();
+        stall_percent = 100;
+        for (int g = 0; g < 6; g++)
+            send({4{$urandom}}, {4{$urandom}}, $urandom_range(31), {4{$urandom}}, 6'($urandom_range(62)), 2'($urandom));
+        repeat (120) @(posedge clk_core);
+        if (!out_valid)
+            fail("no output held before the reset");
+    endtask
+
+    // Check that nothing comes out of a reset lane, then run it again
+    task automatic check_after_reset(input string name);
+        int earlier;
+        if (out_valid)
+            fail($sformatf("out_valid high after %s", name));
+        stall_percent = 0;
+        earlier = received;
+        repeat (40) @(posedge clk_core);
+        if (out_valid || (received != earlier))
+            fail($sformatf("stale granule after %s", name));
+        for (int g = 0; g < 8; g++)
+            send({4{$urandom}}, {4{$urandom}}, $urandom_range(31), {4{$urandom}}, 6'($urandom_range(62)), 2'($urandom));
+        drain(name);
+    endtask
+
     task automatic drain(input string name);
         int cycles;
         cycles = 0;
@@ -247,6 +291,7 @@ module lane_unit_tb;
         int           order [32];
         int           latency;
         realtime      span;
+        realtime      release_time;
         string        CHECK_TEXT = "123456789";
 
         // Check the model against the standards
@@ -356,6 +401,52 @@ module lane_unit_tb;
         for (int g = 0; g < 20; g++)
             send({4{$urandom}}, {4{$urandom}}, $urandom_range(31), {4{$urandom}}, 6'($urandom_range(62)), 2'($urandom));
         drain("after reset");
+
+        // Reset while an output waits for out_ready
+        $display("lane: reset with an output held");
+        hold_output();
+        apply_reset();
+        check_after_reset("reset with an output held");
+
+        // Pulse reset for one cycle with an output held
+        // Only a pulse this short shows a lost hold_valid reset, because from the second reset cycle
+        // the output register empties the hold register.
+        $display("lane: one-cycle reset with an output held");
+        hold_output();
+        pulse_reset();
+        repeat (2) @(posedge clk_core);
+        check_after_reset("one-cycle reset with an output held");
+
+        // Release the output after long stalls
+        // Expect the two registered granules plus two per 20 cycles in each release. The round loop
+        // runs on until a finished granule meets two full registers, so the fourth comes by cycle 10.
+        $display("lane: output released after stalls of %0d cycles", STALL_CYCLES);
+        for (int g = 0; g < 40; g++)
+            send({4{$urandom}}, {4{$urandom}}, $urandom_range(31), {4{$urandom}}, 6'($urandom_range(62)), 2'($urandom));
+        for (int release_index = 0; release_index < 5; release_index++) begin
+            int start;
+            int delivered;
+            stall_percent = 100;
+            repeat (STALL_CYCLES) @(posedge clk_core);
+            @(negedge clk_core);
+            stall_percent = 0;
+            @(posedge clk_core);
+            @(negedge clk_core);
+            start = received;
+            out_times.delete();
+            release_time = $realtime + CORE_HALF;
+            repeat (FREE_CYCLES) @(posedge clk_core);
+            @(negedge clk_core);
+            delivered = received - start;
+            $display("lane: %0d granules in the first %0d cycles of release %0d, the last in cycle %0d",
+                     delivered, FREE_CYCLES, release_index,
+                     (delivered > 0) ? int'((out_times[delivered - 1] - release_time) / CORE_PERIOD) : -1);
+            if (delivered < FREE_GRANULES)
+                fail($sformatf("%0d granules in %0d cycles after a stall, expected at least %0d",
+                               delivered, FREE_CYCLES, FREE_GRANULES));
+        end
+        stall_percent = 0;
+        drain("output release");
 
         $display("lane: %0d granules checked, %0d errors", received, errors);
         if (errors == 0)

@@ -7,7 +7,7 @@ module xts_tb;
     // Specification figures
     localparam int NUM_SLOTS = 32;
     // clk_core cycles from the accept of a lone last granule to its retirement, as the interface states
-    localparam int INGRESS_TO_RETIRE = 42;
+    localparam int INGRESS_TO_RETIRE = 41;
     localparam int RESET_CYCLES = 16;
     localparam int RESET_OUTPUT_DMA_CYCLES = 4;
     localparam int TIMEOUT_MIN = 7937;
