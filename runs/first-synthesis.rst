@@ -62,6 +62,10 @@ they are not comparable one for one with mapped cells.
      - under 4,000 each
      -
 
+After the pipelining of trial-2 (top-pipelining.rst) the top synthesizes to
+143,716 cells with 33,164 flip-flops, because clock gates replaced hold
+muxes on wide registers.
+
 The plan expected 19,000 cells at the top and the design review about
 50,000 (finding R6). The count is three times that. The flip-flops alone
 (30,024 mapped) already exceed the planned 38,000 cells, and they come

@@ -42,3 +42,14 @@ something is in this folder.
      - not run
      - 87,162 with lanes and SRAMs
      - first-synthesis.rst, placement-trial.rst
+   * - trial-2
+     - 57f64dd
+     - ``xts_top``
+     - placement
+     - -475.3 (clk_pkt), -409.6 (clk_core)
+     - -7.08e5
+     - not run
+     - not run
+     - not run
+     - 86,096 with lanes and SRAMs
+     - top-pipelining.rst

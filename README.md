@@ -10,17 +10,17 @@ The design is not signed off. Both levels are synthesized and placed at full siz
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate | at most 44 clk_core cycles a sector | 40.1 | bench `test=workload`, signoff bench check, commit of this README |
-| Release latency | at most 7 clk_dma cycles | 6 | bench `test=latency`, same run |
+| Sustained rate | at most 44 clk_core cycles a sector | 39.2 | bench `test=workload`, `signoff run --only bench` at 57f64dd |
+| Release latency | at most 7 clk_dma cycles | 7 | bench `test=latency`, same run |
 | clk_core setup at SS, lane | WNS 0 after routing (placement target -47 ps) | +40.2 ps at placement, ideal clocks | trial-1 (runs/placement-trial.rst) |
-| clk_core setup at SS, top | as above | -680.9 ps at placement | trial-1 |
-| clk_pkt setup at SS, top | as above | -808.4 ps at placement | trial-1 |
-| clk_dma setup at SS, top | as above | +31.7 ps at placement | trial-1 |
+| clk_core setup at SS, top | as above | -409.6 ps at placement | trial-2 (runs/top-pipelining.rst) |
+| clk_pkt setup at SS, top | as above | -475.3 ps at placement | trial-2 |
+| clk_dma setup at SS, top | as above | +487.0 ps at placement | trial-2 |
 | Lane utilization | 58% final | 49.7% of rows at placement | trial-1 |
 | Top outline | 2:1 | 464.5 x 232.3 um, 2.000:1 | trial-1 |
 | Channels between lanes | at most 12 um | 11.5 um | trial-1 |
 | SLVT share | at most 25% | 0% at both levels | trial-1 |
-| Cells | about 227,000 placed | 367,888 (8 x 24,398 + 172,704), estimate | trial-1 (runs/first-synthesis.rst) |
+| Cells | about 227,000 placed | 352,059 (8 x 24,398 + 156,875), estimate | trial-1 lane, trial-2 top (runs/first-synthesis.rst) |
 | Hold, insertion delay, skew, IR drop, DRC, LVS | see doc/specification.rst | not run | |
 
 Figures that include the SRAMs rest on their typical-only views and are estimates.
@@ -29,8 +29,8 @@ Figures that include the SRAMs rest on their typical-only views and are estimate
 
 Every item that a whole sign-off run would fail is listed in `signoff/pending` with its reason. The main ones:
 
-- The top is about four times its planned size (157,929 synthesized cells against a planned 38,000). The count by unit is in runs/first-synthesis.rst.
-- The top misses timing at placement, in the coverage unit (clk_core) and in the retire FIFO (clk_pkt).
+- The top is nearly four times its planned size (143,716 synthesized cells against a planned 38,000). The count by unit is in runs/first-synthesis.rst.
+- The top misses timing at placement by 410 ps (clk_core) and 475 ps (clk_pkt). The causes left are the tweak unit's job accept and the completion path from the tweak unit into ingress (runs/top-pipelining.rst).
 - Clock trees, routing, GDS, the lane abstract from a routed lane, the flat timing report, the clock report, the scan shift simulation and the four-state reset simulation are not built yet.
 
 ## Layout of the repository
