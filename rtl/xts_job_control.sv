@@ -264,7 +264,17 @@ module xts_job_control (
         end
     end
 
-    assign key_job_done    = run_done && run_source == SOURCE_KEY;
+    // Register the key job's completion before the slot manager, which holds
+    // ingress on it; the compare of done_id is then the only logic behind
+    // the clk_core launch. Ingress is held for the whole key load, so the
+    // extra cycle delays nothing else.
+    always_ff @(posedge clk_pkt) begin
+        if (!pkt_rst_n)
+            key_job_done <= 1'b0;
+        else
+            key_job_done <= run_done && run_source == SOURCE_KEY;
+    end
+
     assign key_job_round10 = done_data;
 
     // Write a finished tweak into the slot table

@@ -20,6 +20,7 @@ module xts_tweak (
 
     logic         slow_edge_next;
     logic         accept;
+    logic         accept_next;
     logic         publish;
     logic         busy;
     logic         busy_next;
@@ -49,8 +50,18 @@ module xts_tweak (
         .slow_edge_next(slow_edge_next)
     );
 
-    // Take a job on a clk_pkt edge, so the request side sees each handshake once
-    assign accept  = job_valid && job_ready && slow_edge_next;
+    // Take a job on a clk_pkt edge, so the request side sees each handshake once.
+    // The decision is registered in the cycle before that edge, where job_ready
+    // takes its next value and job_valid, a clk_pkt register, already holds its
+    // value, so the wide load below starts from a flop.
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            accept_next <= 1'b0;
+        else
+            accept_next <= job_valid && !busy_next && !slow_edge_next;
+    end
+
+    assign accept  = accept_next;
 
     // A job starts on a clk_pkt edge and runs 20 cycles, so its result is published where clk_pkt does not rise
     assign publish = busy && finished && !job_abort;
