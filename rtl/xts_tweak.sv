@@ -31,7 +31,7 @@ module xts_tweak (
     logic [7:0]   id;
     logic [127:0] state;
     logic [127:0] key;
-    logic [31:0]  sub_word;
+    logic         last_round;
     logic [127:0] substituted;
     logic [127:0] shifted;
     logic [127:0] mixed;
@@ -111,8 +111,9 @@ module xts_tweak (
         endcase
     end
 
-    // Expand the next round key
-    assign next_key[31:0]   = key[31:0] ^ sub_word ^ {24'd0, round_constant};
+    // Expand the next round key in the first half of the round, so that the
+    // second half is only MixColumns and AddRoundKey
+    assign next_key[31:0]   = key[31:0] ^ key_sub_word ^ {24'd0, round_constant};
     assign next_key[63:32]  = next_key[31:0] ^ key[63:32];
     assign next_key[95:64]  = next_key[63:32] ^ key[95:64];
     assign next_key[127:96] = next_key[95:64] ^ key[127:96];
@@ -143,15 +144,15 @@ module xts_tweak (
         end else if (busy && !finished && !second_half) begin
             second_half <= 1'b1;
             state       <= shifted;
-            sub_word    <= key_sub_word;
+            key         <= next_key;
+            last_round  <= round == 4'd10;
         end else if (busy && !finished) begin
             second_half <= 1'b0;
             round       <= round + 4'd1;
-            key         <= next_key;
-            if (round == 4'd10)
-                state <= state ^ next_key;
+            if (last_round)
+                state <= state ^ key;
             else
-                state <= mixed ^ next_key;
+                state <= mixed ^ key;
         end
     end
 
