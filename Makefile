@@ -45,7 +45,7 @@ SRAM_LIBS := $(foreach m,$(SRAMS),$(LIB_SRC)/$(m).lib)
 LANE_RTL := $(sort $(wildcard rtl/xts_lane*.sv rtl/xts_aes_*.sv)) rtl/xts_phase.sv rtl/xts_icg.sv rtl/xts_sync.sv
 TOP_RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all ci model early-lane early-top lane-synth lane-floorplan lane-pdn lane-place lane-abstract top-synth top-floorplan top-pdn top-place \
+.PHONY: all ci model early-lane early-top lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-final lane-abstract top-synth top-floorplan top-pdn top-place \
     ci-flow check-floorplan clean-flow FORCE
 all: lane-place top-place
 
@@ -89,8 +89,47 @@ lane-floorplan: $(LANE)/2_floorplan.odb
 lane-pdn: $(LANE)/3_pdn.odb
 lane-place: $(LANE)/4_place.odb
 
+# Clock tree, routing and final views, each repaired at the slow and fast corners in one session
+LANE_CORNERS := CORNERS="SS FF" MACRO_LEFS="" MACRO_LIBS_SS="" MACRO_LIBS_FF="" SDC=constraints/xts_lane.func.sdc
+
+$(LANE)/cts.stamp: $(LANE)/4_place.odb $(LIBS_FF) FORCE
+	@$(STAMP) $@ -- $< flow/platform.tcl flow/report.tcl flow/cts.tcl constraints/xts_lane.func.sdc
+
+$(LANE)/5_cts.odb: $(LANE)/cts.stamp
+	@echo "flow: lane clock tree"
+	STAGE_DIR=$(LANE) $(LANE_CORNERS) $(OPENROAD) flow/cts.tcl > $(LANE)/5_cts.log 2>&1
+	@grep "^cts:" $(LANE)/5_cts.log
+
+lane-cts: $(LANE)/5_cts.odb
+
+# Detailed routing runs on 8 threads. ROUTE_SLACK_FLOOR_PS is the setup miss at global route that still goes on.
+ROUTE_THREADS := 8
+ROUTE_SLACK_FLOOR_PS ?= 20
+
+$(LANE)/route.stamp: $(LANE)/5_cts.odb FORCE
+	@$(STAMP) $@ ROUTE_SLACK_FLOOR_PS=$(ROUTE_SLACK_FLOOR_PS) -- $< flow/platform.tcl flow/report.tcl flow/route.tcl \
+	    constraints/xts_lane.func.sdc
+
+$(LANE)/5_route.odb: $(LANE)/route.stamp
+	@echo "flow: lane routing"
+	STAGE_DIR=$(LANE) $(LANE_CORNERS) ROUTE_SLACK_FLOOR_PS=$(ROUTE_SLACK_FLOOR_PS) THREADS=$(ROUTE_THREADS) \
+	    openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl > $(LANE)/5_route.log 2>&1
+	@grep -E "^(grt|drt):" $(LANE)/5_route.log
+
+lane-route: $(LANE)/5_route.odb
+
+$(LANE)/final.stamp: $(LANE)/5_route.odb FORCE
+	@$(STAMP) $@ -- $< flow/platform.tcl flow/final.tcl flow/stream.py
+
+$(LANE)/6_final.odb: $(LANE)/final.stamp
+	@echo "flow: lane final views"
+	STAGE_DIR=$(LANE) DESIGN=xts_lane CORNER=SS MACRO_LEFS="" MACRO_LIBS_SS="" $(OPENROAD) flow/final.tcl > $(LANE)/6_final.log 2>&1
+	@grep -E "^(final|stream):" $(LANE)/6_final.log
+
+lane-final: $(LANE)/6_final.odb
+
 # Lane abstract for the top: LEF and one Liberty view per corner, each written in a session of its own
-$(LANE)/abstract.stamp: $(LANE)/4_place.odb $(LIBS_TT) $(LIBS_FF) FORCE
+$(LANE)/abstract.stamp: $(LANE)/6_final.odb $(LIBS_TT) $(LIBS_FF) FORCE
 	@$(STAMP) $@ -- $< flow/platform.tcl flow/abstract.tcl constraints/xts_lane.func.sdc
 
 $(LANE)/xts_lane.lef: $(LANE)/abstract.stamp

@@ -1,6 +1,5 @@
 # Kit views
 set platform $::env(PLATFORM)
-set corner $::env(CORNER)
 
 # technology, cells and macros
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -11,13 +10,23 @@ foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
 
-# Liberty at one corner
+# Liberty at one corner, or at each of CORNERS in a timing corner of its own
 source $platform/liberty_suppressions.tcl
-foreach lib $::env(LIBS_$corner) {
-    read_liberty $lib
-}
-foreach lib $::env(MACRO_LIBS_$corner) {
-    read_liberty $lib
+if {[info exists ::env(CORNERS)]} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS_$corner)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    set corner $::env(CORNER)
+    foreach lib $::env(LIBS_$corner) {
+        read_liberty $lib
+    }
+    foreach lib $::env(MACRO_LIBS_$corner) {
+        read_liberty $lib
+    }
 }
 
 set_thread_count $::env(THREADS)

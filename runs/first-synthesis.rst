@@ -66,10 +66,10 @@ After the pipelining of trial-2 (top-pipelining.rst) the top synthesizes to
 143,716 cells with 33,164 flip-flops, because clock gates replaced hold
 muxes on wide registers.
 
-The plan expected 19,000 cells at the top and the design review about
+The specification estimates 19,000 cells at the top and the design review about
 50,000 (finding R6). The count is three times that. The flip-flops alone
 (30,024 mapped) already exceed the planned 38,000 cells, and they come
-from the state that the plan puts in flops: the slot lookup with its
+from the state that the specification puts in flops: the slot lookup with its
 history, the fragment entries, the granule queue and the staging landing
 registers.
 

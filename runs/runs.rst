@@ -53,3 +53,36 @@ something is in this folder.
      - not run
      - 86,096 with lanes and SRAMs
      - top-pipelining.rst
+   * - trial-3
+     - 7bb9c80
+     - ``xts_top``
+     - placement
+     - -350.2 (clk_core), -173.2 (clk_pkt)
+     - -3.50e5
+     - not run
+     - not run
+     - not run
+     - with lanes and SRAMs, not recorded
+     - top-pipelining.rst
+   * - trial-4
+     - 941f581
+     - ``xts_top``
+     - placement
+     - -312.8 (clk_core), -187.6 (clk_pkt)
+     - -3.87e5
+     - not run
+     - not run
+     - not run
+     - 86,042 with lanes and SRAMs
+     - top-pipelining.rst
+   * - route-1
+     - 57f64dd
+     - ``xts_lane``
+     - detailed route, GDS
+     - +32.2 (clk_core, SS, extracted)
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 3,369
+     - lane-route.rst

@@ -66,8 +66,49 @@ The lines below are the flow's own report lines (``build/flow/top/4_place.log``)
 The top is still far from the placement target of -47 ps, so it stays
 listed in signoff/pending.
 
-Next causes
------------
+Trial-3
+-------
+
+Trial-3 (commit 7bb9c80) registers the tweak unit's job accept in the cycle
+before the ``clk_pkt`` edge, and the key job's completion in job control.
+
+::
+
+   trial-3  place: cells 157995 (RVT 139978, LVT 18017, SLVT 0, SLVT share 0.0%), macros 14
+            place: clk_core WNS -350.2 ps TNS -293548.9 ps
+            place: clk_pkt WNS -173.2 ps TNS -56099.4 ps
+            place: clk_dma WNS 498.8 ps TNS 0.0 ps
+
+The worst ``clk_core`` path then ran inside the tweak unit, from the round
+counter through the round constant, the four-word key XOR chain and
+MixColumns into the state register. Commit 941f581 expands the key in the
+first half of each round instead. The worst ``clk_pkt`` path runs from the
+slot manager's second lookup stage (``l2_key``) into the ingress head
+register, which takes the stall decision.
+
+Trial-4
+-------
+
+Trial-4 (commit 941f581) expands the tweak unit's round key in the first
+half of each round.
+
+::
+
+   trial-4  place: cells 156752 (RVT 139617, LVT 17135, SLVT 0, SLVT share 0.0%), macros 14
+            place: clk_core WNS -312.8 ps TNS -323666.2 ps
+            place: clk_pkt WNS -187.6 ps TNS -62845.0 ps
+            place: clk_dma WNS 560.8 ps TNS 0.0 ps
+
+The worst ``clk_core`` path is now SubBytes and the state select inside the
+tweak unit (``u_tweak.state`` to itself), about 1.2 ns with wires. The same
+logic depth closes in the lane, which is placed timing-driven and repaired,
+so the next step at the top is the flow rather than the RTL: the top is
+still placed without timing-driven passes and without ``repair_timing``,
+which each took over 20 minutes at this size. The worst ``clk_pkt`` path
+runs from the slot manager's free list head into the aligner's row data.
+
+Causes found in trial-2
+-----------------------
 
 - clk_core, -410 ps: the tweak unit's job accept. ``slow_edge_next`` of its
   ``xts_phase`` comes from an XOR of the ``clk_pkt`` toggle and is ANDed into

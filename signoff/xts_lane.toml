@@ -1,5 +1,7 @@
 include = "signoff/xts_lane.limits.toml"
 design = "designs/xts_lane.json"
+# the divided clocks come from on-block dividers restarted by div_sync, so their phase to clk_core is fixed
+related_clocks = [["clk_core", "clk_pkt"]]
 
 # SRAMs of the top, which the lane's bench simulates around it
 [[macro]]

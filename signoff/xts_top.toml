@@ -1,5 +1,7 @@
 include = "signoff/xts_top.limits.toml"
 design = "design.json"
+# the divided clocks come from on-block dividers restarted by div_sync, so their phase to clk_core is fixed
+related_clocks = [["clk_core", "clk_pkt"], ["clk_core", "clk_dma"], ["clk_pkt", "clk_dma"]]
 patience = 4
 
 [[mode]]

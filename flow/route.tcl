@@ -1,0 +1,83 @@
+# Routing
+source flow/platform.tcl
+source flow/report.tcl
+set dir $::env(STAGE_DIR)
+read_db $dir/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(PLATFORM)/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# Keep every signal and clock wire on M2 to M6, the lane's layers. Clocks stay on M4 and above.
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# Reserve more of the lower layers, where pin access crowds the detailed router.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M6 0.2
+
+# Route globally. It stops on any overflow left after its congestion iterations, and the log holds the usage table.
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $dir/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slack grt-before-repair
+
+# Repair at global route, then reroute the nets that changed.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $dir/5_1_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $dir/5_1_congestion_timing.rpt
+global_connect
+estimate_parasitics -global_routing
+write_db $dir/5_1_grt.odb
+report_slack grt
+report_area grt
+
+# Route in detail only with setup nearly met, since detailed routing repairs no timing.
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts "grt: worst setup slack [format %.1f $worst] ps"
+if {$worst < -$::env(ROUTE_SLACK_FLOOR_PS)} {
+    error "grt: setup misses by more than $::env(ROUTE_SLACK_FLOOR_PS) ps, not routing in detail"
+}
+
+# antennas
+check_antennas -report_file $dir/5_1_antenna.rpt
+
+# Fill the rows before detailed routing, so that the router sees the filler and decap cells. Each threshold flavour
+# needs its own, since a filler must match its neighbours' implant.
+set fillers {}
+foreach vt {R L SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${name}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# detailed route
+detailed_route -output_drc $dir/5_2_route_drc.rpt -drc_report_iter_step 0 \
+    -save_guide_updates -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "drt: violations $violations"
+check_antennas -report_file $dir/5_2_antenna.rpt
+write_db $dir/5_route.odb
+
+# Time the routed lane on extracted parasitics, read back into each corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+write_spef $dir/5_route.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $dir/5_route.spef
+}
+report_slack drt
+report_insertion drt
+report_area drt
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 > $dir/5_route_setup.rpt
+report_checks -path_delay min -group_path_count 1 -digits 1 > $dir/5_route_hold.rpt

@@ -1,0 +1,46 @@
+# Stream the routed lane to GDS
+import sys
+
+import pya
+
+tech = pya.Technology()
+tech.load(tech_file)
+options = tech.load_layout_options
+
+# Name the LEFs by full path, since the platform's .lyt gives them relative to the DEF's folder.
+options.lefdef_config.lef_files = lef_files.split()
+options.lefdef_config.read_lef_with_def = False
+
+# read the routed DEF
+print(f"stream: reading {def_file}", flush=True)
+routed = pya.Layout()
+routed.read(def_file, options)
+top = routed.cell(design)
+
+# Empty the cells that the DEF made from LEF, keeping its vias, and read their layouts.
+for cell in routed.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for gds in gds_files.split():
+    print(f"stream: reading {gds}", flush=True)
+    routed.read(gds)
+
+# Copy the lane's tree alone into the output.
+final = pya.Layout()
+final.dbu = routed.dbu
+final.create_cell(design).copy_tree(top)
+
+# Stop on a cell without a layout or an orphan cell.
+errors = 0
+for cell in final.each_cell():
+    if cell.is_empty():
+        print(f"stream: error: cell {cell.name} has no layout", flush=True)
+        errors += 1
+    if cell.name != design and cell.parent_cells() == 0:
+        print(f"stream: error: orphan cell {cell.name}", flush=True)
+        errors += 1
+if errors:
+    sys.exit(1)
+
+final.write(out_file)
+print(f"stream: wrote {out_file} with {final.cells()} cells", flush=True)

@@ -1,0 +1,76 @@
+Lane routing
+============
+
+The first pass of the lane past placement, on the RTL of commit 57f64dd
+(the lane's RTL has not changed since), with ``make lane-cts lane-route
+lane-final``. The clock tree is built with BUFx12 on an M5 wire estimate,
+the SDC is read again with the tree built, and setup and hold are repaired
+with SS and FF loaded. Global routing uses M2 to M6 and goes on to detailed
+routing only with no overflow and setup within 20 ps.
+
+The flow's own report lines (``build/flow/lane/5_route.log``), extracted
+parasitics::
+
+   drt: violations 0
+   drt: SS clk_core setup WNS 32.2 ps TNS 0.0 ps
+   drt: SS clk_core hold WNS 44.6 ps TNS 0.0 ps
+   drt: SS clk_pkt setup WNS 178.6 ps TNS 0.0 ps
+   drt: FF clk_core setup WNS 186.2 ps TNS 0.0 ps
+   drt: FF clk_core hold WNS 12.2 ps TNS 0.0 ps
+   drt: FF clk_pkt hold WNS 12.7 ps TNS 0.0 ps
+   drt: SS clk_core insertion 283.3 ps skew 24.7 ps over 1709 registers
+   drt: SS clk_pkt insertion 241.9 ps skew 15.3 ps over 801 registers
+   drt: cells 26810 area 3369.0 um2 utilization 53.3%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - SS clk_core setup
+     - FF hold (core / pkt)
+     - Overflow
+     - DRC
+   * - placement
+     - +40.2 ps (ideal clocks)
+     - not run
+     - not run
+     - not run
+   * - clock tree
+     - +16.6 ps
+     - +14.6 / +15.0 ps
+     - not run
+     - not run
+   * - global route
+     - +10.5 ps
+     - +15.0 / +15.0 ps
+     - 0
+     - not run
+   * - detailed route
+     - +32.2 ps
+     - +12.2 / +12.7 ps
+     - 0
+     - 0
+
+Before repair after the tree, hold missed by 25 ps, and 1,852 hold buffers
+mended it. Insertion delay is well inside the 595 ps and 714 ps limits, and
+clk_core arrives about 41 ps after clk_pkt at SS.
+
+A whole sign-off run of the routed lane was started and stopped before its
+last checks (gatesim, rtl, routing, power, ir, drc, bench, coverage and
+mutants were not reached). What it judged:
+
+::
+
+   PASS  lock, size (22508 of the 52000 cells planned), design, sdc, constrained, exceptions
+   OPEN  electrical   6 of 13 items passed
+         fail slew/func/SS: 2517 pins over; worst u_rounds.state_a[29]$_DFF_P_/SE 30.51 ns (at most 0.32)
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[0]
+   OPEN  crossings    1 of 2 items passed
+         fail unlisted/func: 1768 crossings with no [[crossing]] entry
+   passed all but their stale pending rows: macros, antenna, placement, structure, grid,
+         equiv, parasitics, slack (30 of 31), corners, lvs, clocks
+
+The scan-enable net has no buffer tree, because case analysis holds
+``scan_en`` and repair skips it. It must be buffered in placement with the
+case analysis lifted. The crossing entries, or the declaration that clk_pkt
+and clk_core keep a fixed phase, come next.
