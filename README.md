@@ -58,7 +58,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, the sign-off checks `lock`, `design`, `bench` and `mutants` at both levels, the lane flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed lane and on the top's synthesized netlist, and ends with a line `N passed, M failed`. It takes about an hour, mostly in the top's synthesis.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, the sign-off checks `lock`, `design`, `bench` and `mutants` at both levels, the lane flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed lane and on the top's synthesized netlist, and ends with a line `N passed, M failed`. It took 27 minutes on a clean checkout of b046a9c, about half of it in the top's synthesis and the mutant runs.
 
 | Command | What it does |
 |---|---|
