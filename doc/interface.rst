@@ -131,7 +131,8 @@ Ports of xts_lane
    * - ``out_slot[5:0]``, ``out_gen[1:0]``, ``out_granule[4:0]``
      - out
      - ``clk_core``
-     - Copied from the granule's first beat
+     - Copied from the granule's first beat. Like ``out_data``, they are
+       unknown until the first retirement and are read only with ``out_valid``.
    * - ``out_ready``
      - in
      - ``clk_core``
@@ -277,7 +278,10 @@ holds until ``dma_ready`` is high.
      - 1, with ``dma_first`` and ``dma_last`` both high
      - All zero
 
-``dma_tag``, ``dma_lba`` and ``dma_status`` are valid on every beat.
+``dma_tag``, ``dma_lba`` and ``dma_status`` are valid on every beat. While
+``dma_valid`` is low, ``dma_first``, ``dma_last`` and ``dma_status`` are 0,
+and ``dma_data``, ``dma_tag`` and ``dma_lba`` hold their last beat, or are
+unknown before the first one.
 
 .. list-table::
    :header-rows: 1

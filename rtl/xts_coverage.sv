@@ -119,6 +119,7 @@ module xts_coverage #(
     logic         current_b;
     logic         same_pair;
     logic [3:0]   captured;
+    logic [L-1:0] capture_q;
     logic [5:0]   retired;
 
     function automatic logic same_granule(input logic [SW-1:0] slot_x, input logic [4:0] granule_x,
@@ -344,10 +345,12 @@ module xts_coverage #(
     end
 
     always_ff @(posedge clk_core) begin
-        mark_lane    <= write_lane;
-        mark_slot    <= write_slot;
-        mark_granule <= write_granule;
-        mark_gen     <= write_gen;
+        for (int p = 0; p < 2; p++) begin
+            mark_lane[p]    <= write_lane[p];
+            mark_slot[p]    <= write_slot[p];
+            mark_granule[p] <= write_granule[p];
+            mark_gen[p]     <= write_gen[p];
+        end
     end
 
     // Queue accepted entries in acceptance order
@@ -457,20 +460,24 @@ module xts_coverage #(
     end
 
     // Report when every granule sent to the lanes has left this unit
+    // The captures are counted a cycle late, off the lanes' output paths. A capture
+    // still in the count register keeps quiet low.
     always_comb begin
         captured = '0;
         for (int l = 0; l < L; l++)
-            captured = captured + 4'(capture[l]);
+            captured = captured + 4'(capture_q[l]);
     end
 
     always_ff @(posedge clk_core) begin
         if (!core_rst_n) begin
-            retired <= '0;
-            quiet   <= 1'b0;
+            capture_q <= '0;
+            retired   <= '0;
+            quiet     <= 1'b0;
         end else begin
-            retired <= retired + 6'(captured);
+            capture_q <= capture;
+            retired   <= retired + 6'(captured);
             if (!pkt_edge_next)
-                quiet <= sent_count == retired && busy == '0 && capture == '0;
+                quiet <= sent_count == retired && busy == '0 && capture == '0 && capture_q == '0;
         end
     end
 

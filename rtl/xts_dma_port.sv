@@ -30,7 +30,8 @@ module xts_dma_port (
 
     assign beat_ready = !dma_valid || dma_ready;
 
-    // Hold the beat until accepted
+    // Hold the beat until accepted. Clear the framing and status between beats, since
+    // the record store behind them has no reset.
     always_ff @(posedge clk_dma) begin
         if (!dma_rst_n) begin
             dma_valid  <= 1'b0;
@@ -39,9 +40,9 @@ module xts_dma_port (
             dma_status <= '0;
         end else if (beat_ready) begin
             dma_valid  <= beat_valid;
-            dma_first  <= beat_first;
-            dma_last   <= beat_last;
-            dma_status <= beat_status;
+            dma_first  <= beat_valid && beat_first;
+            dma_last   <= beat_valid && beat_last;
+            dma_status <= beat_valid ? beat_status : 3'd0;
         end
     end
 

@@ -36,6 +36,7 @@ module xts_lane_input (
     logic [1:0]   fill_next;
     logic         write_next;
     logic [127:0] tweak_j;
+    logic [1:0]   write_enable;
 
     assign accept    = in_valid && in_ready;
     assign last_beat = accept && !in_first && (beat_count == 2'd2);
@@ -78,7 +79,10 @@ module xts_lane_input (
     end
 
     // Multiply the initial tweak as it moves up on the third beat
-    assign tweak_j = tweak_power(entry_key[write_index], entry_tag[write_index][4:0]);
+    assign tweak_j = write_index ? tweak_power(entry_key[1], entry_tag[1][4:0]) : tweak_power(entry_key[0], entry_tag[0][4:0]);
+
+    // Select the entry being filled
+    assign write_enable = {accept && write_index, accept && !write_index};
 
     // Fill the entries
     for (genvar e = 0; e < 2; e++) begin : g_entry
@@ -90,7 +94,7 @@ module xts_lane_input (
 
         xts_icg u_icg (
             .clk        (clk_pkt),
-            .enable     (accept && (write_index == e)),
+            .enable     (write_enable[e]),
             .test_enable(test_enable),
             .gated_clk  (gated_clk)
         );
@@ -110,10 +114,11 @@ module xts_lane_input (
                 tag <= {in_slot, in_gen, in_granule};
         end
 
-        assign entry_cipher[e] = cipher;
-        assign entry_tweak[e]  = tweak;
-        assign entry_key[e]    = key;
-        assign entry_tag[e]    = tag;
     end
+
+    assign entry_cipher = {g_entry[1].cipher, g_entry[0].cipher};
+    assign entry_tweak  = {g_entry[1].tweak, g_entry[0].tweak};
+    assign entry_key    = {g_entry[1].key, g_entry[0].key};
+    assign entry_tag    = {g_entry[1].tag, g_entry[0].tag};
 
 endmodule
