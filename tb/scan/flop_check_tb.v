@@ -1,0 +1,32 @@
+// Sequential cell comparison bench
+`timescale 1ns / 1ps
+
+module flop_check_tb;
+
+    reg  clock = 1'b0;
+    reg  data;
+    reg  select;
+    reg  shift_in;
+    reg  enable;
+    wire scan_qn;
+    wire plain_qn;
+    wire gated;
+    integer step;
+
+    SDFHx1_ASAP7_75t_R scan_flop (.QN(scan_qn), .D(data), .SE(select), .SI(shift_in), .CLK(clock));
+    DFFHQNx1_ASAP7_75t_R plain_flop (.QN(plain_qn), .D(data), .CLK(clock));
+    ICGx2_ASAP7_75t_R clock_gate (.GCLK(gated), .ENA(enable), .SE(select), .CLK(clock));
+
+    // Walk every input value twice, printing the outputs in both clock phases
+    initial begin
+        for (step = 0; step < 32; step = step + 1) begin
+            {enable, select, shift_in, data} = step[3:0];
+            #5 clock = 1'b1;
+            #1 $display("step %0d high QN %b %b GCLK %b", step, scan_qn, plain_qn, gated);
+            #4 clock = 1'b0;
+            #1 $display("step %0d low QN %b %b GCLK %b", step, scan_qn, plain_qn, gated);
+        end
+        $finish;
+    end
+
+endmodule
