@@ -45,8 +45,8 @@ SRAM_LIBS := $(foreach m,$(SRAMS),$(LIB_SRC)/$(m).lib)
 LANE_RTL := $(sort $(wildcard rtl/xts_lane*.sv rtl/xts_aes_*.sv)) rtl/xts_phase.sv rtl/xts_icg.sv rtl/xts_sync.sv
 TOP_RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all ci model early-lane early-top lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-final lane-abstract top-synth top-floorplan top-pdn top-place \
-    ci-flow check-floorplan clean-flow FORCE
+.PHONY: all ci model early-lane early-top lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-final lane-abstract top-synth top-floorplan top-pdn top-place top-cts top-route top-final \
+    ci-flow check-floorplan scan-lane scan-top reset-x clean-flow FORCE
 all: lane-place top-place
 
 # ---------------------------------------------------------------- lane
@@ -90,7 +90,7 @@ lane-pdn: $(LANE)/3_pdn.odb
 lane-place: $(LANE)/4_place.odb
 
 # Clock tree, routing and final views, each repaired at the slow and fast corners in one session
-LANE_CORNERS := CORNERS="SS FF" MACRO_LEFS="" MACRO_LIBS_SS="" MACRO_LIBS_FF="" SDC=constraints/xts_lane.func.sdc
+LANE_CORNERS := CORNERS="SS FF" MACRO_LEFS="" MACRO_LIBS_SS="" MACRO_LIBS_FF="" SDC=constraints/xts_lane.func.sdc ROUTE_TOP_LAYER=M6 CTS_HOOKS=""
 
 $(LANE)/cts.stamp: $(LANE)/4_place.odb $(LIBS_FF) FORCE
 	@$(STAMP) $@ -- $< flow/platform.tcl flow/report.tcl flow/cts.tcl constraints/xts_lane.func.sdc
@@ -123,7 +123,8 @@ $(LANE)/final.stamp: $(LANE)/5_route.odb FORCE
 
 $(LANE)/6_final.odb: $(LANE)/final.stamp
 	@echo "flow: lane final views"
-	STAGE_DIR=$(LANE) DESIGN=xts_lane CORNER=SS MACRO_LEFS="" MACRO_LIBS_SS="" $(OPENROAD) flow/final.tcl > $(LANE)/6_final.log 2>&1
+	STAGE_DIR=$(LANE) DESIGN=xts_lane CORNER=SS MACRO_LEFS="" MACRO_LIBS_SS="" BLOCK_GDS="" ABSTRACT_CELLS="" \
+	    $(OPENROAD) flow/final.tcl > $(LANE)/6_final.log 2>&1
 	@grep -E "^(final|stream):" $(LANE)/6_final.log
 
 lane-final: $(LANE)/6_final.odb
@@ -145,6 +146,7 @@ lane-abstract: $(LANE)/xts_lane.lef
 TOP := $(OUT)/top
 LANE_VIEWS := $(LANE)/xts_lane.lef
 TOP_MACRO_LEFS := $(SRAM_LEFS) $(LANE)/xts_lane.lef
+TOP_REPAIR_TIMING ?= 1
 
 $(TOP)/synth.stamp: $(LIBS_SS) FORCE
 	@$(STAMP) $@ $(VT) -- $(TOP_RTL) flow/synth.tcl $(LIBS_SS)
@@ -174,12 +176,12 @@ $(TOP)/3_pdn.odb: $(TOP)/pdn.stamp
 	    $(OPENROAD) flow/top_pdn.tcl > $(TOP)/3_pdn.log 2>&1
 
 $(TOP)/place.stamp: $(TOP)/3_pdn.odb FORCE
-	@$(STAMP) $@ TIMING_DRIVEN=0 REPAIR_TIMING=0 -- $< $(LANE)/xts_lane_SS.lib flow/platform.tcl flow/place.tcl flow/scan_stitch.tcl constraints/xts_top.func.sdc
+	@$(STAMP) $@ TIMING_DRIVEN=0 REPAIR_TIMING=$(TOP_REPAIR_TIMING) -- $< $(LANE)/xts_lane_SS.lib flow/platform.tcl flow/place.tcl flow/scan_stitch.tcl constraints/xts_top.func.sdc
 
 $(TOP)/4_place.odb: $(TOP)/place.stamp
 	@echo "flow: top placement"
 	STAGE_DIR=$(TOP) DESIGN=xts_top CORNER=SS MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SS="$(SRAM_LIBS) $(LANE)/xts_lane_SS.lib" \
-	    SDC=constraints/xts_top.func.sdc SCAN_CHAINS=4 SCAN_FIRST_PORT=16 TIMING_DRIVEN=0 REPAIR_TIMING=0 \
+	    SDC=constraints/xts_top.func.sdc SCAN_CHAINS=4 SCAN_FIRST_PORT=16 TIMING_DRIVEN=0 REPAIR_TIMING=$(TOP_REPAIR_TIMING) \
 	    $(OPENROAD) flow/place.tcl > $(TOP)/4_place.log 2>&1
 	@grep "^place:" $(TOP)/4_place.log
 
@@ -187,6 +189,44 @@ top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.odb
+
+# Clock tree, routing and final views of the top, on the lane's abstract. The SRAMs have one typical view for both corners.
+TOP_CORNERS := CORNERS="SS FF" MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SS="$(SRAM_LIBS) $(LANE)/xts_lane_SS.lib" \
+    MACRO_LIBS_FF="$(SRAM_LIBS) $(LANE)/xts_lane_FF.lib" SDC=constraints/xts_top.func.sdc ROUTE_TOP_LAYER=M7 \
+    CTS_HOOKS=flow/top_cts.tcl
+TOP_THREADS ?= 8
+
+$(TOP)/cts.stamp: $(TOP)/4_place.odb $(LIBS_FF) FORCE
+	@$(STAMP) $@ -- $< $(LANE)/xts_lane_FF.lib flow/platform.tcl flow/report.tcl flow/cts.tcl flow/top_cts.tcl \
+	    constraints/xts_top.func.sdc
+
+$(TOP)/5_cts.odb: $(TOP)/cts.stamp
+	@echo "flow: top clock tree"
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/cts.tcl > $(TOP)/5_cts.log 2>&1
+	@grep "^cts:" $(TOP)/5_cts.log
+
+$(TOP)/route.stamp: $(TOP)/5_cts.odb FORCE
+	@$(STAMP) $@ ROUTE_SLACK_FLOOR_PS=$(ROUTE_SLACK_FLOOR_PS) -- $< flow/platform.tcl flow/report.tcl flow/route.tcl \
+	    constraints/xts_top.func.sdc
+
+$(TOP)/5_route.odb: $(TOP)/route.stamp
+	@echo "flow: top routing"
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) ROUTE_SLACK_FLOOR_PS=$(ROUTE_SLACK_FLOOR_PS) \
+	    openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/route.tcl > $(TOP)/5_route.log 2>&1
+	@grep -E "^(grt|drt):" $(TOP)/5_route.log
+
+$(TOP)/final.stamp: $(TOP)/5_route.odb $(LANE)/6_final.gds FORCE
+	@$(STAMP) $@ -- $< $(LANE)/6_final.gds flow/platform.tcl flow/final.tcl flow/stream.py
+
+$(TOP)/6_final.odb: $(TOP)/final.stamp
+	@echo "flow: top final views"
+	STAGE_DIR=$(TOP) DESIGN=xts_top CORNER=SS MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SS="$(SRAM_LIBS) $(LANE)/xts_lane_SS.lib" \
+	    BLOCK_GDS="$(LANE)/6_final.gds" ABSTRACT_CELLS="$(SRAMS)" $(OPENROAD) flow/final.tcl > $(TOP)/6_final.log 2>&1
+	@grep -E "^(final|stream):" $(TOP)/6_final.log
+
+top-cts: $(TOP)/5_cts.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.odb
 
 # ---------------------------------------------------------------- checks
 # CI: the lane through global placement, then its constraint, macro and supply checks
@@ -202,6 +242,16 @@ early-lane: $(LANE)/4_place.odb
 
 early-top: $(TOP)/4_place.odb
 	signoff run signoff/xts_top.toml --early $(TOP)/4_place.odb --out build/signoff-early-top
+
+# own checks: scan shift through every chain of the final netlists, and no unknown control output after reset
+scan-lane: $(LANE)/6_final.odb
+	scripts/scan_shift lane $(LANE)/6_final.v
+
+scan-top: $(TOP)/6_final.odb $(LANE)/6_final.odb
+	scripts/scan_shift top $(TOP)/6_final.v $(LANE)/6_final.v
+
+reset-x:
+	scripts/reset_x
 
 # what CI runs on every landing
 ci:

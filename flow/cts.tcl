@@ -3,16 +3,26 @@ source flow/platform.tcl
 source flow/report.tcl
 set dir $::env(STAGE_DIR)
 read_db $dir/4_place.odb
-read_sdc $::env(SDC)
+read_flow_constraints
 source $::env(PLATFORM)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 # The platform's clock wire is 51 ohm/um. The tree is routed on M4 to M6, so estimate it as M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
 
+# Source the level's own steps around the tree builder, if it has any.
+set hooks $::env(CTS_HOOKS)
+if {$hooks ne ""} {
+    source $hooks
+    cts_before
+}
+
 # build the trees
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list BUFx12_ASAP7_75t_R -sink_clustering_enable -balance_levels \
     -repair_clock_nets
+if {$hooks ne ""} {
+    cts_after
+}
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
@@ -21,7 +31,7 @@ write_db $dir/5_1_cts.odb
 
 # Read the constraints again, so that the port delays count from the registers' mean clock arrival in the tree.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_flow_constraints
 estimate_parasitics -placement
 report_slack cts-before-repair
 

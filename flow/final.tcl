@@ -17,7 +17,11 @@ foreach vt {R L SL} {
     lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     lappend gds_files $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
+foreach lef $::env(MACRO_LEFS) {
+    lappend lefs $lef
+}
 exec klayout -zz -rd tech_file=$platform/KLayout/asap7.lyt -rd design=$design -rd def_file=$dir/6_final.def \
-    -rd lef_files=[join $lefs] -rd gds_files=[join $gds_files] -rd out_file=$dir/6_final.gds \
+    -rd lef_files=[join $lefs] -rd gds_files=[join $gds_files] -rd block_gds_files=$::env(BLOCK_GDS) \
+    -rd abstract_cells=$::env(ABSTRACT_CELLS) -rd out_file=$dir/6_final.gds \
     -r flow/stream.py >@ stdout 2>@ stderr
 puts "final: wrote 6_final.gds"

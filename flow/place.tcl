@@ -2,12 +2,9 @@
 source flow/platform.tcl
 set dir $::env(STAGE_DIR)
 read_db $dir/3_pdn.odb
-read_sdc $::env(SDC)
+read_flow_constraints
 source $::env(PLATFORM)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
-
-# buffer the ports
-buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
 # Place for timing at a density a little above the rows' utilization, so that cells spread evenly.
 set block [ord::get_db_block]
@@ -39,11 +36,15 @@ write_db $dir/4_global.odb
 # Link the scan flops in placement order.
 source flow/scan_stitch.tcl
 
+# Buffer the ports once the chains are stitched, so that scan_en and scan_out get their buffers too.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+
 # repair and legalize
 estimate_parasitics -placement
 repair_design
+# Skip buffer removal, whose slew estimate on every fanout took over half an hour at the top without a pass.
 if {$::env(REPAIR_TIMING)} {
-    repair_timing -setup -repair_tns 100
+    repair_timing -setup -repair_tns 100 -skip_buffer_removal
 }
 detailed_placement
 optimize_mirroring

@@ -30,3 +30,10 @@ if {[info exists ::env(CORNERS)]} {
 }
 
 set_thread_count $::env(THREADS)
+
+# Read the constraints with scan_en left free. Repair then gives the enable its buffer tree and
+# fixes hold on the shift paths too, while sign-off holds scan_en in each mode by case analysis.
+proc read_flow_constraints {} {
+    read_sdc $::env(SDC)
+    unset_case_analysis [get_ports scan_en]
+}

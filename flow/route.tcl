@@ -4,17 +4,18 @@ source flow/report.tcl
 set dir $::env(STAGE_DIR)
 read_db $dir/5_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_flow_constraints
 source $::env(PLATFORM)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
-# Keep every signal and clock wire on M2 to M6, the lane's layers. Clocks stay on M4 and above.
-set_routing_layers -signal M2-M6 -clock M4-M6
+# Keep signals on the level's layers (M2 to M6 in the lane, M2 to M7 at the top). Clocks stay on M4 and above.
+set top_layer $::env(ROUTE_TOP_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # Reserve more of the lower layers, where pin access crowds the detailed router.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M6 0.2
+set_global_routing_layer_adjustment M4-$top_layer 0.2
 
 # Route globally. It stops on any overflow left after its congestion iterations, and the log holds the usage table.
 pin_access
@@ -69,7 +70,7 @@ puts "drt: violations $violations"
 check_antennas -report_file $dir/5_2_antenna.rpt
 write_db $dir/5_route.odb
 
-# Time the routed lane on extracted parasitics, read back into each corner.
+# Time the routed design on extracted parasitics, read back into each corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef $dir/5_route.spef

@@ -1,4 +1,4 @@
-# Stream the routed lane to GDS
+# Stream a routed level to GDS
 import sys
 
 import pya
@@ -17,15 +17,24 @@ routed = pya.Layout()
 routed.read(def_file, options)
 top = routed.cell(design)
 
-# Empty the cells that the DEF made from LEF, keeping its vias, and read their layouts.
+# Empty the cells that the DEF made from LEF, keeping its vias and the SRAMs, which have no layout
+# and stay as their LEF's pins and obstructions.
+abstracts = abstract_cells.split()
 for cell in routed.each_cell():
-    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_") and cell.name not in abstracts:
         cell.clear()
-for gds in gds_files.split():
+
+# Read the hardened blocks' layouts, then the cell libraries over the copies of cells that came with them.
+for gds in block_gds_files.split():
     print(f"stream: reading {gds}", flush=True)
     routed.read(gds)
+library_options = pya.LoadLayoutOptions()
+library_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for gds in gds_files.split():
+    print(f"stream: reading {gds}", flush=True)
+    routed.read(gds, library_options)
 
-# Copy the lane's tree alone into the output.
+# Copy the design's tree alone into the output.
 final = pya.Layout()
 final.dbu = routed.dbu
 final.create_cell(design).copy_tree(top)
