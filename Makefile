@@ -253,6 +253,9 @@ scan-top: $(TOP)/6_final.odb $(LANE)/6_final.odb
 reset-x:
 	scripts/reset_x
 
+# flat timing, clock and layout reports on the routed levels
+include flow/reports.mk
+
 # what CI runs on every landing
 ci:
 	scripts/ci
