@@ -183,8 +183,4 @@ set control [concat $scan_inputs [lrange $others 0 [expr {$half - 1}]] clk_core 
 set channel_west [expr {$core_left + 0.5 + 2 * $lane_width + $channel}]
 place_side_pins $control south [expr {$channel_west + 1.0}] [expr {$channel_west + $channel - 1.0}] {M5}
 
-# Take out the buffers of logic mapping, which come as chains of ten loads a stage.
-# Repair builds trees from the placement in their place.
-remove_buffers
-
 write_db $dir/2_floorplan.odb
