@@ -498,6 +498,7 @@ module xts_tb;
     bit          key_valid [64];
     int          order_count = 0;
     int          fragments_used = 0;
+    int          fragments_dropped = 0;
     int          released_count [string];
     int          records = 0;
     longint      release_wait = 0;
@@ -552,6 +553,9 @@ module xts_tb;
     // The synchronizer keeps every domain in reset for two clk_core edges after the pins rise
     realtime     reset_rise = 0.0;
     bit          reset_applied = 1'b1;
+
+    // Flops start in any state, so the DMA link is judged only once the first reset has acted
+    bit          started = 1'b0;
 
     // Sectors opened by their PI alone
     SectorData   filler_sectors [$];
@@ -646,6 +650,22 @@ module xts_tb;
         command.pi_sent = last_sector + 1;
     endfunction
 
+    // Limit a copy to sectors that are open or among the latest half of the history
+    // An older sector could leave the history before the copy is accepted and then open again.
+    function automatic int copy_length(Command command, int wanted);
+        int start = command.sent - wanted;
+        string id;
+        if (start < 0)
+            start = 0;
+        id = identity(command.tag, command.cmd, command.lba + 64'(start / 512));
+        if (find_live(id) != null)
+            return command.sent - start;
+        for (int i = history.size() - 1; i >= 0 && i >= history.size() - NUM_SLOTS / 2; i--)
+            if (history[i] == id)
+                return command.sent - start;
+        return command.sent % 512;
+    endfunction
+
     // Model of the specified behaviour
 
     function automatic Track find_live(string id);
@@ -728,10 +748,15 @@ module xts_tb;
     endfunction
 
     function automatic void merge_fragment(Track track, int granule, int low, int high, Packet packet, int first_position);
+        // Drop a new partial when every fragment entry is taken
         if (track.fragment_mask[granule] == 16'h0) begin
+            if (fragments_used == NUM_SLOTS) begin
+                fragments_dropped++;
+                if (verbose)
+                    $display("fragment of %s granule %0d dropped, buffer full", track.id, granule);
+                return;
+            end
             fragments_used++;
-            if (fragments_used > NUM_SLOTS)
-                fail("bench: stimulus needs more fragment entries than the block has");
         end
         for (int i = low; i < high; i++) begin
             if (!track.fragment_mask[granule][i]) begin
@@ -1166,8 +1191,9 @@ module xts_tb;
             if (reset_low && !reset_applied && $realtime >= reset_fall + 4.0 * RESET_OUTPUT_DMA_CYCLES * period_ns) begin
                 model_reset();
                 reset_applied = 1'b1;
+                started = 1'b1;
             end
-            if (phase % 4 == 1) begin
+            if (phase % 4 == 1 && started) begin
                 dma_cycle(ready_before);
             end
             if (phase % 2 == 1) begin
@@ -1452,6 +1478,10 @@ module xts_tb;
 
     // Retransmissions and overlapping bytes
     task automatic run_overlap();
+        Command active [$];
+        int opened = 0;
+        int first_record;
+        int first_verified;
         SectorData a;
         SectorData b;
         SectorData x;
@@ -1529,6 +1559,36 @@ module xts_tb;
         if (releases_of(x) != 2)
             fail("overlap: a copy after the history window did not give a new record");
 
+        // Resend part of the previous packet with every packet, so lanes retire copies at full load
+        for (int round = 0; round < 4; round++) begin
+            int width = 3 * (round + 1) + 1;
+            $display("overlap: sustained retransmissions from %0d interleaved commands", width);
+            opened = 0;
+            first_record = records;
+            first_verified = count_status(VERIFIED);
+            while (opened < 40 || active.size() != 0) begin
+                int pick;
+                while (active.size() < width && opened < 40) begin
+                    int sectors = random_range(1, 6);
+                    if (sectors > 40 - opened)
+                        sectors = 40 - opened;
+                    active.push_back(new_command(random_range(0, 1), sectors));
+                    opened += sectors;
+                end
+                pick = random_range(0, active.size() - 1);
+                command_packet(active[pick], random_range(96, 1400), random32() % 2,
+                               copy_length(active[pick], random_range(16, 150 * (round + 1))));
+                if (command_done(active[pick]))
+                    active.delete(pick);
+                while (ingress_queue.size() > 8)
+                    wait_pkt(1);
+            end
+            wait_records();
+            if (records - first_record != 40 || count_status(VERIFIED) - first_verified != 40)
+                fail($sformatf("overlap: %0d records and %0d verified for 40 retransmitted sectors",
+                               records - first_record, count_status(VERIFIED) - first_verified));
+        end
+
         // Overlapping bytes of partial granules merge with the first copy kept
         $display("overlap: fragment merges");
         y = make_sector(new_tag(), 8'h30, new_lba(), 0);
@@ -1546,6 +1606,7 @@ module xts_tb;
     task automatic run_pi_order();
         Command active [$];
         Command long_command;
+        Command first_command;
         Command spread;
         int statuses [33];
         int first_verified = 33;
@@ -1569,6 +1630,36 @@ module xts_tb;
                 if (status_of(Stimulus::truth[identity(spread.tag, spread.cmd, spread.lba + 64'(s))]) != VERIFIED)
                     fail($sformatf("pi_order: sector %0d of PI-opened pair %0d not verified", s, pair));
         end
+
+        // Open sector 1 of a command from a finished prefetch, the PI after each packet
+        $display("pi_order: data ahead of its PI opens the next sector from the prefetched tweak");
+        spread = new_command(1, 2);
+        send(data_packet(spread.tag, spread.cmd, 1, spread.lba, 0, 320));
+        send(pi_packet(spread.tag, spread.cmd, 1, spread.lba, 1));
+        wait_ingress();
+        wait_pkt(100);
+        send(data_packet(spread.tag, spread.cmd, 1, spread.lba, 320, 704));
+        send(pi_packet(spread.tag, spread.cmd, 1, spread.lba + 64'd1, 1));
+        wait_records();
+
+        // Cross into sector 1 while demand jobs of another command still hold the prefetch back
+        long_command = new_command(0, 4);
+        send(pi_packet(long_command.tag, long_command.cmd, 0, long_command.lba, 4));
+        first_command = new_command(1, 2);
+        send(data_packet(first_command.tag, first_command.cmd, 1, first_command.lba, 448, 128));
+        send(pi_packet(first_command.tag, first_command.cmd, 1, first_command.lba, 2));
+        send(data_packet(long_command.tag, long_command.cmd, 0, long_command.lba, 0, 2048));
+        send(data_packet(first_command.tag, first_command.cmd, 1, first_command.lba, 0, 448));
+        send(data_packet(first_command.tag, first_command.cmd, 1, first_command.lba, 576, 448));
+        wait_records();
+        for (int s = 0; s < 2; s++) begin
+            if (status_of(Stimulus::truth[identity(spread.tag, spread.cmd, spread.lba + 64'(s))]) != VERIFIED
+                || status_of(Stimulus::truth[identity(first_command.tag, first_command.cmd, first_command.lba + 64'(s))]) != VERIFIED)
+                fail($sformatf("pi_order: sector %0d of a command opened through the prefetch not verified", s));
+        end
+        for (int s = 0; s < 4; s++)
+            if (status_of(Stimulus::truth[identity(long_command.tag, long_command.cmd, long_command.lba + 64'(s))]) != VERIFIED)
+                fail($sformatf("pi_order: sector %0d of the command opened by its PI not verified", s));
 
         $display("pi_order: PI before and after at full load");
         while (built < 12 || active.size() != 0) begin
@@ -1740,6 +1831,7 @@ module xts_tb;
     task automatic run_fragments();
         Command waiting [$];
         Command active [$];
+        SectorData parked [$];
 
         for (int k = 0; k < 4; k++)
             load_key(k);
@@ -1763,8 +1855,45 @@ module xts_tb;
                 wait_pkt(4);
         end
         wait_records();
-        if (count_status(VERIFIED) != 32 * 6)
-            fail($sformatf("fragments: %0d of %0d sectors verified", count_status(VERIFIED), 32 * 6));
+        if (count_status(VERIFIED) != 32 * 6 || fragments_dropped != 0)
+            fail($sformatf("fragments: %0d of %0d sectors verified, %0d partials dropped", count_status(VERIFIED),
+                           32 * 6, fragments_dropped));
+
+        // Fill every entry with two partials a beat, four to a sector, so the first lands in entry 0
+        $display("fragments: a partial meets a full fragment buffer");
+        for (int s = 0; s < 8; s++) begin
+            parked.push_back(make_sector(new_tag(), 8'(8'ha0 + s), new_lba(), s % 4));
+            send(pi_packet(parked[s].tag, parked[s].cmd, s % 4, parked[s].lba, 1));
+        end
+        for (int s = 0; s < 8; s++) begin
+            send(data_packet(parked[s].tag, parked[s].cmd, s % 4, parked[s].lba, 8, 20));
+            send(data_packet(parked[s].tag, parked[s].cmd, s % 4, parked[s].lba, 40, 20));
+        end
+
+        // Send one more partial, which finds no free entry and must be dropped
+        send(data_packet(parked[1].tag, parked[1].cmd, 1, parked[1].lba, 72, 4));
+        wait_ingress();
+        if (fragments_used != NUM_SLOTS || fragments_dropped != 1)
+            fail($sformatf("bench: %0d fragment entries modelled, %0d partials dropped", fragments_used, fragments_dropped));
+
+        // Complete the parked granules and the rest of each sector
+        // The sector of the dropped partial then lacks four bytes and expires, while every other sector is verified.
+        for (int s = 0; s < 8; s++) begin
+            send(data_packet(parked[s].tag, parked[s].cmd, s % 4, parked[s].lba, 0, 8));
+            send(data_packet(parked[s].tag, parked[s].cmd, s % 4, parked[s].lba, 28, 12));
+            send(data_packet(parked[s].tag, parked[s].cmd, s % 4, parked[s].lba, 60, 4));
+            if (s == 1) begin
+                send(data_packet(parked[s].tag, parked[s].cmd, s % 4, parked[s].lba, 64, 8));
+                send(data_packet(parked[s].tag, parked[s].cmd, s % 4, parked[s].lba, 76, 436));
+            end else begin
+                send(data_packet(parked[s].tag, parked[s].cmd, s % 4, parked[s].lba, 64, 448));
+            end
+        end
+        wait_records(TIMEOUT_MAX + 4000);
+        for (int s = 0; s < 8; s++) begin
+            if (status_of(parked[s]) != ((s == 1) ? TIMED_OUT : VERIFIED))
+                fail($sformatf("fragments: parked sector %0d released with status %0d", s, status_of(parked[s])));
+        end
     endtask
 
     // Key loads against open, queued and prefetched work
@@ -2007,6 +2136,8 @@ module xts_tb;
     endtask
 
     task automatic run_resets();
+        SectorData sector;
+
         load_key(0);
         load_key(1);
         wait_ingress();
@@ -2021,6 +2152,21 @@ module xts_tb;
             reset_case(pins[0], pins[1], pins[2], offset, offset % 2,
                        $sformatf("minimum length at clk_core cycle %0d of a DMA transfer", offset));
         end
+
+        // Load a key alone between two resets, then another key into that index
+        // The first tweak job after each reset then carries the same job number, so a stale result must not finish it.
+        $display("resets: a new key after a reset that followed a lone key load");
+        wait_records();
+        pulse_reset(1'b1, 1'b1, 1'b1, RESET_CYCLES);
+        load_key(0);
+        wait_ingress();
+        wait_pkt(100);
+        pulse_reset(1'b0, 1'b1, 1'b0, RESET_CYCLES);
+        load_key(0);
+        sector = send_sector(0);
+        wait_records();
+        if (status_of(sector) != VERIFIED)
+            fail("resets: a key loaded after two resets in a row not used for the next sector");
     endtask
 
     // Missing pieces expire
@@ -2128,6 +2274,7 @@ module xts_tb;
         SectorData extra;
         Packet packet;
         Packet blocked;
+        Command wrap;
 
         load_key(0);
         wait_ingress();
@@ -2167,6 +2314,21 @@ module xts_tb;
         wait_records();
         if (status_of(sector) != VERIFIED || status_of(extra) != VERIFIED)
             fail("errors: a partial PI tuple was taken as a guard");
+
+        // Run a command from the last LBA into LBA 0, data first and PI after
+        $display("errors: a command across the end of the LBA space");
+        wrap = new_command(0, 2);
+        wrap.lba = 64'hffff_ffff_ffff_ffff;
+        for (int s = 0; s < 2; s++)
+            void'(make_sector(wrap.tag, wrap.cmd, wrap.lba + 64'(s), 0));
+        send(data_packet(wrap.tag, wrap.cmd, 0, wrap.lba, 200, 400));
+        send(pi_packet(wrap.tag, wrap.cmd, 0, wrap.lba, 2));
+        send(data_packet(wrap.tag, wrap.cmd, 0, wrap.lba, 0, 200));
+        send(data_packet(wrap.tag, wrap.cmd, 0, wrap.lba, 600, 424));
+        wait_records();
+        if (status_of(Stimulus::truth[identity(wrap.tag, wrap.cmd, 64'hffff_ffff_ffff_ffff)]) != VERIFIED
+            || status_of(Stimulus::truth[identity(wrap.tag, wrap.cmd, 64'h0)]) != VERIFIED)
+            fail("errors: a command across the end of the LBA space not verified");
 
         $display("errors: slot exhaustion stalls ingress");
         dma_hold_low = 1'b1;
@@ -2347,11 +2509,12 @@ module xts_tb;
         join_none
 
         // Start the dividers and reset every domain
+        // Time the first reset from div_sync, since the dividers run in no known phase before it
         wait_core(4);
         reset_low = 1'b1;
-        reset_fall = $realtime;
-        reset_applied = 1'b1;
+        reset_applied = 1'b0;
         pulse_div_sync(0);
+        reset_fall = $realtime;
         wait_core(RESET_CYCLES + 4);
         rst_core_n = 1'b1;
         rst_pkt_n = 1'b1;
