@@ -45,7 +45,7 @@ SRAM_LIBS := $(foreach m,$(SRAMS),$(LIB_SRC)/$(m).lib)
 LANE_RTL := $(sort $(wildcard rtl/xts_lane*.sv rtl/xts_aes_*.sv)) rtl/xts_phase.sv rtl/xts_icg.sv rtl/xts_sync.sv
 TOP_RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all ci model early-lane early-top lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-final lane-abstract top-synth top-floorplan top-pdn top-place top-cts top-route top-final \
+.PHONY: all ci model early-lane early-top lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-eco lane-final lane-abstract top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final \
     ci-flow check-floorplan scan-lane scan-top reset-x clean-flow FORCE
 all: lane-place top-place
 
@@ -118,12 +118,24 @@ $(LANE)/5_route.odb: $(LANE)/route.stamp
 
 lane-route: $(LANE)/5_route.odb
 
-$(LANE)/final.stamp: $(LANE)/5_route.odb FORCE
+# Repair the last misses on the routed lane, on its extracted parasitics, and route the touched nets again.
+$(LANE)/eco.stamp: $(LANE)/5_route.odb FORCE
+	@$(STAMP) $@ -- $< flow/platform.tcl flow/report.tcl flow/eco.tcl constraints/xts_lane.func.sdc
+
+$(LANE)/5_eco.odb: $(LANE)/eco.stamp
+	@echo "flow: lane timing ECO"
+	STAGE_DIR=$(LANE) $(LANE_CORNERS) THREADS=$(ROUTE_THREADS) \
+	    openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl > $(LANE)/5_eco.log 2>&1
+	@grep -E "^eco:" $(LANE)/5_eco.log
+
+lane-eco: $(LANE)/5_eco.odb
+
+$(LANE)/final.stamp: $(LANE)/5_eco.odb FORCE
 	@$(STAMP) $@ -- $< flow/platform.tcl flow/final.tcl flow/stream.py
 
 $(LANE)/6_final.odb: $(LANE)/final.stamp
 	@echo "flow: lane final views"
-	STAGE_DIR=$(LANE) DESIGN=xts_lane CORNER=SS MACRO_LEFS="" MACRO_LIBS_SS="" BLOCK_GDS="" ABSTRACT_CELLS="" \
+	STAGE_DIR=$(LANE) DESIGN=xts_lane CORNER=SS MACRO_LEFS="" MACRO_LIBS_SS="" BLOCK_GDS="" ABSTRACT_CELLS="" FINAL_INPUT=5_eco.odb \
 	    $(OPENROAD) flow/final.tcl > $(LANE)/6_final.log 2>&1
 	@grep -E "^(final|stream):" $(LANE)/6_final.log
 
@@ -215,17 +227,27 @@ $(TOP)/5_route.odb: $(TOP)/route.stamp
 	    openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/route.tcl > $(TOP)/5_route.log 2>&1
 	@grep -E "^(grt|drt):" $(TOP)/5_route.log
 
-$(TOP)/final.stamp: $(TOP)/5_route.odb $(LANE)/6_final.gds FORCE
+# Repair the last misses on the routed top, on its extracted parasitics, and route the touched nets again.
+$(TOP)/eco.stamp: $(TOP)/5_route.odb FORCE
+	@$(STAMP) $@ -- $< flow/platform.tcl flow/report.tcl flow/eco.tcl constraints/xts_top.func.sdc
+
+$(TOP)/5_eco.odb: $(TOP)/eco.stamp
+	@echo "flow: top timing ECO"
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/eco.tcl > $(TOP)/5_eco.log 2>&1
+	@grep -E "^eco:" $(TOP)/5_eco.log
+
+$(TOP)/final.stamp: $(TOP)/5_eco.odb $(LANE)/6_final.gds FORCE
 	@$(STAMP) $@ -- $< $(LANE)/6_final.gds flow/platform.tcl flow/final.tcl flow/stream.py
 
 $(TOP)/6_final.odb: $(TOP)/final.stamp
 	@echo "flow: top final views"
 	STAGE_DIR=$(TOP) DESIGN=xts_top CORNER=SS MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SS="$(SRAM_LIBS) $(LANE)/xts_lane_SS.lib" \
-	    BLOCK_GDS="$(LANE)/6_final.gds" ABSTRACT_CELLS="$(SRAMS)" $(OPENROAD) flow/final.tcl > $(TOP)/6_final.log 2>&1
+	    BLOCK_GDS="$(LANE)/6_final.gds" ABSTRACT_CELLS="$(SRAMS)" FINAL_INPUT=5_eco.odb $(OPENROAD) flow/final.tcl > $(TOP)/6_final.log 2>&1
 	@grep -E "^(final|stream):" $(TOP)/6_final.log
 
 top-cts: $(TOP)/5_cts.odb
 top-route: $(TOP)/5_route.odb
+top-eco: $(TOP)/5_eco.odb
 top-final: $(TOP)/6_final.odb
 
 # ---------------------------------------------------------------- checks

@@ -2,7 +2,7 @@
 source flow/platform.tcl
 set dir $::env(STAGE_DIR)
 set design $::env(DESIGN)
-read_db $dir/5_route.odb
+read_db $dir/$::env(FINAL_INPUT)
 
 # database, DEF and netlist
 write_db $dir/6_final.odb

@@ -6,10 +6,10 @@ REPORT_STA := sta -no_init -no_splash -threads 4 -exit
 # Final views of each level. Override them to try the reports on an earlier stage, for example the
 # placed top: REPORT_TOP_NETLIST=build/reports/top-placed/4_place.v REPORT_TOP_DB=build/reports/top-placed/4_place.odb
 REPORT_LANE_NETLIST ?= $(LANE)/6_final.v
-REPORT_LANE_SPEF ?= $(LANE)/5_route.spef
+REPORT_LANE_SPEF ?= $(LANE)/5_eco.spef
 REPORT_LANE_DB ?= $(LANE)/6_final.odb
 REPORT_TOP_NETLIST ?= $(TOP)/6_final.v
-REPORT_TOP_SPEF ?= $(TOP)/5_route.spef
+REPORT_TOP_SPEF ?= $(TOP)/5_eco.spef
 REPORT_TOP_DB ?= $(TOP)/6_final.odb
 
 # REPORT_ESTIMATE=1 times the top on wires estimated from REPORT_TOP_DB's placement. It serves development

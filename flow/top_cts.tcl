@@ -13,6 +13,23 @@ proc cts_before {} {
         $pin disconnect
     }
     puts "cts: [llength $::sram_clocks] SRAM clock pins taken off the tree builder's nets"
+
+    # Take the dividers and the bypass inputs off too, so that they hang on the root net and not
+    # at the end of the clk_core register tree, 540 ps down.
+    set ::root_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string match u_clocks.*divider* $name]} {
+            set pin [$inst findITerm CLK]
+        } elseif {[string match u_clocks.u_*_mux.u_cell $name]} {
+            set pin [$inst findITerm B1]
+        } else {
+            continue
+        }
+        lappend ::root_pins $pin
+        $pin disconnect
+    }
+    puts "cts: [llength $::root_pins] divider and bypass pins taken off clk_core"
 }
 
 # Return 1 if the net is reached from the root net through clock buffers and inverters alone.
@@ -41,6 +58,12 @@ proc on_root_tree {net root} {
 
 proc cts_after {} {
     set block [ord::get_db_block]
+
+    # Join the dividers and bypass inputs to the clock pin's own net.
+    set root [$block findNet clk_core]
+    foreach pin $::root_pins {
+        $pin connect $root
+    }
 
     # Collect the register clock pins with their places.
     set sinks {}

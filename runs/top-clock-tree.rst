@@ -1,0 +1,111 @@
+Top clock tree trials
+=====================
+
+The first clock tree of the top was built on the trial-8 placement (commit
+a1fbc56 with the routed lane of route-2), with ``make top-cts``: the tree
+builder with BUFx12 on an M5 wire estimate, the SRAM clock pins taken off
+its nets and hung on a nearby leaf of the clk_pkt register tree afterwards.
+It was stopped before repair, because the tree was far outside the
+specification's limits. Insertion is the latest register arrival from the
+``clk_core`` pin, skew the spread of arrivals (``cts:`` lines of
+``build/flow/top/5_cts.log``)::
+
+   cts: SS clk_pkt insertion 1604.9 ps skew 660.0 ps over 27336 registers
+   cts: SS clk_core insertion 615.2 ps skew 325.4 ps over 5225 registers
+   cts: SS clk_dma insertion 1073.7 ps skew 62.7 ps over 636 registers
+
+The limits are 595 ps for clk_core, 714 ps for the divided clocks, and
+100 ps of skew within each clock and at every crossing register pair.
+
+Diagnosis
+---------
+
+The clock path to a clk_pkt register of the slot manager shows where the
+time goes (SS, placement parasitics)::
+
+   clk_core (in)                                  55
+   delaybuf_186..189_clk_core (4 x BUFx12)       230
+   clkbuf_regs_0 .. clkbuf_leaf_102 (7 levels)   596
+   u_clocks.pkt_divider/CLK -> QN                683
+   INVx1, u_pkt_mux (AO22x2)                     838
+   delaybuf_165..172_clk_core, delaybuf_86..94_clk_pkt (17 x BUFx12)  1413
+   clkbuf_regs_1_clk_pkt .. clkbuf_leaf_69 (7 levels)                1735
+
+Two causes stand out:
+
+1. The dividers were clocked as ordinary clk_core registers, at the end of
+   the register tree, so every divided clock started 600 ps late. The plan
+   puts the dividers and bypass muxes at the root.
+2. The tree builder treats the 22 clk_core and 250 clk_pkt clock-gate and
+   lane pins as macro sinks, builds a tree for them, and then balances the
+   register tree against that tree plus the gated subtrees below it by
+   chains of delay buffers at the register tree's root (17 BUFx12, 520 ps,
+   on clk_pkt). The 242 clock gates of the clk_pkt domain make this
+   the deepest branch.
+
+Trials
+------
+
+Each trial ran the tree builder alone on the same placement, with the
+dividers' clock pins and the bypass muxes' test inputs taken off before it
+and joined to the ``clk_core`` pin's net after it (now in
+``flow/top_cts.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree builder options
+     - clk_core (SS)
+     - clk_pkt (SS)
+     - clk_dma (SS)
+   * - cts-1
+     - stock, dividers on the register tree
+     - 615 ps, skew 325 ps
+     - 1,605 ps, skew 660 ps
+     - 1,074 ps, skew 63 ps
+   * - a
+     - stock, dividers on the root
+     - 806 ps, skew 613 ps
+     - 1,170 ps, skew 420 ps
+     - 844 ps, skew 44 ps
+   * - b
+     - as a, macro clusters of 16 within 40 um
+     - 807 ps, skew 614 ps
+     - 1,165 ps, skew 465 ps
+     - 843 ps, skew 44 ps
+   * - c
+     - as a, ``-no_insertion_delay``
+     - 810 ps, skew 613 ps
+     - 1,076 ps, skew 355 ps
+     - 875 ps, skew 258 ps
+   * - d
+     - as a, ``-delay_buffer_derate 0``
+     - 806 ps, skew 613 ps
+     - 1,170 ps, skew 420 ps
+     - 844 ps, skew 44 ps
+
+Moving the dividers to the root took 435 ps off clk_pkt. The clk_core skew
+of 613 ps in trials a to d counts the dividers themselves, now clocked
+60 ps after the pin, among the clk_core registers. In trial a the clock pin's
+net, unbuffered with the dividers on it, reached them after 205 ps and gave
+their outputs a 171 ps clock-to-output, and nine delay buffers (280 ps)
+still stood at the root of the clk_pkt register tree. None of the tree
+builder's options removed the balancing chains.
+
+What is open
+------------
+
+The top is not routed. Its clock needs a designed structure, which the next
+pass builds:
+
+- a strong buffer on the pin, with the dividers and muxes beside it at the
+  spine's centre;
+- the clock gates placed as sinks of the register tree, one level above
+  their flops, so that no separate macro tree and no balancing chain is
+  built (or an own trunk, with the tree builder limited to the leaf nets);
+- the clk_core register tree delayed at its root by the divider's
+  clock-to-output and mux delay, so that crossing register pairs meet the
+  100 ps skew limit;
+- the lanes' clock pins at their Liberty insertion delay (240 ps for
+  clk_core, 198 ps for clk_pkt at SS) ahead of the top's registers.
