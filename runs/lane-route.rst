@@ -74,3 +74,59 @@ The scan-enable net has no buffer tree, because case analysis holds
 ``scan_en`` and repair skips it. It must be buffered in placement with the
 case analysis lifted. The crossing entries, or the declaration that clk_pkt
 and clk_core keep a fixed phase, come next.
+
+Route-2, the timing ECO and the whole sign-off run
+--------------------------------------------------
+
+The lane was built again from synthesis on the RTL of 8c258b0, whose input
+buffer Icarus can read, with the flow of 29e4ad9. Placement now leaves
+``scan_en`` free of its case analysis, so that repair builds a buffer tree
+for it, and puts the port buffers in after the chains are stitched.
+Detailed routing ended with no violations and setup at +37.7 ps.
+
+The first whole run on it (``signoff run signoff/xts_lane.toml --record``)
+failed one check::
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 164 pins over; worst u_rounds.state_a[40]$_DFF_P_/SE 0.3929 ns (at most 0.32)
+
+The scan-enable tree had been built at placement, and the routed wires
+loaded its leaves more than the estimate did. The new timing ECO stage
+(``make lane-eco``) reads the routed lane with its extracted parasitics,
+repairs slew and load with a margin of 25% and 10%, then setup and hold,
+and routes the 707 touched nets again::
+
+   [INFO RSZ-0034] Found 13 slew violations.
+   [INFO RSZ-0038] Inserted 17 buffers in 13 nets.
+   [INFO RSZ-0032] Inserted 65 hold buffers.
+   eco: violations 0
+   eco: SS clk_core setup WNS 36.4 ps TNS 0.0 ps
+   eco: FF clk_core hold WNS 14.1 ps TNS 0.0 ps
+   eco: SS clk_core insertion 293.1 ps skew 36.7 ps over 1709 registers
+   eco: SS clk_pkt insertion 240.0 ps skew 15.1 ps over 801 registers
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - route-2 before the ECO
+     - after the ECO
+   * - Setup slack, SS
+     - +35.0 ps
+     - +35.3 ps
+   * - Hold slack, worst mode and corner
+     - +10.5 ps
+     - +11.4 ps
+   * - Scan-enable pins over the slew limit
+     - 164
+     - 0
+   * - Cell area
+     - 3,361.8 um2
+     - 3,372.6 um2
+   * - Power on the workload
+     - 7.72 mW
+     - 7.72 mW
+
+The second whole run passed every check but its stale pending row for
+electrical, and wrote the figures to runs/signoff.csv. The layout is in
+``xts_lane_routed.png``.

@@ -86,3 +86,58 @@ something is in this folder.
      - 0
      - 3,369
      - lane-route.rst
+   * - trial-5
+     - working tree before 78206ec
+     - ``xts_top``
+     - placement with repair
+     - -61.4 (clk_core), -24.4 (clk_pkt)
+     - -3.84e3
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - top-placement.rst
+   * - trial-6
+     - 78206ec
+     - ``xts_top``
+     - placement with repair, logic-mapping buffers removed
+     - -172.4 (clk_core), -146.6 (clk_pkt)
+     - -2.70e5
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - top-placement.rst
+   * - trial-7
+     - a1fbc56, lane views of route-1
+     - ``xts_top``
+     - placement with repair
+     - -19.5 (clk_core), +2.4 (clk_pkt)
+     - -1.53e3
+     - not run
+     - not run
+     - not run
+     - 86,402 with lanes and SRAMs
+     - top-placement.rst
+   * - trial-8
+     - a1fbc56, lane views of route-2
+     - ``xts_top``
+     - placement with repair, trial clock trees
+     - -24.3 (clk_core), -23.8 (clk_pkt)
+     - -5.71e3
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - top-clock-tree.rst
+   * - route-2
+     - 8c258b0, flow of 29e4ad9
+     - ``xts_lane``
+     - detailed route, timing ECO, GDS
+     - +36.4 (clk_core, SS, extracted)
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 3,399
+     - lane-route.rst

@@ -46,10 +46,11 @@ Two causes stand out:
 Trials
 ------
 
-Each trial ran the tree builder alone on the same placement, with the
-dividers' clock pins and the bypass muxes' test inputs taken off before it
-and joined to the ``clk_core`` pin's net after it (now in
-``flow/top_cts.tcl``).
+Each trial ran the tree builder alone on the trial-8 placement, without
+repair. From trial a on, the dividers' clock pins and the bypass muxes' test
+inputs were taken off before it and joined to the ``clk_core`` pin's net
+after it (now in ``flow/top_cts.tcl``). Trials e to h were scratch scripts
+and are not part of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +86,29 @@ and joined to the ``clk_core`` pin's net after it (now in
      - 1,170 ps, skew 420 ps
      - 844 ps, skew 44 ps
 
+   * - e
+     - as c, a BUFx12f on the pin's net at the spine's edge, dividers and
+       muxes moved beside it
+     - 642 ps, skew 525 ps
+     - 1,053 ps, skew 350 ps
+     - 864 ps, skew 256 ps
+   * - f
+     - as e, stock balancing
+     - 641 ps, skew 508 ps
+     - 1,167 ps, skew 420 ps
+     - 851 ps, skew 41 ps
+   * - g
+     - as e, the dividers' inverters moved too, leaf clusters of 40 within
+       80 um
+     - 651 ps, skew 533 ps
+     - 1,086 ps, skew 398 ps
+     - 977 ps, skew 269 ps
+   * - h
+     - as g, buffers 100 um apart
+     - 617 ps, skew 499 ps
+     - 1,057 ps, skew 402 ps
+     - 956 ps, skew 268 ps
+
 Moving the dividers to the root took 435 ps off clk_pkt. The clk_core skew
 of 613 ps in trials a to d counts the dividers themselves, now clocked
 60 ps after the pin, among the clk_core registers. In trial a the clock pin's
@@ -92,6 +116,16 @@ net, unbuffered with the dividers on it, reached them after 205 ps and gave
 their outputs a 171 ps clock-to-output, and nine delay buffers (280 ps)
 still stood at the root of the clk_pkt register tree. None of the tree
 builder's options removed the balancing chains.
+
+In trial e the path to a gated clk_pkt register of the fragment buffer
+reads, at SS: pin and root buffer 123 ps, divider clock-to-output 174 ps,
+inverter and mux 234 ps (the inverter still far from the divider), six
+levels of the clk_pkt tree 371 ps, the clock gate 31 ps and three levels
+of its gated tree 147 ps, 1,081 ps in all. Without balancing (trials c, e,
+g and h) the ungated registers of the same clock arrive 200 to 400 ps
+earlier. Leaf clustering and buffer distance changed little: the depth
+comes from building one tree over the whole spine above the gates and
+another below each of them.
 
 What is open
 ------------
