@@ -128,5 +128,32 @@ and routes the 707 touched nets again::
      - 7.72 mW
 
 The second whole run passed every check but its stale pending row for
-electrical, and wrote the figures to runs/signoff.csv. The layout is in
-``xts_lane_routed.png``.
+electrical, and wrote the figures to runs/signoff.csv. With that row
+removed, the third whole run (``signoff run signoff/xts_lane.toml``, at
+529a1e9) signed the lane off::
+
+   PASS  lock, placement, size, structure, design, equiv, grid, lvs, parasitics,
+         electrical, slack, corners, crossings, clocks, constrained, exceptions,
+         sdc, power, routing, bench, ir, rtl, coverage, gatesim, drc, mutants, record
+   N/A   frozen, macros, antenna, rebuilt, levels, goals, faults
+   figures: setup_slack_ns=0.035334 hold_slack_ns=0.011358 power_mw=7.7221 ir_drop_pct=0.27
+   SIGNOFF PASS xts_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+It took 33 minutes with four jobs. The layout is in ``xts_lane_routed.png``.
+
+The project's own reports on the same lane (``make reports-lane``) agree
+with sign-off. The flat clock-pair table::
+
+   launch         capture    endpoints SS  setup SS (ps) endpoints FF   hold FF (ps)  result
+   clk_core       clk_pkt             143          214.7          143           19.0  ok
+   clk_pkt        clk_core            612          217.9          612           14.7  ok
+   clk_core       clk_core           3440           35.3         3440           14.1  ok
+   clk_pkt        clk_pkt            1463          313.3         1463           14.2  ok
+
+The clock report passes at SS, TT and FF (at FF, clk_core 168.9 ps of
+insertion and 24.1 ps of skew, crossing pairs within 37.7 ps). The layout
+report fails on utilization alone::
+
+   utilization                54.0% of 6297 um2                  55 to 61% (target 58)  FAIL
+   SLVT share, own cells      0 of 26193, 0.0%                   at most 25%            ok
+   signal layers              26131 nets up to M6                M1 to M6               ok

@@ -127,6 +127,50 @@ earlier. Leaf clustering and buffer distance changed little: the depth
 comes from building one tree over the whole spine above the gates and
 another below each of them.
 
+Own trunks
+----------
+
+Two more trials replaced the tree builder's top levels with trunks of the
+project's own (a scratch script, not yet in the flow). Each clock gets an
+H-tree of BUFx12f or BUFx16f along the spine's centre line to eight taps.
+Lane clock pins hang on the taps, each tap's registers on a local buffer
+whose net the tree builder builds, and the gated nets are built by the tree
+builder too, listed by name, so that nothing is balanced by delay chains.
+The clk_core trunk starts behind a chain of delay buffers that stands in
+for the divider's clock-to-output and the mux.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Arrangement
+     - clk_core (SS)
+     - clk_pkt (SS)
+     - clk_dma (SS)
+   * - t0
+     - clock gates straight on the taps (up to 129 a tap)
+     - 533 ps, skew 448 ps
+     - 1,101 ps, skew 546 ps
+     - 771 ps, skew 172 ps
+   * - u4
+     - clock gates on a tree of their own below each tap, dividers as
+       DFFHQNx3 with an INVx4, BUFx16f in the trunks' first two levels,
+       four delay buffers ahead of the clk_core trunk
+     - 698 ps, skew 613 ps
+     - 929 ps, skew 415 ps
+     - 793 ps, skew 219 ps
+
+In u4 a gated clk_pkt register of the fragment buffer is clocked at
+989 ps: 271 ps through the divider and mux, 173 ps of trunk, 189 ps in
+three levels of the clock gates' tree below the tap, 42 ps in the gate and
+140 ps in three levels of its gated tree. An ungated register of the slot
+manager under the same tap is clocked about 190 ps earlier. The clock
+gates' own tree is the part to remove: one level of buffers, twelve gates a
+buffer, would bring the gated and ungated registers within about 50 ps.
+The clk_pkt insertion would still be about 850 ps, over the 714 ps limit,
+unless the divider path (271 ps) and the gated trees (three levels below
+each of the 255 gates) get shorter too.
+
 What is open
 ------------
 

@@ -4,27 +4,32 @@ Raynel-XTS is the receive-side XTS-AES-128 decrypt and verify engine of one 100 
 
 ![Placed top level: eight lanes in two rows, the spine with the key and slot tables (west) and the four staging banks (east)](runs/xts_top_placed.png)
 
-The design is not signed off. Both levels are synthesized and placed at full size. The lane is also clock-tree built, routed with no violations and streamed to GDS; the top is placed only and misses timing.
+The design is not signed off. The lane partition is signed off: it is routed, repaired by a timing ECO on its routed database, streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (27 checks, both modes at SS, TT and FF, at 529a1e9). The top is placed at full size within the placement target, but its clock tree misses the insertion and skew limits by far, so it is not routed.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate | at most 44 clk_core cycles a sector | 39.2 | bench `test=workload`, `signoff run --only bench` at 57f64dd |
+| Sustained rate | at most 44 clk_core cycles a sector | 39.2 | bench `test=workload`, whole `signoff run` of the lane at 529a1e9 |
 | Release latency | at most 7 clk_dma cycles | 7 | bench `test=latency`, same run |
-| clk_core setup at SS, lane | WNS 0 after routing | +32.2 ps routed and extracted (flow's own STA) | route-1 (runs/lane-route.rst) |
-| Hold at FF, lane | 0 | +12.2 ps routed and extracted (flow's own STA) | route-1 |
-| Insertion delay, lane | clk_core 595 ps, divided 714 ps from the block pin | 283.3 ps (clk_core), 241.9 ps (clk_pkt) at SS from the lane pin | route-1 |
-| Skew, lane | at most 100 ps | 24.7 ps (clk_core), 15.3 ps (clk_pkt) | route-1 |
-| clk_core setup at SS, top | WNS 0 after routing (placement target -47 ps) | -312.8 ps at placement | trial-4 (runs/top-pipelining.rst) |
-| clk_pkt setup at SS, top | as above | -187.6 ps at placement | trial-4 |
-| clk_dma setup at SS, top | as above | +560.8 ps at placement | trial-4 |
-| Lane utilization | 58% final | 53.3% of rows after routing | route-1 |
-| Top outline | 2:1 | 464.5 x 232.3 um, 2.000:1 | trial-1 |
-| Channels between lanes | at most 12 um | 11.5 um | trial-1 |
-| SLVT share | at most 25% | 0% at both levels | trial-1 |
-| Cells | about 227,000 placed | 371,232 (8 x 26,810 + 156,752), estimate | route-1 lane, trial-4 top (runs/first-synthesis.rst) |
-| Top hold, insertion delay, skew; IR drop, DRC at both levels | see doc/specification.rst | not run | |
+| Coverage, all runs | 90% of lines and branches | lane 100% and 100%; top 99.66% and 99.64% | same run; `signoff run --only bench,coverage` of the top at cea8e2f |
+| clk_core setup at SS, lane | WNS 0 after routing | +35.3 ps (sign-off), +36.4 ps (flow) | route-2 (runs/lane-route.rst) |
+| Hold, lane | 0 at every corner | +11.4 ps (sign-off, worst mode and corner), +14.1 ps (flow, FF) | route-2 |
+| Insertion delay, lane | clk_core 595 ps, divided 714 ps | 293.1 ps (clk_core), 240.0 ps (clk_pkt) at SS from the lane pin | route-2 |
+| Skew, lane | at most 100 ps | 36.7 ps (clk_core), 15.1 ps (clk_pkt) at SS | route-2 |
+| Power, lane | see doc/specification.rst | 7.72 mW on the workload (sign-off, TT) | route-2 |
+| IR drop, lane | at most 5% | 0.27% | route-2 |
+| DRC and LVS, lane | clean | 0 violations; LVS passes (metal and vias traced to the cells' pins) | route-2 |
+| clk_core setup at SS, top | placement target -47 ps | -24.3 ps at placement, ideal clocks | trial-8 (runs/top-placement.rst) |
+| clk_pkt setup at SS, top | as above | -23.8 ps at placement | trial-8 |
+| clk_dma setup at SS, top | as above | +405.4 ps at placement | trial-8 |
+| Top insertion delay | clk_core 595 ps, divided 714 ps | clk_pkt 929 to 1,605 ps in trial trees, 929 ps with own trunks (trial u4, not yet in the flow) | runs/top-clock-tree.rst |
+| Lane utilization | 58% final | 54.0% of the core after the timing ECO | route-2 |
+| Top outline | 2:1 | 462.8 x 231.4 um, 2.000:1 | trial-8 |
+| Channels between lanes | at most 12 um | 11.5 um | trial-8 (`scripts/layout_report`) |
+| SLVT share | at most 25% | 0% at both levels | route-2, trial-8 |
+| Cells | about 227,000 placed | about 374,000 (8 x 27,093 + 157,788), estimate | route-2 lane, trial-8 top (runs/first-synthesis.rst) |
+| Top routing, hold, IR drop, DRC | see doc/specification.rst | not run | |
 
 Figures that include the SRAMs rest on their typical-only views and are estimates.
 
@@ -32,11 +37,11 @@ Figures that include the SRAMs rest on their typical-only views and are estimate
 
 Every item that a whole sign-off run would fail is listed in `signoff/pending` with its reason. The main ones:
 
-- The top is nearly four times its planned size (143,716 synthesized cells against a planned 38,000). The count by unit is in runs/first-synthesis.rst.
-- The top misses timing at placement by 313 ps (clk_core) and 188 ps (clk_pkt), placed without timing-driven passes or repair (runs/top-pipelining.rst).
-- The routed lane fails the electrical check on its unbuffered scan-enable net, and its crossings need entries (runs/lane-route.rst).
-- Mutant survivors still owed a better test are listed in runs/mutants.rst.
-- The top's clock tree, routing and GDS, the flat timing report, the clock report, the scan shift simulation and the four-state reset simulation are not built yet.
+- The top's clock tree. The stock tree builder balances its register trees against the 255 clock gates and the lanes by chains of delay buffers, which gives clk_pkt over 1 ns of insertion and hundreds of picoseconds of skew. Own trunks along the spine brought clk_pkt to 929 ps in a trial, still over the 714 ps limit. runs/top-clock-tree.rst gives the diagnosis and the structure that the next pass builds. Routing, the GDS and the whole sign-off run of the top wait for it.
+- The top is about four times its planned size (144,447 synthesized cells against a planned 38,000). The count by unit is in runs/first-synthesis.rst.
+- The lane fills 54.0% of its core against the planned 58%, because cell area grew less after synthesis than its floorplan allows.
+- The top-level bench alone catches 24 of 30 lane mutants, below the release bar of 26 (runs/mutants.rst).
+- RTL freeze is not declared, since the top's clock tree may still call for RTL changes to its clock gating.
 
 ## Layout of the repository
 
@@ -48,24 +53,27 @@ Every item that a whole sign-off run would fail is listed in `signoff/pending` w
 | `doc/` | the specification, the interface, integration notes and the design review table |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one a stage |
-| `scripts/` | floorplan checks, the layout picture and the CI steps |
+| `scripts/` | floorplan and layout checks, the scan shift and four-state reset simulations, the layout picture and the CI steps |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | the run table, run records and layout pictures |
 
 ## Tools
 
-The project needs these installed tools: `signoff` (the sign-off command, which is the only sign-off), Verilator, Yosys with `read_slang`, OpenROAD and OpenSTA, KLayout's Python module (`$PYTHON_EXE`), Python 3, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, which is read where it lies. `make model` also needs Rumur (Debian package `rumur`).
+The project needs these installed tools: `signoff` (the sign-off command, which is the only sign-off), Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD and OpenSTA, KLayout's Python module (`$PYTHON_EXE`), Python 3, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, which is read where it lies. `make model` also needs Rumur (Debian package `rumur`).
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, the sign-off checks `lock`, `design`, `bench` and `mutants` at both levels, the lane flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed lane and on the top's synthesized netlist, and ends with a line `N passed, M failed`. It took 27 minutes on a clean checkout of b046a9c, about half of it in the top's synthesis and the mutant runs.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, the four-state reset simulation, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` at both levels, the lane flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed lane and on the top's synthesized netlist, and ends with a line `N passed, M failed`. It took 27 minutes on a clean checkout of b046a9c, before the coverage and reset steps were added.
 
 | Command | What it does |
 |---|---|
 | `make lane-place` | synthesizes, floorplans, builds the power grid and places the lane (`build/flow/lane`) |
-| `make lane-cts lane-route lane-final` | builds the lane's clock tree, routes it and writes its final database, netlist and GDS |
+| `make lane-cts lane-route lane-eco lane-final` | builds the lane's clock tree, routes it, repairs the last misses on the routed database and writes its final database, netlist and GDS |
 | `make lane-abstract` | writes the routed lane's LEF and one Liberty view per corner, each in a session of its own |
 | `make top-place` | synthesizes and places the top on the routed lane's abstract (`build/flow/top`) |
+| `make top-cts top-route top-eco top-final` | the same stages for the top; the clock tree does not yet meet its limits |
+| `make reports` | flat clock-pair timing, insertion and skew, and layout figures of both routed levels |
+| `make scan-lane scan-top reset-x` | scan shift simulation through every chain of a final netlist, and the four-state reset simulation |
 | `make check-floorplan` | holds both placed databases to the floorplan and scan targets |
 | `make model` | runs both Murphi models (outside CI, about two and a half minutes) |
 | `python3 -m model.reference.selftest` | checks the reference model against FIPS-197, IEEE Std 1619 and the T10-DIF check value |
