@@ -160,16 +160,24 @@ for the divider's clock-to-output and the mux.
      - 929 ps, skew 415 ps
      - 793 ps, skew 219 ps
 
+   * - v4
+     - as u4, the clock gates on one level of buffers under each tap,
+       twelve gates a buffer
+     - 663 ps, skew 578 ps
+     - 892 ps, skew 377 ps
+     - 793 ps, skew 219 ps
+
 In u4 a gated clk_pkt register of the fragment buffer is clocked at
 989 ps: 271 ps through the divider and mux, 173 ps of trunk, 189 ps in
 three levels of the clock gates' tree below the tap, 42 ps in the gate and
 140 ps in three levels of its gated tree. An ungated register of the slot
-manager under the same tap is clocked about 190 ps earlier. The clock
-gates' own tree is the part to remove: one level of buffers, twelve gates a
-buffer, would bring the gated and ungated registers within about 50 ps.
-The clk_pkt insertion would still be about 850 ps, over the 714 ps limit,
-unless the divider path (271 ps) and the gated trees (three levels below
-each of the 255 gates) get shorter too.
+manager under the same tap is clocked about 190 ps earlier. Trial v4
+replaced the clock gates' own tree by one level of buffers, twelve gates a
+buffer, and took clk_pkt to 892 ps, but the skew stayed at 377 ps, so other
+early registers remain to be found. The clk_pkt insertion stays over the
+714 ps limit unless the divider path (271 ps) and the gated trees (three
+levels below each of the 255 gates) get shorter too. The clk_core skew of
+these trials again counts the dividers.
 
 What is open
 ------------
