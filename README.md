@@ -23,7 +23,7 @@ The design is not signed off. The lane partition is signed off: it is routed, re
 | clk_core setup at SS, top | placement target -47 ps | -24.3 ps at placement, ideal clocks | trial-8 (runs/top-placement.rst) |
 | clk_pkt setup at SS, top | as above | -23.8 ps at placement | trial-8 |
 | clk_dma setup at SS, top | as above | +405.4 ps at placement | trial-8 |
-| Top insertion delay | clk_core 595 ps, divided 714 ps | clk_pkt 929 to 1,605 ps in trial trees, 929 ps with own trunks (trial u4, not yet in the flow) | runs/top-clock-tree.rst |
+| Top insertion delay | clk_core 595 ps, divided 714 ps | clk_pkt 892 to 1,605 ps in trial trees, 892 ps with own trunks (trial v4, not yet in the flow) | runs/top-clock-tree.rst |
 | Lane utilization | 58% final | 54.0% of the core after the timing ECO | route-2 |
 | Top outline | 2:1 | 462.8 x 231.4 um, 2.000:1 | trial-8 |
 | Channels between lanes | at most 12 um | 11.5 um | trial-8 (`scripts/layout_report`) |
@@ -37,7 +37,7 @@ Figures that include the SRAMs rest on their typical-only views and are estimate
 
 Every item that a whole sign-off run would fail is listed in `signoff/pending` with its reason. The main ones:
 
-- The top's clock tree. The stock tree builder balances its register trees against the 255 clock gates and the lanes by chains of delay buffers, which gives clk_pkt over 1 ns of insertion and hundreds of picoseconds of skew. Own trunks along the spine brought clk_pkt to 929 ps in a trial, still over the 714 ps limit. runs/top-clock-tree.rst gives the diagnosis and the structure that the next pass builds. Routing, the GDS and the whole sign-off run of the top wait for it.
+- The top's clock tree. The stock tree builder balances its register trees against the 255 clock gates and the lanes by chains of delay buffers, which gives clk_pkt over 1 ns of insertion and hundreds of picoseconds of skew. Own trunks along the spine brought clk_pkt to 892 ps in a trial, still over the 714 ps limit. runs/top-clock-tree.rst gives the diagnosis and the structure that the next pass builds. Routing, the GDS and the whole sign-off run of the top wait for it.
 - The top is about four times its planned size (144,447 synthesized cells against a planned 38,000). The count by unit is in runs/first-synthesis.rst.
 - The lane fills 54.0% of its core against the planned 58%, because cell area grew less after synthesis than its floorplan allows.
 - The top-level bench alone catches 24 of 30 lane mutants, below the release bar of 26 (runs/mutants.rst).
