@@ -173,8 +173,34 @@ three levels of the clock gates' tree below the tap, 42 ps in the gate and
 140 ps in three levels of its gated tree. An ungated register of the slot
 manager under the same tap is clocked about 190 ps earlier. Trial v4
 replaced the clock gates' own tree by one level of buffers, twelve gates a
-buffer, and took clk_pkt to 892 ps, but the skew stayed at 377 ps, so other
-early registers remain to be found. The clk_pkt insertion stays over the
+buffer, and took clk_pkt to 892 ps. Its skew of 377 ps counts the lanes'
+clock pins, which arrive early on purpose: their own trees add 198 ps
+(clk_pkt) and 240 ps (clk_core), which brings the lanes' registers level
+with the top's. Sorted by arrival at SS, the v4 sinks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Lane pins
+     - Top registers, bulk
+     - Latest
+   * - clk_core
+     - 402 to 410 ps
+     - 5,153 of 5,214 between 500 and 650 ps
+     - 663 ps, gated ``u_coverage.g_held`` registers
+   * - clk_pkt
+     - 599 to 621 ps
+     - 26,591 of 27,328 between 700 and 900 ps
+     - 976 ps, the 445 registers under ``u_slot_manager.l2_clk``
+   * - clk_dma
+     - none
+     - 597 of 636 between 800 and 877 ps
+     - 877 ps, ``u_release.u_dma_port.dma_data``
+
+So the spread within the top's own registers is about 160 ps on clk_core
+and 280 ps on clk_pkt, and every clock is still late: clk_core by about
+70 ps and the divided clocks by about 160 to 260 ps. The clk_pkt insertion stays over the
 714 ps limit unless the divider path (271 ps) and the gated trees (three
 levels below each of the 255 gates) get shorter too. The clk_core skew of
 these trials again counts the dividers.
