@@ -45,9 +45,12 @@ SRAM_LIBS := $(foreach m,$(SRAMS),$(LIB_SRC)/$(m).lib)
 LANE_RTL := $(sort $(wildcard rtl/xts_lane*.sv rtl/xts_aes_*.sv)) rtl/xts_phase.sv rtl/xts_icg.sv rtl/xts_sync.sv
 TOP_RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all ci model early-lane early-top lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-eco lane-final lane-abstract top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final \
+.PHONY: all ci libs model early-lane early-top lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-eco lane-final lane-abstract top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final \
     ci-flow check-floorplan scan-lane scan-top reset-x clean-flow FORCE
 all: lane-place top-place
+
+# Liberty views of every corner
+libs: $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
 
 # ---------------------------------------------------------------- lane
 LANE := $(OUT)/lane
