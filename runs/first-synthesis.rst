@@ -64,7 +64,8 @@ they are not comparable one for one with mapped cells.
 
 After the pipelining of trial-2 (top-pipelining.rst) the top synthesizes to
 143,716 cells with 33,164 flip-flops, because clock gates replaced hold
-muxes on wide registers.
+muxes on wide registers. At 8c258b0, with the retirement count registered,
+it synthesizes to 144,447 cells (``build/flow/top/synth_stat.txt``).
 
 The specification estimates 19,000 cells at the top and the design review about
 50,000 (finding R6). The count is three times that. The flip-flops alone
