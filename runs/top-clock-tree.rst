@@ -198,6 +198,10 @@ with the top's. Sorted by arrival at SS, the v4 sinks are:
      - 597 of 636 between 800 and 877 ps
      - 877 ps, ``u_release.u_dma_port.dma_data``
 
+These arrivals come from a separate timing session on the trial's saved
+database, which read the latest clk_pkt register at 976 ps where the
+trial's own report gave 892 ps. The difference was not traced.
+
 So the spread within the top's own registers is about 160 ps on clk_core
 and 280 ps on clk_pkt, and every clock is still late: clk_core by about
 70 ps and the divided clocks by about 160 to 260 ps. The clk_pkt insertion stays over the
