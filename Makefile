@@ -207,18 +207,25 @@ top-place: $(TOP)/4_place.odb
 
 # Clock tree, routing and final views of the top, on the lane's abstract. The SRAMs have one typical view for both corners.
 TOP_CORNERS := CORNERS="SS FF" MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SS="$(SRAM_LIBS) $(LANE)/xts_lane_SS.lib" \
-    MACRO_LIBS_FF="$(SRAM_LIBS) $(LANE)/xts_lane_FF.lib" SDC=constraints/xts_top.func.sdc ROUTE_TOP_LAYER=M7 \
-    CTS_HOOKS=flow/top_cts.tcl
+    MACRO_LIBS_FF="$(SRAM_LIBS) $(LANE)/xts_lane_FF.lib" SDC=constraints/xts_top.func.sdc ROUTE_TOP_LAYER=M7
 TOP_THREADS ?= 8
 
+# The top's clock trees: own trunks, balanced to the lanes' own latest register arrival behind their clock pins
+# at SS (the lane's ECO stage, route-2: clk_core 293 ps, clk_pkt 240 ps).
+TOP_CLOCK := LANE_CORE_PS=293 LANE_PKT_PS=240 CLOCK_DELAY_STEP_PS=33
+
 $(TOP)/cts.stamp: $(TOP)/4_place.odb $(LIBS_FF) FORCE
-	@$(STAMP) $@ -- $< $(LANE)/xts_lane_FF.lib flow/platform.tcl flow/report.tcl flow/cts.tcl flow/top_cts.tcl \
+	@$(STAMP) $@ $(TOP_CLOCK) -- $< $(LANE)/xts_lane_FF.lib flow/platform.tcl flow/report.tcl flow/top_clock.tcl \
 	    constraints/xts_top.func.sdc
 
 $(TOP)/5_cts.odb: $(TOP)/cts.stamp
 	@echo "flow: top clock tree"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/cts.tcl > $(TOP)/5_cts.log 2>&1
-	@grep "^cts:" $(TOP)/5_cts.log
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) $(TOP_CLOCK) openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/top_clock.tcl \
+	    > $(TOP)/5_cts.log 2>&1
+	@grep -E "^(clock|cts):" $(TOP)/5_cts.log
+
+# The top routes on 14 threads, one core short of the machine.
+TOP_ROUTE_THREADS := 14
 
 $(TOP)/route.stamp: $(TOP)/5_cts.odb FORCE
 	@$(STAMP) $@ ROUTE_SLACK_FLOOR_PS=$(ROUTE_SLACK_FLOOR_PS) -- $< flow/platform.tcl flow/report.tcl flow/route.tcl \
@@ -227,7 +234,7 @@ $(TOP)/route.stamp: $(TOP)/5_cts.odb FORCE
 $(TOP)/5_route.odb: $(TOP)/route.stamp
 	@echo "flow: top routing"
 	STAGE_DIR=$(TOP) $(TOP_CORNERS) ROUTE_SLACK_FLOOR_PS=$(ROUTE_SLACK_FLOOR_PS) \
-	    openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/route.tcl > $(TOP)/5_route.log 2>&1
+	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/route.tcl > $(TOP)/5_route.log 2>&1
 	@grep -E "^(grt|drt):" $(TOP)/5_route.log
 
 # Repair the last misses on the routed top, on its extracted parasitics, and route the touched nets again.
@@ -236,7 +243,7 @@ $(TOP)/eco.stamp: $(TOP)/5_route.odb FORCE
 
 $(TOP)/5_eco.odb: $(TOP)/eco.stamp
 	@echo "flow: top timing ECO"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/eco.tcl > $(TOP)/5_eco.log 2>&1
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/eco.tcl > $(TOP)/5_eco.log 2>&1
 	@grep -E "^eco:" $(TOP)/5_eco.log
 
 $(TOP)/final.stamp: $(TOP)/5_eco.odb $(LANE)/6_final.gds FORCE

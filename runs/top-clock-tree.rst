@@ -49,7 +49,8 @@ Trials
 Each trial ran the tree builder alone on the trial-8 placement, without
 repair. From trial a on, the dividers' clock pins and the bypass muxes' test
 inputs were taken off before it and joined to the ``clk_core`` pin's net
-after it (now in ``flow/top_cts.tcl``). Trials e to h were scratch scripts
+after it (in ``flow/top_cts.tcl`` at the time, since replaced by
+``flow/top_clock.tcl``). Trials e to h were scratch scripts
 and are not part of the flow.
 
 .. list-table::
@@ -208,6 +209,73 @@ and 280 ps on clk_pkt, and every clock is still late: clk_core by about
 714 ps limit unless the divider path (271 ps) and the gated trees (three
 levels below each of the 255 gates) get shorter too. The clk_core skew of
 these trials again counts the dividers.
+
+Trunks in the flow
+------------------
+
+The top's clock stage is now ``flow/top_clock.tcl`` (``make top-cts``),
+which builds the structure above and replaces the stock tree builder's
+top levels:
+
+- the pin's net gets a BUFx16f where it enters the spine, and runs to the
+  spine's centre, where the three divider registers (DFFHQNx3, LVT), their
+  next-state gates, the inverters (INVx4) and the bypass muxes (AO22x2,
+  LVT) stand together;
+- each clock has an H-tree of LVT BUFx16f and BUFx12f along the spine's
+  centre line to eight taps, each on a row of its own;
+- the lanes' clock pins hang on the taps; the clock gates hang six to a
+  buffer under their tap; the other registers of a tap hang on one local
+  buffer, and the tree builder builds only those local nets and the gated
+  nets (``-clk_nets``), so that no branch is balanced by delay chains;
+- the SRAMs' clock pins join the nearest leaf of their own clock's tree;
+- then the stage measures, at SS, the latest register arrival of each
+  branch and of the lanes' registers (a lane's pin arrival plus its own
+  latest latency, 293 ps for clk_core and 240 ps for clk_pkt from the
+  lane's ECO stage of route-2), and adds delay buffers (BUFx4, about 33 ps
+  each): at the head of a trunk whose clock is early against the divided
+  clocks, ahead of each early branch, and ahead of each clock gate whose
+  gated tree is shallow. clk_core aims at the divided clocks' latest
+  arrival but no later than its own 595 ps limit.
+
+Two trials of the stage ran on the trial-8 placement without repair
+(``CLOCK_ONLY=1``); arrivals of the top's own registers at SS, with
+placement parasitics and the M5 clock-wire estimate, from a separate
+timing session on each trial's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Balancing
+     - clk_core, top registers
+     - clk_pkt, top registers
+     - clk_dma
+     - SRAM clock pins
+   * - w1
+     - trunks and branches
+     - 480 to 578 ps
+     - 472 to 634 ps
+     - 576 to 626 ps
+     - 593 to 625 ps
+   * - w2
+     - as w1, and each clock gate
+     - 525 to 583 ps
+     - 541 to 645 ps
+     - 576 to 626 ps
+     - 593 to 625 ps
+
+In w2 the lanes' clk_core pins arrive at 263 to 277 ps and their clk_pkt
+pins at 346 to 365 ps, so with the lanes' own latencies their latest
+registers stand at about 570 ps (clk_core) and 605 ps (clk_pkt). All three
+insertion limits are met at this stage (clk_core 583 ps against 595 ps,
+divided clocks 645 ps against 714 ps). The spread is 58 ps within clk_core's
+top registers (64 ps with the lanes'), 50 ps within clk_dma's and 104 ps
+within clk_pkt's, 4 ps over the 100 ps limit. Between clk_core's earliest
+and clk_pkt's latest register it is 126 ps; the own clock report on the
+routed levels gives the figure at the crossing register pairs themselves.
+In trial w1, 1,592 delay buffers were first added because the database and
+the timer spell bracketed names differently and no branch found its
+registers; the stage now stops when a branch has no timed register.
 
 What is open
 ------------

@@ -1,0 +1,559 @@
+# Top clock trees: the dividers at the spine's centre, an own trunk for each clock along the spine
+# to eight taps, the tree builder on the leaf nets only, and delay added where a branch is early.
+#
+# Targets (the specification's clock section): clk_core registers within 595 ps of the pin, divided-clock
+# registers and SRAM clock pins within 714 ps, and 100 ps of skew within each clock and at crossings.
+# A lane's registers arrive its own tree's latency after its clock pin (LANE_CORE_PS, LANE_PKT_PS at SS,
+# from the lane's clock tree report), which the top cannot see through the lane's timing view.
+source flow/platform.tcl
+source flow/report.tcl
+set dir $::env(STAGE_DIR)
+read_db $dir/4_place.odb
+read_flow_constraints
+source $::env(PLATFORM)/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set_wire_rc -clock -layer M5
+
+set lane_latency [dict create clk_core $::env(LANE_CORE_PS) clk_pkt $::env(LANE_PKT_PS) clk_dma 0]
+set core_limit 595.0
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc master {name} {
+    set found [$::db findMaster $name]
+    if {$found eq "NULL"} {
+        error "clock: no cell $name"
+    }
+    return $found
+}
+
+# ------------------------------------------------------------------ geometry
+set die_mid [expr {[[$block getDieArea] yMax] / 2}]
+set spine_bottom 0
+set spine_top [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "xts_lane"} continue
+    set box [$inst getBBox]
+    if {[$box yMax] < $die_mid} {
+        set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+    } else {
+        set spine_top [expr {min($spine_top, [$box yMin])}]
+    }
+}
+set x0 [$core xMin]
+set width [expr {[$core xMax] - [$core xMin]}]
+set xc [expr {$x0 + $width / 2}]
+set yc [expr {($spine_bottom + $spine_top) / 2}]
+set port_x [[[$block findBTerm clk_core] getBBox] xCenter]
+puts "clock: spine [format %.2f [expr {$spine_bottom / double($dbu)}]] to [format %.2f [expr {$spine_top / double($dbu)}]] um, centre x [format %.2f [expr {$xc / double($dbu)}]] um"
+
+set count 0
+# A new clock buffer at (x, y) driven by net input; returns its output net.
+proc new_buffer {master_name x y input {prefix clk_trunk}} {
+    incr ::count
+    set inst [odb::dbInst_create $::block [master $master_name] ${prefix}_buf_$::count]
+    set net [odb::dbNet_create $::block ${prefix}_net_$::count]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    place_at $inst $x $y
+    return $net
+}
+
+proc place_at {inst x y} {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+# The driving instance of a net, or "".
+proc driver_of {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [$pin getInst]
+        }
+    }
+    return ""
+}
+
+# ------------------------------------------------------------------ SRAMs off the tree builder's nets
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm clk]
+    lappend sram_clocks [list $inst [[$pin getNet] getName]]
+    $pin disconnect
+}
+puts "clock: [llength $sram_clocks] SRAM clock pins taken off for now"
+
+# ------------------------------------------------------------------ root and dividers at the centre
+# The pin's net gets a strong buffer where it enters the spine. Its net runs to the centre, where the
+# dividers, their inverters and the bypass muxes stand together, in LVT and with a strong output.
+set port_net [$block findNet clk_core]
+set root_inst_y [expr {$spine_bottom + 2 * $dbu}]
+
+set dividers {}
+set muxes {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match u_clocks.*divider* $name]} {
+        lappend dividers $inst
+    } elseif {[string match u_clocks.u_*_mux.u_cell $name]} {
+        lappend muxes $inst
+    }
+}
+if {[llength $dividers] != 3 || [llength $muxes] != 2} {
+    error "clock: expected 3 divider registers and 2 bypass muxes, found [llength $dividers] and [llength $muxes]"
+}
+
+# the cluster's cells, side by side along the centre row
+set cluster {}
+foreach inst $dividers {
+    $inst swapMaster [master DFFHQNx3_ASAP7_75t_L]
+    lappend cluster $inst
+    # the divider's next-state logic and every load of its output
+    foreach term {D QN} {
+        set net [[$inst findITerm $term] getNet]
+        foreach pin [$net getITerms] {
+            set other [$pin getInst]
+            if {$other ne $inst && [lsearch -exact $cluster $other] < 0 && [[$other getMaster] getName] ne "xts_lane"} {
+                lappend cluster $other
+            }
+        }
+    }
+}
+foreach inst $muxes {
+    $inst swapMaster [master AO22x2_ASAP7_75t_L]
+    # the inverter that drives the divided input
+    set driver [driver_of [[$inst findITerm A1] getNet]]
+    if {$driver ne "" && [regexp {^INV} [[$driver getMaster] getName]]} {
+        $driver swapMaster [master INVx4_ASAP7_75t_L]
+        if {[lsearch -exact $cluster $driver] < 0} {
+            lappend cluster $driver
+        }
+    }
+    lappend cluster $inst
+}
+set offset [expr {-6 * $dbu}]
+foreach inst $cluster {
+    place_at $inst [expr {$xc + $offset}] [expr {$yc + int(0.27 * $dbu)}]
+    incr offset [expr {[[$inst getMaster] getWidth] + int(0.108 * $dbu)}]
+}
+puts "clock: [llength $cluster] divider and mux cells moved to the centre"
+
+# root buffer at the spine's edge, above the pin
+set core_sinks {}
+foreach pin [$port_net getITerms] {
+    lappend core_sinks $pin
+}
+foreach pin $core_sinks {
+    $pin disconnect
+}
+set root_net [new_buffer BUFx16f_ASAP7_75t_L $port_x $root_inst_y $port_net clk_root]
+set root_pins {}
+foreach pin $core_sinks {
+    set inst [$pin getInst]
+    if {[lsearch -exact $dividers $inst] >= 0 || [lsearch -exact $muxes $inst] >= 0} {
+        $pin connect $root_net
+        lappend root_pins $pin
+    }
+}
+set others {}
+foreach pin $core_sinks {
+    if {[lsearch -exact $root_pins $pin] < 0} {
+        lappend others $pin
+    }
+}
+set core_sinks $others
+
+# ------------------------------------------------------------------ trunks
+# An H-tree along the spine's centre line: the first level at the centre, then a quarter, an eighth and a
+# sixteenth of the width out, to eight taps. Each clock's trunk runs on a row of its own.
+proc build_trunk {source y} {
+    global x0 width xc
+    set level0 [new_buffer BUFx16f_ASAP7_75t_L $xc $y $source]
+    set taps {}
+    foreach a {1 3} {
+        set l1 [new_buffer BUFx16f_ASAP7_75t_L [expr {$x0 + $a * $width / 4}] $y $level0]
+        foreach b {-1 1} {
+            set x2 [expr {$x0 + $a * $width / 4 + $b * $width / 8}]
+            set l2 [new_buffer BUFx12f_ASAP7_75t_L $x2 $y $l1]
+            foreach c {-1 1} {
+                set x3 [expr {$x2 + $c * $width / 16}]
+                lappend taps [list $x3 [new_buffer BUFx12f_ASAP7_75t_L $x3 $y $l2]]
+            }
+        }
+    }
+    return [list $level0 [lsort -real -index 0 $taps]]
+}
+
+# Hang a clock's sinks on its taps: lanes on the tap itself, clock gates six to a buffer under the tap,
+# and the tap's other registers on one local buffer, whose net the tree builder builds.
+# Returns the groups as {clock kind buffer-instance}.
+set leaf_nets {}
+proc hang {clock sinks taps} {
+    global x0 width dbu leaf_nets
+    set groups {}
+    set plain [dict create]
+    set gates [dict create]
+    foreach pin $sinks {
+        set inst [$pin getInst]
+        lassign [$inst getLocation] x y
+        set index [expr {min(7, max(0, int(($x - $x0) / ($width / 8.0))))}]
+        set master [[$inst getMaster] getName]
+        set tap [lindex $taps $index 1]
+        $pin disconnect
+        if {$master eq "xts_lane"} {
+            $pin connect $tap
+        } elseif {[string match ICG* $master]} {
+            $inst swapMaster [master ICGx2_ASAP7_75t_L]
+            dict lappend gates $index $pin
+        } else {
+            dict lappend plain $index $pin
+        }
+    }
+    dict for {index pins} $gates {
+        set placed {}
+        foreach pin $pins {
+            lassign [[$pin getInst] getLocation] x y
+            lappend placed [list [expr {$y / (4 * $dbu)}] $x $pin]
+        }
+        set placed [lsort -integer -index 1 [lsort -integer -index 0 $placed]]
+        for {set first 0} {$first < [llength $placed]} {incr first 6} {
+            set chunk [lrange $placed $first [expr {$first + 5}]]
+            set sx 0
+            set sy 0
+            foreach item $chunk {
+                lassign [[[lindex $item 2] getInst] getLocation] x y
+                incr sx $x
+                incr sy $y
+            }
+            set n [llength $chunk]
+            set local [new_buffer BUFx12f_ASAP7_75t_L [expr {$sx / $n}] [expr {$sy / $n}] [lindex $taps $index 1] clk_gates]
+            foreach item $chunk {
+                [lindex $item 2] connect $local
+            }
+            lappend groups [list $clock gates [driver_of $local]]
+        }
+    }
+    dict for {index pins} $plain {
+        set sx 0
+        set sy 0
+        foreach pin $pins {
+            lassign [[$pin getInst] getLocation] x y
+            incr sx $x
+            incr sy $y
+        }
+        set n [llength $pins]
+        set local [new_buffer BUFx12f_ASAP7_75t_L [expr {$sx / $n}] [expr {$sy / $n}] [lindex $taps $index 1] clk_local]
+        foreach pin $pins {
+            $pin connect $local
+        }
+        lappend leaf_nets [$local getName]
+        lappend groups [list $clock registers [driver_of $local]]
+    }
+    return $groups
+}
+
+set pkt_net [$block findNet clk_pkt]
+set dma_net [$block findNet clk_dma]
+set sinks [dict create clk_core $core_sinks]
+foreach {clock net} [list clk_pkt $pkt_net clk_dma $dma_net] {
+    set pins {}
+    foreach pin [$net getITerms] {
+        if {![$pin isOutputSignal]} {
+            lappend pins $pin
+        }
+    }
+    foreach pin $pins {
+        $pin disconnect
+    }
+    dict set sinks $clock $pins
+}
+set row_height [expr {int(0.27 * $dbu)}]
+set trunk_row [dict create clk_core [expr {$yc - 4 * $row_height}] clk_pkt $yc clk_dma [expr {$yc + 4 * $row_height}]]
+set heads [dict create]
+set groups {}
+foreach {clock source} [list clk_core $root_net clk_pkt $pkt_net clk_dma $dma_net] {
+    lassign [build_trunk $source [dict get $trunk_row $clock]] level0 taps
+    dict set heads $clock [driver_of $level0]
+    set groups [concat $groups [hang $clock [dict get $sinks $clock] $taps]]
+}
+
+# the gated nets
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+puts "clock: [llength $groups] branches, [llength $leaf_nets] leaf nets for the tree builder"
+
+clock_tree_synthesis -clk_nets [join $leaf_nets " "] -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+    -sink_clustering_enable -repair_clock_nets
+
+# ------------------------------------------------------------------ SRAMs on the nearest leaf of their clock
+proc on_root_tree {net root} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        if {[$net getName] eq $root} {
+            return 1
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set input [[$driver findITerm A] getNet]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net $input
+    }
+    return 0
+}
+set reg_sinks {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFFH|DFFL|ASYNC)} [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    lappend reg_sinks [list $x $y [$pin getNet]]
+}
+foreach entry $sram_clocks {
+    lassign $entry inst root
+    set pin_box [[$inst findITerm clk] getBBox]
+    set sx [$pin_box xCenter]
+    set sy [$pin_box yCenter]
+    set ranked {}
+    foreach sink $reg_sinks {
+        lassign $sink x y net
+        lappend ranked [list [expr {abs($x - $sx) + abs($y - $sy)}] $net]
+    }
+    set joined 0
+    foreach candidate [lsort -integer -index 0 $ranked] {
+        set net [lindex $candidate 1]
+        if {[on_root_tree $net $root]} {
+            [$inst findITerm clk] connect $net
+            puts "clock: [$inst getName] clock joined to [$net getName], [format %.1f [expr {[lindex $candidate 0] / double($dbu)}]] um away"
+            set joined 1
+            break
+        }
+    }
+    if {!$joined} {
+        error "clock: no leaf of $root found for [$inst getName]"
+    }
+}
+
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------ balance
+# Latest SS arrival (ps) of each register below an instance's output, through buffers, inverters and gates.
+proc registers_below {inst {term Y}} {
+    set found {}
+    set nets [list [[$inst findITerm $term] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} continue
+            set sink [$pin getInst]
+            set name [[$sink getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV)} $name]} {
+                # the tree builder's dummy loads drive nothing
+                set out [[$sink findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend nets $out
+                }
+            } elseif {[string match ICG* $name]} {
+                lappend nets [[$sink findITerm GCLK] getNet]
+            } else {
+                # the database escapes the brackets of a name, the timer does not
+                lappend found [string map {\\ ""} [$sink getName]]
+            }
+        }
+    }
+    return $found
+}
+
+proc arrivals {} {
+    set table [dict create]
+    dict for {clock pins} [::clock_arrival::latencies] {
+        dict for {pin corners} $pins {
+            if {[dict exists $corners SS]} {
+                dict set table [get_full_name [$pin instance]] [expr {[dict get $corners SS] * 1e12}]
+            }
+        }
+    }
+    return $table
+}
+
+# Each clock's latest arrival: at the top's registers of each branch, and at the lanes' registers
+# (pin arrival plus the lane's own latency).
+proc branch_latest {table groups} {
+    set latest [dict create]
+    foreach group $groups {
+        lassign $group clock kind inst
+        set worst 0.0
+        set timed 0
+        foreach name [registers_below $inst] {
+            if {[dict exists $table $name]} {
+                set worst [expr {max($worst, [dict get $table $name])}]
+                incr timed
+            }
+        }
+        if {$timed == 0} {
+            error "clock: no timed register below [$inst getName]"
+        }
+        dict set latest $inst $worst
+    }
+    return $latest
+}
+
+proc clock_latest {table groups latest} {
+    set result [dict create clk_core 0.0 clk_pkt 0.0 clk_dma 0.0]
+    foreach group $groups {
+        lassign $group clock kind inst
+        dict set result $clock [expr {max([dict get $result $clock], [dict get $latest $inst])}]
+    }
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne "xts_lane"} continue
+        foreach clock {clk_core clk_pkt} {
+            set pin [get_pins "[$inst getName]/$clock"]
+            set name [get_full_name $pin]
+            set arrival [lane_pin_arrival $pin]
+            set lane_regs [expr {$arrival + [dict get $::lane_latency $clock]}]
+            dict set result $clock [expr {max([dict get $result $clock], $lane_regs)}]
+        }
+    }
+    return $result
+}
+
+proc lane_pin_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set worst 0.0
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+        if {[dict exists $corners SS]} {
+            set worst [expr {max($worst, [dict get $corners SS] * 1e12)}]
+        }
+    }
+    return $worst
+}
+
+# Put n delay buffers ahead of an instance's input A, beside it.
+proc delay_ahead {inst n {term A}} {
+    set pin [$inst findITerm $term]
+    set net [$pin getNet]
+    lassign [$inst getLocation] x y
+    for {set i 0} {$i < $n} {incr i} {
+        set net [new_buffer BUFx4_ASAP7_75t_R [expr {$x - ($i + 1) * 600}] $y $net clk_delay]
+    }
+    $pin disconnect
+    $pin connect $net
+}
+
+set table [arrivals]
+set latest [branch_latest $table $groups]
+set by_clock [clock_latest $table $groups $latest]
+puts "clock: before balance, latest register arrival at SS: [dict map {k v} $by_clock {format %.0f $v}]"
+
+# The divided clocks set the pace; clk_core aims at the same time, but not past its limit.
+set pace [expr {max([dict get $by_clock clk_pkt], [dict get $by_clock clk_dma])}]
+set target [dict create clk_pkt $pace clk_dma $pace clk_core [expr {min($pace, $core_limit)}]]
+set step $::env(CLOCK_DELAY_STEP_PS)
+dict for {clock value} $by_clock {
+    set n [expr {int(floor(([dict get $target $clock] - $value) / $step))}]
+    if {$n > 0} {
+        delay_ahead [dict get $heads $clock] $n
+        puts "clock: $clock trunk delayed by $n buffers"
+    }
+}
+estimate_parasitics -placement
+set table [arrivals]
+set latest [branch_latest $table $groups]
+set by_clock [clock_latest $table $groups $latest]
+puts "clock: after the trunks' delay, latest register arrival at SS: [dict map {k v} $by_clock {format %.0f $v}]"
+
+# Early branches get delay ahead of their buffer, up to their clock's latest arrival.
+set added 0
+foreach group $groups {
+    lassign $group clock kind inst
+    set n [expr {int(floor(([dict get $by_clock $clock] - [dict get $latest $inst]) / $step))}]
+    if {$n > 0} {
+        delay_ahead $inst $n
+        incr added $n
+    }
+}
+puts "clock: $added delay buffers ahead of early branches"
+foreach group $groups {
+    lassign $group clock kind inst
+    puts "clock: branch [$inst getName] $clock $kind latest [format %.0f [dict get $latest $inst]] ps"
+}
+detailed_placement
+estimate_parasitics -placement
+set table [arrivals]
+set latest [branch_latest $table $groups]
+set by_clock [clock_latest $table $groups $latest]
+puts "clock: after balancing the branches, latest register arrival at SS: [dict map {k v} $by_clock {format %.0f $v}]"
+
+# Then each clock gate: delay ahead of its clock pin, up to its clock's latest arrival, since the gated
+# trees below one branch differ in depth.
+set added 0
+foreach group $groups {
+    lassign $group clock kind inst
+    if {$kind ne "gates"} continue
+    foreach pin [[[$inst findITerm Y] getNet] getITerms] {
+        set gate [$pin getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set worst 0.0
+        set timed 0
+        foreach name [registers_below $gate GCLK] {
+            if {[dict exists $table $name]} {
+                set worst [expr {max($worst, [dict get $table $name])}]
+                incr timed
+            }
+        }
+        if {$timed == 0} {
+            error "clock: no timed register below [$gate getName]"
+        }
+        set n [expr {int(floor(([dict get $by_clock $clock] - $worst) / $step))}]
+        if {$n > 0} {
+            delay_ahead $gate $n CLK
+            incr added $n
+        }
+    }
+}
+puts "clock: $added delay buffers ahead of early clock gates"
+detailed_placement
+estimate_parasitics -placement
+set table [arrivals]
+set latest [branch_latest $table $groups]
+set by_clock [clock_latest $table $groups $latest]
+puts "clock: after balance, latest register arrival at SS: [dict map {k v} $by_clock {format %.0f $v}]"
+report_insertion cts
+write_db $dir/5_1_cts.odb
+if {[info exists ::env(CLOCK_ONLY)] && $::env(CLOCK_ONLY)} {
+    exit
+}
+
+# ------------------------------------------------------------------ repair
+# Read the constraints again, so that the port delays count from the registers' mean clock arrival in the tree.
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+report_slack cts-before-repair
+
+repair_design
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+global_connect
+write_db $dir/5_cts.odb
+
+report_insertion cts
+report_slack cts
+report_area cts
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 > $dir/5_cts_setup.rpt
+report_checks -path_delay min -group_path_count 1 -digits 1 > $dir/5_cts_hold.rpt
