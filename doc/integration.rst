@@ -16,7 +16,9 @@ the parser and the DMA engine take from the same PLL.
 
 * Drive ``div_sync`` from the chip clock controller with the pulse that it
   sends to every divider of the PLL. The ``clk_core`` edge that samples it
-  high is edge 0, and both divided clocks rise at edge 1.
+  high is edge 0, and both divided clocks are high after edge 1 and rise
+  there unless they were high already; edge 0 may still be an edge of the
+  old phase.
 * Send ``div_sync`` after power-up and after every scan shift, before reset
   is released. A domain reset does not change the divider phase.
 * Balance the chip clock tree so that ``clk_core`` arrives at the block pin

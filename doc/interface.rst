@@ -525,7 +525,9 @@ Clocks and div_sync
 
 The ``clk_core`` rising edge that samples ``div_sync`` high is edge 0.
 ``clk_pkt`` rises at ``clk_core`` edges 1, 3, 5 and so on, and ``clk_dma`` at
-edges 1, 5, 9 and so on. Hold ``div_sync`` high for one ``clk_core`` cycle. A
+edges 1, 5, 9 and so on; at edge 1 each rises only if it was low, since the
+block registers ``div_sync`` before its dividers and edge 0 may still be an
+edge of the old phase. Hold ``div_sync`` high for one ``clk_core`` cycle. A
 longer pulse restarts the dividers at each sampled edge. A pulse while the
 block is out of reset also restarts them, and the block must then be reset
 before it carries traffic again. The dividers are in

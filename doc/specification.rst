@@ -237,9 +237,14 @@ bypass mux. With ``test_mode`` high, all three clocks are ``clk_core``.
      - Release engine, DMA port
 
 The dividers have no reset. The ``clk_core`` rising edge that samples
-``div_sync`` high is edge 0. ``clk_pkt`` then rises at ``clk_core`` edges 1,
-3, 5 and so on, and ``clk_dma`` at edges 1, 5, 9 and so on. Every ``clk_dma``
-edge is therefore also a ``clk_pkt`` and a ``clk_core`` edge. The chip clock
+``div_sync`` high is edge 0. A register takes ``div_sync`` first, and at edge 1
+each divider is set to the state that it holds after edge 1 of its regular
+count: ``clk_pkt`` is high after edges 1, 3, 5 and so on and rises there
+(at edge 1 unless it was already high), and ``clk_dma`` is high after edges
+1 and 2 of every four and rises at edges 1, 5, 9 and so on (at edge 1 unless
+it was already high). Every ``clk_dma`` edge is therefore also a ``clk_pkt``
+and a ``clk_core`` edge. Edge 0 may itself be a divided-clock edge of the
+old phase. The chip clock
 controller sends ``div_sync`` to every divider of the PLL, so the block's
 divided clocks rise together with the neighbors' own taps.
 

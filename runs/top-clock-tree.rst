@@ -277,6 +277,32 @@ In trial w1, 1,592 delay buffers were first added because the database and
 the timer spell bracketed names differently and no branch found its
 registers; the stage now stops when a branch has no timed register.
 
+First flow run: the dividers' input
+-----------------------------------
+
+The first ``make top-cts`` with ``flow/top_clock.tcl`` (on the placement of
+a1fbc56's RTL, rebuilt on the lane's ECO views; the tree was identical to
+w2) timed before repair, at SS with placement parasitics::
+
+   cts-before-repair: SS clk_core setup WNS -417.0 ps TNS -146701.6 ps
+   cts-before-repair: SS clk_pkt setup WNS -226.9 ps TNS -18453.0 ps
+   cts-before-repair: FF clk_pkt hold WNS -227.7 ps TNS -310931.0 ps
+
+The three worst clk_core paths run from the input ``div_sync`` to the
+divider registers (-407, -407 and -252 ps). The port's budget counts from
+the mean clk_core arrival at the registers (583 ps in the path), and the
+dividers stand at the root, clocked 89 ps after the pin, so the input lost
+about 500 ps that no repair can give back; sign-off's clocks check also
+wants port registers near the mean arrival. The RTL now takes ``div_sync``
+into a register first (``xts_clocks.sv``), and the dividers restart one
+edge later into the state that they hold after edge 1 of a regular count, so
+the divided clocks keep their stated phase (the specification, Clocks and
+div_sync; the bench's ``test=div_phase`` and the other runs pass on it).
+The clk_pkt setup misses are clock-gate enables: a gate's clock pin stands
+one gated tree (about 130 to 250 ps) ahead of its registers. The hold
+misses are mostly scan paths between clocks, which the flow times in the
+functional clocks because scan_en is left free for repair.
+
 What is open
 ------------
 
