@@ -1,0 +1,46 @@
+RTL freeze
+==========
+
+The RTL is frozen as it stands at commit c1803ea, the last commit that
+changed ``rtl/``. That commit registers ``div_sync`` before the dividers,
+which the top's first clock stage called for (``top-clock-tree.rst``). From here on a change to ``rtl/`` needs a reason from a
+report, a review finding or a failing test, written in its commit message
+and added to the table below.
+
+What the freeze rests on
+------------------------
+
+- The bench: all twelve runs of ``tb/xts_tb.sv`` pass on the RTL at both
+  levels (``signoff run --only bench`` in CI), sector_cycles 39.2 against
+  44, release_latency 7 against 7.
+- Coverage in CI over all runs: the lane 100% of lines and branches, the top
+  99.66% and 99.64% (``signoff run --only coverage``).
+- Mutants: both levels pass the sign-off bars. The survivors and the tests
+  that answer them are in ``mutants.rst``; the top-level bench alone still
+  catches 24 of 30 lane mutants against the release bar of 26, and that
+  miss stays listed there.
+- Review findings R1 to R10 and the second-review cases S1 to S6 each have
+  their entry in ``doc/design_review.rst``.
+- The top's clock tree, the one open item that could have called for a
+  change to the clock gating, meets the insertion limits without one: the
+  flow's own trunks and balancing (``top-clock-tree.rst``) took the latest
+  clk_pkt register from 892 ps to 645 ps at SS in trial w2.
+- At c1803ea the bench's 15 items pass at the top (``signoff run --only
+  bench``), and the four-state reset simulation passes at both levels.
+
+What was not run before the freeze: the bench on the top's final netlist
+(the top is not yet routed) and a whole sign-off run of the top. A miss in
+either is a reason for an RTL change under the rule above.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - none
+     -
+     -
