@@ -45,7 +45,7 @@ SRAM_LIBS := $(foreach m,$(SRAMS),$(LIB_SRC)/$(m).lib)
 LANE_RTL := $(sort $(wildcard rtl/xts_lane*.sv rtl/xts_aes_*.sv)) rtl/xts_phase.sv rtl/xts_icg.sv rtl/xts_sync.sv
 TOP_RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all ci libs model early-lane early-top lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-eco lane-final lane-abstract top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final \
+.PHONY: all ci libs model early-lane early-top lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-eco lane-final lane-abstract top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final \
     ci-flow check-floorplan scan-lane scan-top reset-x clean-flow FORCE
 all: lane-place top-place
 
@@ -212,7 +212,9 @@ TOP_THREADS ?= 8
 
 # The top's clock trees: own trunks, balanced to the lanes' own latest register arrival behind their clock pins
 # at SS (the lane's ECO stage, route-2: clk_core 293 ps, clk_pkt 240 ps).
-TOP_CLOCK := LANE_CORE_PS=293 LANE_PKT_PS=240 CLOCK_DELAY_STEP_PS=33
+# In scan shift, three delay buffers ahead of the bypass muxes stand in for the divider's clock-to-output and
+# inverter (91 and 11 ps at SS in the first flow run of the stage).
+TOP_CLOCK := LANE_CORE_PS=293 LANE_PKT_PS=240 CLOCK_DELAY_STEP_PS=33 SHIFT_DELAY_BUFFERS=3
 
 $(TOP)/cts.stamp: $(TOP)/4_place.odb $(LIBS_FF) FORCE
 	@$(STAMP) $@ $(TOP_CLOCK) -- $< $(LANE)/xts_lane_FF.lib flow/platform.tcl flow/report.tcl flow/top_clock.tcl \
@@ -224,18 +226,31 @@ $(TOP)/5_cts.odb: $(TOP)/cts.stamp
 	    > $(TOP)/5_cts.log 2>&1
 	@grep -E "^(clock|cts):" $(TOP)/5_cts.log
 
-# The top routes on 14 threads, one core short of the machine.
+# The top routes in two stages, global (flow/grt.tcl, with repair) and detailed (flow/drt.tcl), each with its
+# checkpoint; the lane's flow/route.tcl holds both. The top routes on 14 threads, one core short of the machine.
+# It goes on to detailed routing with setup missed by no more than the placement target of -47 ps at global
+# route, and the timing ECO on the routed database takes the rest.
 TOP_ROUTE_THREADS := 14
+TOP_ROUTE_SLACK_FLOOR_PS ?= 47
 
-$(TOP)/route.stamp: $(TOP)/5_cts.odb FORCE
-	@$(STAMP) $@ ROUTE_SLACK_FLOOR_PS=$(ROUTE_SLACK_FLOOR_PS) -- $< flow/platform.tcl flow/report.tcl flow/route.tcl \
+$(TOP)/grt.stamp: $(TOP)/5_cts.odb FORCE
+	@$(STAMP) $@ -- $< flow/platform.tcl flow/report.tcl flow/grt.tcl constraints/xts_top.func.sdc
+
+$(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
+	@echo "flow: top global routing"
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/grt.tcl \
+	    > $(TOP)/5_1_grt.log 2>&1
+	@grep -E "^grt" $(TOP)/5_1_grt.log
+
+$(TOP)/route.stamp: $(TOP)/5_1_grt.odb FORCE
+	@$(STAMP) $@ ROUTE_SLACK_FLOOR_PS=$(TOP_ROUTE_SLACK_FLOOR_PS) -- $< flow/platform.tcl flow/report.tcl flow/drt.tcl \
 	    constraints/xts_top.func.sdc
 
 $(TOP)/5_route.odb: $(TOP)/route.stamp
-	@echo "flow: top routing"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) ROUTE_SLACK_FLOOR_PS=$(ROUTE_SLACK_FLOOR_PS) \
-	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/route.tcl > $(TOP)/5_route.log 2>&1
-	@grep -E "^(grt|drt):" $(TOP)/5_route.log
+	@echo "flow: top detailed routing"
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) ROUTE_SLACK_FLOOR_PS=$(TOP_ROUTE_SLACK_FLOOR_PS) \
+	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/drt.tcl > $(TOP)/5_route.log 2>&1
+	@grep -E "^(drt):" $(TOP)/5_route.log
 
 # Repair the last misses on the routed top, on its extracted parasitics, and route the touched nets again.
 $(TOP)/eco.stamp: $(TOP)/5_route.odb FORCE
@@ -256,6 +271,7 @@ $(TOP)/6_final.odb: $(TOP)/final.stamp
 	@grep -E "^(final|stream):" $(TOP)/6_final.log
 
 top-cts: $(TOP)/5_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/5_eco.odb
 top-final: $(TOP)/6_final.odb

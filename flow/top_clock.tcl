@@ -152,11 +152,22 @@ foreach pin $core_sinks {
     $pin disconnect
 }
 set root_net [new_buffer BUFx16f_ASAP7_75t_L $port_x $root_inst_y $port_net clk_root]
+
+# In scan shift the muxes pass clk_core from their B1 input, which skips the divider's clock-to-output
+# and its inverter. Delay buffers ahead of B1 stand in for them, so that each divided clock's tree is
+# clocked in shift as late against clk_core as in function (SHIFT_DELAY_BUFFERS, about 33 ps each at SS).
+set bypass_net $root_net
+for {set i 0} {$i < $::env(SHIFT_DELAY_BUFFERS)} {incr i} {
+    set bypass_net [new_buffer BUFx4_ASAP7_75t_R [expr {$xc - 8 * $dbu}] [expr {$yc + int(0.27 * $dbu)}] $bypass_net clk_bypass]
+}
 set root_pins {}
 foreach pin $core_sinks {
     set inst [$pin getInst]
-    if {[lsearch -exact $dividers $inst] >= 0 || [lsearch -exact $muxes $inst] >= 0} {
+    if {[lsearch -exact $dividers $inst] >= 0} {
         $pin connect $root_net
+        lappend root_pins $pin
+    } elseif {[lsearch -exact $muxes $inst] >= 0} {
+        $pin connect $bypass_net
         lappend root_pins $pin
     }
 }
@@ -290,8 +301,61 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $groups] branches, [llength $leaf_nets] leaf nets for the tree builder"
 
+proc gates {} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+puts "clock: [llength [gates]] clock gates before the tree builder"
 clock_tree_synthesis -clk_nets [join $leaf_nets " "] -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -repair_clock_nets
+
+# The tree builder can clone a clock gate and move part of its registers to the copy, whose net it then
+# leaves unbuilt (128 registers on one net). A second call of the tree builder stops (CTS-0065), so such a
+# net gets one level of buffers here: its sinks in order of place, sixteen to a buffer at their centre.
+proc buffer_sinks {net} {
+    set placed {}
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} continue
+        lassign [[$pin getInst] getLocation] x y
+        lappend placed [list [expr {$x / (20 * $::dbu)}] $y $pin]
+    }
+    set placed [lsort -integer -index 1 [lsort -integer -index 0 $placed]]
+    set buffers 0
+    for {set first 0} {$first < [llength $placed]} {incr first 16} {
+        set chunk [lrange $placed $first [expr {$first + 15}]]
+        set sx 0
+        set sy 0
+        foreach item $chunk {
+            lassign [[[lindex $item 2] getInst] getLocation] x y
+            incr sx $x
+            incr sy $y
+        }
+        set n [llength $chunk]
+        set local [new_buffer BUFx12_ASAP7_75t_L [expr {$sx / $n}] [expr {$sy / $n}] $net clk_gated]
+        foreach item $chunk {
+            set pin [lindex $item 2]
+            $pin disconnect
+            $pin connect $local
+        }
+        incr buffers
+    }
+    return $buffers
+}
+set unbuilt {}
+foreach inst [gates] {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL" && [lsearch -exact $leaf_nets [$net getName]] < 0} {
+        lappend unbuilt [$net getName]
+        set count [buffer_sinks $net]
+        puts "clock: [$net getName] of [$inst getName] left unbuilt by the tree builder, now $count buffers"
+    }
+}
+puts "clock: [llength [gates]] clock gates after the tree builder, [llength $unbuilt] gated nets built here"
 
 # ------------------------------------------------------------------ SRAMs on the nearest leaf of their clock
 proc on_root_tree {net root} {
@@ -410,25 +474,6 @@ proc branch_latest {table groups} {
     return $latest
 }
 
-proc clock_latest {table groups latest} {
-    set result [dict create clk_core 0.0 clk_pkt 0.0 clk_dma 0.0]
-    foreach group $groups {
-        lassign $group clock kind inst
-        dict set result $clock [expr {max([dict get $result $clock], [dict get $latest $inst])}]
-    }
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] ne "xts_lane"} continue
-        foreach clock {clk_core clk_pkt} {
-            set pin [get_pins "[$inst getName]/$clock"]
-            set name [get_full_name $pin]
-            set arrival [lane_pin_arrival $pin]
-            set lane_regs [expr {$arrival + [dict get $::lane_latency $clock]}]
-            dict set result $clock [expr {max([dict get $result $clock], $lane_regs)}]
-        }
-    }
-    return $result
-}
-
 proc lane_pin_arrival {pin} {
     set vertex [lindex [$pin vertices] 0]
     set worst 0.0
@@ -452,16 +497,74 @@ proc delay_ahead {inst n {term A}} {
     $pin connect $net
 }
 
+# The latest arrival of the lanes' registers of each clock: pin arrival plus the lane's own latency.
+proc lane_latest {} {
+    set result [dict create]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne "xts_lane"} continue
+        foreach clock {clk_core clk_pkt} {
+            set regs [expr {[lane_pin_arrival [get_pins "[$inst getName]/$clock"]] + [dict get $::lane_latency $clock]}]
+            if {![dict exists $result $clock] || $regs > [dict get $result $clock]} {
+                dict set result $clock $regs
+            }
+        }
+    }
+    return $result
+}
+
+proc branch_values {groups latest clocks} {
+    set values {}
+    foreach group $groups {
+        lassign $group clock kind inst
+        if {$clock in $clocks} {
+            lappend values [dict get $latest $inst]
+        }
+    }
+    return $values
+}
+
+proc percentile {values fraction} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {min([llength $sorted] - 1, int(floor($fraction * [llength $sorted])))}]]
+}
+
+proc show {stage latest lanes} {
+    foreach clock {clk_core clk_pkt clk_dma} {
+        set values [branch_values $::groups $latest $clock]
+        set line "clock: $stage, $clock branches [format %.0f [tcl::mathfunc::min {*}$values]] to [format %.0f [tcl::mathfunc::max {*}$values]] ps"
+        if {[dict exists $lanes $clock]} {
+            append line ", lanes' registers up to [format %.0f [dict get $lanes $clock]] ps"
+        }
+        puts $line
+    }
+}
+
+# Delay buffers to bring an arrival up to a target, to the nearest step.
+proc steps {target value} {
+    return [expr {int(floor(($target - $value) / $::step + 0.5))}]
+}
+
+set step $::env(CLOCK_DELAY_STEP_PS)
 set table [arrivals]
 set latest [branch_latest $table $groups]
-set by_clock [clock_latest $table $groups $latest]
-puts "clock: before balance, latest register arrival at SS: [dict map {k v} $by_clock {format %.0f $v}]"
+set lanes [lane_latest]
+show "before balance" $latest $lanes
 
-# The divided clocks set the pace; clk_core aims at the same time, but not past its limit.
-set pace [expr {max([dict get $by_clock clk_pkt], [dict get $by_clock clk_dma])}]
-set target [dict create clk_pkt $pace clk_dma $pace clk_core [expr {min($pace, $core_limit)}]]
-set step $::env(CLOCK_DELAY_STEP_PS)
-dict for {clock value} $by_clock {
+# The divided clocks set the pace: the lanes' clk_pkt registers, or the top's divided-clock branches
+# (their 90th percentile, so that a few deep gated trees do not hold back the rest) where later.
+# clk_core aims at the same time, but half a step inside its own limit.
+set pace [expr {max([dict get $lanes clk_pkt], [percentile [branch_values $groups $latest {clk_pkt clk_dma}] 0.90])}]
+set target [dict create clk_pkt $pace clk_dma $pace clk_core [expr {min($pace, $core_limit - $step / 2.0)}]]
+puts "clock: targets [dict map {k v} $target {format %.0f $v}] ps"
+
+# A trunk moves its lanes' clock pins: delay it until its lanes' registers reach the target. clk_dma has
+# no lanes and moves with its latest branch.
+foreach clock {clk_core clk_pkt clk_dma} {
+    if {[dict exists $lanes $clock]} {
+        set value [dict get $lanes $clock]
+    } else {
+        set value [tcl::mathfunc::max {*}[branch_values $groups $latest $clock]]
+    }
     set n [expr {int(floor(([dict get $target $clock] - $value) / $step))}]
     if {$n > 0} {
         delay_ahead [dict get $heads $clock] $n
@@ -471,14 +574,14 @@ dict for {clock value} $by_clock {
 estimate_parasitics -placement
 set table [arrivals]
 set latest [branch_latest $table $groups]
-set by_clock [clock_latest $table $groups $latest]
-puts "clock: after the trunks' delay, latest register arrival at SS: [dict map {k v} $by_clock {format %.0f $v}]"
+set lanes [lane_latest]
+show "after the trunks' delay" $latest $lanes
 
-# Early branches get delay ahead of their buffer, up to their clock's latest arrival.
+# Early branches get delay ahead of their buffer, up to their clock's target.
 set added 0
 foreach group $groups {
     lassign $group clock kind inst
-    set n [expr {int(floor(([dict get $by_clock $clock] - [dict get $latest $inst]) / $step))}]
+    set n [steps [dict get $target $clock] [dict get $latest $inst]]
     if {$n > 0} {
         delay_ahead $inst $n
         incr added $n
@@ -487,16 +590,15 @@ foreach group $groups {
 puts "clock: $added delay buffers ahead of early branches"
 foreach group $groups {
     lassign $group clock kind inst
-    puts "clock: branch [$inst getName] $clock $kind latest [format %.0f [dict get $latest $inst]] ps"
+    puts "clock: branch [$inst getName] $clock $kind latest [format %.0f [dict get $latest $inst]] ps before its delay"
 }
 detailed_placement
 estimate_parasitics -placement
 set table [arrivals]
 set latest [branch_latest $table $groups]
-set by_clock [clock_latest $table $groups $latest]
-puts "clock: after balancing the branches, latest register arrival at SS: [dict map {k v} $by_clock {format %.0f $v}]"
+show "after balancing the branches" $latest $lanes
 
-# Then each clock gate: delay ahead of its clock pin, up to its clock's latest arrival, since the gated
+# Then each clock gate: delay ahead of its clock pin, up to its clock's target, since the gated
 # trees below one branch differ in depth.
 set added 0
 foreach group $groups {
@@ -516,7 +618,7 @@ foreach group $groups {
         if {$timed == 0} {
             error "clock: no timed register below [$gate getName]"
         }
-        set n [expr {int(floor(([dict get $by_clock $clock] - $worst) / $step))}]
+        set n [steps [dict get $target $clock] $worst]
         if {$n > 0} {
             delay_ahead $gate $n CLK
             incr added $n
@@ -528,8 +630,8 @@ detailed_placement
 estimate_parasitics -placement
 set table [arrivals]
 set latest [branch_latest $table $groups]
-set by_clock [clock_latest $table $groups $latest]
-puts "clock: after balance, latest register arrival at SS: [dict map {k v} $by_clock {format %.0f $v}]"
+set lanes [lane_latest]
+show "after balance" $latest $lanes
 report_insertion cts
 write_db $dir/5_1_cts.odb
 if {[info exists ::env(CLOCK_ONLY)] && $::env(CLOCK_ONLY)} {

@@ -303,6 +303,52 @@ one gated tree (about 130 to 250 ps) ahead of its registers. The hold
 misses are mostly scan paths between clocks, which the flow times in the
 functional clocks because scan_en is left free for repair.
 
+Flow runs on the frozen RTL
+---------------------------
+
+On c1803ea the top placed at clk_core -42.6 ps, clk_pkt -37.4 ps and
+clk_dma +320.4 ps (158,353 cells, 70.7% of the rows), inside the -47 ps
+placement target. The clock stage then ran three more times, each stopped
+before the end of its repair:
+
+- cts-3 balanced every branch and gate to the latest arrival of its clock,
+  which one branch set at 649 ps; clk_core, held to its limit, stood 70 ps
+  earlier than the divided clocks, and setup before repair read clk_core
+  -255 ps. That branch held a clock gate that the tree builder had cloned:
+  it moved 128 of the gate's 135 registers to the copy and built no tree for
+  the copy's net, which is not in its ``-clk_nets`` list (530 ps of slew,
+  279 ps through the gate).
+- cts-4 stopped at a second call of the tree builder for that net
+  (``[ERROR CTS-0065] Normalized values in the LUT should be in the range``).
+- cts-5, the run in the flow now, gives such a net one level of buffers of
+  its own, sets the divided clocks' target at their lanes' registers or the
+  90th percentile of their branches, whichever is later, sets clk_core's
+  target half a step inside its limit, and brings each branch and gate to
+  its clock's target to the nearest step.
+
+cts-5, latest register arrival of each branch at SS (``clock:`` lines of
+``5_cts.log``)::
+
+   clock: targets clk_pkt 623 clk_dma 623 clk_core 578 ps
+   clock: after balance, clk_core branches 566 to 603 ps, lanes' registers up to 571 ps
+   clock: after balance, clk_pkt branches 608 to 658 ps, lanes' registers up to 606 ps
+   clock: after balance, clk_dma branches 606 to 631 ps
+
+So clk_core reaches 603 ps, 8 ps over its 595 ps limit, and the divided
+clocks 658 ps, inside 714 ps. Before repair::
+
+   cts-before-repair: SS clk_core setup WNS -221.3 ps TNS -184313.3 ps
+   cts-before-repair: SS clk_pkt setup WNS -183.0 ps TNS -6092.4 ps
+   cts-before-repair: FF clk_pkt hold WNS -200.0 ps TNS -294379.7 ps
+
+Of the 2,608 failing clk_core endpoints, 1,065 run from the coverage unit
+into the retirement FIFO, 512 the other way and 483 from the release engine
+into the coverage unit. One such path (coverage to retirement FIFO, both
+clk_core) misses by 89 ps: its launch register is clocked at 588 ps (late,
+with 5% derate) and its capture register at 505 ps (early), the two
+branches sharing only the trunk, so the derates on about 500 ps of separate
+clock path cost about 50 ps against the ideal clocks of placement.
+
 What is open
 ------------
 

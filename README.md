@@ -4,7 +4,7 @@ Raynel-XTS is the receive-side XTS-AES-128 decrypt and verify engine of one 100 
 
 ![Placed top level: eight lanes in two rows, the spine with the key and slot tables (west) and the four staging banks (east)](runs/xts_top_placed.png)
 
-The design is not signed off. The lane partition is signed off: it is routed, repaired by a timing ECO on its routed database, streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (27 checks, both modes at SS, TT and FF, at 529a1e9). The top is placed at full size within the placement target, but its clock tree misses the insertion and skew limits by far, so it is not routed.
+The design is not signed off. The lane partition is signed off: it is routed, repaired by a timing ECO on its routed database, streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (27 checks, both modes at SS, TT and FF, at 529a1e9). The RTL is frozen at c1803ea (runs/rtl-freeze.rst). The top is placed at full size within the placement target, and its clock trees are built by the flow's own trunks and balancing within the insertion limits of the divided clocks (clk_core 8 ps over); it is not yet routed.
 
 ## Targets and results
 
@@ -20,10 +20,10 @@ The design is not signed off. The lane partition is signed off: it is routed, re
 | Power, lane | see doc/specification.rst | 7.72 mW on the workload (sign-off, TT) | route-2 |
 | IR drop, lane | at most 5% | 0.27% | route-2 |
 | DRC and LVS, lane | clean | 0 violations; LVS passes (metal and vias traced to the cells' pins) | route-2 |
-| clk_core setup at SS, top | placement target -47 ps | -24.3 ps at placement, ideal clocks | trial-8 (runs/top-placement.rst) |
-| clk_pkt setup at SS, top | as above | -23.8 ps at placement | trial-8 |
-| clk_dma setup at SS, top | as above | +405.4 ps at placement | trial-8 |
-| Top insertion delay | clk_core 595 ps, divided 714 ps | clk_pkt 892 to 1,605 ps in trial trees, 892 ps with own trunks (trial v4, not yet in the flow) | runs/top-clock-tree.rst |
+| clk_core setup at SS, top | placement target -47 ps | -42.6 ps at placement, ideal clocks | place-9 on c1803ea (runs/top-clock-tree.rst) |
+| clk_pkt setup at SS, top | as above | -37.4 ps at placement | place-9 |
+| clk_dma setup at SS, top | as above | +320.4 ps at placement | place-9 |
+| Top insertion delay | clk_core 595 ps, divided 714 ps | latest branch at SS: clk_core 603 ps, clk_pkt 658 ps, clk_dma 631 ps; lanes' registers 571 and 606 ps (placement parasitics) | cts-5 on c1803ea (runs/top-clock-tree.rst) |
 | Lane utilization | 58% final | 54.0% of the core after the timing ECO | route-2 |
 | Top outline | 2:1 | 462.8 x 231.4 um, 2.000:1 | trial-8 |
 | Channels between lanes | at most 12 um | 11.5 um | trial-8 (`scripts/layout_report`) |
@@ -37,11 +37,10 @@ Figures that include the SRAMs rest on their typical-only views and are estimate
 
 Every item that a whole sign-off run would fail is listed in `signoff/pending` with its reason. The main ones:
 
-- The top's clock tree. The stock tree builder balances its register trees against the 255 clock gates and the lanes by chains of delay buffers, which gives clk_pkt over 1 ns of insertion and hundreds of picoseconds of skew. Own trunks along the spine brought clk_pkt to 892 ps in a trial, still over the 714 ps limit. runs/top-clock-tree.rst gives the diagnosis and the structure that the next pass builds. Routing, the GDS and the whole sign-off run of the top wait for it.
+- The top's routing, GDS and whole sign-off run. Its clock stage (`flow/top_clock.tcl`) builds own trunks along the spine, lets the tree builder build only the leaf and gated nets, and balances branches and clock gates by measured delay. With the clocks propagated, setup before repair misses by 221 ps on clk_core, mostly between the coverage unit and the retirement FIFO, where separate branches of about 500 ps under 5% derate cost about 50 ps against the ideal clocks of placement (runs/top-clock-tree.rst).
 - The top is about four times its planned size (144,447 synthesized cells against a planned 38,000). The count by unit is in runs/first-synthesis.rst.
 - The lane fills 54.0% of its core against the planned 58%, because cell area grew less after synthesis than its floorplan allows.
 - The top-level bench alone catches 24 of 30 lane mutants, below the release bar of 26 (runs/mutants.rst).
-- RTL freeze is not declared, since the top's clock tree may still call for RTL changes to its clock gating.
 
 ## Layout of the repository
 
@@ -71,7 +70,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make lane-cts lane-route lane-eco lane-final` | builds the lane's clock tree, routes it, repairs the last misses on the routed database and writes its final database, netlist and GDS |
 | `make lane-abstract` | writes the routed lane's LEF and one Liberty view per corner, each in a session of its own |
 | `make top-place` | synthesizes and places the top on the routed lane's abstract (`build/flow/top`) |
-| `make top-cts top-route top-eco top-final` | the same stages for the top; the clock tree does not yet meet its limits |
+| `make top-cts top-grt top-route top-eco top-final` | the same stages for the top, with own clock trunks and routing in a global and a detailed stage |
 | `make reports` | flat clock-pair timing, insertion and skew, and layout figures of both routed levels |
 | `make scan-lane scan-top reset-x` | scan shift simulation through every chain of a final netlist, and the four-state reset simulation |
 | `make check-floorplan` | holds both placed databases to the floorplan and scan targets |
