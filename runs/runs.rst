@@ -141,3 +141,47 @@ something is in this folder.
      - 0
      - 3,399
      - lane-route.rst
+   * - cts-2
+     - 8c258b0, flow of 3127cae, lane views after the ECO of route-2
+     - ``xts_top``
+     - clock tree with own trunks, stopped in repair
+     - -417.0 (clk_core, before repair: div_sync to the dividers)
+     - -1.47e5
+     - -227.7 (FF, before repair)
+     - not run
+     - not run
+     - not recorded
+     - top-clock-tree.rst
+   * - place-9
+     - c1803ea
+     - ``xts_top``
+     - placement with repair
+     - -42.6 (clk_core), -37.4 (clk_pkt)
+     - -1.45e4
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - top-clock-tree.rst
+   * - cts-3, cts-4
+     - c1803ea, flow between 0c95ebc and 203f2e4
+     - ``xts_top``
+     - clock tree, stopped (cts-3 in repair, cts-4 at a second tree-builder call)
+     - -255.3 (clk_core, before repair, cts-3)
+     - -2.23e5
+     - -226.1 (FF, before repair)
+     - not run
+     - not run
+     - not recorded
+     - top-clock-tree.rst
+   * - cts-5
+     - c1803ea, flow of 203f2e4
+     - ``xts_top``
+     - clock tree, setup repair done, hold repair not ended at the time of the record
+     - -68.8 (scan_out[19], after setup repair)
+     - -8.40e3
+     - -204.2 (before hold repair, 21,845 endpoints)
+     - not run (a scratch global route before repair was still removing overflow after 30 minutes)
+     - not run
+     - not recorded
+     - top-clock-tree.rst

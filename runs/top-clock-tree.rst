@@ -349,19 +349,37 @@ with 5% derate) and its capture register at 505 ps (early), the two
 branches sharing only the trunk, so the derates on about 500 ps of separate
 clock path cost about 50 ps against the ideal clocks of placement.
 
+cts-5's setup repair took 62 minutes (08:11 to 09:13) and ended with::
+
+   final |  0 | 4228 | 559 | 33 | 221 | +0.1% | -68.766 | -2130.8 | -8396.6 | 689 | scan_out[19]
+   [INFO RSZ-0045] Inserted 559 buffers, 7 to split loads.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+that is WNS -68.8 ps at ``scan_out[19]`` (its functional-mode budget of
+470 ps from the mean clk_core arrival), TNS -8.4 ns over 689 endpoints.
+Its hold repair then found 21,845 endpoints with hold misses (WNS -204 ps,
+TNS -379 ns, the worst on scan inputs such as
+``u_release.u_dma_port.dma_lba[22]/SI``) and had printed no progress line
+after more than 75 minutes, when this record was written; the stage had
+not ended. Most of these are scan paths whose launching register is in
+another branch or clock, or a lane's scan output: a lane's clock pins
+stand about 240 to 300 ps ahead of the top's registers, by design, and the
+lane's fast-corner clock-to-scan-output is short.
+
+A scratch global route of cts-5's tree before repair
+(``build/analysis/grt0.tcl``, the stage's layer adjustments, 4 threads)
+was still in its overflow iterations (nine of 50 in 30 minutes) when this
+record was written, so the spine as placed (70.7% of its rows, before the
+tree's and the repairs' cells) is congested for M2 to M7.
+
 What is open
 ------------
 
-The top is not routed. Its clock needs a designed structure, which the next
-pass builds:
-
-- a strong buffer on the pin, with the dividers and muxes beside it at the
-  spine's centre;
-- the clock gates placed as sinks of the register tree, one level above
-  their flops, so that no separate macro tree and no balancing chain is
-  built (or an own trunk, with the tree builder limited to the leaf nets);
-- the clk_core register tree delayed at its root by the divider's
-  clock-to-output and mux delay, so that crossing register pairs meet the
-  100 ps skew limit;
-- the lanes' clock pins at their Liberty insertion delay (240 ps for
-  clk_core, 198 ps for clk_pkt at SS) ahead of the top's registers.
+- The top's clock stage has not yet ended in the flow: the hold repair after
+  the tree takes longer than an hour at this size. The next pass should cut
+  the number of hold misses at their cause (the lanes' scan outputs and
+  scan paths between branches) rather than buffer each one, and give the
+  repair a bound.
+- The spine's congestion decides whether the top routes at its present
+  size: the global route needs its overflow figures and the congestion map.
+- clk_core's latest branch stands 8 ps over its 595 ps limit in cts-5.
