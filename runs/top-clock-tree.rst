@@ -366,6 +366,55 @@ another branch or clock, or a lane's scan output: a lane's clock pins
 stand about 240 to 300 ps ahead of the top's registers, by design, and the
 lane's fast-corner clock-to-scan-output is short.
 
+A separate timing session on cts-5's tree before repair, at FF with scan_en
+free as in the flow (``build/analysis/holdtally.tcl``), counted 10,449
+endpoints that miss hold, by launching and capturing clock, pin and
+launching level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Clocks
+     - Pin
+     - Launched in
+   * - 7,058
+     - clk_pkt to clk_pkt
+     - SI
+     - the top
+   * - 816
+     - clk_pkt to clk_pkt
+     - D
+     - the top
+   * - 576
+     - clk_core to clk_pkt
+     - D
+     - the top
+   * - 467
+     - clk_core to clk_core
+     - D
+     - a lane
+   * - 393
+     - clk_core to clk_pkt
+     - SI
+     - the top
+   * - 380
+     - clk_pkt to clk_dma
+     - D
+     - the top
+   * - 759
+     - the rest
+     -
+     -
+
+Two thirds are scan hops inside clk_pkt. The chains are stitched by place
+alone, so neighbouring flops often hang on different branches, which share
+only the trunk: the branches' spread and the derates on their separate
+clock paths exceed the short scan wire. Stitching each chain along the
+tree's leaves (flops of one leaf net in a row) would leave most hops on a
+common clock path. The 467 misses from a lane come from its early clock
+pins and its short fast-corner clock-to-output.
+
 A scratch global route of cts-5's tree before repair
 (``build/analysis/grt0.tcl``, the stage's layer adjustments, 4 threads)
 was still in its overflow iterations (nine of 50 in 30 minutes) when this
@@ -377,9 +426,9 @@ What is open
 
 - The top's clock stage has not yet ended in the flow: the hold repair after
   the tree takes longer than an hour at this size. The next pass should cut
-  the number of hold misses at their cause (the lanes' scan outputs and
-  scan paths between branches) rather than buffer each one, and give the
-  repair a bound.
+  the number of hold misses at their cause rather than buffer each one:
+  stitch the scan chains along the tree's leaves, so that most scan hops
+  share their clock path, and give the repair a bound.
 - The spine's congestion decides whether the top routes at its present
   size: the global route needs its overflow figures and the congestion map.
 - clk_core's latest branch stands 8 ps over its 595 ps limit in cts-5.
