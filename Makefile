@@ -214,10 +214,11 @@ TOP_THREADS ?= 8
 # at SS (the lane's ECO stage, route-2: clk_core 293 ps, clk_pkt 240 ps).
 # In scan shift, three delay buffers ahead of the bypass muxes stand in for the divider's clock-to-output and
 # inverter (91 and 11 ps at SS in the first flow run of the stage).
-TOP_CLOCK := LANE_CORE_PS=293 LANE_PKT_PS=240 CLOCK_DELAY_STEP_PS=33 SHIFT_DELAY_BUFFERS=3
+# The top's four own scan chains are stitched again along the tree's leaves (flow/scan_restitch.tcl).
+TOP_CLOCK := LANE_CORE_PS=293 LANE_PKT_PS=240 CLOCK_DELAY_STEP_PS=33 SHIFT_DELAY_BUFFERS=3 SCAN_CHAINS=4 SCAN_FIRST_PORT=16
 
 $(TOP)/cts.stamp: $(TOP)/4_place.odb $(LIBS_FF) FORCE
-	@$(STAMP) $@ $(TOP_CLOCK) -- $< $(LANE)/xts_lane_FF.lib flow/platform.tcl flow/report.tcl flow/top_clock.tcl \
+	@$(STAMP) $@ $(TOP_CLOCK) -- $< $(LANE)/xts_lane_FF.lib flow/platform.tcl flow/report.tcl flow/top_clock.tcl flow/scan_restitch.tcl \
 	    constraints/xts_top.func.sdc
 
 $(TOP)/5_cts.odb: $(TOP)/cts.stamp

@@ -633,6 +633,10 @@ set latest [branch_latest $table $groups]
 set lanes [lane_latest]
 show "after balance" $latest $lanes
 report_insertion cts
+
+# Stitch the top's scan chains again along the tree's leaves, so that scan hops share their clock path.
+source flow/scan_restitch.tcl
+restitch_along_leaves $::env(SCAN_CHAINS) $::env(SCAN_FIRST_PORT)
 write_db $dir/5_1_cts.odb
 if {[info exists ::env(CLOCK_ONLY)] && $::env(CLOCK_ONLY)} {
     exit

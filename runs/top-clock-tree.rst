@@ -415,6 +415,18 @@ tree's leaves (flops of one leaf net in a row) would leave most hops on a
 common clock path. The 467 misses from a lane come from its early clock
 pins and its short fast-corner clock-to-output.
 
+A scratch trial (``build/analysis/restitch.tcl``) stitched the top's four
+chains again on cts-5's tree before repair, ordered by branch, leaf net and
+place (67 branch changes over the four chains of 8,291 flops), and timed
+hold at FF the same way: 2,553 endpoints miss hold, of them 27 scan inputs,
+against 10,449 and about 7,800. The step is now in the clock stage
+(``flow/scan_restitch.tcl``, called by ``flow/top_clock.tcl`` before the
+repair); it has not yet run in the flow. The same procedure, run alone on
+cts-5's tree, gave 2,548 endpoints, and its netlist passed the scan shift
+simulation through all 20 chains (``scripts/scan_shift top``, longest chain
+8,291 flops), once the simulation had a model of the dividers' DFFHQNx3,
+which its flop check compares with the kit's.
+
 A scratch global route of cts-5's tree before repair
 (``build/analysis/grt0.tcl``, the stage's layer adjustments, 4 threads)
 was still in its overflow iterations (nine of 50 in 30 minutes) when this
@@ -426,9 +438,9 @@ What is open
 
 - The top's clock stage has not yet ended in the flow: the hold repair after
   the tree takes longer than an hour at this size. The next pass should cut
-  the number of hold misses at their cause rather than buffer each one:
-  stitch the scan chains along the tree's leaves, so that most scan hops
-  share their clock path, and give the repair a bound.
+  the number of hold misses at their cause rather than buffer each one; the
+  leaf-ordered stitching above is the first step, and the repair may need a
+  bound.
 - The spine's congestion decides whether the top routes at its present
   size: the global route needs its overflow figures and the congestion map.
 - clk_core's latest branch stands 8 ps over its 595 ps limit in cts-5.

@@ -19,3 +19,12 @@ module DFFHQNx1_ASAP7_75t_R (QN, D, CLK);
     always @(posedge CLK)
         QN <= !D;
 endmodule
+
+// the clock dividers' stronger flop
+module DFFHQNx3_ASAP7_75t_R (QN, D, CLK);
+    output reg QN;
+    input D, CLK;
+
+    always @(posedge CLK)
+        QN <= !D;
+endmodule
