@@ -185,3 +185,14 @@ something is in this folder.
      - not run
      - not recorded
      - top-clock-tree.rst
+   * - cts-6
+     - c1803ea, flow of 22b5310
+     - ``xts_top``
+     - clock tree with leaf-ordered scan chains, stopped in setup repair
+     - -605.1 (clk_pkt, before repair)
+     - -4.12e5
+     - -200.0 (FF, before repair)
+     - not run
+     - not run
+     - not recorded
+     - top-clock-tree.rst

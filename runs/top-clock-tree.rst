@@ -421,11 +421,31 @@ place (67 branch changes over the four chains of 8,291 flops), and timed
 hold at FF the same way: 2,553 endpoints miss hold, of them 27 scan inputs,
 against 10,449 and about 7,800. The step is now in the clock stage
 (``flow/scan_restitch.tcl``, called by ``flow/top_clock.tcl`` before the
-repair); it has not yet run in the flow. The same procedure, run alone on
+repair). The same procedure, run alone on
 cts-5's tree, gave 2,548 endpoints, and its netlist passed the scan shift
 simulation through all 20 chains (``scripts/scan_shift top``, longest chain
 8,291 flops), once the simulation had a model of the dividers' DFFHQNx3,
 which its flop check compares with the kit's.
+
+cts-6 ran the stage with the restitching (flow of 22b5310; the tree is
+the same as cts-5's) and was stopped at the end of the session, in its
+setup repair. Before repair::
+
+   scan_restitch: 33164 flops in 4 chains, 66 buffers without a load removed
+   cts-before-repair: SS clk_core setup WNS -565.8 ps TNS -385785.5 ps
+   cts-before-repair: SS clk_pkt setup WNS -605.1 ps TNS -25768.8 ps
+   cts-before-repair: FF clk_pkt hold WNS -200.0 ps TNS -139958.0 ps
+   cts-before-repair: FF clk_dma hold WNS -133.8 ps TNS -54799.6 ps
+
+Hold at FF fell (clk_pkt TNS from -294 to -140 ns), but setup grew worse:
+of the 745 endpoints more than 100 ps short at SS only 2 are scan inputs,
+and the worst (-556 ps) is again the coverage accumulator, on functional
+paths. The new order keeps each leaf's flops together but takes the leaves
+of a branch by a coarse x band and the branches by name, so many scan hops
+run far, and each output that now also drives such a hop slows its
+functional path until repair buffers the scan wire. The next pass orders
+the leaves of a branch and the branches themselves by a serpentine of their
+places, and is judged after the repair.
 
 A scratch global route of cts-5's tree before repair
 (``build/analysis/grt0.tcl``, the stage's layer adjustments, 4 threads)
