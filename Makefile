@@ -214,8 +214,10 @@ TOP_THREADS ?= 8
 # at SS (the lane's ECO stage, route-2: clk_core 293 ps, clk_pkt 240 ps).
 # In scan shift, three delay buffers ahead of the bypass muxes stand in for the divider's clock-to-output and
 # inverter (91 and 11 ps at SS in the first flow run of the stage).
-# The top's four own scan chains are stitched again along the tree's leaves (flow/scan_restitch.tcl).
-TOP_CLOCK := LANE_CORE_PS=293 LANE_PKT_PS=240 CLOCK_DELAY_STEP_PS=33 SHIFT_DELAY_BUFFERS=3 SCAN_CHAINS=4 SCAN_FIRST_PORT=16
+# SCAN_RESTITCH=1 stitches the top's four own scan chains again along the tree's leaves (flow/scan_restitch.tcl);
+# it is off, since the repair after it stopped with ORD-2018 in cts-6 (runs/top-clock-tree.rst).
+TOP_CLOCK := LANE_CORE_PS=293 LANE_PKT_PS=240 CLOCK_DELAY_STEP_PS=33 SHIFT_DELAY_BUFFERS=3 SCAN_CHAINS=4 SCAN_FIRST_PORT=16 \
+    SCAN_RESTITCH=0
 
 $(TOP)/cts.stamp: $(TOP)/4_place.odb $(LIBS_FF) FORCE
 	@$(STAMP) $@ $(TOP_CLOCK) -- $< $(LANE)/xts_lane_FF.lib flow/platform.tcl flow/report.tcl flow/top_clock.tcl flow/scan_restitch.tcl \

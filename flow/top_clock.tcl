@@ -635,8 +635,11 @@ show "after balance" $latest $lanes
 report_insertion cts
 
 # Stitch the top's scan chains again along the tree's leaves, so that scan hops share their clock path.
-source flow/scan_restitch.tcl
-restitch_along_leaves $::env(SCAN_CHAINS) $::env(SCAN_FIRST_PORT)
+# Off (SCAN_RESTITCH=0) until the repair's stop after it (ORD-2018 in cts-6) is mended.
+if {$::env(SCAN_RESTITCH)} {
+    source flow/scan_restitch.tcl
+    restitch_along_leaves $::env(SCAN_CHAINS) $::env(SCAN_FIRST_PORT)
+}
 write_db $dir/5_1_cts.odb
 if {[info exists ::env(CLOCK_ONLY)] && $::env(CLOCK_ONLY)} {
     exit

@@ -188,7 +188,7 @@ something is in this folder.
    * - cts-6
      - c1803ea, flow of 22b5310
      - ``xts_top``
-     - clock tree with leaf-ordered scan chains, stopped in setup repair
+     - clock tree with leaf-ordered scan chains, stopped in repair_design (ORD-2018)
      - -605.1 (clk_pkt, before repair)
      - -4.12e5
      - -200.0 (FF, before repair)

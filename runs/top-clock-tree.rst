@@ -428,8 +428,17 @@ simulation through all 20 chains (``scripts/scan_shift top``, longest chain
 which its flop check compares with the kit's.
 
 cts-6 ran the stage with the restitching (flow of 22b5310; the tree is
-the same as cts-5's) and was stopped at the end of the session, in its
-setup repair. Before repair::
+the same as cts-5's). It stopped in its first repair step::
+
+   [ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm.
+   Error: top_clock.tcl, 652 ORD-2018
+
+(``repair_design``), most likely on a pin of a buffer or net that the
+restitching removed in the database while the timer still held it; the
+restitching must therefore run before the constraints are read again, or
+remove buffers through the timer's own commands. The flow now leaves the
+step off (``SCAN_RESTITCH=0`` in the Makefile) until that is mended, so
+``make top-cts`` runs as in cts-5. Before repair::
 
    scan_restitch: 33164 flops in 4 chains, 66 buffers without a load removed
    cts-before-repair: SS clk_core setup WNS -565.8 ps TNS -385785.5 ps

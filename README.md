@@ -37,7 +37,7 @@ Figures that include the SRAMs rest on their typical-only views and are estimate
 
 Every item that a whole sign-off run would fail is listed in `signoff/pending` with its reason. The main ones:
 
-- The top's routing, GDS and whole sign-off run. Its clock stage (`flow/top_clock.tcl`) builds own trunks along the spine, lets the tree builder build only the leaf and gated nets, and balances branches and clock gates by measured delay. With the clocks propagated, setup before repair misses by 221 ps on clk_core, mostly between the coverage unit and the retirement FIFO, where separate branches of about 500 ps under 5% derate cost about 50 ps against the ideal clocks of placement; setup repair took that to -68.8 ps in an hour, and the hold repair that follows (21,845 endpoints, mostly scan hops between branches) had not ended after more than 75 minutes. The clock stage now stitches the top's scan chains again along the tree's leaves (`flow/scan_restitch.tcl`), which cut the endpoints that miss hold at FF from 10,449 to 2,548 in a trial on the same tree; in the flow (cts-6) it halved the hold misses before repair but, with the leaves not yet ordered by place, its long scan hops slowed functional paths to -606 ps before repair (runs/top-clock-tree.rst). A scratch global route of the tree was still removing overflow after 30 minutes, so the spine's congestion is open too (runs/top-clock-tree.rst).
+- The top's routing, GDS and whole sign-off run. Its clock stage (`flow/top_clock.tcl`) builds own trunks along the spine, lets the tree builder build only the leaf and gated nets, and balances branches and clock gates by measured delay. With the clocks propagated, setup before repair misses by 221 ps on clk_core, mostly between the coverage unit and the retirement FIFO, where separate branches of about 500 ps under 5% derate cost about 50 ps against the ideal clocks of placement; setup repair took that to -68.8 ps in an hour, and the hold repair that follows (21,845 endpoints, mostly scan hops between branches) had not ended after more than 75 minutes. A step that stitches the top's scan chains again along the tree's leaves (`flow/scan_restitch.tcl`, off in the flow for now) cut the endpoints that miss hold at FF from 10,449 to 2,548 in a trial on the same tree; in the flow (cts-6) it halved the hold misses before repair but, with the leaves not yet ordered by place, its long scan hops slowed functional paths to -606 ps before repair, and the repair then stopped on a pin that the restitching had removed (ORD-2018; runs/top-clock-tree.rst). A scratch global route of the tree was still removing overflow after 30 minutes, so the spine's congestion is open too (runs/top-clock-tree.rst).
 - The top is about four times its planned size (144,447 synthesized cells against a planned 38,000). The count by unit is in runs/first-synthesis.rst.
 - The lane fills 54.0% of its core against the planned 58%, because cell area grew less after synthesis than its floorplan allows.
 - The top-level bench alone catches 24 of 30 lane mutants, below the release bar of 26 (runs/mutants.rst).
