@@ -45,7 +45,7 @@ SRAM_LIBS := $(foreach m,$(SRAMS),$(LIB_SRC)/$(m).lib)
 LANE_RTL := $(sort $(wildcard rtl/xts_lane*.sv rtl/xts_aes_*.sv)) rtl/xts_phase.sv rtl/xts_icg.sv rtl/xts_sync.sv
 TOP_RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all ci libs model early-lane early-top lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-eco lane-final lane-abstract top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final \
+.PHONY: all ci libs model early-lane early-top lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-eco lane-final lane-abstract top-synth top-floorplan top-pdn top-place top-clock top-cts top-grt top-route top-eco top-final \
     ci-flow check-floorplan scan-lane scan-top reset-x clean-flow FORCE
 all: lane-place top-place
 
@@ -214,20 +214,31 @@ TOP_THREADS ?= 8
 # at SS (the lane's ECO stage, route-2: clk_core 293 ps, clk_pkt 240 ps).
 # In scan shift, three delay buffers ahead of the bypass muxes stand in for the divider's clock-to-output and
 # inverter (91 and 11 ps at SS in the first flow run of the stage).
-# SCAN_RESTITCH=1 stitches the top's four own scan chains again along the tree's leaves (flow/scan_restitch.tcl);
-# it is off, since the repair after it stopped with ORD-2018 in cts-6 (runs/top-clock-tree.rst).
-TOP_CLOCK := LANE_CORE_PS=293 LANE_PKT_PS=240 CLOCK_DELAY_STEP_PS=33 SHIFT_DELAY_BUFFERS=3 SCAN_CHAINS=4 SCAN_FIRST_PORT=16 \
-    SCAN_RESTITCH=0
+# The stage is cut in two checkpoints: the tree (flow/top_clock.tcl, 5_1_cts.odb) and the repair after it
+# (flow/top_cts_repair.tcl, 5_cts.odb), which reads the tree in a fresh session. SCAN_RESTITCH=1 stitches the
+# top's four own scan chains again along the tree's leaves there (flow/scan_restitch.tcl).
+TOP_CLOCK := LANE_CORE_PS=293 LANE_PKT_PS=240 CLOCK_DELAY_STEP_PS=33 SHIFT_DELAY_BUFFERS=3
+TOP_CTS_REPAIR := SCAN_RESTITCH=1 SCAN_CHAINS=4 SCAN_FIRST_PORT=16
 
 $(TOP)/cts.stamp: $(TOP)/4_place.odb $(LIBS_FF) FORCE
-	@$(STAMP) $@ $(TOP_CLOCK) -- $< $(LANE)/xts_lane_FF.lib flow/platform.tcl flow/report.tcl flow/top_clock.tcl flow/scan_restitch.tcl \
+	@$(STAMP) $@ $(TOP_CLOCK) -- $< $(LANE)/xts_lane_FF.lib flow/platform.tcl flow/report.tcl flow/top_clock.tcl \
 	    constraints/xts_top.func.sdc
 
-$(TOP)/5_cts.odb: $(TOP)/cts.stamp
+$(TOP)/5_1_cts.odb: $(TOP)/cts.stamp
 	@echo "flow: top clock tree"
 	STAGE_DIR=$(TOP) $(TOP_CORNERS) $(TOP_CLOCK) openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/top_clock.tcl \
-	    > $(TOP)/5_cts.log 2>&1
-	@grep -E "^(clock|cts):" $(TOP)/5_cts.log
+	    > $(TOP)/5_1_cts.log 2>&1
+	@grep -E "^(clock|cts):" $(TOP)/5_1_cts.log
+
+$(TOP)/cts_repair.stamp: $(TOP)/5_1_cts.odb FORCE
+	@$(STAMP) $@ $(TOP_CTS_REPAIR) -- $< flow/platform.tcl flow/report.tcl flow/top_cts_repair.tcl flow/scan_restitch.tcl \
+	    constraints/xts_top.func.sdc
+
+$(TOP)/5_cts.odb: $(TOP)/cts_repair.stamp
+	@echo "flow: top repair after the clock tree"
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) $(TOP_CTS_REPAIR) openroad -no_init -no_splash -exit -threads $(TOP_THREADS) \
+	    flow/top_cts_repair.tcl > $(TOP)/5_cts.log 2>&1
+	@grep -E "^(scan_restitch|cts[a-z-]*):" $(TOP)/5_cts.log
 
 # The top routes in two stages, global (flow/grt.tcl, with repair) and detailed (flow/drt.tcl), each with its
 # checkpoint; the lane's flow/route.tcl holds both. The top routes on 14 threads, one core short of the machine.
@@ -273,6 +284,7 @@ $(TOP)/6_final.odb: $(TOP)/final.stamp
 	    BLOCK_GDS="$(LANE)/6_final.gds" ABSTRACT_CELLS="$(SRAMS)" FINAL_INPUT=5_eco.odb $(OPENROAD) flow/final.tcl > $(TOP)/6_final.log 2>&1
 	@grep -E "^(final|stream):" $(TOP)/6_final.log
 
+top-clock: $(TOP)/5_1_cts.odb
 top-cts: $(TOP)/5_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb

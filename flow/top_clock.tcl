@@ -539,9 +539,11 @@ proc show {stage latest lanes} {
     }
 }
 
-# Delay buffers to bring an arrival up to a target, to the nearest step.
-proc steps {target value} {
-    return [expr {int(floor(($target - $value) / $::step + 0.5))}]
+# Delay buffers to bring an arrival up to a target: to the nearest step, but never past clk_core's target,
+# which stands close to its limit (cts-5: rounding to the nearest step took its latest branch to 603 ps).
+proc steps {clock target value} {
+    set fraction [expr {$clock eq "clk_core" ? 0.0 : 0.5}]
+    return [expr {int(floor(($target - $value) / $::step + $fraction))}]
 }
 
 set step $::env(CLOCK_DELAY_STEP_PS)
@@ -581,7 +583,7 @@ show "after the trunks' delay" $latest $lanes
 set added 0
 foreach group $groups {
     lassign $group clock kind inst
-    set n [steps [dict get $target $clock] [dict get $latest $inst]]
+    set n [steps $clock [dict get $target $clock] [dict get $latest $inst]]
     if {$n > 0} {
         delay_ahead $inst $n
         incr added $n
@@ -618,7 +620,7 @@ foreach group $groups {
         if {$timed == 0} {
             error "clock: no timed register below [$gate getName]"
         }
-        set n [steps [dict get $target $clock] $worst]
+        set n [steps $clock [dict get $target $clock] $worst]
         if {$n > 0} {
             delay_ahead $gate $n CLK
             incr added $n
@@ -634,35 +636,6 @@ set lanes [lane_latest]
 show "after balance" $latest $lanes
 report_insertion cts
 
-# Stitch the top's scan chains again along the tree's leaves, so that scan hops share their clock path.
-# Off (SCAN_RESTITCH=0) until the repair's stop after it (ORD-2018 in cts-6) is mended.
-if {$::env(SCAN_RESTITCH)} {
-    source flow/scan_restitch.tcl
-    restitch_along_leaves $::env(SCAN_CHAINS) $::env(SCAN_FIRST_PORT)
-}
+# The repair after the tree is a stage of its own (flow/top_cts_repair.tcl), which reads this checkpoint
+# in a fresh session.
 write_db $dir/5_1_cts.odb
-if {[info exists ::env(CLOCK_ONLY)] && $::env(CLOCK_ONLY)} {
-    exit
-}
-
-# ------------------------------------------------------------------ repair
-# Read the constraints again, so that the port delays count from the registers' mean clock arrival in the tree.
-set ::clock_tree_built 1
-read_flow_constraints
-estimate_parasitics -placement
-report_slack cts-before-repair
-
-repair_design
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 15
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-global_connect
-write_db $dir/5_cts.odb
-
-report_insertion cts
-report_slack cts
-report_area cts
-report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 > $dir/5_cts_setup.rpt
-report_checks -path_delay min -group_path_count 1 -digits 1 > $dir/5_cts_hold.rpt

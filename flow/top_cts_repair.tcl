@@ -1,0 +1,45 @@
+# Repair after the top's clock tree (the second part of the top's clock stage; flow/top_clock.tcl builds the tree)
+#
+# It reads the tree's checkpoint in a fresh session, so that the scan restitching (an edit of the database
+# alone) is done before the timer reads the design: run after the tree in the same session, the repair
+# stopped on a removed pin (ORD-2018, cts-6).
+source flow/platform.tcl
+source flow/report.tcl
+set dir $::env(STAGE_DIR)
+read_db $dir/5_1_cts.odb
+
+# Stitch the top's scan chains again along the tree's leaves, so that scan hops share their clock path.
+if {$::env(SCAN_RESTITCH)} {
+    source flow/scan_restitch.tcl
+    restitch_along_leaves $::env(SCAN_CHAINS) $::env(SCAN_FIRST_PORT)
+}
+
+# Read the constraints with the tree built, so that the port delays count from the registers' mean clock
+# arrival in the tree.
+set ::clock_tree_built 1
+read_flow_constraints
+source $::env(PLATFORM)/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_insertion cts-before-repair
+report_slack cts-before-repair
+
+repair_design
+estimate_parasitics -placement
+report_slack cts-after-design-repair
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+estimate_parasitics -placement
+report_slack cts-after-setup-repair
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+global_connect
+write_db $dir/5_cts.odb
+
+report_insertion cts
+report_slack cts
+report_area cts
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 > $dir/5_cts_setup.rpt
+report_checks -path_delay min -group_path_count 1 -digits 1 > $dir/5_cts_hold.rpt
