@@ -79,7 +79,7 @@ with 5% OCV, and hold is also checked at FF.
 Physical
 --------
 
-The block is a 2:1 rectangle of about 436 x 218 um, with routing on M1 to M7
+The block is a 2:1 rectangle of 526.716 x 263.358 um, with routing on M1 to M7
 and its power mesh on M8 and M9. Connect the chip grid to the M8 and M9
 straps. The static IR drop inside the block is at most 1.5% of the rail at the
 top and 1.0% in each lane, within the chip's 2.5% per rail. Planned SRAM power

@@ -305,23 +305,25 @@ east half and the clock pins in the middle.
 
    * - Dimension
      - Derivation
-   * - Lane, about 100 x 60 um
-     - 26,000 cells at about 0.135 um² each are about 3,500 um² of cells.
-       At 58% utilization that is about 6,000 um². The outline is set from
-       the synthesized area.
-   * - Spine, at least 95 um
-     - A staging bank is 16.72 x 84 um. A 5.5 um keep-out above and below
-       gives 95 um.
-   * - Die, about 436 x 218 um
-     - Width is four lanes and three 12 um channels, 4 x 100 + 3 x 12 =
-       436 um. Two lanes and the spine need 2 x 60 + 95 = 215 um, and the
-       height is set to 218 um for an exact 2:1, which gives the spine
-       98 um.
+   * - Lane, 122.256 x 51.840 um
+     - The synthesized lane has 3,202 um² of cells with its scan flops. The
+       tree, repair and hold buffers add about 4%, and the core is sized
+       for 58% after that, about 5,740 um². The outline is 5:2 with the
+       long edge on the spine, on steps of 0.432 um and 2.16 um so that the
+       lane's grid lands on the top's, with 1.08 um around the core.
+   * - Die, 526.716 x 263.358 um
+     - Width is four lanes and three channels of 11.51 um with a 1.08 um
+       margin. The height is half the width.
+   * - Spine, 156 um
+     - Die height less two lanes and their margins. A staging bank is
+       16.72 x 84 um, so the spine needs at least 95 um. The top's logic
+       needs more: its buses run west to east inside the spine, since the
+       lanes block M1 to M6, and a 102 um spine (7:4 lanes) left 36,000
+       horizontal global-routing overflows after placement.
    * - Spine area
-     - 436 x 98 um is about 42,700 um². It holds 5,620 um² of staging banks
-       and 3,110 um² of tables. Top cells take about 2,600 um² at the
-       estimate of 19,000 cells and about 6,800 um² at the 50,000 cells
-       counted in the design review, both well inside the rest.
+     - About 524 x 156 um, or 81,800 um² of rows. It holds 5,620 um² of
+       staging banks and 3,110 um² of tables, and the top's cells fill
+       about a third of the rest after placement.
 
 Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the top's
 power mesh, which joins the lanes' M6 straps through M7.

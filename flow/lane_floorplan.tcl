@@ -7,7 +7,8 @@ link_design xts_lane
 read_sdc constraints/xts_lane.func.sdc
 source flow/scan_swap.tcl
 
-# Size the core for 58% once the tree, repair and hold buffers have added about 12% of cell area.
+# Size the core for 58% once the tree, repair and hold buffers have added about 4% of cell area (route-2:
+# 5% from synthesis to the timing ECO, which left 54.0% under a 12% allowance).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -15,15 +16,16 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_area [expr {$cell_area * 1.12 / 0.58}]
+set core_area [expr {$cell_area * 1.04 / 0.58}]
 puts "floorplan: synthesized cell area [format %.0f $cell_area] um2 with scan flops, core [format %.0f $core_area] um2"
 
-# Use a 7:4 outline with the long edge on the spine. At a 2:1 die with 12 um channels the spine is then
-# about 2 W + 17 - 2 H, over 100 um, where the plan's 5:3 would leave under the 95 um that the staging
-# banks need. The core steps by 0.432 um (8 sites, 9 M5 tracks) and 2.16 um (8 rows, 45 M4 tracks), so
-# that copies land on the top's grids, and sits 1.08 um inside the die, so that no M5 strap reaches the
-# pins on the edge.
-set core_width [expr {ceil(sqrt($core_area * 7.0 / 4.0) / 0.432) * 0.432}]
+# Use a 5:2 outline with the long edge on the spine. At a 2:1 die with 12 um channels the spine is then
+# about 2 W + 17 - 2 H high, about 160 um. The top's logic needs that height for its west-to-east buses:
+# with 7:4 lanes its 102 um spine overflowed 36,000 global-routing edges, nearly all horizontal, after
+# placement (runs/top-congestion.rst). The core steps by 0.432 um (8 sites, 9 M5 tracks) and 2.16 um
+# (8 rows, 45 M4 tracks), so that copies land on the top's grids, and sits 1.08 um inside the die, so
+# that no M5 strap reaches the pins on the edge.
+set core_width [expr {ceil(sqrt($core_area * 5.0 / 2.0) / 0.432) * 0.432}]
 set core_height [expr {ceil($core_area / $core_width / 2.16) * 2.16}]
 set width [expr {$core_width + 2.16}]
 set height [expr {$core_height + 2.16}]
