@@ -17,8 +17,9 @@ if {$hooks ne ""} {
     cts_before
 }
 
-# build the trees
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list BUFx12_ASAP7_75t_R -sink_clustering_enable -balance_levels \
+# Build the trees from LVT buffers. The lane's clk_core tree adds to the top's trunk within the 595 ps
+# limit, and in RVT it took 274 ps against 206 ps in LVT at SS on the 5:2 lane.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L -sink_clustering_enable -balance_levels \
     -repair_clock_nets
 if {$hooks ne ""} {
     cts_after
