@@ -45,7 +45,7 @@ SRAM_LIBS := $(foreach m,$(SRAMS),$(LIB_SRC)/$(m).lib)
 LANE_RTL := $(sort $(wildcard rtl/xts_lane*.sv rtl/xts_aes_*.sv)) rtl/xts_phase.sv rtl/xts_icg.sv rtl/xts_sync.sv
 TOP_RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all ci libs model early-lane early-top lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-eco lane-final lane-abstract top-synth top-floorplan top-pdn top-place top-clock top-cts top-grt top-route top-eco top-final \
+.PHONY: all ci libs model signoff signoff-lane signoff-top early-lane early-top lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-eco lane-final lane-abstract top-synth top-floorplan top-pdn top-place top-clock top-cts top-grt top-route top-eco top-final \
     ci-flow check-floorplan scan-lane scan-top reset-x clean-flow FORCE
 all: lane-place top-place
 
@@ -211,13 +211,14 @@ TOP_CORNERS := CORNERS="SS FF" MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SS="$(S
 TOP_THREADS ?= 8
 
 # The top's clock trees: own trunks, balanced to the lanes' own latest register arrival behind their clock pins
-# at SS (the lane's ECO stage, route-2: clk_core 293 ps, clk_pkt 240 ps).
+# at SS (the lane's ECO stage, route-4: clk_core 201 ps, clk_pkt 183 ps).
 # In scan shift, three delay buffers ahead of the bypass muxes stand in for the divider's clock-to-output and
 # inverter (91 and 11 ps at SS in the first flow run of the stage).
-# The stage is cut in two checkpoints: the tree (flow/top_clock.tcl, 5_1_cts.odb) and the repair after it
-# (flow/top_cts_repair.tcl, 5_cts.odb), which reads the tree in a fresh session. SCAN_RESTITCH=1 stitches the
-# top's four own scan chains again along the tree's leaves there (flow/scan_restitch.tcl).
-TOP_CLOCK := LANE_CORE_PS=293 LANE_PKT_PS=240 CLOCK_DELAY_STEP_PS=33 SHIFT_DELAY_BUFFERS=3
+# The stage has four checkpoints: the tree (flow/top_clock.tcl, 5_1_cts.odb), the repair of slew, load and
+# setup after it (flow/top_cts_repair.tcl, 5_2_cts.odb), which reads the tree in a fresh session, and hold at
+# SS, then at FF, each with its corner alone (flow/top_hold.tcl, 5_3_cts.odb and 5_cts.odb). SCAN_RESTITCH=1
+# stitches the top's four own scan chains again along the tree's leaves in the repair (flow/scan_restitch.tcl).
+TOP_CLOCK := LANE_CORE_PS=201 LANE_PKT_PS=183 CLOCK_DELAY_STEP_PS=33 SHIFT_DELAY_BUFFERS=3
 TOP_CTS_REPAIR := SCAN_RESTITCH=1 SCAN_CHAINS=4 SCAN_FIRST_PORT=16
 
 $(TOP)/cts.stamp: $(TOP)/4_place.odb $(LIBS_FF) FORCE
@@ -234,11 +235,30 @@ $(TOP)/cts_repair.stamp: $(TOP)/5_1_cts.odb FORCE
 	@$(STAMP) $@ $(TOP_CTS_REPAIR) -- $< flow/platform.tcl flow/report.tcl flow/top_cts_repair.tcl flow/scan_restitch.tcl \
 	    constraints/xts_top.func.sdc
 
-$(TOP)/5_cts.odb: $(TOP)/cts_repair.stamp
+$(TOP)/5_2_cts.odb: $(TOP)/cts_repair.stamp
 	@echo "flow: top repair after the clock tree"
 	STAGE_DIR=$(TOP) $(TOP_CORNERS) $(TOP_CTS_REPAIR) openroad -no_init -no_splash -exit -threads $(TOP_THREADS) \
-	    flow/top_cts_repair.tcl > $(TOP)/5_cts.log 2>&1
-	@grep -E "^(scan_restitch|cts[a-z-]*):" $(TOP)/5_cts.log
+	    flow/top_cts_repair.tcl > $(TOP)/5_2_cts.log 2>&1
+	@grep -E "^(scan_restitch|cts[a-z-]*):" $(TOP)/5_2_cts.log
+
+# Hold, one corner a session: the slow corner, then the fast one (flow/top_hold.tcl)
+$(TOP)/hold_ss.stamp: $(TOP)/5_2_cts.odb FORCE
+	@$(STAMP) $@ -- $< flow/platform.tcl flow/report.tcl flow/top_hold.tcl constraints/xts_top.func.sdc
+
+$(TOP)/5_3_cts.odb: $(TOP)/hold_ss.stamp
+	@echo "flow: top hold repair at SS"
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS HOLD_INPUT=5_2_cts.odb HOLD_OUTPUT=5_3_cts.odb \
+	    openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/top_hold.tcl > $(TOP)/5_3_cts.log 2>&1
+	@grep -E "^hold[a-z-]*:" $(TOP)/5_3_cts.log
+
+$(TOP)/hold_ff.stamp: $(TOP)/5_3_cts.odb FORCE
+	@$(STAMP) $@ -- $< flow/platform.tcl flow/report.tcl flow/top_hold.tcl constraints/xts_top.func.sdc
+
+$(TOP)/5_cts.odb: $(TOP)/hold_ff.stamp
+	@echo "flow: top hold repair at FF"
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF HOLD_INPUT=5_3_cts.odb HOLD_OUTPUT=5_cts.odb \
+	    openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/top_hold.tcl > $(TOP)/5_cts.log 2>&1
+	@grep -E "^hold[a-z-]*:" $(TOP)/5_cts.log
 
 # The top routes in two stages, global (flow/grt.tcl, with repair) and detailed (flow/drt.tcl), each with its
 # checkpoint; the lane's flow/route.tcl holds both. The top routes on 14 threads, one core short of the machine.
@@ -305,6 +325,16 @@ early-lane: $(LANE)/4_place.odb
 
 early-top: $(TOP)/4_place.odb
 	signoff run signoff/xts_top.toml --early $(TOP)/4_place.odb --out build/signoff-early-top
+
+# Sign-off: the installed command on each level's final views, then the project's own scripts. Each level's
+# run writes its own folder, since a run empties it.
+signoff: signoff-lane signoff-top scan-lane scan-top reset-x reports
+
+signoff-lane: $(LANE)/6_final.odb $(LANE)/xts_lane.lef
+	signoff run signoff/xts_lane.toml --out build/signoff/xts_lane
+
+signoff-top: $(TOP)/6_final.odb
+	signoff run signoff/xts_top.toml --out build/signoff/xts_top
 
 # own checks: scan shift through every chain of the final netlists, and no unknown control output after reset
 scan-lane: $(LANE)/6_final.odb

@@ -23,14 +23,15 @@ global_route -congestion_iterations 50 -congestion_report_file $dir/5_1_congesti
 estimate_parasitics -global_routing
 report_slack grt-before-repair
 
-# Repair at global route, then reroute the nets that changed.
+# Repair at global route, then reroute the nets that changed. Hold is left to the timing ECO, since with
+# both corners loaded the fast corner shows hold misses on the divided clocks that do not exist
+# (flow/top_hold.tcl).
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $dir/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $dir/5_1_congestion_timing.rpt

@@ -24,10 +24,16 @@ proc report_slack {stage} {
 }
 
 # Print the insertion delay and skew of each clock's registers per corner, from the mean of early and late arrival.
+# The lanes' clock pins are left out, since their registers stand behind the lane's own tree, and so are
+# the top's clock dividers, which stand at the root.
 proc report_insertion {stage} {
     dict for {clock pins} [::clock_arrival::latencies] {
         set times {}
         dict for {pin corners} $pins {
+            set inst [$pin instance]
+            if {[get_name [$inst liberty_cell]] eq "xts_lane" || [string match u_clocks.*divider* [get_full_name $inst]]} {
+                continue
+            }
             dict for {corner seconds} $corners {
                 dict lappend times $corner [expr {$seconds * 1e12}]
             }
@@ -40,7 +46,7 @@ proc report_insertion {stage} {
     }
 }
 
-# Print the cell area and the rows' utilization.
+# Print the standard cells' area and the rows' utilization. Macros stand outside the rows.
 proc report_area {stage} {
     set block [ord::get_db_block]
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -48,7 +54,7 @@ proc report_area {stage} {
     set cells 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isFiller] || [$master getType] eq "CORE_SPACER"} {
+        if {[$master isFiller] || [$master getType] eq "CORE_SPACER" || [$master isBlock]} {
             continue
         }
         set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]

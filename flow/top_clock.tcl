@@ -16,6 +16,7 @@ set_wire_rc -clock -layer M5
 
 set lane_latency [dict create clk_core $::env(LANE_CORE_PS) clk_pkt $::env(LANE_PKT_PS) clk_dma 0]
 set core_limit 595.0
+set divided_limit 714.0
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -200,7 +201,19 @@ proc build_trunk {source y} {
     return [list $level0 [lsort -real -index 0 $taps]]
 }
 
-# Hang a clock's sinks on its taps: lanes on the tap itself, clock gates six to a buffer under the tap,
+# Drive a lane's clock pin from a buffer at the spine's edge beside it. Driven from the tap across half
+# the spine, the pin saw a 138 ps slew, which the lane's own tree then carries.
+proc lane_driver {pin tap} {
+    global spine_bottom spine_top row_height
+    lassign [$pin getAvgXY] found x y
+    if {!$found} {
+        error "clock: no place for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+    set y [expr {min($spine_top - 2 * $row_height, max($spine_bottom + $row_height, $y))}]
+    $pin connect [new_buffer BUFx12f_ASAP7_75t_L $x $y $tap clk_lane]
+}
+
+# Hang a clock's sinks on its taps: lanes on a buffer of their own beside their pin, clock gates six to a buffer under the tap,
 # and the tap's other registers on one local buffer, whose net the tree builder builds.
 # Returns the groups as {clock kind buffer-instance}.
 set leaf_nets {}
@@ -217,10 +230,11 @@ proc hang {clock sinks taps} {
         set tap [lindex $taps $index 1]
         $pin disconnect
         if {$master eq "xts_lane"} {
-            $pin connect $tap
+            lane_driver $pin $tap
         } elseif {[string match ICG* $master]} {
             $inst swapMaster [master ICGx2_ASAP7_75t_L]
             dict lappend gates $index $pin
+            lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
         } else {
             dict lappend plain $index $pin
         }
@@ -293,12 +307,6 @@ foreach {clock source} [list clk_core $root_net clk_pkt $pkt_net clk_dma $dma_ne
     set groups [concat $groups [hang $clock [dict get $sinks $clock] $taps]]
 }
 
-# the gated nets
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
-    }
-}
 puts "clock: [llength $groups] branches, [llength $leaf_nets] leaf nets for the tree builder"
 
 proc gates {} {
@@ -310,24 +318,21 @@ proc gates {} {
     }
     return $found
 }
-puts "clock: [llength [gates]] clock gates before the tree builder"
-clock_tree_synthesis -clk_nets [join $leaf_nets " "] -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-    -sink_clustering_enable -repair_clock_nets
-
-# The tree builder can clone a clock gate and move part of its registers to the copy, whose net it then
-# leaves unbuilt (128 registers on one net). A second call of the tree builder stops (CTS-0065), so such a
-# net gets one level of buffers here: its sinks in order of place, sixteen to a buffer at their centre.
-proc buffer_sinks {net} {
+# The tree builder clones clock gates and leaves the clones' nets unbuilt, and a second call of it stops
+# (CTS-0065). Those nets are buffered here after it: their sinks in order of place, sixteen to a buffer at
+# their centre, and those buffers again eight to a buffer until the gate drives eight at most. Buffered
+# this way ahead of the tree builder, whose repair of long clock wires then adds repeaters, clk_core's
+# gates reached 626 ps (cts-8, stopped before balancing), against 592 ps with the tree builder's own trees.
+proc buffer_level {net pins fanout prefix} {
     set placed {}
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} continue
+    foreach pin $pins {
         lassign [[$pin getInst] getLocation] x y
         lappend placed [list [expr {$x / (20 * $::dbu)}] $y $pin]
     }
     set placed [lsort -integer -index 1 [lsort -integer -index 0 $placed]]
-    set buffers 0
-    for {set first 0} {$first < [llength $placed]} {incr first 16} {
-        set chunk [lrange $placed $first [expr {$first + 15}]]
+    set inputs {}
+    for {set first 0} {$first < [llength $placed]} {incr first $fanout} {
+        set chunk [lrange $placed $first [expr {$first + $fanout - 1}]]
         set sx 0
         set sy 0
         foreach item $chunk {
@@ -336,26 +341,52 @@ proc buffer_sinks {net} {
             incr sy $y
         }
         set n [llength $chunk]
-        set local [new_buffer BUFx12_ASAP7_75t_L [expr {$sx / $n}] [expr {$sy / $n}] $net clk_gated]
+        set local [new_buffer BUFx12f_ASAP7_75t_L [expr {$sx / $n}] [expr {$sy / $n}] $net $prefix]
         foreach item $chunk {
             set pin [lindex $item 2]
             $pin disconnect
             $pin connect $local
         }
-        incr buffers
+        lappend inputs [[driver_of $local] findITerm A]
+    }
+    return $inputs
+}
+
+proc buffer_sinks {net} {
+    set pins {}
+    foreach pin [$net getITerms] {
+        if {![$pin isOutputSignal]} {
+            lappend pins $pin
+        }
+    }
+    set pins [buffer_level $net $pins 16 clk_gated]
+    set buffers [llength $pins]
+    while {[llength $pins] > 8} {
+        set pins [buffer_level $net $pins 8 clk_gated_mid]
+        incr buffers [llength $pins]
+    }
+    # Give a gate that drives several buffers across a wide net a stronger cell (a 194 ps slew on ICGx2).
+    set gate [driver_of $net]
+    if {[llength $pins] > 2 && $gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+        $gate swapMaster [master ICGx4_ASAP7_75t_L]
     }
     return $buffers
 }
-set unbuilt {}
+
+puts "clock: [llength [gates]] clock gates before the tree builder"
+clock_tree_synthesis -clk_nets [join $leaf_nets " "] -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
+    -sink_clustering_enable -repair_clock_nets
+
+# A gate drives up to twelve registers itself.
+set built 0
 foreach inst [gates] {
     set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL" && [lsearch -exact $leaf_nets [$net getName]] < 0} {
-        lappend unbuilt [$net getName]
-        set count [buffer_sinks $net]
-        puts "clock: [$net getName] of [$inst getName] left unbuilt by the tree builder, now $count buffers"
+    if {$net ne "NULL" && [lsearch -exact $leaf_nets [$net getName]] < 0 && [llength [$net getITerms]] > 13} {
+        incr built [buffer_sinks $net]
     }
 }
-puts "clock: [llength [gates]] clock gates after the tree builder, [llength $unbuilt] gated nets built here"
+puts "clock: [llength [gates]] clock gates after the tree builder, $built buffers below the clones"
+
 
 # ------------------------------------------------------------------ SRAMs on the nearest leaf of their clock
 proc on_root_tree {net root} {
@@ -560,14 +591,17 @@ set target [dict create clk_pkt $pace clk_dma $pace clk_core [expr {min($pace, $
 puts "clock: targets [dict map {k v} $target {format %.0f $v}] ps"
 
 # A trunk moves its lanes' clock pins: delay it until its lanes' registers reach the target. clk_dma has
-# no lanes and moves with its latest branch.
+# no lanes and moves with its latest branch. A trunk moves its latest branch too, which must stay half a
+# step inside the clock's limit (one buffer took clk_core's latest branch to 616 ps in trial g).
 foreach clock {clk_core clk_pkt clk_dma} {
+    set branch_max [tcl::mathfunc::max {*}[branch_values $groups $latest $clock]]
     if {[dict exists $lanes $clock]} {
         set value [dict get $lanes $clock]
     } else {
-        set value [tcl::mathfunc::max {*}[branch_values $groups $latest $clock]]
+        set value $branch_max
     }
-    set n [expr {int(floor(([dict get $target $clock] - $value) / $step))}]
+    set limit [expr {$clock eq "clk_core" ? $core_limit : $divided_limit}]
+    set n [expr {int(floor(min([dict get $target $clock] - $value, $limit - $step / 2.0 - $branch_max) / $step))}]
     if {$n > 0} {
         delay_ahead [dict get $heads $clock] $n
         puts "clock: $clock trunk delayed by $n buffers"
@@ -628,6 +662,53 @@ foreach group $groups {
     }
 }
 puts "clock: $added delay buffers ahead of early clock gates"
+detailed_placement
+estimate_parasitics -placement
+set table [arrivals]
+
+# Then each leaf buffer that the stage built below a gate, since its groups of sixteen registers lie at
+# different distances from the gate (trial f: 370 to 578 ps below one clk_core gate).
+set clock_of_branch [dict create]
+foreach group $groups {
+    lassign $group clock kind inst
+    dict set clock_of_branch [$inst getName] $clock
+}
+proc branch_clock {inst} {
+    for {set depth 0} {$depth < 60} {incr depth} {
+        if {[dict exists $::clock_of_branch [$inst getName]]} {
+            return [dict get $::clock_of_branch [$inst getName]]
+        }
+        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set inst [driver_of [$input getNet]]
+        if {$inst eq ""} {
+            return ""
+        }
+    }
+    return ""
+}
+set added 0
+foreach inst [$block getInsts] {
+    if {![string match clk_gated_buf_* [$inst getName]]} continue
+    set clock [branch_clock $inst]
+    if {$clock eq ""} {
+        error "clock: no branch above [$inst getName]"
+    }
+    set worst 0.0
+    foreach name [registers_below $inst] {
+        if {[dict exists $table $name]} {
+            set worst [expr {max($worst, [dict get $table $name])}]
+        }
+    }
+    set n [steps $clock [dict get $target $clock] $worst]
+    if {$n > 0} {
+        delay_ahead $inst $n
+        incr added $n
+    }
+}
+puts "clock: $added delay buffers ahead of early leaves below gates"
 detailed_placement
 estimate_parasitics -placement
 set table [arrivals]

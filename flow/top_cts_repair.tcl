@@ -31,15 +31,14 @@ report_slack cts-after-design-repair
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 estimate_parasitics -placement
 report_slack cts-after-setup-repair
-repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 global_connect
-write_db $dir/5_cts.odb
+write_db $dir/5_2_cts.odb
 
-report_insertion cts
-report_slack cts
-report_area cts
-report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 > $dir/5_cts_setup.rpt
-report_checks -path_delay min -group_path_count 1 -digits 1 > $dir/5_cts_hold.rpt
+# Hold is repaired after this, one corner a session (flow/top_hold.tcl).
+report_insertion cts-repair
+report_slack cts-repair
+report_area cts-repair
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 > $dir/5_2_cts_setup.rpt

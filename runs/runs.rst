@@ -196,3 +196,36 @@ something is in this folder.
      - not run
      - not recorded
      - top-clock-tree.rst
+   * - cts-7
+     - c1803ea, flow of d0434d8, lane views of route-2 (7:4)
+     - ``xts_top``
+     - clock tree, restitched chains, repair with both corners loaded
+     - -164.2 (clk_pkt, after hold repair; -49.4 after setup repair)
+     - -2.89e4
+     - -106.7 (FF, both corners loaded; -8.7 with FF alone)
+     - 88,497 (initial global route of its tree, no extra iterations)
+     - not run
+     - not recorded
+     - top-clock-tree.rst, top-congestion.rst
+   * - route-3
+     - 282e012 (5:2 lane, tree in RVT)
+     - ``xts_lane``
+     - detailed route, stopped in the timing ECO
+     - +15.7 (clk_core)
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 3,339 (56.0% at global route)
+     - top-clock-tree.rst
+   * - route-4
+     - 282e012 with the lane tree in LVT
+     - ``xts_lane``
+     - timing ECO, final views and abstract
+     - +22.9 (clk_core)
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 3,321 (55.7%)
+     - top-clock-tree.rst

@@ -462,14 +462,145 @@ was still in its overflow iterations (nine of 50 in 30 minutes) when this
 record was written, so the spine as placed (70.7% of its rows, before the
 tree's and the repairs' cells) is congested for M2 to M7.
 
+cts-7: the chains stitched along the leaves, in a fresh session
+----------------------------------------------------------------
+
+The tree stage now ends at ``5_1_cts.odb`` and the repair
+(``flow/top_cts_repair.tcl``) reads it in a session of its own, where the
+restitching runs before the timer reads the design. It orders clocks from
+the latest to the earliest (clk_pkt, clk_dma, clk_core), then branches,
+leaves and flops each by nearest neighbour. On the same tree the chains'
+hops total 104,000 um with 451 over 20 um, against 184,000 um with 1,836
+in cts-6 and 99,000 um for the chains stitched at placement. cts-7 ran on
+the frozen RTL with the 7:4 lane of route-2 (flow of d0434d8)::
+
+   cts-before-repair:      SS clk_core setup WNS -422.8 ps   SS clk_pkt setup WNS -291.8 ps
+   cts-after-setup-repair: SS clk_core setup WNS  -39.7 ps   SS clk_pkt setup WNS  -49.4 ps
+   [INFO RSZ-0046] Found 5407 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 501 hold buffers.
+   cts: SS clk_pkt setup WNS -164.2 ps   FF clk_pkt hold WNS -106.7 ps TNS -24688.4 ps
+
+The repair session took 1 hour 52 minutes in all. With both corners
+loaded the hold repair left 870 endpoints, all on crossings between
+clk_core, clk_pkt and clk_dma. Timed with the fast corner alone, the same
+database misses hold at 25 endpoints by at most 9 ps. With several corners
+in one session, a divided clock gets the slow corner's latency up to its
+divider at the fast corner as well, so the fast corner's capture clock
+stands too late on every crossing. The hold repair therefore chased misses
+that sign-off, which times one corner at a time, does not see, and its
+buffers cost 115 ps of clk_pkt setup. Hold is now repaired in two sessions
+of one corner each (``flow/top_hold.tcl``, SS then FF), and the top's
+global-route stage repairs no hold.
+
+The top's registers arrive within 87 ps of each other on clk_pkt (571 to
+658 ps), 67 ps on clk_core (536 to 603 ps) and 51 ps on clk_dma. The
+stage's ``cts:`` lines had given 304, 521 and 51 ps, since they counted the
+lanes' clock pins and the dividers; they now leave both out.
+
+Trees on the 5:2 outline
+------------------------
+
+The lane's new outline (runs/top-congestion.rst) makes the die 526.7 um
+wide and the spine 156 um high, so every trunk is longer and each lane's
+clock pin stands 78 um from its tap. Trials a to f built the tree on a
+scratch placement of the new outline (the abstract of the lane's
+power-grid checkpoint, the old lane's timing views), with the lane's own
+latency as measured at that time. Figures are the latest branch and the
+lanes' latest registers at SS after balancing, from the stage's log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - clk_core (595)
+     - clk_pkt (714)
+     - clk_dma (714)
+   * - a
+     - none (lane tree in RVT, 274 ps)
+     - 613 ps, lanes 602 ps
+     - 707 ps
+     - 871 ps
+   * - b
+     - a buffer beside each lane's clock pin
+     - 606 ps, lanes 601 ps
+     - 717 ps
+     - 721 ps
+   * - d
+     - lane tree in LVT (206 ps), LVT BUFx12f in the tree builder, every
+       gated net buffered by the stage
+     - 578 ps, lanes 546 ps
+     - 909 ps
+     - 994 ps
+   * - e
+     - as d, but the divided clocks' gated nets left to the tree builder
+     - 578 ps, lanes 547 ps
+     - 670 ps
+     - 712 ps
+   * - f
+     - as e, ICGx4 on a gate that drives more than two buffers
+     - 578 ps, lanes 547 ps
+     - 670 ps
+     - 672 ps
+   * - g
+     - as f, lane latency 201 and 183 ps (route-4), delay ahead of each
+       stage-built leaf
+     - 614 ps, lanes 582 ps
+     - 666 ps
+     - 668 ps
+
+The slowest clk_core branch of trial a ran through four levels of the tree
+builder below a clock gate of 156 registers spread over 166 x 97 um, behind
+a repeater on the long wire to the gate (620 ps before any delay). The
+lane's own tree in RVT took 274 ps of clk_core; in LVT BUFx12f it takes
+206 ps at its clock stage and 201 ps routed. Lanes hung straight on a tap
+saw a 138 ps slew at their clock pin, which the lane's timing view then
+carries into every register; each now has its own buffer beside the pin
+(13 ps slew). Trial c (LVT tree builder buffers alone) was stopped after
+its first balance, with clk_core's branches up to 592 ps.
+
+In trials d to g the clock gates' nets were meant to be buffered by the
+stage, sixteen registers to a buffer. They were not: the tree builder's
+repair of long clock wires, which runs on every clock net, had already
+put two repeaters on each wide clk_core gate net, so the stage found few
+sinks left and skipped them. Those gates' registers then spread from 370 to
+578 ps below one gate (trial f, 208 ps of clk_core skew), and the delay
+ahead of stage-built leaves in trial g found nothing to balance. In trial
+g the lanes' registers fell one step below clk_core's target, and the
+trunk's delay buffer took the latest branch with it to 614 ps; a trunk is
+now delayed only while its latest branch stays half a step inside the
+limit. cts-8 buffered clk_core's gates ahead of the tree builder, whose
+repeaters then took them to 626 ps before balancing, and was stopped.
+
+The flow (cts-9) therefore gives every gated net to the tree builder, as
+cts-7 did, and keeps the rest: LVT BUFx12f in the tree builder, a buffer
+beside each lane's clock pin, the stage's own buffering of the gates that
+the tree builder clones (ICGx4 where a gate drives more than two buffers),
+the trunk's limit, and clk_core's delay rounded down. Its figures before
+balancing were clk_core up to 592 ps (lanes 546 ps), clk_pkt 635 ps (lanes
+637 ps) and clk_dma 675 ps. After balancing (``build/flow/top/5_1_cts.log``,
+SS, placement parasitics)::
+
+   clock: after balance, clk_core branches 549 to 585 ps, lanes' registers up to 543 ps
+   clock: after balance, clk_pkt branches 624 to 671 ps, lanes' registers up to 618 ps
+   clock: after balance, clk_dma branches 625 to 672 ps
+   cts: SS clk_core insertion 585.2 ps skew 99.3 ps over 5215 registers
+   cts: SS clk_pkt insertion 671.4 ps skew 165.2 ps over 27328 registers
+   cts: SS clk_dma insertion 672.2 ps skew 50.3 ps over 636 registers
+
+Every clock is inside its insertion limit. clk_pkt's skew is not: its
+earliest registers (506 ps, six in staging bank 2) hang two levels below
+a local buffer, on a net of the tree builder that also drives the deeper
+levels of its tree, so that neither the branch's nor a gate's delay
+reaches them alone. A delay step ahead of such registers, on a leaf of
+their own, is the next change; the hold repair covers them meanwhile.
+
 What is open
 ------------
 
-- The top's clock stage has not yet ended in the flow: the hold repair after
-  the tree takes longer than an hour at this size. The next pass should cut
-  the number of hold misses at their cause rather than buffer each one; the
-  leaf-ordered stitching above is the first step, and the repair may need a
-  bound.
-- The spine's congestion decides whether the top routes at its present
-  size: the global route needs its overflow figures and the congestion map.
-- clk_core's latest branch stands 8 ps over its 595 ps limit in cts-5.
+- clk_pkt's skew (165 ps at SS in cts-9, against 100 ps), from a few
+  registers on the upper levels of the tree builder's trees; clk_core's
+  skew (99.3 ps) has no margin.
+- The figures above rest on placement parasitics with an M5 wire estimate;
+  the routed top decides.

@@ -1,0 +1,27 @@
+# Top hold repair, one corner a session
+#
+# With both corners loaded, a divided clock gets the slow corner's latency up to its divider at the fast
+# corner too, so the fast corner shows hold misses that do not exist: cts-7 showed 870 endpoints after its
+# hold repair with both corners loaded, and 25 of at most 9 ps with the fast corner alone. Each corner is
+# therefore repaired in a session of its own (CORNERS names one corner), as sign-off times it.
+source flow/platform.tcl
+source flow/report.tcl
+set dir $::env(STAGE_DIR)
+read_db $dir/$::env(HOLD_INPUT)
+set ::clock_tree_built 1
+read_flow_constraints
+source $::env(PLATFORM)/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_slack hold-before
+
+# repair and legalize
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+global_connect
+write_db $dir/$::env(HOLD_OUTPUT)
+report_slack hold
+report_area hold
