@@ -4,31 +4,33 @@ Raynel-XTS is the receive-side XTS-AES-128 decrypt and verify engine of one 100 
 
 ![Placed top level: eight lanes in two rows, the spine with the key and slot tables (west) and the four staging banks (east)](runs/xts_top_placed.png)
 
-The design is not signed off. The lane partition is signed off: it is routed, repaired by a timing ECO on its routed database, streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (27 checks, both modes at SS, TT and FF, at 529a1e9). The RTL is frozen at c1803ea (runs/rtl-freeze.rst). The top is placed at full size within the placement target, and its clock trees are built by the flow's own trunks and balancing within the insertion limits of the divided clocks (clk_core 8 ps over); it is not yet routed.
+The design is not signed off. The lane partition is signed off: in its 5:2 outline it is routed, repaired by a timing ECO on its routed database, streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (26 checks, both modes at SS, TT and FF, at 4aa6e19, route-4). The RTL is frozen at c1803ea (runs/rtl-freeze.rst). The top is placed at full size on the routed lane's abstract, and its clock trees are built by the flow's own trunks and balancing within every insertion limit (cts-9); it is not yet routed.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate | at most 44 clk_core cycles a sector | 39.2 | bench `test=workload`, whole `signoff run` of the lane at 529a1e9 |
+| Sustained rate | at most 44 clk_core cycles a sector | 39.2 | bench `test=workload`, whole `signoff run` of the lane at 4aa6e19 |
 | Release latency | at most 7 clk_dma cycles | 7 | bench `test=latency`, same run |
 | Coverage, all runs | 90% of lines and branches | lane 100% and 100%; top 99.66% and 99.64% | same run; `signoff run --only bench,coverage` of the top at cea8e2f |
-| clk_core setup at SS, lane | WNS 0 after routing | +35.3 ps (sign-off), +36.4 ps (flow) | route-2 (runs/lane-route.rst) |
-| Hold, lane | 0 at every corner | +11.4 ps (sign-off, worst mode and corner), +14.1 ps (flow, FF) | route-2 |
-| Insertion delay, lane | clk_core 595 ps, divided 714 ps | 293.1 ps (clk_core), 240.0 ps (clk_pkt) at SS from the lane pin | route-2 |
-| Skew, lane | at most 100 ps | 36.7 ps (clk_core), 15.1 ps (clk_pkt) at SS | route-2 |
-| Power, lane | see doc/specification.rst | 7.72 mW on the workload (sign-off, TT) | route-2 |
-| IR drop, lane | at most 5% | 0.27% | route-2 |
-| DRC and LVS, lane | clean | 0 violations; LVS passes (metal and vias traced to the cells' pins) | route-2 |
-| clk_core setup at SS, top | placement target -47 ps | -42.6 ps at placement, ideal clocks | place-9 on c1803ea (runs/top-clock-tree.rst) |
-| clk_pkt setup at SS, top | as above | -37.4 ps at placement | place-9 |
-| clk_dma setup at SS, top | as above | +320.4 ps at placement | place-9 |
-| Top insertion delay | clk_core 595 ps, divided 714 ps | latest branch at SS: clk_core 603 ps, clk_pkt 658 ps, clk_dma 631 ps; lanes' registers 571 and 606 ps (placement parasitics) | cts-5 on c1803ea (runs/top-clock-tree.rst) |
-| Lane utilization | 58% final | 54.0% of the core after the timing ECO | route-2 |
-| Top outline | 2:1 | 462.8 x 231.4 um, 2.000:1 | trial-8 |
-| Channels between lanes | at most 12 um | 11.5 um | trial-8 (`scripts/layout_report`) |
-| SLVT share | at most 25% | 0% at both levels | route-2, trial-8 |
-| Cells | about 227,000 placed | about 374,000 (8 x 27,093 + 157,788), estimate | route-2 lane, trial-8 top (runs/first-synthesis.rst) |
+| Mutants caught, lane | at least 85% | 93.3% (28 of 30) | same run |
+| clk_core setup at SS, lane | WNS 0 after routing | +22.3 ps (sign-off), +22.9 ps (flow) | route-4 (same run) |
+| Hold, lane | 0 at every corner | +10.6 ps (sign-off, worst mode and corner), +10.6 ps (flow, FF) | route-4 |
+| Insertion delay, lane | clk_core 595 ps, divided 714 ps | 200.8 ps (clk_core), 183.1 ps (clk_pkt) at SS from the lane pin | route-4 |
+| Skew, lane | at most 100 ps | 22.2 ps (clk_core), 14.6 ps (clk_pkt) at SS | route-4 |
+| Power, lane | see doc/specification.rst | 7.55 mW on the workload (sign-off, TT) | route-4 |
+| IR drop, lane | at most 1.0% | 0.29% | route-4 |
+| DRC and LVS, lane | clean | 0 violations in the judged rules; LVS passes (metal and vias traced to the cells' pins) | route-4 |
+| clk_core setup at SS, top | placement target -47 ps | -63.2 ps at placement, ideal clocks | place-10 on c1803ea, route-4 lane views |
+| clk_pkt setup at SS, top | as above | -50.1 ps at placement | place-10 |
+| clk_dma setup at SS, top | as above | +49.8 ps at placement | place-10 |
+| Top insertion delay | clk_core 595 ps, divided 714 ps | clk_core 585.2 ps, clk_pkt 671.4 ps, clk_dma 672.2 ps at SS (placement parasitics) | cts-9 (runs/top-clock-tree.rst) |
+| Top skew | at most 100 ps | clk_core 99.3 ps, clk_pkt 165.2 ps, clk_dma 50.3 ps at SS (placement parasitics) | cts-9 |
+| Lane utilization | 58% final | 55.7% of the core after the timing ECO | route-4 |
+| Top outline | 2:1 | 526.7 x 263.4 um, 2.000:1 | place-10 |
+| Channels between lanes | at most 12 um | 11.5 um | place-10 (`floorplan:` line of the stage) |
+| SLVT share | at most 25% | 0% at both levels | route-4, place-10 |
+| Cells | about 227,000 placed | about 365,000 (8 x 25,245 + 162,969), estimate | route-4 lane, place-10 top (runs/first-synthesis.rst) |
 | Top routing, hold, IR drop, DRC | see doc/specification.rst | not run | |
 
 Figures that include the SRAMs rest on their typical-only views and are estimates.
@@ -37,9 +39,8 @@ Figures that include the SRAMs rest on their typical-only views and are estimate
 
 Every item that a whole sign-off run would fail is listed in `signoff/pending` with its reason. The main ones:
 
-- The top's routing, GDS and whole sign-off run. Its clock stage (`flow/top_clock.tcl`) builds own trunks along the spine, lets the tree builder build only the leaf and gated nets, and balances branches and clock gates by measured delay. With the clocks propagated, setup before repair misses by 221 ps on clk_core, mostly between the coverage unit and the retirement FIFO, where separate branches of about 500 ps under 5% derate cost about 50 ps against the ideal clocks of placement; setup repair took that to -68.8 ps in an hour, and the hold repair that follows (21,845 endpoints, mostly scan hops between branches) had not ended after more than 75 minutes. A step that stitches the top's scan chains again along the tree's leaves (`flow/scan_restitch.tcl`, off in the flow for now) cut the endpoints that miss hold at FF from 10,449 to 2,548 in a trial on the same tree; in the flow (cts-6) it halved the hold misses before repair but, with the leaves not yet ordered by place, its long scan hops slowed functional paths to -606 ps before repair, and the repair then stopped on a pin that the restitching had removed (ORD-2018; runs/top-clock-tree.rst). A scratch global route of the tree was still removing overflow after 30 minutes, so the spine's congestion is open too (runs/top-clock-tree.rst).
+- The top's routing, GDS and whole sign-off run. Its 102 um spine between 7:4 lanes overflowed 36,000 global-routing edges after placement, nearly all horizontal, so the lane now has a 5:2 outline and the spine is 156 um high; a placement trial there overflowed 4,107 edges before any extra iteration (runs/top-congestion.rst). On that outline the clock stage (`flow/top_clock.tcl`) meets every insertion limit (cts-9), but clk_pkt's skew is 165 ps at SS against 100 ps, from a few registers on the upper levels of the tree builder's trees (runs/top-clock-tree.rst). With both corners loaded, a divided clock gets the slow corner's latency up to its divider at the fast corner too, which showed hold misses that do not exist; hold is therefore repaired one corner a session (`flow/top_hold.tcl`), as sign-off times it.
 - The top is about four times its planned size (144,447 synthesized cells against a planned 38,000). The count by unit is in runs/first-synthesis.rst.
-- The lane fills 54.0% of its core against the planned 58%, because cell area grew less after synthesis than its floorplan allows.
 - The top-level bench alone catches 24 of 30 lane mutants, below the release bar of 26 (runs/mutants.rst).
 
 ## Layout of the repository
@@ -62,7 +63,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, the four-state reset simulation, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` at both levels, the lane flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed lane and on the top's synthesized netlist, and ends with a line `N passed, M failed`. It took 18 minutes on a clean checkout of 43356dc (9 passed, 0 failed), with the top's synthesis (14 minutes) running in the background of the other steps.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, the four-state reset simulation, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` at both levels, the lane flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed lane and on the top's synthesized netlist, and ends with a line `N passed, M failed`. It took 19 minutes on a clean checkout of 4aa6e19 (9 passed, 0 failed), with the top's synthesis (15 minutes) running in the background of the other steps.
 
 | Command | What it does |
 |---|---|
@@ -70,7 +71,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make lane-cts lane-route lane-eco lane-final` | builds the lane's clock tree, routes it, repairs the last misses on the routed database and writes its final database, netlist and GDS |
 | `make lane-abstract` | writes the routed lane's LEF and one Liberty view per corner, each in a session of its own |
 | `make top-place` | synthesizes and places the top on the routed lane's abstract (`build/flow/top`) |
-| `make top-cts top-grt top-route top-eco top-final` | the same stages for the top, with own clock trunks and routing in a global and a detailed stage |
+| `make top-clock top-cts` | the top's clock trees (`5_1_cts.odb`), then slew, load and setup repair (`5_2_cts.odb`) and hold repair at SS and at FF, each corner alone (`5_cts.odb`) |
+| `make top-grt top-route top-eco top-final` | the top's routing in a global and a detailed stage, its timing ECO and final views |
+| `make signoff` | `signoff run` on each level's final views, then the scan shift and reset simulations and the reports |
 | `make reports` | flat clock-pair timing, insertion and skew, and layout figures of both routed levels |
 | `make scan-lane scan-top reset-x` | scan shift simulation through every chain of a final netlist, and the four-state reset simulation |
 | `make check-floorplan` | holds both placed databases to the floorplan and scan targets |
