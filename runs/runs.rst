@@ -229,3 +229,36 @@ something is in this folder.
      - 0
      - 3,321 (55.7%)
      - top-clock-tree.rst
+   * - place-10
+     - c1803ea, flow of 4aa6e19, lane views of route-4 (5:2)
+     - ``xts_top``
+     - placement with repair
+     - -63.2 (clk_core), -50.1 (clk_pkt)
+     - -2.48e4
+     - not run
+     - 4,107 (trial c-r, same outline, before repair)
+     - not run
+     - not recorded (35.8% of the rows)
+     - top-congestion.rst
+   * - cts-8
+     - c1803ea, flow between 4aa6e19 and 57bac6f
+     - ``xts_top``
+     - clock tree, stopped before balancing (clk_core's gates at 626 ps)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - top-clock-tree.rst
+   * - cts-9
+     - c1803ea, flow of 57bac6f
+     - ``xts_top``
+     - clock tree within every insertion limit (585, 671, 672 ps at SS)
+     - -368.8 (clk_core, before repair)
+     - -3.17e5
+     - -212.7 (FF, both corners loaded, before repair)
+     - not run
+     - not run
+     - not recorded
+     - top-clock-tree.rst

@@ -593,8 +593,12 @@ Every clock is inside its insertion limit. clk_pkt's skew is not: its
 earliest registers (506 ps, six in staging bank 2) hang two levels below
 a local buffer, on a net of the tree builder that also drives the deeper
 levels of its tree, so that neither the branch's nor a gate's delay
-reaches them alone. A delay step ahead of such registers, on a leaf of
-their own, is the next change; the hold repair covers them meanwhile.
+reaches them alone. Trial h (on cts-9's placement) gave every such
+group of registers a leaf buffer of its own with delay ahead of it: 330
+groups and 353 delay buffers took clk_core's latest register to 598 ps and
+clk_pkt's skew to 173 ps, since the new leaves changed the loads of the
+upper levels that also drive the deeper ones. It was not kept; the hold
+repair covers those registers meanwhile.
 
 What is open
 ------------
