@@ -598,7 +598,9 @@ group of registers a leaf buffer of its own with delay ahead of it: 330
 groups and 353 delay buffers took clk_core's latest register to 598 ps and
 clk_pkt's skew to 173 ps, since the new leaves changed the loads of the
 upper levels that also drive the deeper ones. It was not kept; the hold
-repair covers those registers meanwhile.
+repair covers those registers meanwhile. Trial i gave the tree builder
+``-balance_levels``, as the lane's stage does; every figure came out as
+in cts-9, so it was not kept either.
 
 What is open
 ------------
