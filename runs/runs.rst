@@ -254,11 +254,11 @@ something is in this folder.
    * - cts-9
      - c1803ea, flow of 57bac6f
      - ``xts_top``
-     - clock tree within every insertion limit (585, 671, 672 ps at SS)
-     - -368.8 (clk_core, before repair)
-     - -3.17e5
-     - -212.7 (FF, both corners loaded, before repair)
+     - clock tree within every insertion limit (585, 671, 672 ps at SS), setup repair done, hold repair at SS running at the time of the record
+     - -67.6 (clk_core), -148.3 (clk_pkt, a lane's scan input with scan_en free), after setup repair
+     - -6.45e3
+     - -140.7 (SS, before hold repair)
      - not run
      - not run
-     - not recorded
+     - 25,993 (37.8% of the rows)
      - top-clock-tree.rst

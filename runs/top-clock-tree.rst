@@ -602,6 +602,25 @@ repair covers those registers meanwhile. Trial i gave the tree builder
 ``-balance_levels``, as the lane's stage does; every figure came out as
 in cts-9, so it was not kept either.
 
+cts-9's repair after the tree (``build/flow/top/5_2_cts.log``) restitched
+the four chains (hops of 115,000 um, 88 buffers without a load removed)
+and took about 80 minutes::
+
+   cts-before-repair: SS clk_core setup WNS -368.8 ps TNS -316945.7 ps
+   cts-before-repair: SS clk_pkt setup WNS -181.8 ps TNS -32174.1 ps
+   cts-repair: SS clk_core setup WNS -67.6 ps TNS -5649.2 ps
+   cts-repair: SS clk_pkt setup WNS -148.3 ps TNS -798.3 ps
+   cts-repair: SS clk_dma setup WNS 333.9 ps TNS 0.0 ps
+   cts-repair: cells 170027 area 25992.8 um2 utilization 37.8%
+
+clk_pkt's worst endpoint is a lane's scan input (``g_lane[3].u_lane/scan_in[1]``),
+which the flow times at the functional period because it leaves scan_en
+free for the hold repair of shift paths; sign-off times it in shift mode
+at 10 ns. clk_core's worst paths cross from clk_pkt (the retirement FIFO and
+the release engine) into the coverage unit, where clk_pkt's registers stand
+about 130 ps later than clk_core's. The hold repair at SS and at FF, each
+corner alone, was running when this record was written.
+
 What is open
 ------------
 

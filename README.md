@@ -24,6 +24,7 @@ The design is not signed off. The lane partition is signed off: in its 5:2 outli
 | clk_core setup at SS, top | placement target -47 ps | -63.2 ps at placement, ideal clocks | place-10 on c1803ea, route-4 lane views |
 | clk_pkt setup at SS, top | as above | -50.1 ps at placement | place-10 |
 | clk_dma setup at SS, top | as above | +49.8 ps at placement | place-10 |
+| Setup at SS, top, after the tree | WNS 0 after routing | clk_core -67.6 ps, clk_pkt -148.3 ps (a lane's scan input, timed at the functional period in the flow), clk_dma +333.9 ps, before hold repair | cts-9 |
 | Top insertion delay | clk_core 595 ps, divided 714 ps | clk_core 585.2 ps, clk_pkt 671.4 ps, clk_dma 672.2 ps at SS (placement parasitics) | cts-9 (runs/top-clock-tree.rst) |
 | Top skew | at most 100 ps | clk_core 99.3 ps, clk_pkt 165.2 ps, clk_dma 50.3 ps at SS (placement parasitics) | cts-9 |
 | Lane utilization | 58% final | 55.7% of the core after the timing ECO | route-4 |
