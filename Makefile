@@ -263,18 +263,24 @@ $(TOP)/5_cts.odb: $(TOP)/hold_ff.stamp
 # The top routes in two stages, global (flow/grt.tcl, with repair) and detailed (flow/drt.tcl), each with its
 # checkpoint; the lane's flow/route.tcl holds both. The top routes on 14 threads, one core short of the machine.
 # It goes on to detailed routing with setup missed by no more than the placement target of -47 ps at global
-# route, and the timing ECO on the routed database takes the rest.
+# route, and the timing ECO on the routed database takes the rest. Both stages time SS alone, as sign-off
+# times one corner at a time: with both loaded, a divided clock's latency up to its divider mixes the corners.
 TOP_ROUTE_THREADS := 14
 TOP_ROUTE_SLACK_FLOOR_PS ?= 47
 
+# Before routing, registers ahead of their clock's latest register at SS by more than a window get delay
+# buffers of their own (flow/skew_trim.tcl): 40 ps for clk_core, which takes its registers towards the divided
+# clocks' at the crossings, 90 ps for the divided clocks.
+TOP_GRT := SKEW_TRIM_PS="clk_core 40 clk_pkt 90 clk_dma 90" SKEW_TRIM_ROUNDS=8 SKEW_TRIM_GUARD_PS=30
+
 $(TOP)/grt.stamp: $(TOP)/5_cts.odb FORCE
-	@$(STAMP) $@ -- $< flow/platform.tcl flow/report.tcl flow/grt.tcl constraints/xts_top.func.sdc
+	@$(STAMP) $@ $(TOP_GRT) -- $< flow/platform.tcl flow/report.tcl flow/grt.tcl flow/skew_trim.tcl constraints/xts_top.func.sdc
 
 $(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
 	@echo "flow: top global routing"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/grt.tcl \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS $(TOP_GRT) openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/grt.tcl \
 	    > $(TOP)/5_1_grt.log 2>&1
-	@grep -E "^grt" $(TOP)/5_1_grt.log
+	@grep -E "^(grt|skew_trim)" $(TOP)/5_1_grt.log
 
 $(TOP)/route.stamp: $(TOP)/5_1_grt.odb FORCE
 	@$(STAMP) $@ ROUTE_SLACK_FLOOR_PS=$(TOP_ROUTE_SLACK_FLOOR_PS) -- $< flow/platform.tcl flow/report.tcl flow/drt.tcl \
@@ -282,18 +288,29 @@ $(TOP)/route.stamp: $(TOP)/5_1_grt.odb FORCE
 
 $(TOP)/5_route.odb: $(TOP)/route.stamp
 	@echo "flow: top detailed routing"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) ROUTE_SLACK_FLOOR_PS=$(TOP_ROUTE_SLACK_FLOOR_PS) \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ROUTE_SLACK_FLOOR_PS=$(TOP_ROUTE_SLACK_FLOOR_PS) \
 	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/drt.tcl > $(TOP)/5_route.log 2>&1
 	@grep -E "^(drt):" $(TOP)/5_route.log
 
-# Repair the last misses on the routed top, on its extracted parasitics, and route the touched nets again.
-$(TOP)/eco.stamp: $(TOP)/5_route.odb FORCE
-	@$(STAMP) $@ -- $< flow/platform.tcl flow/report.tcl flow/eco.tcl constraints/xts_top.func.sdc
+# Repair the last misses on the routed top, on its extracted parasitics, and route the touched nets again:
+# setup, load, slew and hold at SS, then hold at FF, each corner in a session of its own (flow/top_eco.tcl).
+$(TOP)/eco_ss.stamp: $(TOP)/5_route.odb FORCE
+	@$(STAMP) $@ -- $< $(TOP)/5_route.spef flow/platform.tcl flow/report.tcl flow/top_eco.tcl constraints/xts_top.func.sdc
 
-$(TOP)/5_eco.odb: $(TOP)/eco.stamp
-	@echo "flow: top timing ECO"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/eco.tcl > $(TOP)/5_eco.log 2>&1
-	@grep -E "^eco:" $(TOP)/5_eco.log
+$(TOP)/5_4_eco.odb: $(TOP)/eco_ss.stamp
+	@echo "flow: top timing ECO at SS"
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ECO_SETUP=1 ECO_INPUT=5_route.odb ECO_SPEF=5_route.spef ECO_OUTPUT=5_4_eco.odb \
+	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/top_eco.tcl > $(TOP)/5_4_eco.log 2>&1
+	@grep -E "^eco" $(TOP)/5_4_eco.log
+
+$(TOP)/eco_ff.stamp: $(TOP)/5_4_eco.odb FORCE
+	@$(STAMP) $@ -- $< $(TOP)/5_4_eco.spef flow/platform.tcl flow/report.tcl flow/top_eco.tcl constraints/xts_top.func.sdc
+
+$(TOP)/5_eco.odb: $(TOP)/eco_ff.stamp
+	@echo "flow: top timing ECO at FF"
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 ECO_INPUT=5_4_eco.odb ECO_SPEF=5_4_eco.spef ECO_OUTPUT=5_eco.odb \
+	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/top_eco.tcl > $(TOP)/5_eco.log 2>&1
+	@grep -E "^eco" $(TOP)/5_eco.log
 
 $(TOP)/final.stamp: $(TOP)/5_eco.odb $(LANE)/6_final.gds FORCE
 	@$(STAMP) $@ -- $< $(LANE)/6_final.gds flow/platform.tcl flow/final.tcl flow/stream.py

@@ -621,6 +621,57 @@ the release engine) into the coverage unit, where clk_pkt's registers stand
 about 130 ps later than clk_core's. The hold repair at SS and at FF, each
 corner alone, was running when this record was written.
 
+cts-9 at one corner, and the skew trim
+--------------------------------------
+
+The stage's figures above come from sessions with both corners loaded.
+Timed at SS alone, as sign-off times it, the same database
+(``build/flow/top/5_2_cts.odb``) gives the divided clocks 40 ps more
+(analysis session on 5_2_cts.odb, SS, placement parasitics, M5 clock
+estimate)::
+
+   before: SS clk_pkt insertion 711.5 ps skew 165.2 ps over 27328 registers
+   before: SS clk_core insertion 585.2 ps skew 99.3 ps over 5215 registers
+   before: SS clk_dma insertion 712.6 ps skew 50.3 ps over 636 registers
+
+clk_core is unchanged; with both corners loaded, a divided clock's latency
+up to its divider takes the other corner's, as the hold repair found.
+clk_pkt and clk_dma still lie inside 714 ps, by 2.5 and 1.4 ps. The clock
+stage balanced its trunks in a session with both corners; it should run at
+SS alone, which takes a new tree and its repairs (about two and a half
+hours), and is left for the next tree.
+
+The hold repair then ran one corner a session (``flow/top_hold.tcl``):
+at SS it took every clock to at least +12.6 ps and the rows to 175,613
+cells; at FF, from -48.9 ps (clk_pkt, TNS -17.3 ns), to at least +13.4 ps
+and 186,334 cells, 39.5% of the rows. Setup at SS before routing stood at
+clk_core -76.5 ps and clk_pkt -59.2 ps (``5_3_cts.log``). Of the 970
+clk_core and clk_pkt endpoints below 0 at SS, 471 cross from the retirement
+FIFO (clk_pkt) into the coverage unit (clk_core), 228 and 191 run from the
+coverage unit to the FIFO's rows and within itself, 70 lie in the tweak
+unit, and 8 end at scan_out ports, which the functional constraints time
+against clk_core (analysis session on 5_cts.odb).
+
+The skew trim (``flow/skew_trim.tcl``, at the start of the global-route
+stage) gives each group of early registers on one net a buffer of its own
+beside them, sized by the group, and repeats until every register lies
+within its clock's window of the latest arrival before the step, never
+past it. A first try with one BUFx2 for every group, measured against the
+latest arrival of each round, pushed clk_core's latest register from 585.2
+to 614.3 ps in four rounds, past the 595 ps limit, and was stopped. With
+the windows 90 ps for the divided clocks and 40 ps for clk_core, whose
+registers sit 130 ps before the divided clocks' at the crossings, and a
+guard of 30 ps (``build/flow/top/5_1_grt.log``)::
+
+   skew_trim: round 6 clk_pkt latest 711.5 ps (before the step 711.5 ps) skew 87.1 ps, 0 registers early
+   skew_trim: round 6 clk_core latest 585.2 ps (before the step 585.2 ps) skew 40.0 ps, 0 registers early
+   skew_trim: 179 buffers added
+
+clk_pkt's skew falls from 165.2 to 87.1 ps and clk_core's from 99.3 to
+40.0 ps, with no latest arrival moved. At the crossings clk_core's
+registers now stand 545 to 585 ps and the divided clocks' 624 to 713 ps,
+so a pair can still differ by up to 168 ps.
+
 What is open
 ------------
 

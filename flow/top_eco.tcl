@@ -1,0 +1,98 @@
+# Timing ECO on the routed top, one corner a session
+#
+# With both corners loaded, a divided clock gets the slow corner's latency up to its divider at the fast
+# corner too (flow/top_hold.tcl), so the top's ECO times one corner a session: setup, load, slew and hold at
+# SS first (ECO_SETUP=1), then hold at FF (ECO_SETUP=0). Each session routes the nets it touched and
+# extracts the parasitics that the next one reads. A session that changes nothing writes its input through.
+source flow/platform.tcl
+source flow/report.tcl
+set dir $::env(STAGE_DIR)
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+    error "top_eco: CORNERS must name one corner, not '$corner'"
+}
+set stage eco-$corner
+read_db $dir/$::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_flow_constraints
+source $::env(PLATFORM)/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+read_spef $dir/$::env(ECO_SPEF)
+report_slack $stage-before
+
+# Note each cell's master and place, to find the nets that the repair touches.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+set top_layer $::env(ROUTE_TOP_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+remove_fillers
+global_route -start_incremental
+if {$::env(ECO_SETUP)} {
+    # Keep slew and load a margin inside the limits, since routed wires load the nets more than the
+    # placement's estimate did.
+    repair_design -slew_margin 25 -cap_margin 10
+    repair_timing -setup -repair_tns 100 -skip_buffer_removal
+}
+repair_timing -hold -hold_margin 10
+detailed_placement
+
+# Take the wires off every net of a new, resized or moved cell, so that the router draws them again.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    incr changed
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+puts "eco: $corner $changed cells new, resized or moved, [dict size $touched] nets to route again"
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $dir/[file rootname $::env(ECO_OUTPUT)]_congestion.rpt
+
+# Fill the rows again and route the open nets.
+set fillers {}
+foreach vt {R L SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${name}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+if {$changed > 0} {
+    detailed_route -output_drc $dir/[file rootname $::env(ECO_OUTPUT)]_drc.rpt -drc_report_iter_step 0 -verbose 1
+    puts "eco: $corner violations [drt::detailed_route_num_drvs]"
+} else {
+    puts "eco: $corner violations 0 (nothing to route)"
+}
+write_db $dir/$::env(ECO_OUTPUT)
+
+# Time the patched design on parasitics extracted afresh.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+set spef $dir/[file rootname $::env(ECO_OUTPUT)].spef
+write_spef $spef
+read_spef $spef
+report_slack $stage
+report_insertion $stage
+report_area $stage
+set base $dir/[file rootname $::env(ECO_OUTPUT)]
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 > ${base}_setup.rpt
+report_checks -path_delay min -group_path_count 1 -digits 1 > ${base}_hold.rpt
