@@ -208,7 +208,9 @@ top-place: $(TOP)/4_place.odb
 # Clock tree, routing and final views of the top, on the lane's abstract. The SRAMs have one typical view for both corners.
 TOP_CORNERS := CORNERS="SS FF" MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SS="$(SRAM_LIBS) $(LANE)/xts_lane_SS.lib" \
     MACRO_LIBS_FF="$(SRAM_LIBS) $(LANE)/xts_lane_FF.lib" SDC=constraints/xts_top.func.sdc ROUTE_TOP_LAYER=M7
-TOP_THREADS ?= 8
+# flow/platform.tcl sets the thread count from THREADS, which the make exports as 4 unless given: the top's
+# clock, hold and global-route stages of route-5 ran so.
+TOP_THREADS ?= 4
 
 # The top's clock trees: own trunks, balanced to the lanes' own latest register arrival behind their clock pins
 # at SS (the lane's ECO stage, route-4: clk_core 201 ps, clk_pkt 183 ps).
@@ -261,11 +263,13 @@ $(TOP)/5_cts.odb: $(TOP)/hold_ff.stamp
 	@grep -E "^hold[a-z-]*:" $(TOP)/5_cts.log
 
 # The top routes in two stages, global (flow/grt.tcl, with repair) and detailed (flow/drt.tcl), each with its
-# checkpoint; the lane's flow/route.tcl holds both. The top routes on 14 threads, one core short of the machine.
+# checkpoint; the lane's flow/route.tcl holds both. The global-route stage runs on TOP_THREADS, since its repair
+# is mostly one thread; detailed routing and the ECO run on 12 threads, which leaves memory in hand (the top's
+# detailed routing held 31 GB at 4 threads).
 # It goes on to detailed routing with setup missed by no more than the placement target of -47 ps at global
 # route, and the timing ECO on the routed database takes the rest. Both stages time SS alone, as sign-off
 # times one corner at a time: with both loaded, a divided clock's latency up to its divider mixes the corners.
-TOP_ROUTE_THREADS := 14
+TOP_ROUTE_THREADS := 12
 TOP_ROUTE_SLACK_FLOOR_PS ?= 47
 
 # Before routing, registers ahead of their clock's latest register at SS by more than a window get delay
@@ -278,7 +282,7 @@ $(TOP)/grt.stamp: $(TOP)/5_cts.odb FORCE
 
 $(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
 	@echo "flow: top global routing"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS $(TOP_GRT) openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/grt.tcl \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS $(TOP_GRT) openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/grt.tcl \
 	    > $(TOP)/5_1_grt.log 2>&1
 	@grep -E "^(grt|skew_trim)" $(TOP)/5_1_grt.log
 
@@ -288,7 +292,7 @@ $(TOP)/route.stamp: $(TOP)/5_1_grt.odb FORCE
 
 $(TOP)/5_route.odb: $(TOP)/route.stamp
 	@echo "flow: top detailed routing"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ROUTE_SLACK_FLOOR_PS=$(TOP_ROUTE_SLACK_FLOOR_PS) \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ROUTE_SLACK_FLOOR_PS=$(TOP_ROUTE_SLACK_FLOOR_PS) THREADS=$(TOP_ROUTE_THREADS) \
 	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/drt.tcl > $(TOP)/5_route.log 2>&1
 	@grep -E "^(drt):" $(TOP)/5_route.log
 
@@ -299,7 +303,7 @@ $(TOP)/eco_ss.stamp: $(TOP)/5_route.odb FORCE
 
 $(TOP)/5_4_eco.odb: $(TOP)/eco_ss.stamp
 	@echo "flow: top timing ECO at SS"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ECO_SETUP=1 ECO_INPUT=5_route.odb ECO_SPEF=5_route.spef ECO_OUTPUT=5_4_eco.odb \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ECO_SETUP=1 ECO_INPUT=5_route.odb ECO_SPEF=5_route.spef ECO_OUTPUT=5_4_eco.odb THREADS=$(TOP_ROUTE_THREADS) \
 	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/top_eco.tcl > $(TOP)/5_4_eco.log 2>&1
 	@grep -E "^eco" $(TOP)/5_4_eco.log
 
@@ -308,7 +312,7 @@ $(TOP)/eco_ff.stamp: $(TOP)/5_4_eco.odb FORCE
 
 $(TOP)/5_eco.odb: $(TOP)/eco_ff.stamp
 	@echo "flow: top timing ECO at FF"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 ECO_INPUT=5_4_eco.odb ECO_SPEF=5_4_eco.spef ECO_OUTPUT=5_eco.odb \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 ECO_INPUT=5_4_eco.odb ECO_SPEF=5_4_eco.spef ECO_OUTPUT=5_eco.odb THREADS=$(TOP_ROUTE_THREADS) \
 	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/top_eco.tcl > $(TOP)/5_eco.log 2>&1
 	@grep -E "^eco" $(TOP)/5_eco.log
 

@@ -254,11 +254,22 @@ something is in this folder.
    * - cts-9
      - c1803ea, flow of 57bac6f
      - ``xts_top``
-     - clock tree within every insertion limit (585, 671, 672 ps at SS), setup repair done, hold repair at SS running at the time of the record
-     - -67.6 (clk_core), -148.3 (clk_pkt, a lane's scan input with scan_en free), after setup repair
-     - -6.45e3
-     - -140.7 (SS, before hold repair)
+     - clock tree within every insertion limit (585, 711.5, 712.6 ps at SS with SS alone loaded; 671 and 672 ps read with both corners), setup repair, hold repair at SS and then at FF, each corner alone
+     - -76.5 (clk_core), -59.2 (clk_pkt), SS alone, after hold repair
+     - -5.98e3
+     - +12.6 (SS), +13.4 (FF), each corner alone
      - not run
      - not run
-     - 25,993 (37.8% of the rows)
+     - 27,182 (39.5% of the rows, 186,334 cells)
+     - top-clock-tree.rst
+   * - route-5
+     - c1803ea, flow of ea6e0f2, on cts-9
+     - ``xts_top``
+     - skew trim and global route with repair; detailed route running at the time of the record
+     - -23.1 (clk_core), -42.4 (clk_pkt), SS alone, global-route parasitics
+     - -4.46e2
+     - -12.9 (SS, clk_pkt)
+     - 0 (after 2 extra iterations)
+     - not run
+     - 27,350 (39.7% of the rows, 187,442 cells)
      - top-clock-tree.rst

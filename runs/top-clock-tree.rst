@@ -672,6 +672,29 @@ clk_pkt's skew falls from 165.2 to 87.1 ps and clk_core's from 99.3 to
 registers now stand 545 to 585 ps and the divided clocks' 624 to 713 ps,
 so a pair can still differ by up to 168 ps.
 
+route-5: global route on the trimmed tree
+-----------------------------------------
+
+The global-route stage (``flow/grt.tcl``, SS alone, 14 threads) ran the
+trim, pin access, and global routing with 50 congestion iterations allowed.
+The 156 um spine routed without overflow after two extra iterations, at
+30.4% of the resources (M4 41.5%, M2 39.8%, M7 5.6%) and 2,369,044 um of
+wire. Timed on the global routes before repair, setup stood at clk_core
+-104.6 ps (TNS -48.3 ns) and clk_pkt -89.2 ps: worse than at the tree's
+estimate (-76.5 ps), since the routes are longer than the estimate and the
+trim moved 1,267 clk_core registers later. Repair of slew and load (426
+buffers), then of setup, over about 40 minutes
+(``build/flow/top/5_1_grt.log``)::
+
+   grt: SS clk_core setup WNS -23.1 ps TNS -402.7 ps
+   grt: SS clk_pkt setup WNS -42.4 ps TNS -43.5 ps
+   grt: SS clk_dma setup WNS 382.0 ps TNS 0.0 ps
+   grt: cells 187442 area 27349.5 um2 utilization 39.7%
+
+The worst endpoint is again a lane's scan input, which the flow times at
+the functional period. At -42.4 ps the stage is inside the -47 ps floor
+that detailed routing asks for.
+
 What is open
 ------------
 

@@ -4,7 +4,7 @@ Raynel-XTS is the receive-side XTS-AES-128 decrypt and verify engine of one 100 
 
 ![Placed top level: eight lanes in two rows, the spine with the key and slot tables (west) and the four staging banks (east)](runs/xts_top_placed.png)
 
-The design is not signed off. The lane partition is signed off: in its 5:2 outline it is routed, repaired by a timing ECO on its routed database, streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (26 checks, both modes at SS, TT and FF, at 4aa6e19, route-4). The RTL is frozen at c1803ea (runs/rtl-freeze.rst). The top is placed at full size on the routed lane's abstract, and its clock trees are built by the flow's own trunks and balancing within every insertion limit (cts-9); it is not yet routed.
+The design is not signed off. The lane partition is signed off: in its 5:2 outline it is routed, repaired by a timing ECO on its routed database, streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (26 checks, both modes at SS, TT and FF, at 4aa6e19, route-4; run again at ea6e0f2 with signoff 1.6d, 27 checks passed). The RTL is frozen at c1803ea (runs/rtl-freeze.rst). The top is placed at full size on the routed lane's abstract; its clock trees are built by the flow's own trunks and balancing within every insertion limit (cts-9), hold is repaired one corner a session, a skew trim brings each clock's skew under 100 ps, and it routes globally without overflow (route-5). It is not yet routed in detail.
 
 ## Targets and results
 
@@ -24,15 +24,17 @@ The design is not signed off. The lane partition is signed off: in its 5:2 outli
 | clk_core setup at SS, top | placement target -47 ps | -63.2 ps at placement, ideal clocks | place-10 on c1803ea, route-4 lane views |
 | clk_pkt setup at SS, top | as above | -50.1 ps at placement | place-10 |
 | clk_dma setup at SS, top | as above | +49.8 ps at placement | place-10 |
-| Setup at SS, top, after the tree | WNS 0 after routing | clk_core -67.6 ps, clk_pkt -148.3 ps (a lane's scan input, timed at the functional period in the flow), clk_dma +333.9 ps, before hold repair | cts-9 |
-| Top insertion delay | clk_core 595 ps, divided 714 ps | clk_core 585.2 ps, clk_pkt 671.4 ps, clk_dma 672.2 ps at SS (placement parasitics) | cts-9 (runs/top-clock-tree.rst) |
-| Top skew | at most 100 ps | clk_core 99.3 ps, clk_pkt 165.2 ps, clk_dma 50.3 ps at SS (placement parasitics) | cts-9 |
+| Setup at SS, top, after the tree | WNS 0 after routing | clk_core -76.5 ps, clk_pkt -59.2 ps, clk_dma +423.1 ps after hold repair, SS alone | cts-9 |
+| Setup at SS, top, global route | as above | clk_core -23.1 ps, clk_pkt -42.4 ps (a lane's scan input, timed at the functional period in the flow), clk_dma +382.0 ps, SS alone | route-5 |
+| Top insertion delay | clk_core 595 ps, divided 714 ps | clk_core 585.2 ps, clk_pkt 711.5 ps, clk_dma 712.6 ps at SS alone (placement parasitics) | cts-9, route-5 (runs/top-clock-tree.rst) |
+| Top skew | at most 100 ps | clk_core 40.0 ps, clk_pkt 87.1 ps, clk_dma 50.3 ps at SS (placement parasitics, after the skew trim); up to 168 ps between a clk_core and a divided-clock register at a crossing | route-5 |
+| Top global routing | no overflow | 0 edges after 2 extra iterations, 30.4% of the resources on M2 to M7 | route-5 |
 | Lane utilization | 58% final | 55.7% of the core after the timing ECO | route-4 |
 | Top outline | 2:1 | 526.7 x 263.4 um, 2.000:1 | place-10 |
 | Channels between lanes | at most 12 um | 11.5 um | place-10 (`floorplan:` line of the stage) |
 | SLVT share | at most 25% | 0% at both levels | route-4, place-10 |
 | Cells | about 227,000 placed | about 365,000 (8 x 25,245 + 162,969), estimate | route-4 lane, place-10 top (runs/first-synthesis.rst) |
-| Top routing, hold, IR drop, DRC | see doc/specification.rst | not run | |
+| Top detailed routing, hold after routing, IR drop, DRC | see doc/specification.rst | not run to the end | |
 
 Figures that include the SRAMs rest on their typical-only views and are estimates.
 
@@ -40,7 +42,8 @@ Figures that include the SRAMs rest on their typical-only views and are estimate
 
 Every item that a whole sign-off run would fail is listed in `signoff/pending` with its reason. The main ones:
 
-- The top's routing, GDS and whole sign-off run. Its 102 um spine between 7:4 lanes overflowed 36,000 global-routing edges after placement, nearly all horizontal, so the lane now has a 5:2 outline and the spine is 156 um high; a placement trial there overflowed 4,107 edges before any extra iteration (runs/top-congestion.rst). On that outline the clock stage (`flow/top_clock.tcl`) meets every insertion limit (cts-9), but clk_pkt's skew is 165 ps at SS against 100 ps, from a few registers on the upper levels of the tree builder's trees (runs/top-clock-tree.rst). With both corners loaded, a divided clock gets the slow corner's latency up to its divider at the fast corner too, which showed hold misses that do not exist; hold is therefore repaired one corner a session (`flow/top_hold.tcl`), as sign-off times it.
+- The top's detailed routing, timing ECO, GDS and whole sign-off run. Its 102 um spine between 7:4 lanes overflowed 36,000 global-routing edges after placement, nearly all horizontal, so the lane now has a 5:2 outline and the spine is 156 um high (runs/top-congestion.rst); there route-5 routes globally without overflow. With both corners loaded, a divided clock gets the other corner's latency up to its divider, which showed hold misses that do not exist and read the divided clocks 40 ps early at SS; hold is therefore repaired one corner a session (`flow/top_hold.tcl`), and the routing stages and the ECO (`flow/top_eco.tcl`) time one corner a session too. The clock stage itself still balances with both corners loaded, so clk_pkt and clk_dma reach 711.5 and 712.6 ps at SS, inside 714 ps by less than 3 ps; the next tree should be built at SS alone (runs/top-clock-tree.rst).
+- Crossing skew at the top: after the skew trim a clk_core register and a divided-clock register that exchange data can differ by up to 168 ps at SS, against 100 ps, since the divided clocks' registers arrive at 624 to 713 ps and clk_core's at 545 to 585 ps. The divided trees need to be shallower, as the specification's clock section foresees.
 - The top is about four times its planned size (144,447 synthesized cells against a planned 38,000). The count by unit is in runs/first-synthesis.rst.
 - The top-level bench alone catches 24 of 30 lane mutants, below the release bar of 26 (runs/mutants.rst).
 
@@ -73,7 +76,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make lane-abstract` | writes the routed lane's LEF and one Liberty view per corner, each in a session of its own |
 | `make top-place` | synthesizes and places the top on the routed lane's abstract (`build/flow/top`) |
 | `make top-clock top-cts` | the top's clock trees (`5_1_cts.odb`), then slew, load and setup repair (`5_2_cts.odb`) and hold repair at SS and at FF, each corner alone (`5_cts.odb`) |
-| `make top-grt top-route top-eco top-final` | the top's routing in a global and a detailed stage, its timing ECO and final views |
+| `make top-grt top-route top-eco top-final` | the top's skew trim and global routing with repair, its detailed routing, its timing ECO (setup and hold at SS, then hold at FF, a session each) and final views |
 | `make signoff` | `signoff run` on each level's final views, then the scan shift and reset simulations and the reports |
 | `make reports` | flat clock-pair timing, insertion and skew, and layout figures of both routed levels |
 | `make scan-lane scan-top reset-x` | scan shift simulation through every chain of a final netlist, and the four-state reset simulation |
