@@ -264,12 +264,12 @@ $(TOP)/5_cts.odb: $(TOP)/hold_ff.stamp
 
 # The top routes in two stages, global (flow/grt.tcl, with repair) and detailed (flow/drt.tcl), each with its
 # checkpoint; the lane's flow/route.tcl holds both. The global-route stage runs on TOP_THREADS, since its repair
-# is mostly one thread; detailed routing and the ECO run on 12 threads, which leaves memory in hand (the top's
-# detailed routing held 31 GB at 4 threads).
+# is mostly one thread. Detailed routing and the ECO run on 8 threads: at 12 the top's detailed routing held
+# 45.6 of the machine's 47 GB at 90% of its first iteration (route-5), and at 4 it held 31 GB.
 # It goes on to detailed routing with setup missed by no more than the placement target of -47 ps at global
 # route, and the timing ECO on the routed database takes the rest. Both stages time SS alone, as sign-off
 # times one corner at a time: with both loaded, a divided clock's latency up to its divider mixes the corners.
-TOP_ROUTE_THREADS := 12
+TOP_ROUTE_THREADS := 8
 TOP_ROUTE_SLACK_FLOOR_PS ?= 47
 
 # Before routing, registers ahead of their clock's latest register at SS by more than a window get delay

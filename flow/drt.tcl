@@ -36,8 +36,9 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# detailed route
-detailed_route -output_drc $dir/5_2_route_drc.rpt -drc_report_iter_step 0 \
+# detailed route, with a violation report after every iteration, since a top's routing runs for hours and a
+# stopped run should still show where its violations lie
+detailed_route -output_drc $dir/5_2_route_drc.rpt -drc_report_iter_step 1 \
     -save_guide_updates -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "drt: violations $violations"

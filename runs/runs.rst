@@ -265,7 +265,7 @@ something is in this folder.
    * - route-5
      - c1803ea, flow of ea6e0f2, on cts-9
      - ``xts_top``
-     - skew trim and global route with repair; detailed route running at the time of the record
+     - skew trim and global route with repair; detailed route stopped at 90% of its first iteration (46,669 violations, 45.6 GB at 12 threads)
      - -23.1 (clk_core), -42.4 (clk_pkt), SS alone, global-route parasitics
      - -4.46e2
      - -12.9 (SS, clk_pkt)

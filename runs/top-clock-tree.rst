@@ -695,6 +695,33 @@ The worst endpoint is again a lane's scan input, which the flow times at
 the functional period. At -42.4 ps the stage is inside the -47 ps floor
 that detailed routing asks for.
 
+route-5: detailed route, stopped
+--------------------------------
+
+The detailed-routing stage (``flow/drt.tcl``) first ran on 4 threads,
+since ``flow/platform.tcl`` sets the thread count from THREADS, which make
+exports as 4, and not from the command line's 12 or 14. Its first
+iteration reached 10% in 23 minutes, and it was stopped. Run again with
+THREADS=12, pin access and track assignment took about 17 minutes, and the
+first iteration (``build/flow/top/5_route.log``)::
+
+    Completing 50% with 30750 violations.
+    elapsed time = 00:32:03, memory = 34179.06 (MB).
+    Completing 80% with 40560 violations.
+    elapsed time = 01:05:10, memory = 41453.32 (MB).
+    Completing 90% with 46669 violations.
+    elapsed time = 01:31:34, memory = 45618.78 (MB).
+
+With 45.6 of the machine's 47 GB in use, and the iteration's last tenth
+about 25 minutes away, the run was stopped before a database or a
+violation report was written. The routed 7:4 lane's first iteration ended
+at 8,381 violations after 11 minutes and its second took them to 4,509 at
+60%, so the top's count is not yet a verdict on its routability; where its
+violations lie is not known. The stage now writes a violation report after
+every iteration (``-drc_report_iter_step 1``). A whole detailed route of
+the top at this rate takes several hours, and its memory bounds the thread
+count: 8 threads is the next setting to try.
+
 What is open
 ------------
 

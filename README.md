@@ -4,7 +4,7 @@ Raynel-XTS is the receive-side XTS-AES-128 decrypt and verify engine of one 100 
 
 ![Placed top level: eight lanes in two rows, the spine with the key and slot tables (west) and the four staging banks (east)](runs/xts_top_placed.png)
 
-The design is not signed off. The lane partition is signed off: in its 5:2 outline it is routed, repaired by a timing ECO on its routed database, streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (26 checks, both modes at SS, TT and FF, at 4aa6e19, route-4; run again at ea6e0f2 with signoff 1.6d, 27 checks passed). The RTL is frozen at c1803ea (runs/rtl-freeze.rst). The top is placed at full size on the routed lane's abstract; its clock trees are built by the flow's own trunks and balancing within every insertion limit (cts-9), hold is repaired one corner a session, a skew trim brings each clock's skew under 100 ps, and it routes globally without overflow (route-5). It is not yet routed in detail.
+The design is not signed off. The lane partition is signed off: in its 5:2 outline it is routed, repaired by a timing ECO on its routed database, streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (26 checks, both modes at SS, TT and FF, at 4aa6e19, route-4; run again at ea6e0f2 with signoff 1.6d, 27 checks passed). The RTL is frozen at c1803ea (runs/rtl-freeze.rst). The top is placed at full size on the routed lane's abstract; its clock trees are built by the flow's own trunks and balancing within every insertion limit (cts-9), hold is repaired one corner a session, a skew trim brings each clock's skew under 100 ps, and it routes globally without overflow (route-5). Its detailed routing was stopped at 90% of the first iteration (46,669 violations after 91 minutes, with the machine's memory nearly spent at 12 threads), so it has no routed database yet.
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ The design is not signed off. The lane partition is signed off: in its 5:2 outli
 | Channels between lanes | at most 12 um | 11.5 um | place-10 (`floorplan:` line of the stage) |
 | SLVT share | at most 25% | 0% at both levels | route-4, place-10 |
 | Cells | about 227,000 placed | about 365,000 (8 x 25,245 + 162,969), estimate | route-4 lane, place-10 top (runs/first-synthesis.rst) |
-| Top detailed routing, hold after routing, IR drop, DRC | see doc/specification.rst | not run to the end | |
+| Top detailed routing, hold after routing, IR drop, DRC | see doc/specification.rst | detailed routing stopped at 90% of its first iteration, 46,669 violations; the rest not run | route-5 |
 
 Figures that include the SRAMs rest on their typical-only views and are estimates.
 
