@@ -637,9 +637,22 @@ estimate)::
 clk_core is unchanged; with both corners loaded, a divided clock's latency
 up to its divider takes the other corner's, as the hold repair found.
 clk_pkt and clk_dma still lie inside 714 ps, by 2.5 and 1.4 ps. The clock
-stage balanced its trunks in a session with both corners; it should run at
-SS alone, which takes a new tree and its repairs (about two and a half
-hours), and is left for the next tree.
+stage balanced its trunks in a session with both corners. Trial j ran the
+same stage on place-10 with SS alone loaded (``build/flow-dev/top-ss``,
+scratch, not kept)::
+
+   clock: after balance, clk_core branches 549 to 585 ps, lanes' registers up to 543 ps
+   clock: after balance, clk_pkt branches 664 to 712 ps, lanes' registers up to 658 ps
+   clock: after balance, clk_dma branches 666 to 713 ps
+   cts: SS clk_pkt insertion 711.6 ps skew 165.3 ps over 27328 registers
+   cts: SS clk_core insertion 585.2 ps skew 99.3 ps over 5215 registers
+
+It built the same tree to within 0.1 ps: each divided clock's latest
+arrival is set by its slowest branch below the divider and the mux (230 ps
+from the pin at SS), and the balancing only adds delay to the earlier
+branches. The stage's own lines had read that branch 40 ps early. Bringing
+the divided clocks down towards clk_core, as the crossings ask, takes a
+faster slowest branch, not another balance target.
 
 The hold repair then ran one corner a session (``flow/top_hold.tcl``):
 at SS it took every clock to at least +12.6 ps and the rows to 175,613
