@@ -42,8 +42,8 @@ Figures that include the SRAMs rest on their typical-only views and are estimate
 
 Every item that a whole sign-off run would fail is listed in `signoff/pending` with its reason. The main ones:
 
-- The top's detailed routing, timing ECO, GDS and whole sign-off run. Its 102 um spine between 7:4 lanes overflowed 36,000 global-routing edges after placement, nearly all horizontal, so the lane now has a 5:2 outline and the spine is 156 um high (runs/top-congestion.rst); there route-5 routes globally without overflow. With both corners loaded, a divided clock gets the other corner's latency up to its divider, which showed hold misses that do not exist and read the divided clocks 40 ps early at SS; hold is therefore repaired one corner a session (`flow/top_hold.tcl`), and the routing stages and the ECO (`flow/top_eco.tcl`) time one corner a session too. The clock stage itself still balances with both corners loaded, so clk_pkt and clk_dma reach 711.5 and 712.6 ps at SS, inside 714 ps by less than 3 ps; the next tree should be built at SS alone (runs/top-clock-tree.rst).
-- Crossing skew at the top: after the skew trim a clk_core register and a divided-clock register that exchange data can differ by up to 168 ps at SS, against 100 ps, since the divided clocks' registers arrive at 624 to 713 ps and clk_core's at 545 to 585 ps. The divided trees need to be shallower, as the specification's clock section foresees.
+- The top's detailed routing, timing ECO, GDS and whole sign-off run. Its 102 um spine between 7:4 lanes overflowed 36,000 global-routing edges after placement, nearly all horizontal, so the lane now has a 5:2 outline and the spine is 156 um high (runs/top-congestion.rst); there route-5 routes globally without overflow. With both corners loaded, a divided clock gets the other corner's latency up to its divider, which showed hold misses that do not exist and read the divided clocks 40 ps early at SS; hold is therefore repaired one corner a session (`flow/top_hold.tcl`), and the routing stages and the ECO (`flow/top_eco.tcl`) time one corner a session too. At SS alone clk_pkt and clk_dma reach 711.5 and 712.6 ps, inside 714 ps by less than 3 ps; the clock stage run with SS alone builds the same tree (trial j), since each divided clock's latest arrival is its slowest branch (runs/top-clock-tree.rst).
+- Crossing skew at the top: after the skew trim a clk_core register and a divided-clock register that exchange data can differ by up to 168 ps at SS, against 100 ps, since the divided clocks' registers arrive at 624 to 713 ps and clk_core's at 545 to 585 ps. The divided trees need a faster slowest branch, as the specification's clock section foresees in asking for shallower divided trees.
 - The top is about four times its planned size (144,447 synthesized cells against a planned 38,000). The count by unit is in runs/first-synthesis.rst.
 - The top-level bench alone catches 24 of 30 lane mutants, below the release bar of 26 (runs/mutants.rst).
 
