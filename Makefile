@@ -269,8 +269,15 @@ $(TOP)/5_cts.odb: $(TOP)/hold_ff.stamp
 # It goes on to detailed routing with setup missed by no more than the placement target of -47 ps at global
 # route, and the timing ECO on the routed database takes the rest. Both stages time SS alone, as sign-off
 # times one corner at a time: with both loaded, a divided clock's latency up to its divider mixes the corners.
-TOP_ROUTE_THREADS := 8
+TOP_ROUTE_THREADS ?= 8
 TOP_ROUTE_SLACK_FLOOR_PS ?= 47
+# Detailed routing stops after TOP_ROUTE_END_ITER iterations and the ECO's routing after TOP_ECO_END_ITER (the
+# router's own default is 64). Both run with jemalloc where it is installed (Debian's libjemalloc2): with glibc's
+# allocator the router's memory grew by about 1.8 GB a thread (31 GB at 4 threads, 45.6 GB at 12).
+TOP_ROUTE_END_ITER ?= 64
+TOP_ECO_END_ITER ?= 64
+JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
+TOP_ROUTE_ENV := THREADS=$(TOP_ROUTE_THREADS) $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC))
 
 # Before routing, registers ahead of their clock's latest register at SS by more than a window get delay
 # buffers of their own (flow/skew_trim.tcl): 40 ps for clk_core, which takes its registers towards the divided
@@ -287,32 +294,32 @@ $(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
 	@grep -E "^(grt|skew_trim)" $(TOP)/5_1_grt.log
 
 $(TOP)/route.stamp: $(TOP)/5_1_grt.odb FORCE
-	@$(STAMP) $@ ROUTE_SLACK_FLOOR_PS=$(TOP_ROUTE_SLACK_FLOOR_PS) -- $< flow/platform.tcl flow/report.tcl flow/drt.tcl \
+	@$(STAMP) $@ ROUTE_SLACK_FLOOR_PS=$(TOP_ROUTE_SLACK_FLOOR_PS) ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) -- $< flow/platform.tcl flow/report.tcl flow/drt.tcl \
 	    constraints/xts_top.func.sdc
 
 $(TOP)/5_route.odb: $(TOP)/route.stamp
 	@echo "flow: top detailed routing"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ROUTE_SLACK_FLOOR_PS=$(TOP_ROUTE_SLACK_FLOOR_PS) THREADS=$(TOP_ROUTE_THREADS) \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ROUTE_SLACK_FLOOR_PS=$(TOP_ROUTE_SLACK_FLOOR_PS) ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) $(TOP_ROUTE_ENV) \
 	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/drt.tcl > $(TOP)/5_route.log 2>&1
 	@grep -E "^(drt):" $(TOP)/5_route.log
 
 # Repair the last misses on the routed top, on its extracted parasitics, and route the touched nets again:
 # setup, load, slew and hold at SS, then hold at FF, each corner in a session of its own (flow/top_eco.tcl).
 $(TOP)/eco_ss.stamp: $(TOP)/5_route.odb FORCE
-	@$(STAMP) $@ -- $< $(TOP)/5_route.spef flow/platform.tcl flow/report.tcl flow/top_eco.tcl constraints/xts_top.func.sdc
+	@$(STAMP) $@ ROUTE_END_ITER=$(TOP_ECO_END_ITER) -- $< $(TOP)/5_route.spef flow/platform.tcl flow/report.tcl flow/top_eco.tcl constraints/xts_top.func.sdc
 
 $(TOP)/5_4_eco.odb: $(TOP)/eco_ss.stamp
 	@echo "flow: top timing ECO at SS"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ECO_SETUP=1 ECO_INPUT=5_route.odb ECO_SPEF=5_route.spef ECO_OUTPUT=5_4_eco.odb THREADS=$(TOP_ROUTE_THREADS) \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ECO_SETUP=1 ECO_INPUT=5_route.odb ECO_SPEF=5_route.spef ECO_OUTPUT=5_4_eco.odb ROUTE_END_ITER=$(TOP_ECO_END_ITER) $(TOP_ROUTE_ENV) \
 	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/top_eco.tcl > $(TOP)/5_4_eco.log 2>&1
 	@grep -E "^eco" $(TOP)/5_4_eco.log
 
 $(TOP)/eco_ff.stamp: $(TOP)/5_4_eco.odb FORCE
-	@$(STAMP) $@ -- $< $(TOP)/5_4_eco.spef flow/platform.tcl flow/report.tcl flow/top_eco.tcl constraints/xts_top.func.sdc
+	@$(STAMP) $@ ROUTE_END_ITER=$(TOP_ECO_END_ITER) -- $< $(TOP)/5_4_eco.spef flow/platform.tcl flow/report.tcl flow/top_eco.tcl constraints/xts_top.func.sdc
 
 $(TOP)/5_eco.odb: $(TOP)/eco_ff.stamp
 	@echo "flow: top timing ECO at FF"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 ECO_INPUT=5_4_eco.odb ECO_SPEF=5_4_eco.spef ECO_OUTPUT=5_eco.odb THREADS=$(TOP_ROUTE_THREADS) \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 ECO_INPUT=5_4_eco.odb ECO_SPEF=5_4_eco.spef ECO_OUTPUT=5_eco.odb ROUTE_END_ITER=$(TOP_ECO_END_ITER) $(TOP_ROUTE_ENV) \
 	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/top_eco.tcl > $(TOP)/5_eco.log 2>&1
 	@grep -E "^eco" $(TOP)/5_eco.log
 
