@@ -63,14 +63,81 @@ which is below the bar that binds at a release.
 
 At cea8e2f both levels pass the mutation check again: the top catches 28
 of 30 and 18 of 20, the lane with its unit bench 28 of 30 and 18 of 20.
-The top-level bench alone still catches 24 of 30 lane mutants, below the
-release bar of 26. The six it misses are invisible at the top's ports: a
-constant flipped in ``partial_products`` (``xts_lane_output.sv:139``)
-changes every lane's CRC term alike, so the 32 terms of a sector cancel;
-``xts_lane_input.sv:45`` and ``:114`` are equivalent under the dispatcher,
-which always sends three beats and holds the tag fields; ``xts_lane_prep.sv:57``
-is a phase fault invisible in zero-delay simulation; and
-``xts_lane_rounds.sv:50`` and ``xts_lane_output.sv:104`` act only when the
-round loop stalls for 18 cycles or more behind back-to-back retirements,
-longer than any hold the bench produced (19 cycles at most, without
-catching them). This miss stays open for the release.
+
+The top-level bench alone is below the release bar. Read from the lane's
+mutant table of the whole lane run at ea6e0f2
+(``build/signoff/xts_lane/mutants/mutants.csv``), where the lane unit bench
+caught every mutant that the top bench missed, the top bench alone catches
+24 of the 30 drawn over all modules and 14 of the 20 drawn in control
+logic. An earlier version of this record mixed the two draws.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Missed by the top bench alone
+     - Status
+   * - all, #4
+     - ``xts_lane_rounds.sv:50``, ``retire_valid`` stuck at 1 in the stall
+     - Invisible at the ports. The mutated loop also stalls with both
+       output registers full and no granule finishing, which the top's
+       tests reach often (workload 235 lane cycles, overlap 2,302). It only
+       delays the loop: no granule is lost or altered, and the sector rate
+       of ``test=workload`` over seeds 1 to 40 moves by -3.0 to +2.5
+       cycles with no trend. The lane unit bench catches it by its
+       throughput check.
+   * - all, #8
+     - ``xts_phase.sv:19``, phase tracker
+     - As at the top (simulation assertion only).
+   * - all, #14
+     - ``xts_lane_output.sv:130``, reset of ``hold_valid`` lost
+     - Equivalent under the reset length of the interface (above).
+   * - all, #17
+     - ``xts_lane_rounds.sv:49``
+     - Unreachable (above).
+   * - all, #19 and #20
+     - ``xts_lane_output.sv:139``, a bit of ``partial_products`` inverted
+     - Equivalent at the top. Bit 16i+k adds the same constant, x^(i+k)
+       mod the CRC polynomial, to every granule's term, and the coverage
+       unit sums exactly 32 terms a sector, so they cancel. The lane unit
+       bench sees the wrong term of each granule.
+   * - control, #92 and #106
+     - ``xts_phase.sv``
+     - As at the top.
+   * - control, #93
+     - ``xts_lane_output.sv:104``, ``!hold_valid`` inverted in
+       ``retire_ready``
+     - Caught by ``test=lane_hold`` (below).
+   * - control, #95 and #101
+     - ``xts_lane_input.sv:45`` and ``:114``
+     - Equivalent under the dispatcher, which always sends three beats and
+       holds the tag fields.
+   * - control, #96
+     - ``xts_lane_prep.sv:57``
+     - A phase fault, invisible in zero-delay simulation.
+
+``test=lane_hold`` queues 16 ready sectors behind a stalled DMA link, opens
+16 more by their PI, releases the link, and then loads the open sectors in
+rounds of 40 single granules that all fall in staging bank 0 (granule 4k of
+every slot), a pause of 9 to 11 ``clk_pkt`` cycles and 8 three-granule
+packets. The bank-0 writes queue behind the release reads, so the coverage
+unit holds each lane's retirement, and a lane's output register is held for
+up to 37 cycles (19 at most in the other tests). Every sector must be
+released once with status 0. On hand-made copies of the RTL outside the
+repository, built as the sign-off bench builds it with Verilator, it fails
+on #93 for seeds 1 to 8 (a ready record overtaken by one decided 256 or more
+``clk_pkt`` cycles later, then six decided sectors never released) and
+passes on the clean RTL and on #4, #19 and #20. It runs in 0.2 s.
+``signoff run signoff/xts_top.toml --only bench`` passed with it (16 of 16
+items). The mutation check itself was not run again, so the counts above
+are read from the table, and with this test the top bench alone should
+catch 15 of 20 in control logic and still 24 of 30 over all modules. None
+of the six misses in the 30 can be reached at the top's ports, so the top
+bench alone cannot meet the release bar of 26 on this draw. The lane's own
+check runs with its unit bench, which catches them.
+
+The test's catch depends on the lane's present timing: on the clean RTL no
+two granules started one cycle apart, and the mutated lane reaches the
+fault through its own extra stalls. Some stimulus settings tried in a
+scratch copy caught nothing, so a timing change in the dispatcher, the
+lane's preparation or the coverage unit can move the window.

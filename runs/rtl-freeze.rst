@@ -44,3 +44,22 @@ Changes after the freeze
    * - none
      -
      -
+
+Open against the frozen RTL
+---------------------------
+
+A scratch test on the top bench, not in the bench list, found a mismatch
+with the interface's timeout rule. The interface says that a complete
+sector never times out, and that only a last piece accepted in the cycle of
+expiry may go either way. In the RTL a slot's timer runs until the staging
+writes report the sector complete, about 20 ``clk_pkt`` cycles after
+ingress accepts the last granule. A sector opened just before the first
+prescaler tick after reset, with its last granule accepted at counted cycle
+7,918, was verified; with it accepted at 7,920, still before the earliest
+expiry of 7,937, it was released with status 4. Under lane contention the
+gap can be longer, since a granule may wait in the queues before its lane
+takes it. Either the interface must state the rule at the point where the
+design decides completeness, or the RTL must stop the timer at ingress;
+the second is an RTL change under the rule above and restarts the top's
+flow. Until that is decided the case is not in the bench, and it is listed
+here and in the README.

@@ -36,6 +36,13 @@ module xts_tb;
     // A dropped copy must be taken within this many cycles, with no slot to wait for
     localparam int PROMPT_ACCEPT = 64;
 
+    // Lane hold run: ready sectors queued before the load, bank 0 granules and three-granule packets per round,
+    // and the shortest pause before each burst, in clk_pkt cycles
+    localparam int HOLD_BACKLOG = 16;
+    localparam int HOLD_SINGLES = 40;
+    localparam int HOLD_BURST = 8;
+    localparam int HOLD_PAUSE = 9;
+
     // Status codes
     localparam int VERIFIED = 0;
     localparam int GUARD_MISMATCH = 1;
@@ -2347,6 +2354,77 @@ module xts_tb;
             fail("errors: the stalled sector not verified after a slot was freed");
     endtask
 
+    // Lane retirements held behind one congested staging bank
+    task automatic run_lane_hold();
+        SectorData queued [$];
+        SectorData loaded [$];
+        int single = 0;
+        int triple = 0;
+        int round = 0;
+        longint held_before;
+
+        load_key(0);
+        wait_ingress();
+
+        // Queue ready sectors behind a stalled link, then open the loaded sectors by their PI
+        $display("lane_hold: %0d ready sectors behind a stalled link", HOLD_BACKLOG);
+        dma_hold_low = 1'b1;
+        for (int i = 0; i < HOLD_BACKLOG; i++)
+            queued.push_back(send_sector(0));
+        for (int i = 0; i < NUM_SLOTS - HOLD_BACKLOG; i++) begin
+            loaded.push_back(make_sector(new_tag(), 8'(random32()), new_lba(), 0));
+            send(pi_packet(loaded[i].tag, loaded[i].cmd, 0, loaded[i].lba, 1));
+        end
+        wait_ingress();
+        while (!sample_valid)
+            wait_pkt(1);
+
+        // Let the T0 jobs of the loaded sectors finish
+        wait_pkt(100);
+
+        // Release the link, so that release reads take every other clk_pkt cycle of each bank
+        dma_hold_low = 1'b0;
+        dma_ready_percent = 100;
+        held_before = beats_held;
+
+        // Alternate bank 0 granules with pauses and bursts
+        // Granule 4k of every slot lies in bank 0, so these writes queue on one bank behind the release reads, and
+        // the coverage unit holds each lane's retirement for 20 to 40 cycles. Lanes then stall with both output
+        // registers full. A pause lets a lane run down to one thread before such a stall, and the burst refills it
+        // during the stall, so that two granules can start one cycle apart and retire back to back. The pause steps
+        // over three lengths, since the window depends on each lane's phase.
+        $display("lane_hold: %0d sectors loaded in rounds of %0d bank 0 granules, a pause and %0d packets",
+                 loaded.size(), HOLD_SINGLES, HOLD_BURST);
+        while (single < 8 * loaded.size()) begin
+            for (int k = 0; k < HOLD_SINGLES && single < 8 * loaded.size(); k++) begin
+                send_granules(loaded[single / 8], 4 * (single % 8), 1);
+                single++;
+            end
+            for (int k = 0; k < HOLD_BURST && triple < single; k++) begin
+                send_granules(loaded[triple / 8], 4 * (triple % 8) + 1, 3, (k == 0) ? HOLD_PAUSE + round % 3 : 0);
+                triple++;
+            end
+            round++;
+        end
+
+        // Complete every loaded sector
+        for (; triple < 8 * loaded.size(); triple++)
+            send_granules(loaded[triple / 8], 4 * (triple % 8) + 1, 3);
+        wait_ingress();
+        $display("lane_hold: %0d rounds sent, ingress held for %0d clk_pkt cycles", round, beats_held - held_before);
+        wait_records();
+
+        // Check that every sector was verified once
+        foreach (queued[i])
+            if (status_of(queued[i]) != VERIFIED || releases_of(queued[i]) != 1)
+                fail($sformatf("lane_hold: queued sector %0d released %0d times, last status %0d", i,
+                               releases_of(queued[i]), status_of(queued[i])));
+        foreach (loaded[i])
+            if (status_of(loaded[i]) != VERIFIED || releases_of(loaded[i]) != 1)
+                fail($sformatf("lane_hold: loaded sector %0d released %0d times, last status %0d", i,
+                               releases_of(loaded[i]), status_of(loaded[i])));
+    endtask
+
     // One process for each run keeps each compiled routine small
     bit start_run = 1'b0;
     bit run_done = 1'b0;
@@ -2447,10 +2525,18 @@ module xts_tb;
         end
     end
 
+    initial begin : lane_hold_run
+        wait (start_run);
+        if (test_name == "lane_hold") begin
+            run_lane_hold();
+            run_done = 1'b1;
+        end
+    end
+
     initial begin : unknown_run
         wait (start_run);
         if (!(test_name inside {"workload", "latency", "overlap", "pi_order", "dma_stall", "div_phase", "fragments",
-                                "keys", "reuse", "resets", "timeout", "errors"})) begin
+                                "keys", "reuse", "resets", "timeout", "errors", "lane_hold"})) begin
             fail($sformatf("unknown test %s", test_name));
             run_done = 1'b1;
         end
@@ -2482,7 +2568,7 @@ module xts_tb;
 
         // Watchdog
         case (test_name)
-            "workload", "latency", "overlap", "fragments", "keys", "reuse", "errors", "div_phase", "resets":
+            "workload", "latency", "overlap", "fragments", "keys", "reuse", "errors", "div_phase", "resets", "lane_hold":
                 watchdog_ns = 120000.0 * period_ns;
             default:
                 watchdog_ns = 400000.0 * period_ns;
