@@ -264,16 +264,15 @@ $(TOP)/5_cts.odb: $(TOP)/hold_ff.stamp
 
 # The top routes in two stages, global (flow/grt.tcl, with repair) and detailed (flow/drt.tcl), each with its
 # checkpoint; the lane's flow/route.tcl holds both. The global-route stage runs on TOP_THREADS, since its repair
-# is mostly one thread. Detailed routing and the ECO run on 8 threads: at 12 the top's detailed routing held
-# 45.6 of the machine's 47 GB at 90% of its first iteration (route-5), and at 4 it held 31 GB.
+# is mostly one thread. Detailed routing and the ECO run on 12 threads with jemalloc, whose first iteration
+# peaked at 42.7 of the machine's 47 GB (route-6); without jemalloc the router held 45.6 GB at 90% of it.
 # It goes on to detailed routing with setup missed by no more than the placement target of -47 ps at global
 # route, and the timing ECO on the routed database takes the rest. Both stages time SS alone, as sign-off
 # times one corner at a time: with both loaded, a divided clock's latency up to its divider mixes the corners.
-TOP_ROUTE_THREADS ?= 8
+TOP_ROUTE_THREADS ?= 12
 TOP_ROUTE_SLACK_FLOOR_PS ?= 47
 # Detailed routing stops after TOP_ROUTE_END_ITER iterations and the ECO's routing after TOP_ECO_END_ITER (the
-# router's own default is 64). Both run with jemalloc where it is installed (Debian's libjemalloc2): with glibc's
-# allocator the router's memory grew by about 1.8 GB a thread (31 GB at 4 threads, 45.6 GB at 12).
+# router's own default is 64). Both preload jemalloc where it is installed (Debian's libjemalloc2).
 TOP_ROUTE_END_ITER ?= 64
 TOP_ECO_END_ITER ?= 64
 JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
@@ -323,13 +322,17 @@ $(TOP)/5_eco.odb: $(TOP)/eco_ff.stamp
 	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/top_eco.tcl > $(TOP)/5_eco.log 2>&1
 	@grep -E "^eco" $(TOP)/5_eco.log
 
-$(TOP)/final.stamp: $(TOP)/5_eco.odb $(LANE)/6_final.gds FORCE
+# The final views come from the ECO's database; TOP_FINAL_INPUT=5_route.odb takes them straight from detailed
+# routing, for a pass whose ECO has not run.
+TOP_FINAL_INPUT ?= 5_eco.odb
+
+$(TOP)/final.stamp: $(TOP)/$(TOP_FINAL_INPUT) $(LANE)/6_final.gds FORCE
 	@$(STAMP) $@ -- $< $(LANE)/6_final.gds flow/platform.tcl flow/final.tcl flow/stream.py
 
 $(TOP)/6_final.odb: $(TOP)/final.stamp
 	@echo "flow: top final views"
 	STAGE_DIR=$(TOP) DESIGN=xts_top CORNER=SS MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SS="$(SRAM_LIBS) $(LANE)/xts_lane_SS.lib" \
-	    BLOCK_GDS="$(LANE)/6_final.gds" ABSTRACT_CELLS="$(SRAMS)" FINAL_INPUT=5_eco.odb $(OPENROAD) flow/final.tcl > $(TOP)/6_final.log 2>&1
+	    BLOCK_GDS="$(LANE)/6_final.gds" ABSTRACT_CELLS="$(SRAMS)" FINAL_INPUT=$(TOP_FINAL_INPUT) $(OPENROAD) flow/final.tcl > $(TOP)/6_final.log 2>&1
 	@grep -E "^(final|stream):" $(TOP)/6_final.log
 
 top-clock: $(TOP)/5_1_cts.odb

@@ -63,7 +63,7 @@ Every item that a whole sign-off run would fail is listed in `signoff/pending` w
 
 ## Tools
 
-The project needs these installed tools: `signoff` (the sign-off command, which is the only sign-off), Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD and OpenSTA, KLayout's Python module (`$PYTHON_EXE`), Python 3, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, which is read where it lies. `make model` also needs Rumur (Debian package `rumur`).
+The project needs these installed tools: `signoff` (the sign-off command, which is the only sign-off), Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD and OpenSTA, KLayout's Python module (`$PYTHON_EXE`), Python 3, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, which is read where it lies. `make model` also needs Rumur (Debian package `rumur`). The top's detailed routing and timing ECO preload jemalloc (Debian package `libjemalloc2`) where it is installed, which keeps the router's memory within the machine's at 12 threads; without it they run on the C library's allocator.
 
 ## Building and testing
 
