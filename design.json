@@ -85,8 +85,7 @@
       "+test=reuse +seed=1",
       "+test=resets +seed=1",
       "+test=timeout +seed=1",
-      "+test=errors +seed=1",
-      "+test=lane_hold +seed=1"
+      "+test=errors +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

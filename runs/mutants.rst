@@ -107,7 +107,7 @@ logic. An earlier version of this record mixed the two draws.
    * - control, #93
      - ``xts_lane_output.sv:104``, ``!hold_valid`` inverted in
        ``retire_ready``
-     - Caught by ``test=lane_hold`` (below).
+     - Caught by the lane-hold part of ``test=dma_stall`` (below).
    * - control, #95 and #101
      - ``xts_lane_input.sv:45`` and ``:114``
      - Equivalent under the dispatcher, which always sends three beats and
@@ -116,27 +116,34 @@ logic. An earlier version of this record mixed the two draws.
      - ``xts_lane_prep.sv:57``
      - A phase fault, invisible in zero-delay simulation.
 
-``test=lane_hold`` queues 16 ready sectors behind a stalled DMA link, opens
-16 more by their PI, releases the link, and then loads the open sectors in
-rounds of 40 single granules that all fall in staging bank 0 (granule 4k of
-every slot), a pause of 9 to 11 ``clk_pkt`` cycles and 8 three-granule
-packets. The bank-0 writes queue behind the release reads, so the coverage
-unit holds each lane's retirement, and a lane's output register is held for
-up to 37 cycles (19 at most in the other tests). Every sector must be
-released once with status 0. On hand-made copies of the RTL outside the
-repository, built as the sign-off bench builds it with Verilator, it fails
-on #93 for seeds 1 to 8 (a ready record overtaken by one decided 256 or more
-``clk_pkt`` cycles later, then six decided sectors never released) and
-passes on the clean RTL and on #4, #19 and #20. It runs in 0.2 s.
-``signoff run signoff/xts_top.toml --only bench`` passed with it (16 of 16
-items). The mutation check itself was not run again, so the counts above
-are read from the table, and with this test the top bench alone should
-catch 15 of 20 in control logic and still 24 of 30 over all modules. None
-of the six misses in the 30 can be reached at the top's ports, so the top
-bench alone cannot meet the release bar of 26 on this draw. The lane's own
-check runs with its unit bench, which catches them.
+The ``test=dma_stall`` run ends with a lane-hold part (``run_lane_hold``,
+which ``+test=lane_hold`` also runs alone). It queues 16 ready sectors
+behind a stalled DMA link, opens 16 more by their PI, releases the link,
+and then loads the open sectors in rounds of 40 single granules that all
+fall in staging bank 0 (granule 4k of every slot), a pause of 9 to 11
+``clk_pkt`` cycles and 8 three-granule packets. The bank-0 writes queue
+behind the release reads, so the coverage unit holds each lane's
+retirement, and a lane's output register is held for up to 37 cycles (19
+at most in the other tests). Every sector must be released once with
+status 0. The part runs inside ``test=dma_stall`` because the sign-off
+design check allows at most 12 bench runs, and a 13th run failed it.
 
-The test's catch depends on the lane's present timing: on the clean RTL no
+On hand-made copies of the RTL outside the repository, built as the
+sign-off bench builds it with Verilator, the part alone failed on #93 for
+seeds 1 to 8 and passed on the clean RTL and on #4, #19 and #20. Inside
+``test=dma_stall`` it fails on #93 for seeds 1 and 2 (a ready record
+overtaken by one decided 256 or more ``clk_pkt`` cycles later, then seven
+decided sectors never released) and passes on the clean RTL (98 records
+verified). ``signoff run signoff/xts_top.toml --only lock,design,bench``
+passed with it (15 of 15 bench items). The mutation check itself was not
+run again, so the counts above are read from the table, and with this part
+the top bench alone should catch 15 of 20 in control logic and still 24 of
+30 over all modules. None of the six misses in the 30 can be reached at the
+top's ports, so the top bench alone cannot meet the release bar of 26 on
+this draw. The lane's own check runs with its unit bench, which catches
+them.
+
+The part's catch depends on the lane's present timing: on the clean RTL no
 two granules started one cycle apart, and the mutated lane reaches the
 fault through its own extra stalls. Some stimulus settings tried in a
 scratch copy caught nothing, so a timing change in the dispatcher, the

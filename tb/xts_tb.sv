@@ -2465,6 +2465,7 @@ module xts_tb;
         wait (start_run);
         if (test_name == "dma_stall") begin
             run_dma_stall();
+            run_lane_hold();
             run_done = 1'b1;
         end
     end

@@ -1,0 +1,64 @@
+Top detailed routing
+====================
+
+The top is routed in detail from route-5's global-route checkpoint
+(``build/flow/top/5_1_grt.odb``: cts-9's tree with the skew trim, global
+routing without overflow, setup at clk_core -23.1 ps and clk_pkt -42.4 ps at
+SS). The stage (``flow/drt.tcl``) fills the rows, routes on M2 to M7 as
+``set_routing_layers`` gives the router, and writes a violation report after
+every iteration.
+
+route-6: memory and run time
+----------------------------
+
+route-5's detailed routing ran on the C library's allocator. At 12 threads it
+held 45.6 of the machine's 47 GB at 90% of the first iteration and was
+stopped before it wrote anything. route-6 preloads jemalloc (Debian's
+libjemalloc2) and runs on 12 threads, with the iterations bounded
+(``TOP_ROUTE_END_ITER=2``), so that the stage writes its database within a
+session. The router counts that bound inclusively: it ran iterations 0, 1
+and 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration 0
+     - route-5 (glibc, 12 threads)
+     - route-6 (jemalloc, 12 threads)
+   * - 50% reached
+     - 32 min, 34.2 GB
+     - 25 min, 7.7 GB
+   * - 80% reached
+     - 65 min, 41.5 GB
+     - 56 min, 20.4 GB
+   * - 90% reached
+     - 92 min, 45.6 GB (stopped)
+     - 78 min, 18.0 GB
+   * - end
+     - not reached
+     - 84 min, 68,571 violations, peak 42.7 GB
+
+The memory the router prints swings with the workers in flight, and the peak
+of 42.7 GB came in a dense part of the spine, so jemalloc moved the peak
+less than the figures at 50% and 80% suggest. The option
+``-top_routing_layer`` is no longer accepted by this router (DRT-0510); it
+takes its layers from ``set_routing_layers``, and the first run of route-6
+stopped there after 8 minutes.
+
+Violations by iteration
+-----------------------
+
+From ``build/flow/top/5_route.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Time
+     - Violations
+   * - 0
+     - 84 min
+     - 68,571
+   * - 1
+     - 129 min
+     - 12,502
