@@ -271,8 +271,9 @@ $(TOP)/5_cts.odb: $(TOP)/hold_ff.stamp
 # times one corner at a time: with both loaded, a divided clock's latency up to its divider mixes the corners.
 TOP_ROUTE_THREADS ?= 12
 TOP_ROUTE_SLACK_FLOOR_PS ?= 47
-# Detailed routing stops after TOP_ROUTE_END_ITER iterations and the ECO's routing after TOP_ECO_END_ITER (the
-# router's own default is 64). Both preload jemalloc where it is installed (Debian's libjemalloc2).
+# Detailed routing stops after iteration TOP_ROUTE_END_ITER and the ECO's routing after TOP_ECO_END_ITER, both
+# counted from 0 (the router's own default is 64). Both preload jemalloc where it is installed (Debian's
+# libjemalloc2).
 TOP_ROUTE_END_ITER ?= 64
 TOP_ECO_END_ITER ?= 64
 JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)

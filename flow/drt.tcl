@@ -38,13 +38,13 @@ check_placement -verbose
 
 # detailed route, with a violation report after every iteration, since a top's routing runs for hours and a
 # stopped run should still show where its violations lie. The router takes its layers from set_routing_layers
-# above. ROUTE_END_ITER bounds the iterations so that a run that
-# has to end within a session still writes its database; the router keeps routed nets when started again on it.
+# above. ROUTE_END_ITER bounds the iterations so that a run that has to end within a session still writes its
+# database. The router counts it inclusively: 2 runs iterations 0, 1 and 2.
 set args [list -output_drc $dir/5_2_route_drc.rpt -drc_report_iter_step 1 \
     -save_guide_updates -verbose 1]
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
-    if {![string is integer -strict $::env(ROUTE_END_ITER)] || $::env(ROUTE_END_ITER) < 1} {
-        error "drt: ROUTE_END_ITER must be a positive integer, not '$::env(ROUTE_END_ITER)'"
+    if {![string is integer -strict $::env(ROUTE_END_ITER)] || $::env(ROUTE_END_ITER) < 0} {
+        error "drt: ROUTE_END_ITER must be an integer of 0 or more, not '$::env(ROUTE_END_ITER)'"
     }
     lappend args -droute_end_iter $::env(ROUTE_END_ITER)
 }

@@ -77,12 +77,11 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 if {$changed > 0} {
-    # The router keeps the routed nets and routes the open ones; ROUTE_END_ITER bounds its iterations as in
-    # flow/drt.tcl.
+    # bound the router's iterations as in flow/drt.tcl
     set args [list -output_drc $dir/[file rootname $::env(ECO_OUTPUT)]_drc.rpt -drc_report_iter_step 0 -verbose 1]
     if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
-        if {![string is integer -strict $::env(ROUTE_END_ITER)] || $::env(ROUTE_END_ITER) < 1} {
-            error "eco: ROUTE_END_ITER must be a positive integer, not '$::env(ROUTE_END_ITER)'"
+        if {![string is integer -strict $::env(ROUTE_END_ITER)] || $::env(ROUTE_END_ITER) < 0} {
+            error "eco: ROUTE_END_ITER must be an integer of 0 or more, not '$::env(ROUTE_END_ITER)'"
         }
         lappend args -droute_end_iter $::env(ROUTE_END_ITER)
     }

@@ -273,3 +273,14 @@ something is in this folder.
      - not run
      - 27,350 (39.7% of the rows, 187,442 cells)
      - top-clock-tree.rst
+   * - route-6
+     - c1803ea, flow of b59476b, on route-5's global route
+     - ``xts_top``
+     - detailed route on 12 threads with jemalloc, iterations 0 and 1 done (68,571 and 12,502 violations), iteration 2 not finished when the session's work was landed; no database written
+     - not run
+     - not run
+     - not run
+     - 0 (route-5)
+     - 12,502 after iteration 1
+     - 27,350 (route-5, before filler)
+     - top-route.rst

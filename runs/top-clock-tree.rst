@@ -735,11 +735,60 @@ every iteration (``-drc_report_iter_step 1``). A whole detailed route of
 the top at this rate takes several hours, and its memory bounds the thread
 count: 8 threads is the next setting to try.
 
+Crossing pairs on the trimmed tree
+----------------------------------
+
+An analysis session on route-5's global-route checkpoint (SS alone,
+placement parasitics with the M5 clock estimate, the lanes' registers taken
+as their clock pin plus the lane's own latency, scratch script not kept)
+paired each crossing endpoint with the registers in its fan-in, as the
+project's clock report does. Arrivals here carry the 5% late derate, as in
+that report, so they stand 5% above the stage's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launch to capture
+     - Units, most pairs first
+     - Pairs
+     - Launch minus capture (ps)
+   * - clk_pkt to clk_core
+     - release to coverage, job control to tweak, packet phase and
+       retirement FIFO to coverage
+     - 15,380
+     - 64 to 147 (269 inside the retirement FIFO)
+   * - clk_core to clk_pkt
+     - retirement FIFO, tweak to job control, coverage and retirement FIFO
+       to slot manager
+     - 1,806
+     - -153 to +23
+   * - clk_dma to clk_core
+     - release to retirement FIFO
+     - 1
+     - 114
+   * - clk_core to clk_dma
+     - reset synchronizers
+     - 1
+     - -123
+
+The divided registers that launch into clk_core stand at 707 to 731 ps
+with the derate, late in their clocks' range, and the clk_core registers
+that capture them at 578 to 611 ps. Each trunk ends at eight taps, and below
+each tap the tree builder builds one tree over that tap's registers, about
+3,400 of clk_pkt's. Those trees take about 400 to 480 ps below the mux at
+SS, where the plan's clock section allows 150 to 230 ps for the divided
+trees. A tree with more taps, so that each local tree is small, or a short
+branch of its own for the units at the crossings, is the fix that the next
+clock stage must try; both need the clock stage and every stage after it
+run again.
+
 What is open
 ------------
 
-- clk_pkt's skew (165 ps at SS in cts-9, against 100 ps), from a few
-  registers on the upper levels of the tree builder's trees; clk_core's
-  skew (99.3 ps) has no margin.
+- Crossing skew: a pair can differ by up to 153 ps with the derate (up to
+  168 ps at the stage's figures), against 100 ps, because the divided
+  trees below their taps are deep (above).
+- Within each clock the skew trim holds every clock under 100 ps (clk_pkt
+  87.1 ps, clk_core 40.0 ps) with no latest arrival moved.
 - The figures above rest on placement parasitics with an M5 wire estimate;
   the routed top decides.

@@ -62,3 +62,38 @@ From ``build/flow/top/5_route.log``:
    * - 1
      - 129 min
      - 12,502
+   * - 2
+     - not finished
+     - 10,581 at 40% (44 min)
+
+The report after iteration 1 (``build/flow/top/5_2_route_drc.rpt-1.rpt``)
+counts by type and layer (layers M1 to M5)::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0    367      0    244      0
+   EOL                  0    712      0    174      0    224      0     18
+   Metal Spacing      174    179      0   1831      0    637      0     47
+   Recheck             21    965      0    662      0     78      0      1
+   Short                0    401     10    365      5    343      2     11
+   eolKeepOut           0   3258      0    643      0    989      0     84
+
+Binned over the die, every violation lies in the spine (the lanes are hard
+macros), 2,609 of them touch VDD or VSS, and 303 an SRAM's data net. They
+are densest in the west half of the spine, at the key and slot tables, and
+along its upper rows. The counts fall as expected for this router, from
+68,571 to 12,502 in one iteration, so the top is routable; what bounds the
+stage is its time. Iteration 1 took longer than iteration 0 because nearly
+every worker still held a marker.
+
+What was not run
+----------------
+
+The third iteration was still running when this session's work was landed,
+and the router writes its database only at the end, so no routed database,
+extraction, timing after routing, timing ECO, GDS or sign-off run of the top
+exists from route-6. The next run must either bound the iterations so that
+it ends within a session (``TOP_ROUTE_END_ITER=1`` takes about 4 hours with
+pin access and track assignment) and then continue on the saved database,
+or have a session to itself. The router's release notes say that it leaves
+routed nets alone in its first iterations when started on a routed
+database; that has not been tried here.
