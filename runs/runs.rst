@@ -276,11 +276,11 @@ something is in this folder.
    * - route-6
      - c1803ea, flow of b59476b, on route-5's global route
      - ``xts_top``
-     - detailed route on 12 threads with jemalloc, iterations 0 and 1 done (68,571 and 12,502 violations), iteration 2 not finished when the session's work was landed; no database written
-     - not run
-     - not run
-     - not run
+     - detailed route on 12 threads with jemalloc, iterations 0 to 2 (68,571, 12,502 and 10,173 violations, 5.2 hours), extraction; the stage then stopped on a Tcl error at its last line and make removed its database (a copy was kept)
+     - -33.2 (clk_core), -34.8 (clk_pkt), SS alone, extracted
+     - -1.38e3
+     - -31.8 (SS, clk_pkt)
      - 0 (route-5)
-     - 12,502 after iteration 1
-     - 27,350 (route-5, before filler)
+     - 10,173
+     - 27,350 (39.7% of the rows, 187,442 cells)
      - top-route.rst

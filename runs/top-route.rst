@@ -63,8 +63,8 @@ From ``build/flow/top/5_route.log``:
      - 129 min
      - 12,502
    * - 2
-     - not finished
-     - 10,581 at 40% (44 min)
+     - 99 min
+     - 10,173
 
 The report after iteration 1 (``build/flow/top/5_2_route_drc.rpt-1.rpt``)
 counts by type and layer (layers M1 to M5)::
@@ -85,15 +85,37 @@ along its upper rows. The counts fall as expected for this router, from
 stage is its time. Iteration 1 took longer than iteration 0 because nearly
 every worker still held a marker.
 
+After routing
+-------------
+
+The stage wrote its database after 5 hours 12 minutes in the router, then
+extracted the routed top and timed it at SS alone on those parasitics
+(``build/flow/top/5_route.log``)::
+
+   drt: violations 10173
+   drt: SS clk_core setup WNS -33.2 ps TNS -683.1 ps
+   drt: SS clk_pkt setup WNS -34.8 ps TNS -693.1 ps
+   drt: SS clk_pkt hold WNS -31.8 ps TNS -78.5 ps
+   drt: SS clk_dma setup WNS 487.0 ps TNS 0.0 ps
+   drt: SS clk_pkt insertion 726.8 ps skew 137.9 ps over 27328 registers
+   drt: SS clk_core insertion 562.2 ps skew 49.8 ps over 5215 registers
+   drt: SS clk_dma insertion 669.4 ps skew 36.8 ps over 636 registers
+
+On routed wires clk_pkt's latest register moves from 711.5 to 726.8 ps,
+past the 714 ps limit, and its skew from 87.1 to 137.9 ps, while clk_core's
+falls to 562.2 ps. clk_pkt's hold misses by 31.8 ps at SS, which the timing
+ECO's hold repair has to take. The stage's last command then stopped with a
+Tcl error at the hold report's line (``invalid command name
+"oute_hold.rpt"``) after that report was written, so make removed
+``5_route.odb`` as a failed target. A copy taken as soon as the database was
+written (``build/flow/top/5_route_iter2.odb``, not committed) holds it.
+
 What was not run
 ----------------
 
-The third iteration was still running when this session's work was landed,
-and the router writes its database only at the end, so no routed database,
-extraction, timing after routing, timing ECO, GDS or sign-off run of the top
-exists from route-6. The next run must either bound the iterations so that
-it ends within a session (``TOP_ROUTE_END_ITER=1`` takes about 4 hours with
-pin access and track assignment) and then continue on the saved database,
-or have a session to itself. The router's release notes say that it leaves
-routed nets alone in its first iterations when started on a routed
-database; that has not been tried here.
+The stage's error at its last line is not yet understood, and make keeps no
+database from route-6. No timing ECO, GDS or sign-off run of the top exists
+yet. The next session can fix the stage's last line and continue from the
+copied database (the router's release notes say that it leaves routed nets
+alone in its first iterations when started on a routed database, which has
+not been tried here), with the timing ECO and the final views after it.

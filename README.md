@@ -4,7 +4,7 @@ Raynel-XTS is the receive-side XTS-AES-128 decrypt and verify engine of one 100 
 
 ![Placed top level: eight lanes in two rows, the spine with the key and slot tables (west) and the four staging banks (east)](runs/xts_top_placed.png)
 
-The design is not signed off. The lane partition is signed off: in its 5:2 outline it is routed, repaired by a timing ECO on its routed database, streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (26 checks, both modes at SS, TT and FF, at 4aa6e19, route-4; run again at ea6e0f2 with signoff 1.6d, 27 checks passed). The RTL is frozen at c1803ea (runs/rtl-freeze.rst). The top is placed at full size on the routed lane's abstract; its clock trees are built by the flow's own trunks and balancing within every insertion limit (cts-9), hold is repaired one corner a session, a skew trim brings each clock's skew under 100 ps, and it routes globally without overflow (route-5). Its detailed routing (route-6, 12 threads with jemalloc, iterations bounded) took the violations from 68,571 after the first iteration to 12,502 after the second, in 3.6 hours, and its third iteration was still running when this session's work was landed, so the top has no routed database, GDS or sign-off run yet (runs/top-route.rst).
+The design is not signed off. The lane partition is signed off: in its 5:2 outline it is routed, repaired by a timing ECO on its routed database, streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (26 checks, both modes at SS, TT and FF, at 4aa6e19, route-4; run again at ea6e0f2 with signoff 1.6d, 27 checks passed). The RTL is frozen at c1803ea (runs/rtl-freeze.rst). The top is placed at full size on the routed lane's abstract; its clock trees are built by the flow's own trunks and balancing within every insertion limit (cts-9), hold is repaired one corner a session, a skew trim brings each clock's skew under 100 ps, and it routes globally without overflow (route-5). Its detailed routing (route-6, 12 threads with jemalloc, three iterations in 5.2 hours) left 10,173 routing violations, and on extracted parasitics at SS setup misses by -33.2 ps (clk_core) and -34.8 ps (clk_pkt) and clk_pkt's hold by -31.8 ps. The stage then stopped on an error at its last line, so make keeps no routed database, and the top has no timing ECO, GDS or sign-off run yet (runs/top-route.rst).
 
 ## Targets and results
 
@@ -34,7 +34,9 @@ The design is not signed off. The lane partition is signed off: in its 5:2 outli
 | Channels between lanes | at most 12 um | 11.5 um | place-10 (`floorplan:` line of the stage) |
 | SLVT share | at most 25% | 0% at both levels | route-4, place-10 |
 | Cells | about 227,000 placed | about 365,000 (8 x 25,245 + 162,969), estimate | route-4 lane, place-10 top (runs/first-synthesis.rst) |
-| Top detailed routing, hold after routing, IR drop, DRC | see doc/specification.rst | detailed routing: 68,571 violations after iteration 0 (84 min), 12,502 after iteration 1 (129 min), iteration 2 not finished; the rest not run | route-6 |
+| Setup and hold at SS, top, detailed route | WNS 0 after routing, hold 0 | setup clk_core -33.2 ps, clk_pkt -34.8 ps, clk_dma +487.0 ps; hold clk_pkt -31.8 ps, SS alone, extracted, before the ECO | route-6 |
+| Top insertion after routing | clk_core 595 ps, divided 714 ps | clk_core 562.2 ps, clk_pkt 726.8 ps (skew 137.9 ps), clk_dma 669.4 ps at SS, extracted | route-6 |
+| Top detailed routing, IR drop, DRC | see doc/specification.rst | 10,173 routing violations after three iterations (68,571, 12,502, 10,173); the rest not run | route-6 |
 
 Figures that include the SRAMs rest on their typical-only views and are estimates.
 
@@ -42,7 +44,7 @@ Figures that include the SRAMs rest on their typical-only views and are estimate
 
 Every item that a whole sign-off run would fail is listed in `signoff/pending` with its reason. The main ones:
 
-- The top's detailed routing, timing ECO, GDS and whole sign-off run. At 12 threads the router takes about 85 minutes for the first iteration and 130 for the second, and writes nothing until its last, so a bounded run (`TOP_ROUTE_END_ITER`, counted inclusively) must be sized to end within a session; after the second iteration the 12,502 violations lie in the spine, mostly end-of-line keep-out and spacing on M2 to M4, and 2,609 of them touch a power net (runs/top-route.rst). Its 102 um spine between 7:4 lanes overflowed 36,000 global-routing edges after placement, nearly all horizontal, so the lane now has a 5:2 outline and the spine is 156 um high (runs/top-congestion.rst); there route-5 routes globally without overflow. With both corners loaded, a divided clock gets the other corner's latency up to its divider, which showed hold misses that do not exist and read the divided clocks 40 ps early at SS; hold is therefore repaired one corner a session (`flow/top_hold.tcl`), and the routing stages and the ECO (`flow/top_eco.tcl`) time one corner a session too. At SS alone clk_pkt and clk_dma reach 711.5 and 712.6 ps, inside 714 ps by less than 3 ps; the clock stage run with SS alone builds the same tree (trial j), since each divided clock's latest arrival is its slowest branch (runs/top-clock-tree.rst).
+- The top's detailed routing, timing ECO, GDS and whole sign-off run. At 12 threads the router takes about 85 minutes for the first iteration, 130 for the second and 100 for the third, and writes nothing until its last, so a bounded run (`TOP_ROUTE_END_ITER`, counted inclusively) must be sized to end within a session. The violations lie in the spine, mostly end-of-line keep-out and spacing on M2 to M4, and after the second iteration 2,609 of 12,502 touched a power net. On routed wires clk_pkt's latest register reaches 726.8 ps, past 714 ps (runs/top-route.rst). Its 102 um spine between 7:4 lanes overflowed 36,000 global-routing edges after placement, nearly all horizontal, so the lane now has a 5:2 outline and the spine is 156 um high (runs/top-congestion.rst); there route-5 routes globally without overflow. With both corners loaded, a divided clock gets the other corner's latency up to its divider, which showed hold misses that do not exist and read the divided clocks 40 ps early at SS; hold is therefore repaired one corner a session (`flow/top_hold.tcl`), and the routing stages and the ECO (`flow/top_eco.tcl`) time one corner a session too. At SS alone clk_pkt and clk_dma reach 711.5 and 712.6 ps, inside 714 ps by less than 3 ps; the clock stage run with SS alone builds the same tree (trial j), since each divided clock's latest arrival is its slowest branch (runs/top-clock-tree.rst).
 - Crossing skew at the top: after the skew trim a clk_core register and a divided-clock register that exchange data can differ by up to 168 ps at SS, against 100 ps, since the divided clocks' registers arrive at 624 to 713 ps and clk_core's at 545 to 585 ps. Below each of the eight taps the tree builder builds one tree over about 3,400 clk_pkt registers, which takes about 400 to 480 ps below the mux, where the specification's clock section allows 150 to 230 ps. More taps, or a short branch of its own for the units at the crossings (release, job control, packet phase and retirement FIFO into coverage and tweak), is the next clock stage to try (runs/top-clock-tree.rst).
 - The top is about four times its planned size (144,447 synthesized cells against a planned 38,000). The count by unit is in runs/first-synthesis.rst.
 - The top-level bench alone catches 24 of 30 lane mutants, below the release bar of 26, and none of the six it misses can be reached at the top's ports (runs/mutants.rst).
