@@ -270,12 +270,22 @@ $(TOP)/5_cts.odb: $(TOP)/hold_ff.stamp
 # route, and the timing ECO on the routed database takes the rest. Both stages time SS alone, as sign-off
 # times one corner at a time: with both loaded, a divided clock's latency up to its divider mixes the corners.
 TOP_ROUTE_THREADS ?= 12
+# OpenSTA's source reads a script a line at a time as it runs, so a script edited during a run of hours goes on
+# from the same byte offset in the new text (route-6 stopped so at its last line, "invalid command name
+# oute_hold.rpt"). The long stages run a copy of their script, made when they start: run_copy SCRIPT,STAGE
+# copies SCRIPT to the stage folder and gives the copy's path.
+run_copy = $(shell cp $(1) $(TOP)/$(2).run.tcl && echo $(TOP)/$(2).run.tcl)
 TOP_ROUTE_SLACK_FLOOR_PS ?= 47
 # Detailed routing stops after iteration TOP_ROUTE_END_ITER and the ECO's routing after TOP_ECO_END_ITER, both
 # counted from 0 (the router's own default is 64). Both preload jemalloc where it is installed (Debian's
 # libjemalloc2).
 TOP_ROUTE_END_ITER ?= 64
 TOP_ECO_END_ITER ?= 64
+# Started on a routed database, the router's iteration 0 routes only the nets without wires, and the later
+# iterations repair the violations anywhere in the design, as detailed routing's did. The ECO's two sessions
+# take their own bounds: 0 routes the patch alone.
+TOP_ECO_SS_END_ITER ?= $(TOP_ECO_END_ITER)
+TOP_ECO_FF_END_ITER ?= $(TOP_ECO_END_ITER)
 JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 TOP_ROUTE_ENV := THREADS=$(TOP_ROUTE_THREADS) $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC))
 
@@ -300,27 +310,39 @@ $(TOP)/route.stamp: $(TOP)/5_1_grt.odb FORCE
 $(TOP)/5_route.odb: $(TOP)/route.stamp
 	@echo "flow: top detailed routing"
 	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ROUTE_SLACK_FLOOR_PS=$(TOP_ROUTE_SLACK_FLOOR_PS) ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) $(TOP_ROUTE_ENV) \
-	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/drt.tcl > $(TOP)/5_route.log 2>&1
+	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) $(call run_copy,flow/drt.tcl,5_route) > $(TOP)/5_route.log 2>&1
 	@grep -E "^(drt):" $(TOP)/5_route.log
 
 # Repair the last misses on the routed top, on its extracted parasitics, and route the touched nets again:
-# setup, load, slew and hold at SS, then hold at FF, each corner in a session of its own (flow/top_eco.tcl).
+# setup, load, slew and hold at SS, then hold at FF, then hold at FF in scan shift, each corner and mode in a
+# session of its own (flow/top_eco.tcl). Sign-off of route-6 found 357 hold misses at FF in function and 826
+# in shift, where clk_core reaches every domain through the bypass muxes, and some of them only there (a
+# lane's scan output to its port); the flow's other stages time the functional mode alone.
 $(TOP)/eco_ss.stamp: $(TOP)/5_route.odb FORCE
-	@$(STAMP) $@ ROUTE_END_ITER=$(TOP_ECO_END_ITER) -- $< $(TOP)/5_route.spef flow/platform.tcl flow/report.tcl flow/top_eco.tcl constraints/xts_top.func.sdc
+	@$(STAMP) $@ ROUTE_END_ITER=$(TOP_ECO_SS_END_ITER) -- $< $(TOP)/5_route.spef flow/platform.tcl flow/report.tcl flow/top_eco.tcl constraints/xts_top.func.sdc
 
 $(TOP)/5_4_eco.odb: $(TOP)/eco_ss.stamp
 	@echo "flow: top timing ECO at SS"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ECO_SETUP=1 ECO_INPUT=5_route.odb ECO_SPEF=5_route.spef ECO_OUTPUT=5_4_eco.odb ROUTE_END_ITER=$(TOP_ECO_END_ITER) $(TOP_ROUTE_ENV) \
-	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/top_eco.tcl > $(TOP)/5_4_eco.log 2>&1
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ECO_SETUP=1 ECO_INPUT=5_route.odb ECO_SPEF=5_route.spef ECO_OUTPUT=5_4_eco.odb ROUTE_END_ITER=$(TOP_ECO_SS_END_ITER) $(TOP_ROUTE_ENV) \
+	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) $(call run_copy,flow/top_eco.tcl,5_4_eco) > $(TOP)/5_4_eco.log 2>&1
 	@grep -E "^eco" $(TOP)/5_4_eco.log
 
 $(TOP)/eco_ff.stamp: $(TOP)/5_4_eco.odb FORCE
-	@$(STAMP) $@ ROUTE_END_ITER=$(TOP_ECO_END_ITER) -- $< $(TOP)/5_4_eco.spef flow/platform.tcl flow/report.tcl flow/top_eco.tcl constraints/xts_top.func.sdc
+	@$(STAMP) $@ ROUTE_END_ITER=$(TOP_ECO_FF_END_ITER) -- $< $(TOP)/5_4_eco.spef flow/platform.tcl flow/report.tcl flow/top_eco.tcl constraints/xts_top.func.sdc
 
-$(TOP)/5_eco.odb: $(TOP)/eco_ff.stamp
+$(TOP)/5_5_eco.odb: $(TOP)/eco_ff.stamp
 	@echo "flow: top timing ECO at FF"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 ECO_INPUT=5_4_eco.odb ECO_SPEF=5_4_eco.spef ECO_OUTPUT=5_eco.odb ROUTE_END_ITER=$(TOP_ECO_END_ITER) $(TOP_ROUTE_ENV) \
-	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/top_eco.tcl > $(TOP)/5_eco.log 2>&1
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 ECO_INPUT=5_4_eco.odb ECO_SPEF=5_4_eco.spef ECO_OUTPUT=5_5_eco.odb ROUTE_END_ITER=$(TOP_ECO_FF_END_ITER) $(TOP_ROUTE_ENV) \
+	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) $(call run_copy,flow/top_eco.tcl,5_5_eco) > $(TOP)/5_5_eco.log 2>&1
+	@grep -E "^eco" $(TOP)/5_5_eco.log
+
+$(TOP)/eco_shift.stamp: $(TOP)/5_5_eco.odb FORCE
+	@$(STAMP) $@ ROUTE_END_ITER=$(TOP_ECO_FF_END_ITER) -- $< $(TOP)/5_5_eco.spef flow/platform.tcl flow/report.tcl flow/top_eco.tcl constraints/xts_top.shift.sdc
+
+$(TOP)/5_eco.odb: $(TOP)/eco_shift.stamp
+	@echo "flow: top timing ECO at FF in scan shift"
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 SDC=constraints/xts_top.shift.sdc ECO_INPUT=5_5_eco.odb ECO_SPEF=5_5_eco.spef ECO_OUTPUT=5_eco.odb ROUTE_END_ITER=$(TOP_ECO_FF_END_ITER) $(TOP_ROUTE_ENV) \
+	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) $(call run_copy,flow/top_eco.tcl,5_eco) > $(TOP)/5_eco.log 2>&1
 	@grep -E "^eco" $(TOP)/5_eco.log
 
 # The final views come from the ECO's database; TOP_FINAL_INPUT=5_route.odb takes them straight from detailed

@@ -17,8 +17,9 @@ foreach vt {R L SL} {
     lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     lappend gds_files $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
+# by full path, since KLayout takes a relative LEF path from the DEF's folder
 foreach lef $::env(MACRO_LEFS) {
-    lappend lefs $lef
+    lappend lefs [file normalize $lef]
 }
 exec klayout -zz -rd tech_file=$platform/KLayout/asap7.lyt -rd design=$design -rd def_file=$dir/6_final.def \
     -rd lef_files=[join $lefs] -rd gds_files=[join $gds_files] -rd block_gds_files=$::env(BLOCK_GDS) \

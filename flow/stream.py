@@ -10,6 +10,9 @@ options = tech.load_layout_options
 # Name the LEFs by full path, since the platform's .lyt gives them relative to the DEF's folder.
 options.lefdef_config.lef_files = lef_files.split()
 options.lefdef_config.read_lef_with_def = False
+# Draw every LEF macro from its LEF. The SRAMs' and the lane's LEFs name a FOREIGN cell, for which the default
+# mode makes an empty cell and waits for a layout that the SRAMs don't have.
+options.lefdef_config.macro_resolution_mode = 1
 
 # read the routed DEF
 print(f"stream: reading {def_file}", flush=True)

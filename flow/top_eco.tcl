@@ -34,7 +34,13 @@ global_route -start_incremental
 if {$::env(ECO_SETUP)} {
     # Keep slew and load a margin inside the limits, since routed wires load the nets more than the
     # placement's estimate did.
+    # test_mode is a constant under case analysis, so buffer_ports and repair_design passed its net over, and
+    # it reached the clock muxes and the eight lanes unbuffered, with a 1.0 ns slew at the muxes at SS
+    # (sign-off of route-6). Repair the design with the case lifted: on route-6's database that buffered the
+    # net and took that slew to 11 ps on placement parasitics. The case is set again before timing repair.
+    unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin 25 -cap_margin 10
+    set_case_analysis 0 [get_ports test_mode]
     repair_timing -setup -repair_tns 100 -skip_buffer_removal
 }
 repair_timing -hold -hold_margin 10

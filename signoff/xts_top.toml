@@ -95,3 +95,13 @@ reason = "the top's own scan flops are swapped in and chained after synthesis, s
 synth = "build/flow/top/1_synth.v"
 odb = "build/flow/top/6_final.odb"
 gds = "build/flow/top/6_final.gds"
+
+# The reset pins are asserted asynchronously (Raynel-XTS specification, Resets). Their AND enters one
+# two-stage synchronizer in clk_core (u_resets.u_sync), whose output is staged to each domain on a clk_core edge
+# that no divided clock shares.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_dma_n", "rst_pkt_n"]
+to = ["u_resets.u_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through a two-stage synchronizer in clk_core and staged to clk_pkt and clk_dma"
