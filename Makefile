@@ -265,7 +265,8 @@ $(TOP)/5_cts.odb: $(TOP)/hold_ff.stamp
 # The top routes in two stages, global (flow/grt.tcl, with repair) and detailed (flow/drt.tcl), each with its
 # checkpoint; the lane's flow/route.tcl holds both. The global-route stage runs on TOP_THREADS, since its repair
 # is mostly one thread. Detailed routing and the ECO run on 12 threads with jemalloc, whose first iteration
-# peaked at 42.7 of the machine's 47 GB (route-6); without jemalloc the router held 45.6 GB at 90% of it.
+# peaked at 42.7 of the machine's 47 GB (route-6); without jemalloc the router held 45.6 GB at 90% of it. The
+# ECO's routing on the routed top reached 41.0 GB in its iteration 0 too (eco-4 of route-6): run nothing beside it.
 # It goes on to detailed routing with setup missed by no more than the placement target of -47 ps at global
 # route, and the timing ECO on the routed database takes the rest. Both stages time SS alone, as sign-off
 # times one corner at a time: with both loaded, a divided clock's latency up to its divider mixes the corners.

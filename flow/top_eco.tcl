@@ -70,7 +70,9 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental -congestion_report_file $dir/[file rootname $::env(ECO_OUTPUT)]_congestion.rpt
+# Without -allow_congestion the incremental global route also takes up every net that crosses a congested
+# edge. On route-6's database it ran 40 minutes on one thread without it (eco-3) and 28 with it (eco-4).
+global_route -end_incremental -allow_congestion -congestion_report_file $dir/[file rootname $::env(ECO_OUTPUT)]_congestion.rpt
 
 # Fill the rows again and route the open nets.
 set fillers {}

@@ -284,3 +284,36 @@ something is in this folder.
      - 10,173
      - 27,350 (39.7% of the rows, 187,442 cells)
      - top-route.rst
+   * - signoff-top-1
+     - route-6's database as the final views (flow of 0abf039 for the stream), signoff 1.6d
+     - ``xts_top``
+     - final views and GDS, then a whole ``signoff run`` (2 hours 45 minutes): SIGNOFF FAIL, 9 checks passed, 13 failed only on stale pending rows, 10 open
+     - -34.8 (sign-off, SS, 147 endpoints)
+     - not given by sign-off
+     - -33.3 (SS), -27.1 (TT), -32.6 (FF, 357 endpoints); shift down to -32.6 (FF, 826)
+     - 0 (route-5)
+     - 8,508 router violations (sign-off's routing check), 422 shorts (lvs), 12 deck rules failing in 287 of 1,431 windows
+     - 27,076 (sign-off, 178,081 placed cells; 63.4% of the core with the macros)
+     - top-signoff.rst
+   * - signoff-top-gc
+     - route-6's final views, tb and configuration of this record's commit
+     - ``xts_top``
+     - ``signoff run --only gatesim,crossings``: both pass every item but their pending rows
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - top-signoff.rst
+   * - eco-1 to eco-4
+     - route-6's database, flow of 0abf039 and after
+     - ``xts_top``
+     - the ECO's SS session; eco-1 and eco-2 stopped by hand before routing, eco-3 stopped by the kernel (out of memory) in routing, eco-4 stopped by hand at 10% of its routing iteration 0 (41.0 GB, 14 minutes)
+     - -30.4 after repair (eco-1, SS, new nets unestimated)
+     - -86.2 after repair (eco-1)
+     - +10.8 after repair (eco-1, SS)
+     - not run
+     - not run
+     - not run
+     - top-signoff.rst

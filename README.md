@@ -2,9 +2,9 @@
 
 Raynel-XTS is the receive-side XTS-AES-128 decrypt and verify engine of one 100 GbE port of a DPU. It takes NVMe-oF payload from the transport parser on a 256-bit AXI4-Stream, decrypts every 512-byte sector, checks the sector's T10-DIF guard, and passes only verified sectors, or an error status, to the DMA engine over a 512-bit valid/ready link. It is built in ASAP7 at 1.0625 GHz as eight copies of one hardened lane partition (`xts_lane`) and a top level (`xts_top`) that holds the shared units and six SRAMs.
 
-![Placed top level: eight lanes in two rows, the spine with the key and slot tables (west) and the four staging banks (east)](runs/xts_top_placed.png)
+![Routed top level (route-6): eight lanes in two rows, the spine with the key and slot tables (west) and the four staging banks (east); orange marks the detailed router's 10,173 violations](runs/xts_top_routed.png)
 
-The design is not signed off. The lane partition is signed off: in its 5:2 outline it is routed, repaired by a timing ECO on its routed database, streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (26 checks, both modes at SS, TT and FF, at 4aa6e19, route-4; run again at ea6e0f2 with signoff 1.6d, 27 checks passed). The RTL is frozen at c1803ea (runs/rtl-freeze.rst). The top is placed at full size on the routed lane's abstract; its clock trees are built by the flow's own trunks and balancing within every insertion limit (cts-9), hold is repaired one corner a session, a skew trim brings each clock's skew under 100 ps, and it routes globally without overflow (route-5). Its detailed routing (route-6, 12 threads with jemalloc, three iterations in 5.2 hours) left 10,173 routing violations, and on extracted parasitics at SS setup misses by -33.2 ps (clk_core) and -34.8 ps (clk_pkt) and clk_pkt's hold by -31.8 ps. The stage then stopped on an error at its last line, so make keeps no routed database, and the top has no timing ECO, GDS or sign-off run yet (runs/top-route.rst).
+The design is not signed off. The lane partition is signed off: in its 5:2 outline it is routed, repaired by a timing ECO on its routed database, streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (26 checks, both modes at SS, TT and FF, at 4aa6e19, route-4; run again at ea6e0f2 with signoff 1.6d, 27 checks passed). The RTL is frozen at c1803ea (runs/rtl-freeze.rst). The top is placed at full size on the routed lane's abstract, its clock trees are the flow's own trunks and balancing (cts-9), and its detailed routing (route-6, three iterations in 5.2 hours) left 10,173 router violations in the spine. Its final views and GDS come straight from route-6, and the first whole `signoff run signoff/xts_top.toml` on them (signoff-top-1, runs/top-signoff.rst) ends in SIGNOFF FAIL. Lock, design, bench, coverage, mutants, structure, equiv, placement, macros, grid, power, IR drop, corners, parasitics, SDC, constraints and exceptions pass their items (thirteen of them failed the run only on pending rows written before the top had final views, now removed); crossings missed an entry for the reset pins, now added; routing (8,508 router violations, no open net), DRC, LVS (422 shorts), slack (setup -34.8 ps at SS, hold -33.3 ps at SS and -32.6 ps at FF), clock slew (92 clock pins over 60 ps at TT) and electrical limits miss; the gate-level run of `div_phase` missed through a bench defect, and with the bench mended gatesim and crossings pass (signoff-top-gc); the rtl check cannot read the RTL (a `tool:` row); and the size stays over its bar. The timing ECO on the routed database did not reach its end: its routing needs about two hours and 41 GB a session (runs/top-signoff.rst).
 
 ## Targets and results
 
@@ -36,7 +36,13 @@ The design is not signed off. The lane partition is signed off: in its 5:2 outli
 | Cells | about 227,000 placed | about 365,000 (8 x 25,245 + 162,969), estimate | route-4 lane, place-10 top (runs/first-synthesis.rst) |
 | Setup and hold at SS, top, detailed route | WNS 0 after routing, hold 0 | setup clk_core -33.2 ps, clk_pkt -34.8 ps, clk_dma +487.0 ps; hold clk_pkt -31.8 ps, SS alone, extracted, before the ECO | route-6 |
 | Top insertion after routing | clk_core 595 ps, divided 714 ps | clk_core 562.2 ps, clk_pkt 726.8 ps (skew 137.9 ps), clk_dma 669.4 ps at SS, extracted | route-6 |
-| Top detailed routing, IR drop, DRC | see doc/specification.rst | 10,173 routing violations after three iterations (68,571, 12,502, 10,173); the rest not run | route-6 |
+| Top detailed routing | no violation | 10,173 router violations after three iterations (68,571, 12,502, 10,173); 8,508 in sign-off's routing check, 0 of 178,590 nets open, 422 shorts in LVS | route-6, signoff-top-1 |
+| Slack at every corner, top, sign-off | 0 | setup -34.8 ps at SS (147 endpoints); hold -33.3 ps at SS, -27.1 ps at TT, -32.6 ps at FF (357 endpoints); in shift hold down to -32.6 ps at FF (826 endpoints) | signoff-top-1 (before any ECO) |
+| Clock slew, top | at most 60 ps at TT | 164.8 ps, 92 of 33,176 clock pins over | signoff-top-1 |
+| Power, top | see doc/specification.rst | 123.5 mW on the workload at TT, with each lane at its own 7.55 mW and the SRAMs at their Liberty and stated power, estimate | signoff-top-1 |
+| IR drop, top | at most 1.5% | 1.06% (VDD), 1.05% (VSS), static, supplies ideal at the M9 pins, estimate | signoff-top-1 |
+| Flat clock pairs, top | 0 at SS (setup) and FF (hold) | setup -34.8 ps clk_pkt to clk_pkt, and down to -177.0 ps at the scan ports in the functional mode; hold down to -108.9 ps on scan hops from clk_core to clk_pkt inside the lanes | `make reports-top` on route-6 (runs/top-reports-route6.txt) |
+| Flat insertion and skew, top, SS | clk_core 595 ps, divided 714 ps, skew 100 ps | clk_core 597.5 ps, clk_pkt 783.1 ps, clk_dma 719.4 ps; skew 181.0 ps within clk_pkt, crossing pairs up to 175.0 ps | same |
 
 Figures that include the SRAMs rest on their typical-only views and are estimates.
 
@@ -44,9 +50,11 @@ Figures that include the SRAMs rest on their typical-only views and are estimate
 
 Every item that a whole sign-off run would fail is listed in `signoff/pending` with its reason. The main ones:
 
-- The top's detailed routing, timing ECO, GDS and whole sign-off run. At 12 threads the router takes about 85 minutes for the first iteration, 130 for the second and 100 for the third, and writes nothing until its last, so a bounded run (`TOP_ROUTE_END_ITER`, counted inclusively) must be sized to end within a session. The violations lie in the spine, mostly end-of-line keep-out and spacing on M2 to M4, and after the second iteration 2,609 of 12,502 touched a power net. On routed wires clk_pkt's latest register reaches 726.8 ps, past 714 ps (runs/top-route.rst). Its 102 um spine between 7:4 lanes overflowed 36,000 global-routing edges after placement, nearly all horizontal, so the lane now has a 5:2 outline and the spine is 156 um high (runs/top-congestion.rst); there route-5 routes globally without overflow. With both corners loaded, a divided clock gets the other corner's latency up to its divider, which showed hold misses that do not exist and read the divided clocks 40 ps early at SS; hold is therefore repaired one corner a session (`flow/top_hold.tcl`), and the routing stages and the ECO (`flow/top_eco.tcl`) time one corner a session too. At SS alone clk_pkt and clk_dma reach 711.5 and 712.6 ps, inside 714 ps by less than 3 ps; the clock stage run with SS alone builds the same tree (trial j), since each divided clock's latest arrival is its slowest branch (runs/top-clock-tree.rst).
-- Crossing skew at the top: after the skew trim a clk_core register and a divided-clock register that exchange data can differ by up to 168 ps at SS, against 100 ps, since the divided clocks' registers arrive at 624 to 713 ps and clk_core's at 545 to 585 ps. Below each of the eight taps the tree builder builds one tree over about 3,400 clk_pkt registers, which takes about 400 to 480 ps below the mux, where the specification's clock section allows 150 to 230 ps. More taps, or a short branch of its own for the units at the crossings (release, job control, packet phase and retirement FIFO into coverage and tweak), is the next clock stage to try (runs/top-clock-tree.rst).
-- The top is about four times its planned size (144,447 synthesized cells against a planned 38,000). The count by unit is in runs/first-synthesis.rst.
+- The top's routing. route-6 left 10,173 router violations after three iterations of about 85, 130 and 100 minutes, all in the spine and densest at the key and slot tables; most are end-of-line keep-out and spacing on M2 to M4, and about 1,900 touch VDD or VSS, beside the via stacks that join the M2 rails to the M5 stripes every 5.4 um (runs/top-route.rst). The timing ECO on the routed database costs about as much as a routing iteration (its iteration 0 reached 41 GB and 10% in 14 minutes), so the next pass must close timing before detailed routing and make the spine lighter to route (runs/top-signoff.rst).
+- The top's clock trees. On routed wires clk_pkt's latest register reaches 726.8 ps against 714 ps, a clk_core and a divided-clock register at a crossing differ by up to 168 ps against 100 ps, and 92 clock pins see more than 60 ps of slew at TT on leaf nets that span up to 112 um. Below each of the eight taps the tree builder builds one tree over about 3,400 clk_pkt registers, which takes about 400 to 480 ps below the mux, where the specification's clock section allows 150 to 230 ps. More taps with smaller local trees, or a short branch of its own for the units at the crossings, is the next clock stage (runs/top-clock-tree.rst).
+- The top's slack at sign-off (before any ECO): setup -34.8 ps at SS, hold down to -33.3 ps at SS and -32.6 ps at FF, in both modes. Flat timing on both levels' netlists and parasitics puts the lanes' scan outputs and inputs up to 177 ps past the 470 ps budget that the top gives its scan ports in the functional mode, which the top's timing on the lane's views does not show; the lane view's scan arcs are to be compared with the flat paths (runs/top-signoff.rst).
+- The rtl check cannot read the RTL: its reader leaves seven arrays whose entries are written through their own clock gates as memories it cannot map. The row starts with `tool:`; restyling those arrays as registers of their own waits for the top's next synthesis.
+- The top is about four times its planned size (144,563 synthesized cells against a planned 38,000). The count by unit is in runs/first-synthesis.rst.
 - The top-level bench alone catches 24 of 30 lane mutants, below the release bar of 26, and none of the six it misses can be reached at the top's ports (runs/mutants.rst).
 - A sector whose last granule is accepted about 20 `clk_pkt` cycles or less before its expiry can still time out, because a slot's timer runs until the staging writes report the sector complete, while the interface allows either outcome only for a last piece accepted in the cycle of expiry. The interface or the frozen RTL must change (runs/rtl-freeze.rst).
 
@@ -79,7 +87,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make lane-abstract` | writes the routed lane's LEF and one Liberty view per corner, each in a session of its own |
 | `make top-place` | synthesizes and places the top on the routed lane's abstract (`build/flow/top`) |
 | `make top-clock top-cts` | the top's clock trees (`5_1_cts.odb`), then slew, load and setup repair (`5_2_cts.odb`) and hold repair at SS and at FF, each corner alone (`5_cts.odb`) |
-| `make top-grt top-route top-eco top-final` | the top's skew trim and global routing with repair, its detailed routing, its timing ECO (setup and hold at SS, then hold at FF, a session each) and final views |
+| `make top-grt top-route top-eco top-final` | the top's skew trim and global routing with repair, its detailed routing, its timing ECO (setup and hold at SS, hold at FF, and hold at FF in scan shift, a session each) and final views and GDS |
 | `make signoff` | `signoff run` on each level's final views, then the scan shift and reset simulations and the reports |
 | `make reports` | flat clock-pair timing, insertion and skew, and layout figures of both routed levels |
 | `make scan-lane scan-top reset-x` | scan shift simulation through every chain of a final netlist, and the four-state reset simulation |
