@@ -263,21 +263,47 @@ proc hang {clock sinks taps} {
             lappend groups [list $clock gates [driver_of $local]]
         }
     }
+    # CLOCK_LOCAL_GROUPS splits each tap's registers by height into that many groups of equal count, each on
+    # a local buffer at its own centre, so that the tree builder builds smaller trees (1: one group a tap).
+    set parts [expr {[info exists ::env(CLOCK_LOCAL_GROUPS)] ? $::env(CLOCK_LOCAL_GROUPS) : 1}]
+    if {![string is integer -strict $parts] || $parts < 1} {
+        error "clock: CLOCK_LOCAL_GROUPS must be a whole number of 1 or more, not '$parts'"
+    }
     dict for {index pins} $plain {
-        set sx 0
-        set sy 0
-        foreach pin $pins {
-            lassign [[$pin getInst] getLocation] x y
-            incr sx $x
-            incr sy $y
+        set chunks [list $pins]
+        if {$parts > 1} {
+            set placed {}
+            foreach pin $pins {
+                lassign [[$pin getInst] getLocation] x y
+                lappend placed [list $y $pin]
+            }
+            set placed [lsort -integer -index 0 $placed]
+            set per [expr {int(ceil([llength $placed] / double($parts)))}]
+            set chunks {}
+            for {set first 0} {$first < [llength $placed]} {incr first $per} {
+                set chunk {}
+                foreach item [lrange $placed $first [expr {$first + $per - 1}]] {
+                    lappend chunk [lindex $item 1]
+                }
+                lappend chunks $chunk
+            }
         }
-        set n [llength $pins]
-        set local [new_buffer BUFx12f_ASAP7_75t_L [expr {$sx / $n}] [expr {$sy / $n}] [lindex $taps $index 1] clk_local]
-        foreach pin $pins {
-            $pin connect $local
+        foreach chunk $chunks {
+            set sx 0
+            set sy 0
+            foreach pin $chunk {
+                lassign [[$pin getInst] getLocation] x y
+                incr sx $x
+                incr sy $y
+            }
+            set n [llength $chunk]
+            set local [new_buffer BUFx12f_ASAP7_75t_L [expr {$sx / $n}] [expr {$sy / $n}] [lindex $taps $index 1] clk_local]
+            foreach pin $chunk {
+                $pin connect $local
+            }
+            lappend leaf_nets [$local getName]
+            lappend groups [list $clock registers [driver_of $local]]
         }
-        lappend leaf_nets [$local getName]
-        lappend groups [list $clock registers [driver_of $local]]
     }
     return $groups
 }

@@ -63,3 +63,17 @@ design decides completeness, or the RTL must stop the timer at ingress;
 the second is an RTL change under the rule above and restarts the top's
 flow. Until that is decided the case is not in the bench, and it is listed
 here and in the README.
+
+The two runs that the freeze had not yet seen have now run on route-6's
+final views (``top-signoff.rst``). The bench on the top's final netlist
+missed ``div_phase`` through a bench defect, not the RTL: the bench judged
+the DMA port during the reset after its scan shift. With the bench mended,
+sign-off's gatesim passes every run on that netlist. The whole sign-off run
+gives one reason for an RTL change: its rtl check cannot read the seven
+arrays whose entries are written through their own clock gates
+(``u_ready_records``: ``sector_crc``, ``order_slot``, ``order_status``;
+``u_job_control``: the four ``demand_*`` arrays). Writing each entry as a
+register of its own, with a read multiplexer, keeps the function and lets
+the check's reader map the design. It changes the synthesized netlist's
+register names, so it is to be made together with the timeout change above
+at the top's next synthesis, and entered in the table with this reason.

@@ -317,3 +317,14 @@ something is in this folder.
      - not run
      - not run
      - top-signoff.rst
+   * - cts-10
+     - c1803ea, flow of this record's commit with CLOCK_LOCAL_GROUPS=4, on cts-9's placement
+     - ``xts_top``
+     - clock tree alone (trial, not adopted)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - top-clock-tree.rst

@@ -782,6 +782,32 @@ branch of its own for the units at the crossings, is the fix that the next
 clock stage must try; both need the clock stage and every stage after it
 run again.
 
+Trial cts-10: smaller local trees
+---------------------------------
+
+Below each tap the stage hangs the tap's plain registers on one local
+buffer, about 3,400 of clk_pkt's, and the tree builder builds one tree over
+them. cts-10 split each tap's registers by height into four groups of
+equal count, each on a local buffer of its own (``CLOCK_LOCAL_GROUPS=4``,
+on cts-9's placement, ``build/flow-dev``, SS and FF, placement parasitics).
+The stage's own lines, against cts-9::
+
+   cts-9:  clock: before balance, clk_pkt branches 431 to 635 ps, lanes' registers up to 637 ps
+   cts-10: clock: before balance, clk_pkt branches 417 to 639 ps, lanes' registers up to 649 ps
+   cts-9:  cts: SS clk_pkt insertion 671.4 ps skew 165.2 ps over 27328 registers
+   cts-10: cts: SS clk_pkt insertion 677.2 ps skew 137.3 ps over 27328 registers
+   cts-9:  cts: SS clk_core insertion 585.2 ps skew 99.3 ps over 5215 registers
+   cts-10: cts: SS clk_core insertion 592.4 ps skew 99.3 ps over 5215 registers
+
+The split took 106 branches instead of 62 and 628 delay buffers instead of
+338, and cut clk_pkt's skew by 28 ps at SS (103.5 against 117.3 ps at FF),
+but its latest branch did not move: the branches that set each divided
+clock's pace are the gated ones (clock gates six to a buffer, each with the
+tree the tree builder builds below it), not the plain registers. The split
+is not adopted (the default stays one group a tap); the next clock stage
+must make the gated branches shallower, and deliver the lanes' two pins in
+phase.
+
 What is open
 ------------
 
@@ -792,3 +818,9 @@ What is open
   87.1 ps, clk_core 40.0 ps) with no latest arrival moved.
 - The figures above rest on placement parasitics with an M5 wire estimate;
   the routed top decides.
+- On route-6's routed top, flat timing shows what this balance costs inside
+  the lanes: a lane's ``clk_pkt`` pin is clocked 130 ps after its
+  ``clk_core`` pin at FF, where the lane was signed off with its pins in
+  phase, and scan hops from clk_core to clk_pkt registers inside the lanes
+  miss hold by up to 108.9 ps (``top-signoff.rst``). The next clock stage
+  must deliver each lane's two pins in phase at every corner.

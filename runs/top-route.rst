@@ -113,9 +113,9 @@ written (``build/flow/top/5_route_iter2.odb``, not committed) holds it.
 What was not run
 ----------------
 
-The stage's error at its last line is not yet understood, and make keeps no
-database from route-6. No timing ECO, GDS or sign-off run of the top exists
-yet. The next session can fix the stage's last line and continue from the
-copied database (the router's release notes say that it leaves routed nets
-alone in its first iterations when started on a routed database, which has
-not been tried here), with the timing ECO and the final views after it.
+The timing ECO on this database did not reach its end. The stage's error
+at its last line came from the script being edited during the run
+(OpenSTA's ``source`` reads a script a line at a time), and the database
+copied at the end of routing became the stage's output; its final views,
+GDS and the first whole sign-off run of the top are recorded in
+``top-signoff.rst``.

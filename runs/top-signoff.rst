@@ -2,7 +2,7 @@ The top's first whole sign-off run
 ==================================
 
 The first ``signoff run signoff/xts_top.toml`` on final views of the top
-(signoff-top-1, signoff 1.6d, ``-j 6``, 2 hours 30 minutes) judged route-6's
+(signoff-top-1, signoff 1.6d, ``-j 6``, 2 hours 47 minutes) judged route-6's
 routed database before any timing ECO. This record gives how those views
 were made, what the run found with the tool's own lines, the diagnosis of
 each miss, and what changed because of it.
@@ -112,9 +112,12 @@ What the run found
      - miss
      - ``422 shorts``, the router's shorts, some to VDD and VSS
    * - routing
-     - (see below)
-     - the run's routing check subdivided its two densest tiles, 17 and
-       21, in the spine's west half
+     - miss
+     - 8,508 router violations in the check's own count (2,661 M2
+       end-of-line keep-out, 946 on M4, 537 on M3, 305 V3 cut spacing, most
+       of those to VDD), ``0 of 178590 signal nets open``; the check
+       subdivided tiles 13, 17 and 21 of the spine and took most of the
+       run's last hour
 
 The gatesim miss: a bench defect
 --------------------------------
@@ -252,11 +255,16 @@ with the lane of route-4 (``top-reports-route6.txt`` holds the tables).
   lane's views does not show it (output setup -33.0 ps at the top's own
   ``scan_out[17]``): the lane's view gives 256 to 290 ps from ``clk_pkt``
   to ``scan_out[0]``, where the lane alone times 423 ps from the same pin,
-  of which 186 ps are its clock tree. The view's figure is close to the
-  lane's time less its tree, which the top's clock stage adds on its own
-  (``LANE_CORE_PS``, ``LANE_PKT_PS``) but timing on the views does not;
-  only this one arc was compared, and the lane's other arcs are to be
-  compared the same way.
+  of which 186 ps are its clock tree. The view carries the lane's tree
+  apart, as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
+  its clock pins (118 to 174 ps for ``clk_pkt`` at SS), and its output
+  arcs are close to the lane's time less its tree. Flat timing and timing
+  on the views differ by about 144 ps on this path, about the tree's
+  delay, so timing on the views appears not to add those arcs; the top's
+  clock stage adds the lane's tree on its own (``LANE_CORE_PS``,
+  ``LANE_PKT_PS``). Only this one arc was compared, and the lane's other
+  arcs are to be compared the same way; until then flat timing, not the
+  views, is the measure of the paths across the lanes' edges.
 - Flat clock pairs, hold at FF: clk_core to clk_pkt -108.9 ps, on scan-chain
   hops inside the lanes (``u_prep.prep_state[73]`` to
   ``u_input.g_entry[1].tweak[108]/SI`` in lanes 5 and 1). The top delivers
@@ -276,6 +284,30 @@ The lanes' two clock pins are the link that the next clock stage must fix
 first: with the pins in phase at every corner, the lanes' registers of both
 clocks land within 18 ps of each other (the lane's own trees take 201 and
 183 ps at SS), and clk_core's at most 394 ps plus 201 ps meets 595 ps.
+
+What the next pass needs
+------------------------
+
+These follow from the runs above and are not yet tried:
+
+- The clock stage: deliver each lane's two clock pins in phase at every
+  corner, and make the divided trees shallow enough (more taps, smaller
+  local trees) that clk_core's and clk_pkt's registers meet within 100 ps
+  under their limits; split the leaf nets that span more than about 50 um,
+  which broke the clock slew limit at TT.
+- Timing closed at global route with margin, in both modes, so that the
+  ECO on the routed database has only a handful of cells; the ECO's
+  routing costs about two hours and 41 GB a session.
+- A lighter spine for the router: about 1,900 of route-6's violations touch
+  VDD or VSS beside the via stacks that join the M2 rails to the M5 stripes
+  every 5.4 um (the platform's own grid puts them every 10.8 um); a wider
+  M5 pitch has to be weighed against the IR drop of 1.06% against 1.5%.
+- The top's scan ports in the functional mode: their 470 ps budget is the
+  project's own choice, and the lanes at the die's corners are up to 400 um
+  from the ports at the south centre.
+- The seven per-entry clocked arrays as registers of their own, so that the
+  rtl check can read the RTL, and the timeout case of ``rtl-freeze.rst``,
+  both at the top's next synthesis.
 
 What changed because of the run
 -------------------------------
