@@ -803,7 +803,10 @@ The split took 106 branches instead of 62 and 628 delay buffers instead of
 338, and cut clk_pkt's skew by 28 ps at SS (103.5 against 117.3 ps at FF),
 but its latest branch did not move: the branches that set each divided
 clock's pace are the gated ones (clock gates six to a buffer, each with the
-tree the tree builder builds below it), not the plain registers. The split
+tree the tree builder builds below it), not the plain registers. In cts-9's
+own lines (``clock: branch ...``, before the branches' delay) clk_pkt's
+eight plain branches arrive at 431 to 538 ps at SS, and its 43 gated ones
+up to 635 ps. The split
 is not adopted (the default stays one group a tap); the next clock stage
 must make the gated branches shallower, and deliver the lanes' two pins in
 phase.

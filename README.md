@@ -51,7 +51,7 @@ Figures that include the SRAMs rest on their typical-only views and are estimate
 Every item that a whole sign-off run would fail is listed in `signoff/pending` with its reason. The main ones:
 
 - The top's routing. route-6 left 10,173 router violations after three iterations of about 85, 130 and 100 minutes, all in the spine and densest at the key and slot tables; most are end-of-line keep-out and spacing on M2 to M4, and about 1,900 touch VDD or VSS, beside the via stacks that join the M2 rails to the M5 stripes every 5.4 um (runs/top-route.rst). The timing ECO on the routed database costs about as much as a routing iteration (its iteration 0 reached 41 GB and 10% in 14 minutes), so the next pass must close timing before detailed routing and make the spine lighter to route (runs/top-signoff.rst).
-- The top's clock trees. On routed wires clk_pkt's latest register reaches 726.8 ps against 714 ps, a clk_core and a divided-clock register at a crossing differ by up to 168 ps against 100 ps, and 92 clock pins see more than 60 ps of slew at TT on leaf nets that span up to 112 um. Below each of the eight taps the tree builder builds one tree over about 3,400 clk_pkt registers, which takes about 400 to 480 ps below the mux, where the specification's clock section allows 150 to 230 ps. More taps with smaller local trees, or a short branch of its own for the units at the crossings, is the next clock stage (runs/top-clock-tree.rst).
+- The top's clock trees. On routed wires clk_pkt's latest register reaches 726.8 ps against 714 ps, a clk_core and a divided-clock register at a crossing differ by up to 168 ps against 100 ps, and 92 clock pins see more than 60 ps of slew at TT on leaf nets that span up to 112 um. The divided trees take about 400 to 480 ps below the mux, where the specification's clock section allows 150 to 230 ps. A trial with four smaller local trees a tap (cts-10) cut clk_pkt's skew by 28 ps but did not move its latest branch: the gated branches (clock gates six to a buffer, with the tree builder's trees below them) set the divided clocks' pace. Making those shallower, and delivering each lane's two clock pins in phase at every corner (the top delivers clk_pkt 130 ps after clk_core at FF), is the next clock stage (runs/top-clock-tree.rst).
 - The top's slack at sign-off (before any ECO): setup -34.8 ps at SS, hold down to -33.3 ps at SS and -32.6 ps at FF, in both modes. Flat timing on both levels' netlists and parasitics puts the lanes' scan outputs and inputs up to 177 ps past the 470 ps budget that the top gives its scan ports in the functional mode, which the top's timing on the lane's views does not show; the lane view's scan arcs are to be compared with the flat paths (runs/top-signoff.rst).
 - The rtl check cannot read the RTL: its reader leaves seven arrays whose entries are written through their own clock gates as memories it cannot map. The row starts with `tool:`; restyling those arrays as registers of their own waits for the top's next synthesis.
 - The top is about four times its planned size (144,563 synthesized cells against a planned 38,000). The count by unit is in runs/first-synthesis.rst.
@@ -78,7 +78,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, the four-state reset simulation, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` at both levels, the lane flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed lane and on the top's synthesized netlist, and ends with a line `N passed, M failed`. It took 19 minutes on a clean checkout of 4aa6e19 (9 passed, 0 failed), with the top's synthesis (15 minutes) running in the background of the other steps.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, the four-state reset simulation, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` at both levels, the lane flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed lane and on the top's synthesized netlist, and ends with a line `N passed, M failed`. It took 19 minutes on a clean checkout of 4aa6e19 (9 passed, 0 failed), with the top's synthesis (15 minutes) running in the background of the other steps, and 24 minutes on dbe83e9 at the lowest priority beside the flow's runs (9 passed, 0 failed).
 
 | Command | What it does |
 |---|---|
