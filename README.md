@@ -4,7 +4,7 @@ Raynel-XTS is the receive-side XTS-AES-128 decrypt and verify engine of one 100 
 
 ![Routed top level (route-6): eight lanes in two rows, the spine with the key and slot tables (west) and the four staging banks (east); orange marks the detailed router's 10,173 violations](runs/xts_top_routed.png)
 
-The design is not signed off. The lane partition is signed off: in its 5:2 outline it is routed, repaired by a timing ECO on its routed database, streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (26 checks, both modes at SS, TT and FF, at 4aa6e19, route-4; run again at ea6e0f2 with signoff 1.6d, 27 checks passed). The RTL is frozen at c1803ea (runs/rtl-freeze.rst). The top is placed at full size on the routed lane's abstract, its clock trees are the flow's own trunks and balancing (cts-9), and its detailed routing (route-6, three iterations in 5.2 hours) left 10,173 router violations in the spine. Its final views and GDS come straight from route-6, and the first whole `signoff run signoff/xts_top.toml` on them (signoff-top-1, runs/top-signoff.rst) ends in SIGNOFF FAIL. Lock, design, bench, coverage, mutants, structure, equiv, placement, macros, grid, power, IR drop, corners, parasitics, SDC, constraints and exceptions pass their items (thirteen of them failed the run only on pending rows written before the top had final views, now removed); crossings missed an entry for the reset pins, now added; routing (8,508 router violations, no open net), DRC, LVS (422 shorts), slack (setup -34.8 ps at SS, hold -33.3 ps at SS and -32.6 ps at FF), clock slew (92 clock pins over 60 ps at TT) and electrical limits miss; the gate-level run of `div_phase` missed through a bench defect, and with the bench mended gatesim and crossings pass (signoff-top-gc); the rtl check cannot read the RTL (a `tool:` row); and the size stays over its bar. The timing ECO on the routed database did not reach its end: its routing needs about two hours and 41 GB a session (runs/top-signoff.rst).
+The design is not signed off. The lane partition is signed off: in its 5:2 outline it is routed, repaired by a timing ECO on its routed database, streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (26 checks, both modes at SS, TT and FF, at 4aa6e19, route-4; run again at ea6e0f2 with signoff 1.6d, 27 checks passed). The RTL is frozen at c1803ea (runs/rtl-freeze.rst). The top is placed at full size on the routed lane's abstract, its clock trees are the flow's own trunks and balancing (cts-9), and its detailed routing (route-6, three iterations in 5.2 hours) left 10,173 router violations in the spine. Its final views and GDS come straight from route-6, and the first whole `signoff run signoff/xts_top.toml` on them (signoff-top-1, runs/top-signoff.rst) ends in SIGNOFF FAIL. Lock, design, bench, coverage, mutants, structure, equiv, placement, macros, grid, power, IR drop, corners, parasitics, SDC, constraints and exceptions pass their items, as do goals and levels (thirteen checks failed the run only on pending rows written before the top had final views, which are removed); crossings missed an entry for the reset pins, now added; routing (8,508 router violations, no open net), DRC, LVS (422 shorts), slack (setup -34.8 ps at SS, hold -33.3 ps at SS and -32.6 ps at FF), clock slew (92 clock pins over 60 ps at TT) and electrical limits miss; the gate-level run of `div_phase` missed through a bench defect, and with the bench mended gatesim and crossings pass (signoff-top-gc); the rtl check cannot read the RTL (a `tool:` row); and the size stays over its bar. The timing ECO on the routed database did not reach its end: its routing needs about two hours and 41 GB a session (runs/top-signoff.rst).
 
 ## Targets and results
 
