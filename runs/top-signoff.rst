@@ -50,12 +50,13 @@ What the run found
    * - Check
      - Verdict
      - The tool's line, and the diagnosis
-   * - lock, design, bench, coverage, mutants, sdc, constrained, exceptions
+   * - lock, design, bench, coverage, mutants, sdc, constrained, exceptions,
+       goals
      - pass
      - bench 15 of 15, mutants 2 of 2 (the four survivors listed by the
        tool are the ones of ``mutants.rst``)
    * - structure, equiv, placement, macros, grid, power, ir, corners,
-       parasitics, antenna, rebuilt
+       parasitics, antenna, rebuilt, levels, record
      - pass or nothing to judge
      - each failed only as "nothing fails under the pending row": those
        rows were written before the top had final views and are removed
