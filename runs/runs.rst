@@ -309,7 +309,7 @@ something is in this folder.
    * - eco-1 to eco-4
      - route-6's database, flow of 0abf039 and after
      - ``xts_top``
-     - the ECO's SS session; eco-1 and eco-2 stopped by hand before routing, eco-3 stopped by the kernel (out of memory) in routing, eco-4 stopped by hand at 10% of its routing iteration 0 (41.0 GB, 14 minutes)
+     - the ECO's SS session; eco-1 and eco-2 were stopped before routing, eco-3 was stopped by the kernel (out of memory) in routing, eco-4 was stopped at 10% of its routing iteration 0 (41.0 GB, 14 minutes)
      - -30.4 after repair (eco-1, SS, new nets unestimated)
      - -86.2 after repair (eco-1)
      - +10.8 after repair (eco-1, SS)

@@ -196,7 +196,7 @@ Four sessions of the ECO's first step (setup, load, slew and hold at SS,
 ``flow/top_eco.tcl``) ran on route-6's database and its extracted
 parasitics, all with the flow of this record; none reached its end.
 
-- eco-1 repaired the design and stopped by hand before routing, so that the
+- eco-1 repaired the design and was stopped before routing, so that the
   router's bound could be set to iteration 0: with a bound of 2 the router
   goes on to repair violations over the whole die, about 100 minutes an
   iteration. Its repair::
@@ -212,7 +212,7 @@ parasitics, all with the flow of this record; none reached its end.
   Setup went from -34.0 to -30.4 ps at SS, on placement-free estimates for
   the new nets (``EST-0027``, wire load models), and the three endpoints
   left are the top's scan outputs; hold at SS went from -31.8 to +10.8 ps.
-- eco-2 was stopped by hand to add the repair of ``test_mode``.
+- eco-2 was stopped to add the repair of ``test_mode``.
 - eco-3 spent 40 minutes on one thread in the incremental global route, and
   the kernel then stopped it in detailed routing (``Out of memory: Killed
   process 3113 (openroad.bin) ... anon-rss:20619476kB``), while the whole
