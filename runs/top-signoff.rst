@@ -226,13 +226,13 @@ parasitics, all with the flow of this record; none reached its end.
      elapsed time = 00:14:02, memory = 41002.52 (MB).
 
   At that rate the iteration takes over two hours, and it keeps every other
-  run off the machine, so it was stopped to leave the session's time to the
+  run off the machine, so it was stopped and the machine given to the
   reports below.
 
 On this router an ECO's routing on the routed top costs about as much as a
 detailed-routing iteration: in incremental mode iteration 0 still visits
 every worker of the die with all the existing wires loaded. Three sessions
-(SS, FF, FF in shift) cannot run in one session of work. The next pass must
+(SS, FF, FF in shift) take about six hours of routing alone. The next pass must
 close timing before detailed routing, with margin at global route, so that
 the ECO has a handful of cells left, and must make the spine lighter to
 route (``top-route.rst``).
