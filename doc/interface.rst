@@ -355,8 +355,16 @@ before the first tick after reset therefore expires at the tick that ends the
 8,192nd counted cycle, and without contention its status beat is on the DMA
 link at most 32 ``clk_pkt`` cycles later. An expired sector joins
 the release order with status 4, and its slot is freed only after that beat is
-accepted. A complete sector never times out, and DMA backpressure never makes
-one expire.
+accepted. DMA backpressure never makes a sector expire.
+
+A sector's timer stops when the engine has written the last of its bytes to
+staging, not when ingress accepts them. Without lane contention that is
+about 20 ``clk_pkt`` cycles after ingress accepts the sector's last piece,
+and later while its granules wait in the granule queues for a lane. A sector
+whose last piece is accepted at least 32 counted ``clk_pkt`` cycles before
+its expiry tick, with the lanes free, is never timed out; one whose last
+piece is accepted closer to the tick, or later behind other sectors'
+granules, may be released with status 4.
 
 Keys
 ~~~~
@@ -456,8 +464,9 @@ or resource, or states that the order is free.
    * - Timeout against a late granule
      - A granule accepted after expiry is dropped at the decided slot or in
        the history. A granule still in a lane when the slot is freed is
-       dropped by its generation. If the last piece is accepted in the
-       cycle of expiry, either outcome is possible.
+       dropped by its generation. If the last piece is accepted less than
+       32 counted ``clk_pkt`` cycles before the expiry tick, or waits for a
+       lane until past it, either outcome is possible.
    * - Data for a released identity
      - Dropped while the identity is in the history. After it leaves, a
        new sector opens and normally ends by timeout.

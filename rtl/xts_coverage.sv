@@ -124,7 +124,7 @@ module xts_coverage #(
 
     function automatic logic same_granule(input logic [SW-1:0] slot_x, input logic [4:0] granule_x,
                                           input logic [SW-1:0] slot_y, input logic [4:0] granule_y);
-        return slot_x == slot_y && granule_x == granule_y;
+        same_granule = slot_x == slot_y && granule_x == granule_y;
     endfunction
 
     function automatic logic at_most_two(input logic [L-1:0] mask);
@@ -132,7 +132,7 @@ module xts_coverage #(
         count = '0;
         for (int l = 0; l < L; l++)
             count = count + 4'(mask[l]);
-        return count <= 4'd2;
+        at_most_two = count <= 4'd2;
     endfunction
 
     // Take retirements into free registers

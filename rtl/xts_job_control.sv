@@ -394,12 +394,22 @@ module xts_job_control (
             .gated_clk  (demand_clk[e])
         );
 
+        logic [5:0]  slot_q;
+        logic [1:0]  gen_q;
+        logic [5:0]  key_q;
+        logic [63:0] lba_q;
+
         always_ff @(posedge demand_clk[e]) begin
-            demand_slot[e] <= alloc_slot;
-            demand_gen[e]  <= alloc_gen;
-            demand_key[e]  <= alloc_key;
-            demand_lba[e]  <= alloc_lba;
+            slot_q <= alloc_slot;
+            gen_q  <= alloc_gen;
+            key_q  <= alloc_key;
+            lba_q  <= alloc_lba;
         end
+
+        assign demand_slot[e] = slot_q;
+        assign demand_gen[e]  = gen_q;
+        assign demand_key[e]  = key_q;
+        assign demand_lba[e]  = lba_q;
     end
 
     assign jobs_idle = demand_count == 3'd0 && (prefetch_state == PREFETCH_IDLE || prefetch_state == PREFETCH_DONE)

@@ -67,9 +67,13 @@ module xts_ready_records #(
             .gated_clk  (crc_clk[s])
         );
 
+        logic [15:0] crc_q;
+
         always_ff @(posedge crc_clk[s]) begin
-            sector_crc[s] <= hit[1] ? complete_crc[31:16] : complete_crc[15:0];
+            crc_q <= hit[1] ? complete_crc[31:16] : complete_crc[15:0];
         end
+
+        assign sector_crc[s] = crc_q;
     end
 
     // Queue sectors in the order they became ready
@@ -105,10 +109,16 @@ module xts_ready_records #(
             .gated_clk  (entry_clk[e])
         );
 
+        logic [5:0] slot_q;
+        logic [2:0] status_q;
+
         always_ff @(posedge entry_clk[e]) begin
-            order_slot[e]   <= event_slot;
-            order_status[e] <= event_status;
+            slot_q   <= event_slot;
+            status_q <= event_status;
         end
+
+        assign order_slot[e]   = slot_q;
+        assign order_status[e] = status_q;
     end
 
     // Read tag, LBA and guard of the head sector
