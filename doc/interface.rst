@@ -359,7 +359,7 @@ accepted. DMA backpressure never makes a sector expire.
 
 A sector's timer stops when the engine has written the last of its bytes to
 staging, not when ingress accepts them. Without lane contention that is
-about 20 ``clk_pkt`` cycles after ingress accepts the sector's last piece,
+about 25 ``clk_pkt`` cycles after ingress accepts the sector's last piece,
 and later while its granules wait in the granule queues for a lane. A sector
 whose last piece is accepted at least 32 counted ``clk_pkt`` cycles before
 its expiry tick, with the lanes free, is never timed out; one whose last

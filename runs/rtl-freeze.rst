@@ -41,28 +41,44 @@ Changes after the freeze
    * - Commit
      - Change
      - Reason
-   * - none
-     -
-     -
+   * - 5d08528
+     - The seven arrays whose entries are written through their own clock
+       gates (``u_ready_records``: ``sector_crc``, ``order_slot``,
+       ``order_status``; ``u_job_control``: the four ``demand_*`` arrays)
+       are written as one register an entry, read through the array as
+       before. The coverage unit's two functions assign their result
+       instead of using ``return``. No change of function.
+     - signoff-top-1: the rtl check's reader left those arrays as memories
+       it cannot map (``write clock 1 is incompatible with other clocks``)
+       and its second reader stopped at a ``return``. A Yosys session with
+       the same reader (read_slang, proc, memory, memory_map) names the
+       seven arrays on the frozen RTL and none on this commit.
 
 Open against the frozen RTL
 ---------------------------
 
-A scratch test on the top bench, not in the bench list, found a mismatch
-with the interface's timeout rule. The interface says that a complete
-sector never times out, and that only a last piece accepted in the cycle of
-expiry may go either way. In the RTL a slot's timer runs until the staging
-writes report the sector complete, about 20 ``clk_pkt`` cycles after
-ingress accepts the last granule. A sector opened just before the first
-prescaler tick after reset, with its last granule accepted at counted cycle
-7,918, was verified; with it accepted at 7,920, still before the earliest
-expiry of 7,937, it was released with status 4. Under lane contention the
-gap can be longer, since a granule may wait in the queues before its lane
-takes it. Either the interface must state the rule at the point where the
-design decides completeness, or the RTL must stop the timer at ingress;
-the second is an RTL change under the rule above and restarts the top's
-flow. Until that is decided the case is not in the bench, and it is listed
-here and in the README.
+A scratch test on the top bench found a mismatch with the interface's
+timeout rule as it was written: the interface said that a complete sector
+never times out, while a slot's timer runs until the staging writes report
+the sector complete. The RTL was kept and the interface now states the rule
+where the design decides completeness (the interface's Timeout section): the
+timer stops about 25 ``clk_pkt`` cycles after ingress accepts the sector's
+last piece when the lanes are free, and later while its granules wait for a
+lane, so a sector whose last piece is accepted at least 32 counted cycles
+before its expiry tick, with the lanes free, is never timed out. The bench's
+``test=timeout`` now checks both sides of that boundary: a last granule
+accepted 32 ``clk_pkt`` cycles before the earliest expiry tick of a reset
+(record with status 0), and one accepted 4 cycles after the latest (exactly
+one record, status 4)::
+
+   timeout: last granule accepted 16320, record 16390 with status 0, expiry due at 16384
+   timeout: late granule accepted 16400, record 16422 with status 4, 1 records of its sector
+
+The check failed, as it must, on a scratch copy of the slot manager whose
+completion reached the timers 16 cycles late, and on the real RTL with the
+margin cut to 20 cycles (``timeout: sector complete 20 clk_pkt cycles before
+its expiry tick: 1 records, status 4``). The margin under lane contention is
+not bounded by a figure in the interface, which stays listed in the README.
 
 The two runs that the freeze had not yet seen have now run on route-6's
 final views (``top-signoff.rst``). The bench on the top's final netlist

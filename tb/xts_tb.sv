@@ -33,6 +33,14 @@ module xts_tb;
     // Send copies of an expiring sector this many clk_pkt cycles before its expiry
     localparam int EXPIRY_LEAD = 70;
 
+    // The prescaler starts up to two clk_dma cycles, four clk_pkt cycles, after the reset pins rise
+    localparam int PRESCALER_START = 4;
+
+    // Accept the last granule of a sector this many clk_pkt cycles before the earliest expiry tick of a reset,
+    // and that of another this many after the latest
+    localparam int COMPLETION_MARGIN = 32;
+    localparam int LATE_PIECE = 4;
+
     // A dropped copy must be taken within this many cycles, with no slot to wait for
     localparam int PROMPT_ACCEPT = 64;
 
@@ -2191,10 +2199,16 @@ module xts_tb;
         SectorData after;
         SectorData expiring;
         SectorData successor;
+        SectorData in_time;
+        SectorData too_late;
         Packet copies;
+        Packet last_granule;
+        Packet late_granule;
         longint release_edge;
         longint expiry_edge;
         longint record_edge = -1;
+        longint in_time_edge = -1;
+        longint too_late_edge = -1;
 
         // Reset with the prescaler halfway through a period
         $display("timeout: expiry timed from a reset in mid-count");
@@ -2278,6 +2292,69 @@ module xts_tb;
             fail("timeout: a late piece gave a second record");
         if (status_of(after) != VERIFIED)
             fail("timeout: sector after the expiry not verified");
+
+        // Last granules on either side of the expiry tick
+        $display("timeout: last granules %0d clk_pkt cycles before the earliest expiry tick and %0d after the latest",
+                 COMPLETION_MARGIN, LATE_PIECE);
+        $display("timeout: times below in clk_core cycles after the reset pins rose");
+        dma_ready_percent = 100;
+        dma_hold_low = 1'b0;
+        pulse_reset(1'b1, 1'b1, 1'b1, RESET_CYCLES);
+        release_edge = core_edges;
+        expiry_edge = release_edge + 2 * PRESCALE * TIMEOUT_TICKS;
+        load_key(0);
+        in_time = make_sector(new_tag(), 8'h85, new_lba(), 0);
+        too_late = make_sector(new_tag(), 8'h86, new_lba(), 0);
+        send(pi_packet(in_time.tag, in_time.cmd, 0, in_time.lba, 1));
+        send_granules(in_time, 0, 31);
+        send(pi_packet(too_late.tag, too_late.cmd, 0, too_late.lba, 1));
+        send_granules(too_late, 0, 31);
+        wait_ingress();
+        if (core_edges - release_edge >= 2 * PRESCALE)
+            fail("timeout: the sectors opened after the reset opened after the first prescaler tick");
+
+        // A packet queued between clk_pkt edges is offered at the next one and accepted at the one after
+        last_granule = data_packet(in_time.tag, in_time.cmd, 0, in_time.lba, 496, 16);
+        while (core_edges + 3 < expiry_edge - 2 * COMPLETION_MARGIN)
+            wait_pkt(1);
+        send(last_granule);
+        wait_accepted(last_granule);
+
+        // A late granule taken before the status 4 record meets the decided slot, not the history
+        late_granule = data_packet(too_late.tag, too_late.cmd, 0, too_late.lba, 496, 16);
+        while (core_edges + 3 < expiry_edge + 2 * (PRESCALER_START + LATE_PIECE))
+            wait_pkt(1);
+        send(late_granule);
+        wait_accepted(late_granule);
+        wait_records();
+        wait_pkt(PRESCALE);
+
+        foreach (record_ids[i]) begin
+            if (record_ids[i] == sector_id(in_time))
+                in_time_edge = record_edges[i];
+            if (record_ids[i] == sector_id(too_late))
+                too_late_edge = record_edges[i];
+        end
+        $display("timeout: last granule accepted %0d, record %0d with status %0d, expiry due at %0d",
+                 last_granule.accepted_edge - release_edge, in_time_edge - release_edge, status_of(in_time),
+                 expiry_edge - release_edge);
+        $display("timeout: late granule accepted %0d, record %0d with status %0d, %0d records of its sector",
+                 late_granule.accepted_edge - release_edge, too_late_edge - release_edge, status_of(too_late),
+                 releases_of(too_late));
+        if (last_granule.accepted_edge != expiry_edge - 2 * COMPLETION_MARGIN)
+            fail($sformatf("timeout: last granule accepted %0d clk_core cycles after the reset, planned %0d",
+                           last_granule.accepted_edge - release_edge,
+                           expiry_edge - 2 * COMPLETION_MARGIN - release_edge));
+        if (status_of(in_time) != VERIFIED || releases_of(in_time) != 1)
+            fail($sformatf("timeout: sector complete %0d clk_pkt cycles before its expiry tick: %0d records, status %0d",
+                           COMPLETION_MARGIN, releases_of(in_time), status_of(in_time)));
+        if (late_granule.accepted_edge != expiry_edge + 2 * (PRESCALER_START + LATE_PIECE))
+            fail($sformatf("timeout: late granule accepted %0d clk_core cycles after the reset, planned %0d",
+                           late_granule.accepted_edge - release_edge,
+                           expiry_edge + 2 * (PRESCALER_START + LATE_PIECE) - release_edge));
+        if (status_of(too_late) != TIMED_OUT || releases_of(too_late) != 1)
+            fail($sformatf("timeout: sector complete after its expiry tick: %0d records, status %0d",
+                           releases_of(too_late), status_of(too_late)));
     endtask
 
     // Guard mismatch, dropped packets and slot exhaustion

@@ -53,10 +53,10 @@ Every item that a whole sign-off run would fail is listed in `signoff/pending` w
 - The top's routing. route-6 left 10,173 router violations after three iterations of about 85, 130 and 100 minutes, all in the spine and densest at the key and slot tables; most are end-of-line keep-out and spacing on M2 to M4, and about 1,900 touch VDD or VSS, beside the via stacks that join the M2 rails to the M5 stripes every 5.4 um (runs/top-route.rst). The timing ECO on the routed database costs about as much as a routing iteration (its iteration 0 reached 41 GB and 10% in 14 minutes), so the next pass must close timing before detailed routing and make the spine lighter to route (runs/top-signoff.rst).
 - The top's clock trees. On routed wires clk_pkt's latest register reaches 726.8 ps against 714 ps, a clk_core and a divided-clock register at a crossing differ by up to 168 ps against 100 ps, and 92 clock pins see more than 60 ps of slew at TT on leaf nets that span up to 112 um. The divided trees take about 400 to 480 ps below the mux, where the specification's clock section allows 150 to 230 ps. A trial with four smaller local trees a tap (cts-10) cut clk_pkt's skew by 28 ps but did not move its latest branch: the gated branches (clock gates six to a buffer, with the tree builder's trees below them) set the divided clocks' pace. Making those shallower, and delivering each lane's two clock pins in phase at every corner (the top delivers clk_pkt 130 ps after clk_core at FF), is the next clock stage (runs/top-clock-tree.rst).
 - The top's slack at sign-off (before any ECO): setup -34.8 ps at SS, hold down to -33.3 ps at SS and -32.6 ps at FF, in both modes. Flat timing on both levels' netlists and parasitics puts the lanes' scan outputs and inputs up to 177 ps past the 470 ps budget that the top gives its scan ports in the functional mode, which the top's timing on the lane's views does not show; the lane view's scan arcs are to be compared with the flat paths (runs/top-signoff.rst).
-- The rtl check cannot read the RTL: its reader leaves seven arrays whose entries are written through their own clock gates as memories it cannot map. The row starts with `tool:`; restyling those arrays as registers of their own waits for the top's next synthesis.
+- The rtl check could not read the frozen RTL: its reader left seven arrays whose entries are written through their own clock gates as memories it cannot map. Those arrays are registers of their own since 5d08528 (runs/rtl-freeze.rst), which a Yosys session with the same reader maps; the check itself waits for a final netlist of that RTL.
 - The top is about four times its planned size (144,563 synthesized cells against a planned 38,000). The count by unit is in runs/first-synthesis.rst.
 - The top-level bench alone catches 24 of 30 lane mutants, below the release bar of 26, and none of the six it misses can be reached at the top's ports (runs/mutants.rst).
-- A sector whose last granule is accepted about 20 `clk_pkt` cycles or less before its expiry can still time out, because a slot's timer runs until the staging writes report the sector complete, while the interface allows either outcome only for a last piece accepted in the cycle of expiry. The interface or the frozen RTL must change (runs/rtl-freeze.rst).
+- A slot's timer stops when the sector's last bytes reach staging, about 25 `clk_pkt` cycles after ingress accepts them with the lanes free, so a sector completed closer than that to its expiry can still time out. The interface states the rule with a 32-cycle margin, which the bench's `test=timeout` checks on both sides; under lane contention the margin grows with the wait for a lane and is not given as a figure (runs/rtl-freeze.rst).
 
 ## Layout of the repository
 
