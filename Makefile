@@ -190,13 +190,19 @@ $(TOP)/3_pdn.odb: $(TOP)/pdn.stamp
 	STAGE_DIR=$(TOP) CORNER=SS MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SS="$(SRAM_LIBS) $(LANE)/xts_lane_SS.lib" \
 	    $(OPENROAD) flow/top_pdn.tcl > $(TOP)/3_pdn.log 2>&1
 
+# A site is kept free on each side of every cell up to global routing, where route-6's detailed router found
+# most of its violations at M2 pin access in the spine (end-of-line keep-out). The detailed-routing stage
+# fills the rows without it.
+TOP_PADDING_SITES ?= 1
+TOP_PAD := PLACE_PADDING_SITES=$(TOP_PADDING_SITES)
+
 $(TOP)/place.stamp: $(TOP)/3_pdn.odb FORCE
-	@$(STAMP) $@ TIMING_DRIVEN=0 REPAIR_TIMING=$(TOP_REPAIR_TIMING) -- $< $(LANE)/xts_lane_SS.lib flow/platform.tcl flow/place.tcl flow/scan_stitch.tcl constraints/xts_top.func.sdc
+	@$(STAMP) $@ $(TOP_PAD) TIMING_DRIVEN=0 REPAIR_TIMING=$(TOP_REPAIR_TIMING) -- $< $(LANE)/xts_lane_SS.lib flow/platform.tcl flow/place.tcl flow/scan_stitch.tcl constraints/xts_top.func.sdc
 
 $(TOP)/4_place.odb: $(TOP)/place.stamp
 	@echo "flow: top placement"
 	STAGE_DIR=$(TOP) DESIGN=xts_top CORNER=SS MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SS="$(SRAM_LIBS) $(LANE)/xts_lane_SS.lib" \
-	    SDC=constraints/xts_top.func.sdc SCAN_CHAINS=4 SCAN_FIRST_PORT=16 TIMING_DRIVEN=0 REPAIR_TIMING=$(TOP_REPAIR_TIMING) \
+	    SDC=constraints/xts_top.func.sdc SCAN_CHAINS=4 SCAN_FIRST_PORT=16 $(TOP_PAD) TIMING_DRIVEN=0 REPAIR_TIMING=$(TOP_REPAIR_TIMING) \
 	    $(OPENROAD) flow/place.tcl > $(TOP)/4_place.log 2>&1
 	@grep "^place:" $(TOP)/4_place.log
 
@@ -220,45 +226,51 @@ TOP_THREADS ?= 4
 # setup after it (flow/top_cts_repair.tcl, 5_2_cts.odb), which reads the tree in a fresh session, and hold at
 # SS, then at FF, each with its corner alone (flow/top_hold.tcl, 5_3_cts.odb and 5_cts.odb). SCAN_RESTITCH=1
 # stitches the top's four own scan chains again along the tree's leaves in the repair (flow/scan_restitch.tcl).
-TOP_CLOCK := LANE_CORE_PS=201 LANE_PKT_PS=183 CLOCK_DELAY_STEP_PS=33 SHIFT_DELAY_BUFFERS=3
+# At the end of the stage, registers ahead of their clock's latest register at SS by more than a window get
+# delay buffers of their own (flow/skew_trim.tcl): 40 ps for clk_core, which takes its registers towards the
+# divided clocks' at the crossings, 90 ps for the divided clocks. The stage times SS alone, as the trim must:
+# with both corners loaded, a divided clock's latency up to its divider mixes the corners (trial j built the
+# same tree at SS alone).
+TOP_CLOCK := LANE_CORE_PS=201 LANE_PKT_PS=183 CLOCK_DELAY_STEP_PS=33 SHIFT_DELAY_BUFFERS=3 \
+    SKEW_TRIM_PS="clk_core 40 clk_pkt 90 clk_dma 90" SKEW_TRIM_ROUNDS=8 SKEW_TRIM_GUARD_PS=30
 TOP_CTS_REPAIR := SCAN_RESTITCH=1 SCAN_CHAINS=4 SCAN_FIRST_PORT=16
 
 $(TOP)/cts.stamp: $(TOP)/4_place.odb $(LIBS_FF) FORCE
-	@$(STAMP) $@ $(TOP_CLOCK) -- $< $(LANE)/xts_lane_FF.lib flow/platform.tcl flow/report.tcl flow/top_clock.tcl \
+	@$(STAMP) $@ $(TOP_CLOCK) $(TOP_PAD) -- $< $(LANE)/xts_lane_FF.lib flow/platform.tcl flow/report.tcl flow/top_clock.tcl flow/skew_trim.tcl \
 	    constraints/xts_top.func.sdc
 
 $(TOP)/5_1_cts.odb: $(TOP)/cts.stamp
 	@echo "flow: top clock tree"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) $(TOP_CLOCK) openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/top_clock.tcl \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS $(TOP_CLOCK) $(TOP_PAD) openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/top_clock.tcl \
 	    > $(TOP)/5_1_cts.log 2>&1
-	@grep -E "^(clock|cts):" $(TOP)/5_1_cts.log
+	@grep -E "^(clock|cts[a-z-]*|skew_trim):" $(TOP)/5_1_cts.log
 
 $(TOP)/cts_repair.stamp: $(TOP)/5_1_cts.odb FORCE
-	@$(STAMP) $@ $(TOP_CTS_REPAIR) -- $< flow/platform.tcl flow/report.tcl flow/top_cts_repair.tcl flow/scan_restitch.tcl \
+	@$(STAMP) $@ $(TOP_CTS_REPAIR) $(TOP_PAD) -- $< flow/platform.tcl flow/report.tcl flow/top_cts_repair.tcl flow/scan_restitch.tcl \
 	    constraints/xts_top.func.sdc
 
 $(TOP)/5_2_cts.odb: $(TOP)/cts_repair.stamp
 	@echo "flow: top repair after the clock tree"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) $(TOP_CTS_REPAIR) openroad -no_init -no_splash -exit -threads $(TOP_THREADS) \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) $(TOP_CTS_REPAIR) $(TOP_PAD) openroad -no_init -no_splash -exit -threads $(TOP_THREADS) \
 	    flow/top_cts_repair.tcl > $(TOP)/5_2_cts.log 2>&1
 	@grep -E "^(scan_restitch|cts[a-z-]*):" $(TOP)/5_2_cts.log
 
 # Hold, one corner a session: the slow corner, then the fast one (flow/top_hold.tcl)
 $(TOP)/hold_ss.stamp: $(TOP)/5_2_cts.odb FORCE
-	@$(STAMP) $@ -- $< flow/platform.tcl flow/report.tcl flow/top_hold.tcl constraints/xts_top.func.sdc
+	@$(STAMP) $@ $(TOP_PAD) -- $< flow/platform.tcl flow/report.tcl flow/top_hold.tcl constraints/xts_top.func.sdc
 
 $(TOP)/5_3_cts.odb: $(TOP)/hold_ss.stamp
 	@echo "flow: top hold repair at SS"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS HOLD_INPUT=5_2_cts.odb HOLD_OUTPUT=5_3_cts.odb \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS $(TOP_PAD) HOLD_INPUT=5_2_cts.odb HOLD_OUTPUT=5_3_cts.odb \
 	    openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/top_hold.tcl > $(TOP)/5_3_cts.log 2>&1
 	@grep -E "^hold[a-z-]*:" $(TOP)/5_3_cts.log
 
 $(TOP)/hold_ff.stamp: $(TOP)/5_3_cts.odb FORCE
-	@$(STAMP) $@ -- $< flow/platform.tcl flow/report.tcl flow/top_hold.tcl constraints/xts_top.func.sdc
+	@$(STAMP) $@ $(TOP_PAD) -- $< flow/platform.tcl flow/report.tcl flow/top_hold.tcl constraints/xts_top.func.sdc
 
 $(TOP)/5_cts.odb: $(TOP)/hold_ff.stamp
 	@echo "flow: top hold repair at FF"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF HOLD_INPUT=5_3_cts.odb HOLD_OUTPUT=5_cts.odb \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF $(TOP_PAD) HOLD_INPUT=5_3_cts.odb HOLD_OUTPUT=5_cts.odb \
 	    openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/top_hold.tcl > $(TOP)/5_cts.log 2>&1
 	@grep -E "^hold[a-z-]*:" $(TOP)/5_cts.log
 
@@ -290,19 +302,14 @@ TOP_ECO_FF_END_ITER ?= $(TOP_ECO_END_ITER)
 JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 TOP_ROUTE_ENV := THREADS=$(TOP_ROUTE_THREADS) $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC))
 
-# Before routing, registers ahead of their clock's latest register at SS by more than a window get delay
-# buffers of their own (flow/skew_trim.tcl): 40 ps for clk_core, which takes its registers towards the divided
-# clocks' at the crossings, 90 ps for the divided clocks.
-TOP_GRT := SKEW_TRIM_PS="clk_core 40 clk_pkt 90 clk_dma 90" SKEW_TRIM_ROUNDS=8 SKEW_TRIM_GUARD_PS=30
-
 $(TOP)/grt.stamp: $(TOP)/5_cts.odb FORCE
-	@$(STAMP) $@ $(TOP_GRT) -- $< flow/platform.tcl flow/report.tcl flow/grt.tcl flow/skew_trim.tcl constraints/xts_top.func.sdc
+	@$(STAMP) $@ $(TOP_PAD) -- $< flow/platform.tcl flow/report.tcl flow/grt.tcl constraints/xts_top.func.sdc
 
 $(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
 	@echo "flow: top global routing"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS $(TOP_GRT) openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/grt.tcl \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS $(TOP_PAD) openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/grt.tcl \
 	    > $(TOP)/5_1_grt.log 2>&1
-	@grep -E "^(grt|skew_trim)" $(TOP)/5_1_grt.log
+	@grep -E "^grt" $(TOP)/5_1_grt.log
 
 $(TOP)/route.stamp: $(TOP)/5_1_grt.odb FORCE
 	@$(STAMP) $@ ROUTE_SLACK_FLOOR_PS=$(TOP_ROUTE_SLACK_FLOOR_PS) ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) -- $< flow/platform.tcl flow/report.tcl flow/drt.tcl \

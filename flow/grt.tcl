@@ -8,17 +8,6 @@ read_flow_constraints
 source $::env(PLATFORM)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
-# Trim the clock skew: registers that the tree builder hangs early on its upper levels get a buffer of their
-# own (flow/skew_trim.tcl), timed on the placement's wires with the tree's M5 estimate, as the clock stage was.
-source flow/skew_trim.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-report_insertion grt-before-trim
-skew_trim $::env(SKEW_TRIM_PS) $::env(SKEW_TRIM_ROUNDS) $::env(SKEW_TRIM_GUARD_PS)
-detailed_placement
-estimate_parasitics -placement
-report_insertion grt-after-trim
-
 # Keep signals on the level's layers (M2 to M6 in the lane, M2 to M7 at the top). Clocks stay on M4 and above.
 set top_layer $::env(ROUTE_TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -42,7 +31,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $dir/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $dir/5_1_congestion_timing.rpt

@@ -26,10 +26,14 @@ set density [expr {max(0.60, $utilization + 0.10)}]
 puts "place: rows [format %.1f [expr {100 * $utilization}]]% used before placement, density [format %.2f $density]"
 
 # The top places without the timing-driven passes, whose virtual repair of 150,000 nets takes most of an hour.
+set padding {}
+if {[info exists ::env(PLACE_PADDING_SITES)] && $::env(PLACE_PADDING_SITES) > 0} {
+    set padding [list -pad_left $::env(PLACE_PADDING_SITES) -pad_right $::env(PLACE_PADDING_SITES)]
+}
 if {$::env(TIMING_DRIVEN)} {
-    global_placement -timing_driven -density $density
+    global_placement -timing_driven -density $density {*}$padding
 } else {
-    global_placement -density $density
+    global_placement -density $density {*}$padding
 }
 write_db $dir/4_global.odb
 

@@ -31,6 +31,11 @@ if {[info exists ::env(CORNERS)]} {
 
 set_thread_count $::env(THREADS)
 
+# Keep sites free beside every cell where pin access crowds M2 (the top, PLACE_PADDING_SITES)
+if {[info exists ::env(PLACE_PADDING_SITES)] && $::env(PLACE_PADDING_SITES) > 0} {
+    set_placement_padding -global -left $::env(PLACE_PADDING_SITES) -right $::env(PLACE_PADDING_SITES)
+}
+
 # Read the constraints with scan_en left free. Repair then gives the enable its buffer tree and
 # fixes hold on the shift paths too, while sign-off holds scan_en in each mode by case analysis.
 proc read_flow_constraints {} {

@@ -743,6 +743,14 @@ set lanes [lane_latest]
 show "after balance" $latest $lanes
 report_insertion cts
 
+# Trim the skew before any repair, so that the hold repair sees the registers where the trim leaves them
+# (route-5 trimmed at global route, after the hold repair, and moved 1,267 clk_core registers later).
+source flow/skew_trim.tcl
+skew_trim $::env(SKEW_TRIM_PS) $::env(SKEW_TRIM_ROUNDS) $::env(SKEW_TRIM_GUARD_PS)
+detailed_placement
+estimate_parasitics -placement
+report_insertion cts-after-trim
+
 # The repair after the tree is a stage of its own (flow/top_cts_repair.tcl), which reads this checkpoint
 # in a fresh session.
 write_db $dir/5_1_cts.odb

@@ -28,7 +28,8 @@ report_slack cts-before-repair
 repair_design
 estimate_parasitics -placement
 report_slack cts-after-design-repair
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+# Repair setup with 10 ps to spare, since detailed routing took route-6 about 10 ps further than global route.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 estimate_parasitics -placement
 report_slack cts-after-setup-repair
 detailed_placement
