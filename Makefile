@@ -255,13 +255,19 @@ $(TOP)/5_2_cts.odb: $(TOP)/cts_repair.stamp
 	    flow/top_cts_repair.tcl > $(TOP)/5_2_cts.log 2>&1
 	@grep -E "^(scan_restitch|cts[a-z-]*):" $(TOP)/5_2_cts.log
 
-# Hold, one corner a session: the slow corner, then the fast one (flow/top_hold.tcl)
+# Hold, one corner a session: the slow corner, then the fast one (flow/top_hold.tcl). The first session
+# starts by giving far clock sinks and the SRAMs' clock pins leaf buffers of their own (flow/clock_leaves.tcl):
+# sinks over 45 um from their leaf buffer, in groups of 20 um, after moving each leaf buffer more than 20 um
+# from its registers' median place there.
+TOP_CLOCK_LEAVES := CLOCK_FAR_SINKS="45 20 20"
+
 $(TOP)/hold_ss.stamp: $(TOP)/5_2_cts.odb FORCE
-	@$(STAMP) $@ $(TOP_PAD) -- $< flow/platform.tcl flow/report.tcl flow/top_hold.tcl constraints/xts_top.func.sdc
+	@$(STAMP) $@ $(TOP_PAD) $(TOP_CLOCK_LEAVES) -- $< flow/platform.tcl flow/report.tcl flow/top_hold.tcl flow/clock_leaves.tcl \
+	    constraints/xts_top.func.sdc
 
 $(TOP)/5_3_cts.odb: $(TOP)/hold_ss.stamp
 	@echo "flow: top hold repair at SS"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS $(TOP_PAD) HOLD_INPUT=5_2_cts.odb HOLD_OUTPUT=5_3_cts.odb \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS $(TOP_PAD) $(TOP_CLOCK_LEAVES) HOLD_INPUT=5_2_cts.odb HOLD_OUTPUT=5_3_cts.odb \
 	    openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/top_hold.tcl > $(TOP)/5_3_cts.log 2>&1
 	@grep -E "^hold[a-z-]*:" $(TOP)/5_3_cts.log
 
