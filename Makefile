@@ -260,23 +260,28 @@ $(TOP)/5_2_cts.odb: $(TOP)/cts_repair.stamp
 # sinks over 45 um from their leaf buffer, in groups of 20 um, after moving each leaf buffer more than 20 um
 # from its registers' median place there.
 TOP_CLOCK_LEAVES := CLOCK_FAR_SINKS="45 20 20"
+# Hold is repaired with 25 ps to spare at SS and 15 ps at FF. At FF, 20,350 scan hops lie 15 to 25 ps above
+# the hold limit before its repair (cts-11), each of which a 25 ps margin gives a buffer (30,277 buffers in
+# all, against 10,700 for cts-9 at 15 ps); a hop along one leaf net has no skew for routing to change.
+TOP_HOLD_SS := HOLD_MARGIN_PS=25
+TOP_HOLD_FF := HOLD_MARGIN_PS=15
 
 $(TOP)/hold_ss.stamp: $(TOP)/5_2_cts.odb FORCE
-	@$(STAMP) $@ $(TOP_PAD) $(TOP_CLOCK_LEAVES) -- $< flow/platform.tcl flow/report.tcl flow/top_hold.tcl flow/clock_leaves.tcl \
+	@$(STAMP) $@ $(TOP_PAD) $(TOP_CLOCK_LEAVES) $(TOP_HOLD_SS) -- $< flow/platform.tcl flow/report.tcl flow/top_hold.tcl flow/clock_leaves.tcl \
 	    constraints/xts_top.func.sdc
 
 $(TOP)/5_3_cts.odb: $(TOP)/hold_ss.stamp
 	@echo "flow: top hold repair at SS"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS $(TOP_PAD) $(TOP_CLOCK_LEAVES) HOLD_INPUT=5_2_cts.odb HOLD_OUTPUT=5_3_cts.odb \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS $(TOP_PAD) $(TOP_CLOCK_LEAVES) $(TOP_HOLD_SS) HOLD_INPUT=5_2_cts.odb HOLD_OUTPUT=5_3_cts.odb \
 	    openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/top_hold.tcl > $(TOP)/5_3_cts.log 2>&1
 	@grep -E "^hold[a-z-]*:" $(TOP)/5_3_cts.log
 
 $(TOP)/hold_ff.stamp: $(TOP)/5_3_cts.odb FORCE
-	@$(STAMP) $@ $(TOP_PAD) -- $< flow/platform.tcl flow/report.tcl flow/top_hold.tcl constraints/xts_top.func.sdc
+	@$(STAMP) $@ $(TOP_PAD) $(TOP_HOLD_FF) -- $< flow/platform.tcl flow/report.tcl flow/top_hold.tcl constraints/xts_top.func.sdc
 
 $(TOP)/5_cts.odb: $(TOP)/hold_ff.stamp
 	@echo "flow: top hold repair at FF"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF $(TOP_PAD) HOLD_INPUT=5_3_cts.odb HOLD_OUTPUT=5_cts.odb \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF $(TOP_PAD) $(TOP_HOLD_FF) HOLD_INPUT=5_3_cts.odb HOLD_OUTPUT=5_cts.odb \
 	    openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/top_hold.tcl > $(TOP)/5_cts.log 2>&1
 	@grep -E "^hold[a-z-]*:" $(TOP)/5_cts.log
 

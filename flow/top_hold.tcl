@@ -25,9 +25,9 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_slack hold-before
 
-# Repair with 25 ps to spare, since the routed tree moves registers' arrivals (route-6 lost up to 45 ps of
-# hold between this stage and its routed database, part of it to the skew trim that then ran later).
-repair_timing -hold -hold_margin 25
+# Repair with HOLD_MARGIN_PS to spare, since the routed tree moves registers' arrivals (route-6 lost up to
+# 45 ps of hold between this stage and its routed database, part of it to the skew trim that then ran later).
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
