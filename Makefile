@@ -78,13 +78,16 @@ $(LANE)/3_pdn.odb: $(LANE)/pdn.stamp
 	@echo "flow: lane power grid"
 	STAGE_DIR=$(LANE) CORNER=SS MACRO_LEFS="" MACRO_LIBS_SS="" $(OPENROAD) flow/lane_pdn.tcl > $(LANE)/3_pdn.log 2>&1
 
+# Each lane chain takes its clk_pkt flops first, then its clk_core flops (flow/scan_stitch.tcl).
+LANE_SCAN_ORDER := SCAN_CLOCK_ORDER="clk_pkt clk_core"
+
 $(LANE)/place.stamp: $(LANE)/3_pdn.odb FORCE
-	@$(STAMP) $@ TIMING_DRIVEN=1 REPAIR_TIMING=1 -- $< flow/platform.tcl flow/place.tcl flow/scan_stitch.tcl constraints/xts_lane.func.sdc
+	@$(STAMP) $@ $(LANE_SCAN_ORDER) TIMING_DRIVEN=1 REPAIR_TIMING=1 -- $< flow/platform.tcl flow/place.tcl flow/scan_stitch.tcl constraints/xts_lane.func.sdc
 
 $(LANE)/4_place.odb: $(LANE)/place.stamp
 	@echo "flow: lane placement"
 	STAGE_DIR=$(LANE) DESIGN=xts_lane CORNER=SS MACRO_LEFS="" MACRO_LIBS_SS="" SDC=constraints/xts_lane.func.sdc \
-	    SCAN_CHAINS=2 SCAN_FIRST_PORT=0 TIMING_DRIVEN=1 REPAIR_TIMING=1 $(OPENROAD) flow/place.tcl > $(LANE)/4_place.log 2>&1
+	    SCAN_CHAINS=2 SCAN_FIRST_PORT=0 $(LANE_SCAN_ORDER) TIMING_DRIVEN=1 REPAIR_TIMING=1 $(OPENROAD) flow/place.tcl > $(LANE)/4_place.log 2>&1
 	@grep "^place:" $(LANE)/4_place.log
 
 lane-synth: $(LANE)/1_synth.v

@@ -10,6 +10,14 @@ create_clock -name clk_pkt -period 1882.4 [get_ports clk_pkt]
 set_clock_uncertainty -setup 56 [get_clocks clk_pkt]
 set_clock_uncertainty -hold 10 [get_clocks clk_pkt]
 
+# The top delivers clk_pkt up to 245 ps after clk_core at a lane's pins, since the divider, its inverter and
+# the bypass mux precede clk_pkt's tree, and never before it (flat timing of route-6). Budget that lag on the
+# paths between the two clocks, but not in a written timing view, whose port arcs would carry it too.
+if {![info exists ::xts_timing_view]} {
+    set_clock_uncertainty -hold 255 -from [get_clocks clk_core] -to [get_clocks clk_pkt]
+    set_clock_uncertainty -setup 273 -from [get_clocks clk_pkt] -to [get_clocks clk_core]
+}
+
 # Hold test_mode low, as the top does in functional operation, so clock gates follow their enables.
 set_case_analysis 0 [get_ports test_mode]
 # Hold scan_en low, so every scan flop takes its functional input.

@@ -5,6 +5,10 @@ create_clock -name clk_core -period 10000 [get_ports {clk_core clk_pkt}]
 set_clock_uncertainty -setup 113 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
+# The clk_pkt pin comes up to 245 ps after the clk_core pin, through the top's bypass delay buffers and mux.
+set_clock_latency -source -early 0 -clock [get_clocks clk_core] [get_ports clk_pkt]
+set_clock_latency -source -late 245 -clock [get_clocks clk_core] [get_ports clk_pkt]
+
 # Hold test_mode high, as the top does in shift, so every clock gate passes its clock.
 set_case_analysis 1 [get_ports test_mode]
 # Hold scan_en high, so every scan flop takes the chain.

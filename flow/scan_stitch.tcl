@@ -33,11 +33,62 @@ proc scan_output_net {inst} {
     return $net
 }
 
+# The clock port behind a flop's clock pin, through buffers and clock gates, or "".
+proc scan_clock_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        foreach term [$net getBTerms] {
+            return [$term getName]
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# With SCAN_CLOCK_ORDER, each chain takes its flops clock by clock in that order, so that a chain crosses
+# between clocks once: a lane's clk_pkt pin lags its clk_core pin, and a hop from clk_core to clk_pkt needs
+# that lag as hold delay.
+proc scan_order_by_clock {members} {
+    if {![info exists ::env(SCAN_CLOCK_ORDER)]} {
+        return $members
+    }
+    set ordered {}
+    set rest $members
+    foreach clock $::env(SCAN_CLOCK_ORDER) {
+        set others {}
+        foreach member $rest {
+            if {[scan_clock_of [lindex $member 2]] eq $clock} {
+                lappend ordered $member
+            } else {
+                lappend others $member
+            }
+        }
+        set rest $others
+    }
+    if {[llength $rest] > 0} {
+        error "scan_stitch: [llength $rest] flops on no clock of SCAN_CLOCK_ORDER, e.g. [[lindex $rest 0 2] getName]"
+    }
+    return $ordered
+}
+
 # Cut the whole list into equal chains, each from scan_in[N] to scan_out[N].
 set length [expr {int(ceil(double($flop_count) / $chain_count))}]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port [expr {$first_port + $chain}]
-    set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    set members [scan_order_by_clock [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]]
     set scan_in [$block findBTerm "scan_in\[$port\]"]
     set scan_out [$block findBTerm "scan_out\[$port\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
