@@ -78,8 +78,9 @@ $(LANE)/3_pdn.odb: $(LANE)/pdn.stamp
 	@echo "flow: lane power grid"
 	STAGE_DIR=$(LANE) CORNER=SS MACRO_LEFS="" MACRO_LIBS_SS="" $(OPENROAD) flow/lane_pdn.tcl > $(LANE)/3_pdn.log 2>&1
 
-# Each lane chain takes its clk_pkt flops first, then its clk_core flops (flow/scan_stitch.tcl).
-LANE_SCAN_ORDER := SCAN_CLOCK_ORDER="clk_pkt clk_core"
+# Each lane chain takes its clk_core flops first, then its clk_pkt flops (flow/scan_stitch.tcl), so that
+# scan_in meets a clk_core flop and the chain's one hop between the clocks lies inside the lane.
+LANE_SCAN_ORDER := SCAN_CLOCK_ORDER="clk_core clk_pkt"
 
 $(LANE)/place.stamp: $(LANE)/3_pdn.odb FORCE
 	@$(STAMP) $@ $(LANE_SCAN_ORDER) TIMING_DRIVEN=1 REPAIR_TIMING=1 -- $< flow/platform.tcl flow/place.tcl flow/scan_stitch.tcl constraints/xts_lane.func.sdc

@@ -59,7 +59,7 @@ proc scan_clock_of {inst} {
 }
 
 # With SCAN_CLOCK_ORDER, each chain takes its flops clock by clock in that order, so that a chain crosses
-# between clocks once: a lane's clk_pkt pin lags its clk_core pin, and a hop from clk_core to clk_pkt needs
+# between clocks once: a lane's clk_pkt pin lags its clk_core pin, and each hop from clk_core to clk_pkt needs
 # that lag as hold delay.
 proc scan_order_by_clock {members} {
     if {![info exists ::env(SCAN_CLOCK_ORDER)]} {
