@@ -1,0 +1,160 @@
+The lanes' two clock pins
+=========================
+
+A lane was closed alone with its clk_core and clk_pkt pins ideal and in
+phase. At the top, clk_pkt passes the divider, its inverter and the bypass
+mux before its tree, so every lane's clk_pkt pin arrives after its clk_core
+pin. The top's timing reads the lane as a Liberty view and cannot see the
+paths inside it that run between the two clocks; flat timing can.
+
+Measured on route-6
+-------------------
+
+Flat timing sessions of route-6's routed top, with the routed lane's
+netlist and parasitics in all eight copies, one corner and mode a session
+(scratch scripts under ``build/analysis/phase``, not kept). The check
+against the existing report: at FF in the functional mode, clk_core to
+clk_pkt hold gave 1,933 endpoints and -108.9 ps, as in
+``top-reports-route6.txt``.
+
+Arrival at each lane's clock pins in the functional mode, late edge with
+the derate, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - SS clk_core
+     - SS clk_pkt
+     - FF clk_core
+     - FF clk_pkt
+     - FF lag
+   * - 0
+     - 351.0
+     - 516.0
+     - 240.3
+     - 334.2
+     - 93.9
+   * - 1
+     - 337.7
+     - 514.2
+     - 227.1
+     - 330.2
+     - 103.1
+   * - 2
+     - 331.4
+     - 463.7
+     - 221.6
+     - 291.6
+     - 70.1
+   * - 3
+     - 317.2
+     - 442.4
+     - 212.7
+     - 273.9
+     - 61.2
+   * - 4
+     - 348.9
+     - 495.2
+     - 238.7
+     - 314.9
+     - 76.2
+   * - 5
+     - 336.4
+     - 514.1
+     - 225.9
+     - 329.6
+     - 103.7
+   * - 6
+     - 333.7
+     - 458.1
+     - 224.1
+     - 286.5
+     - 62.4
+   * - 7
+     - 321.2
+     - 443.5
+     - 216.5
+     - 274.9
+     - 58.4
+
+clk_pkt never leads: its early edge stays 18 to 57 ps after clk_core's late
+edge at FF. A hold check sees the late clk_pkt edge against the early
+clk_core edge, 87 to 133 ps at FF and 164 to 220 ps at SS; in scan shift the
+three bypass delay buffers add 13 to 21 ps, so the largest is 241 ps (lane
+5, SS). At FF on lane 5 the divider's clock-to-output, the inverter and the
+mux take 72 ps before the 207 ps of trunk and lane buffer, against 172 ps of
+trunk on clk_core's side.
+
+Inside each lane, 145 endpoints are captured by clk_pkt from clk_core: 144
+scan hops and the functional input of ``u_input.in_ready``. All of them
+miss hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS
+     - TT
+     - FF
+   * - Function
+     - -159.2 ps, 1,156 endpoints
+     - -125.6 ps, 1,158
+     - -108.9 ps, 1,160 (functional inputs -49.1 ps)
+   * - Scan shift
+     - -179.7 ps, 1,160
+     - -143.2 ps, 1,160
+     - -122.3 ps, 1,160
+
+The other direction holds (clk_pkt to clk_core, +39.0 ps at FF in function,
++52.4 ps in shift) and every setup between the clocks has at least 200 ps.
+Timed alone, the lane tolerates 16.4 ps of clk_pkt lag at FF and 47.8 ps at
+SS before this hold misses, and 14.2 ps and 54.6 ps of lead before the
+other direction does.
+
+The scan-shift sessions held SE at 0 on the lane's 305 clock gates rather
+than holding scan_en and test_mode at 1, since OpenSTA stops a clock gate's
+clock arc when SE is held at 1 and the lane alone then times 140 hold
+endpoints instead of 5,187.
+
+Fix
+---
+
+Delaying the lanes' clk_core pins until they meet clk_pkt would take the
+lanes' clk_core registers from about 540 to about 670 to 770 ps, past the
+595 ps limit, so the lane takes the lag itself (commit 4afd298):
+
+- The lane's functional constraints add 245 ps to the hold uncertainty from
+  clk_core to clk_pkt and to the setup uncertainty from clk_pkt to
+  clk_core, outside a written timing view, whose port arcs would carry it.
+  The lane's flow repairs both corners in one session, so one figure, the
+  largest lag measured, serves both, and FF is over-budgeted by about 100 ps.
+- Its shift constraints give the clk_pkt pin 0 to 245 ps of source
+  latency, so that the lane's sign-off times the lag in both modes.
+- Each lane chain takes its clk_core flops first and then its clk_pkt
+  flops (b6e8049), which leaves one hop between the clocks a chain, inside
+  the lane, where a lane had 144 from clk_core to clk_pkt. The chain's last
+  flop, a clk_pkt flop, drives scan_out, whose budget now counts from
+  clk_pkt. The first try (4afd298) put the clk_pkt flops first: its clock
+  stage could not repair scan_in to the chains' first flops (-225.2 ps at
+  FF with the budget, RSZ-0064), a port path whose lag the top already
+  times through the lane's view, and was stopped in routing.
+
+On the lane's placement with these changes (``build/flow/lane/4_place.log``,
+and the chains' clock order read by an analysis session on its database)
+and after its clock stage (``5_cts.log``)::
+
+   scan_stitch: chain 0 has 1255 flops, scan_in[0] to scan_out[0]
+   scan_stitch: chain 1 has 1255 flops, scan_in[1] to scan_out[1]
+   chain 0: 1255 flops, clock sequence clk_core clk_pkt
+   chain 1: 1255 flops, clock sequence clk_core clk_pkt
+   cts: SS clk_pkt hold WNS 50.2 ps TNS 0.0 ps
+   cts: FF clk_core hold WNS 14.5 ps TNS 0.0 ps
+   cts: FF clk_pkt hold WNS 15.0 ps TNS 0.0 ps
+
+The clock stage's hold repair found 961 endpoints and inserted 1,151
+buffers.
+
+A trial of the functional lines on the routed lane alone moved only the
+147 clk_core to clk_pkt endpoints (to -228.6 ps at FF and -197.2 ps at SS
+before any repair) and left whole-lane setup at +22.3 ps at SS.
