@@ -129,8 +129,12 @@ lanes' clk_core registers from about 540 to about 670 to 770 ps, past the
   clk_core, outside a written timing view, whose port arcs would carry it.
   The lane's flow repairs both corners in one session, so one figure, the
   largest lag measured, serves both, and FF is over-budgeted by about 100 ps.
-- Its shift constraints give the clk_pkt pin 0 to 245 ps of source
-  latency, so that the lane's sign-off times the lag in both modes.
+- Its shift constraints name a clock on each pin and budget the lag in the
+  same way (255 ps of hold uncertainty from clk_core to clk_pkt, 358 ps of
+  setup uncertainty back), so that the lane's sign-off times it in both
+  modes. A source latency on the clk_pkt port, tried first, is refused by
+  sign-off's sdc check (``clk_pkt: set a source latency on the clock, not
+  on a pin or port``).
 - Each lane chain takes its clk_core flops first and then its clk_pkt
   flops (b6e8049), which leaves one hop between the clocks a chain, inside
   the lane, where a lane had 144 from clk_core to clk_pkt. The chain's last
