@@ -33,14 +33,36 @@ repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 15
 detailed_placement
 
-# Take the wires off every net of a new, resized or moved cell, so that the router draws them again.
-set touched [dict create]
+# Take the wires off every net of a new, resized or moved cell, and of the cells within a micron of one, so
+# that the router draws them again. Left on a neighbour, they can leave its pin without an access point
+# (route-8: DRT-1231 at u_rounds.tweak_a[27]/SI), which stops the router.
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-        continue
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        lappend changed $inst
     }
+}
+set reach [expr {[$block getDbUnitsPerMicron]}]
+set boxes {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set near {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+            lappend near $inst
+            break
+        }
+    }
+}
+set touched [dict create]
+foreach inst $near {
     foreach pin [$inst getITerms] {
         set net [$pin getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -48,6 +70,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
+puts "eco: [llength $changed] cells changed, [llength $near] cells within a micron of them"
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

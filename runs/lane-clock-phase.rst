@@ -162,3 +162,32 @@ buffers.
 A trial of the functional lines on the routed lane alone moved only the
 147 clk_core to clk_pkt endpoints (to -228.6 ps at FF and -197.2 ps at SS
 before any repair) and left whole-lane setup at +22.3 ps at SS.
+
+route-8: the lane on the budget
+-------------------------------
+
+The lane was rebuilt from its floorplan on these constraints. Its stages
+(``build/flow/lane/*.log``)::
+
+   cts: SS clk_pkt hold WNS 50.2 ps TNS 0.0 ps
+   cts: FF clk_pkt hold WNS 15.0 ps TNS 0.0 ps
+   grt: SS clk_core setup WNS 7.8 ps TNS 0.0 ps
+   drt: violations 0
+   drt: SS clk_core setup WNS 23.0 ps TNS 0.0 ps
+   drt: FF clk_core hold WNS 12.4 ps TNS 0.0 ps
+   eco: violations 0
+   eco: SS clk_core setup WNS 24.0 ps TNS 0.0 ps
+   eco: FF clk_core hold WNS 11.5 ps TNS 0.0 ps
+   eco: SS clk_core insertion 200.5 ps skew 24.9 ps over 1709 registers
+   eco: SS clk_pkt insertion 182.6 ps skew 13.5 ps over 801 registers
+   eco: cells 25778 area 3302.4 um2 utilization 55.4%
+
+The ECO's first session stopped in detailed routing::
+
+   [ERROR DRT-1231] Pin u_rounds.tweak_a\[27\]$_DFF_P_/SI does not have access point
+
+on a flop next to the patch whose wires had been left in place. The ECO
+now takes the wires off every net of a cell within a micron of a changed
+cell as well (171 cells changed, 1,898 within a micron, 3,019 nets routed
+again), and the router then ended at 0 violations after five iterations
+(3,922, 273, 173, 9, 0).

@@ -328,3 +328,69 @@ something is in this folder.
      - not run
      - not run
      - top-clock-tree.rst
+   * - place-11
+     - 5d08528, flow of c41e511, lane views of route-4
+     - ``xts_top``
+     - placement with repair, a site of padding beside every cell
+     - -63.2 (clk_core), -54.4 (clk_pkt)
+     - -5.42e4
+     - not run
+     - not run
+     - not run
+     - 35.8% of the rows, 163,162 cells
+     - top-second-pass.rst
+   * - cts-11
+     - 5d08528, flow of 0e9fafb, on place-11
+     - ``xts_top``
+     - clock tree at SS alone with the skew trim, repair, clock-leaf step and hold at SS (25 ps) and FF (15 ps; a first FF session at 25 ps was set aside)
+     - -130.8 (clk_core), -101.4 (clk_pkt, a lane's scan input), SS alone, after hold repair
+     - -4.38e4
+     - +24.9 (SS), +14.5 (FF), each corner alone
+     - not run
+     - not run
+     - 39.9% of the rows, 187,957 cells
+     - top-second-pass.rst
+   * - cts-11n
+     - as cts-11 without the padding (scratch)
+     - ``xts_top``
+     - placement, clock tree and repair after it (trial)
+     - -103.8 (clk_core), -168.2 (clk_pkt), both corners loaded, after setup repair
+     - -5.05e4
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - top-second-pass.rst
+   * - cts-12
+     - as cts-11 with far clock gates on buffers of their own (scratch)
+     - ``xts_top``
+     - clock tree alone (trial, not adopted): clk_pkt's latest register at 1,010.9 ps
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - top-second-pass.rst
+   * - route-7
+     - 5d08528, flow of 0e9fafb, on cts-11
+     - ``xts_top``
+     - global route with repair; not routed in detail (superseded by the lane's clock budget)
+     - -100.3 (clk_core), -118.5 (clk_pkt, a lane's scan input), SS alone, global-route parasitics
+     - -2.56e4
+     - +5.3 (clk_core), +1.7 (clk_pkt) at SS before repair
+     - 0 (31.9% of the resources)
+     - not run
+     - 40.1% of the rows, 188,899 cells
+     - top-second-pass.rst
+   * - route-8
+     - dcc6d27 (lane constraints with the clk_pkt lag budget, chains clock by clock), flow of the record's commit
+     - ``xts_lane``
+     - placement to final views and abstract; the timing ECO's first session stopped on DRT-1231 and ran again with the wires of the patch's neighbours taken off
+     - +24.0 (clk_core, SS, extracted, after the ECO)
+     - 0
+     - +11.5 (FF, clk_core)
+     - 0
+     - 0 (router, after the ECO)
+     - 3,302 (55.4%)
+     - lane-clock-phase.rst

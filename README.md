@@ -4,7 +4,7 @@ Raynel-XTS is the receive-side XTS-AES-128 decrypt and verify engine of one 100 
 
 ![Routed top level (route-6): eight lanes in two rows, the spine with the key and slot tables (west) and the four staging banks (east); orange marks the detailed router's 10,173 violations](runs/xts_top_routed.png)
 
-The design is not signed off. The lane partition is signed off: in its 5:2 outline it is routed, repaired by a timing ECO on its routed database, streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (26 checks, both modes at SS, TT and FF, at 4aa6e19, route-4; run again at ea6e0f2 with signoff 1.6d, 27 checks passed). The RTL is frozen at c1803ea (runs/rtl-freeze.rst). The top is placed at full size on the routed lane's abstract, its clock trees are the flow's own trunks and balancing (cts-9), and its detailed routing (route-6, three iterations in 5.2 hours) left 10,173 router violations in the spine. Its final views and GDS come straight from route-6, and the first whole `signoff run signoff/xts_top.toml` on them (signoff-top-1, runs/top-signoff.rst) ends in SIGNOFF FAIL. Lock, design, bench, coverage, mutants, structure, equiv, placement, macros, grid, power, IR drop, corners, parasitics, SDC, constraints and exceptions pass their items, as do goals and levels (thirteen checks failed the run only on pending rows written before the top had final views, which are removed); crossings missed an entry for the reset pins, now added; routing (8,508 router violations, no open net), DRC, LVS (422 shorts), slack (setup -34.8 ps at SS, hold -33.3 ps at SS and -32.6 ps at FF), clock slew (92 clock pins over 60 ps at TT) and electrical limits miss; the gate-level run of `div_phase` missed through a bench defect, and with the bench mended gatesim and crossings pass (signoff-top-gc); the rtl check cannot read the RTL (a `tool:` row); and the size stays over its bar. The timing ECO on the routed database did not reach its end: its routing needs about two hours and 41 GB a session (runs/top-signoff.rst).
+The design is not signed off. The lane partition was signed off in its 5:2 outline (route-4: routed, repaired by a timing ECO on its routed database, streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` in SIGNOFF PASS at 4aa6e19 and again at ea6e0f2 with signoff 1.6d). Flat timing of the routed top then showed that the top delivers every lane's clk_pkt pin 58 to 178 ps after its clk_core pin, which a lane closed with its pins in phase cannot take: all 1,160 endpoints inside the lanes from clk_core to clk_pkt miss hold, down to -159.2 ps at SS, while the top's view-based timing cannot see them (runs/lane-clock-phase.rst). The lane's constraints now budget the lag and its scan chains run clock by clock, and the lane is being rebuilt on them (route-8). The RTL changed once after its freeze, at 5d08528, so that the rtl check's reader can map it (runs/rtl-freeze.rst). The top was placed at full size on route-4's lane, its clock trees are the flow's own trunks and balancing, and its detailed routing (route-6) left 10,173 router violations in the spine; the first whole `signoff run signoff/xts_top.toml` on its final views (signoff-top-1, runs/top-signoff.rst) ends in SIGNOFF FAIL, with routing, DRC, LVS (422 shorts), slack (setup -34.8 ps at SS, hold -33.3 ps at SS and -32.6 ps at FF), clock slew (92 pins over 60 ps at TT), electrical limits and size open; gatesim and crossings pass on a later run (signoff-top-gc). A second pass of the top (place-11 to route-7, runs/top-second-pass.rst) tried cell padding against the router's pin-access violations, the skew trim ahead of the hold repair, wider hold margins and leaf buffers for far clock sinks: it reached global route without overflow but with setup at -100.3 ps, and was not routed in detail, since the top has to be placed again on the rebuilt lane.
 
 ## Targets and results
 
@@ -50,8 +50,9 @@ Figures that include the SRAMs rest on their typical-only views and are estimate
 
 Every item that a whole sign-off run would fail is listed in `signoff/pending` with its reason. The main ones:
 
+- The lane's rebuild. The lane signed off at route-4 was closed with its two clock pins in phase, which the top cannot deliver. Its constraints now budget 245 ps of clk_pkt lag on the paths between its clocks in both modes, and its chains run clock by clock (runs/lane-clock-phase.rst); the top has to be placed again on the rebuilt lane's views.
 - The top's routing. route-6 left 10,173 router violations after three iterations of about 85, 130 and 100 minutes, all in the spine and densest at the key and slot tables; most are end-of-line keep-out and spacing on M2 to M4, and about 1,900 touch VDD or VSS, beside the via stacks that join the M2 rails to the M5 stripes every 5.4 um (runs/top-route.rst). The timing ECO on the routed database costs about as much as a routing iteration (its iteration 0 reached 41 GB and 10% in 14 minutes), so the next pass must close timing before detailed routing and make the spine lighter to route (runs/top-signoff.rst).
-- The top's clock trees. On routed wires clk_pkt's latest register reaches 726.8 ps against 714 ps, a clk_core and a divided-clock register at a crossing differ by up to 168 ps against 100 ps, and 92 clock pins see more than 60 ps of slew at TT on leaf nets that span up to 112 um. The divided trees take about 400 to 480 ps below the mux, where the specification's clock section allows 150 to 230 ps. A trial with four smaller local trees a tap (cts-10) cut clk_pkt's skew by 28 ps but did not move its latest branch: the gated branches (clock gates six to a buffer, with the tree builder's trees below them) set the divided clocks' pace. Making those shallower, and delivering each lane's two clock pins in phase at every corner (the top delivers clk_pkt 130 ps after clk_core at FF), is the next clock stage (runs/top-clock-tree.rst).
+- The top's clock trees. On routed wires clk_pkt's latest register reaches 726.8 ps against 714 ps, a clk_core and a divided-clock register at a crossing differ by up to 168 ps against 100 ps, and 92 clock pins see more than 60 ps of slew at TT on leaf nets that span up to 112 um. The divided trees take about 400 to 480 ps below the mux, where the specification's clock section allows 150 to 230 ps. A trial with four smaller local trees a tap (cts-10) cut clk_pkt's skew by 28 ps but did not move its latest branch: the gated branches (clock gates six to a buffer, with the tree builder's trees below them) set the divided clocks' pace. Making those shallower is the next clock stage; giving far gates a buffer of their own on the tap's net made it worse (cts-12, runs/top-second-pass.rst). The lanes' two clock pins are no longer meant to arrive in phase: the lane takes the lag (runs/lane-clock-phase.rst).
 - The top's slack at sign-off (before any ECO): setup -34.8 ps at SS, hold down to -33.3 ps at SS and -32.6 ps at FF, in both modes. Flat timing on both levels' netlists and parasitics puts the lanes' scan outputs and inputs up to 177 ps past the 470 ps budget that the top gives its scan ports in the functional mode, which the top's timing on the lane's views does not show; the lane view's scan arcs are to be compared with the flat paths (runs/top-signoff.rst).
 - The rtl check could not read the frozen RTL: its reader left seven arrays whose entries are written through their own clock gates as memories it cannot map. Those arrays are registers of their own since 5d08528 (runs/rtl-freeze.rst), which a Yosys session with the same reader maps; the check itself waits for a final netlist of that RTL.
 - The top is about four times its planned size (144,563 synthesized cells against a planned 38,000). The count by unit is in runs/first-synthesis.rst.
@@ -86,8 +87,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make lane-cts lane-route lane-eco lane-final` | builds the lane's clock tree, routes it, repairs the last misses on the routed database and writes its final database, netlist and GDS |
 | `make lane-abstract` | writes the routed lane's LEF and one Liberty view per corner, each in a session of its own |
 | `make top-place` | synthesizes and places the top on the routed lane's abstract (`build/flow/top`) |
-| `make top-clock top-cts` | the top's clock trees (`5_1_cts.odb`), then slew, load and setup repair (`5_2_cts.odb`) and hold repair at SS and at FF, each corner alone (`5_cts.odb`) |
-| `make top-grt top-route top-eco top-final` | the top's skew trim and global routing with repair, its detailed routing, its timing ECO (setup and hold at SS, hold at FF, and hold at FF in scan shift, a session each) and final views and GDS |
+| `make top-clock top-cts` | the top's clock trees and skew trim (`5_1_cts.odb`), then slew, load and setup repair (`5_2_cts.odb`) and hold repair at SS, after the leaf buffers for far clock sinks, and at FF, each corner alone (`5_cts.odb`) |
+| `make top-grt top-route top-eco top-final` | the top's global routing with repair, its detailed routing, its timing ECO (setup and hold at SS, hold at FF, and hold at FF in scan shift, a session each) and final views and GDS |
 | `make signoff` | `signoff run` on each level's final views, then the scan shift and reset simulations and the reports |
 | `make reports` | flat clock-pair timing, insertion and skew, and layout figures of both routed levels |
 | `make scan-lane scan-top reset-x` | scan shift simulation through every chain of a final netlist, and the four-state reset simulation |
