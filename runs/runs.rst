@@ -394,3 +394,14 @@ something is in this folder.
      - 0 (router, after the ECO)
      - 3,302 (55.4%)
      - lane-clock-phase.rst
+   * - signoff-lane-8
+     - route-8's final views, tree of e58202d, signoff 1.6d
+     - ``xts_lane``
+     - whole ``signoff run --record``: SIGNOFF PASS, 26 checks passed, both modes at SS, TT and FF
+     - +24.5 (sign-off, SS)
+     - not given by sign-off
+     - +11.5 (FF)
+     - not run
+     - 0 (routing, DRC in 36 of 78 windows, LVS)
+     - 3,281 (sign-off, 55.4%)
+     - signoff-lane-8.txt, lane-clock-phase.rst

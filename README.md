@@ -4,23 +4,23 @@ Raynel-XTS is the receive-side XTS-AES-128 decrypt and verify engine of one 100 
 
 ![Routed top level (route-6): eight lanes in two rows, the spine with the key and slot tables (west) and the four staging banks (east); orange marks the detailed router's 10,173 violations](runs/xts_top_routed.png)
 
-The design is not signed off. The lane partition was signed off in its 5:2 outline (route-4: routed, repaired by a timing ECO on its routed database, streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` in SIGNOFF PASS at 4aa6e19 and again at ea6e0f2 with signoff 1.6d). Flat timing of the routed top then showed that the top delivers every lane's clk_pkt pin 58 to 178 ps after its clk_core pin, which a lane closed with its pins in phase cannot take: all 1,160 endpoints inside the lanes from clk_core to clk_pkt miss hold, down to -159.2 ps at SS, while the top's view-based timing cannot see them (runs/lane-clock-phase.rst). The lane's constraints now budget the lag and its scan chains run clock by clock, and the lane is being rebuilt on them (route-8). The RTL changed once after its freeze, at 5d08528, so that the rtl check's reader can map it (runs/rtl-freeze.rst). The top was placed at full size on route-4's lane, its clock trees are the flow's own trunks and balancing, and its detailed routing (route-6) left 10,173 router violations in the spine; the first whole `signoff run signoff/xts_top.toml` on its final views (signoff-top-1, runs/top-signoff.rst) ends in SIGNOFF FAIL, with routing, DRC, LVS (422 shorts), slack (setup -34.8 ps at SS, hold -33.3 ps at SS and -32.6 ps at FF), clock slew (92 pins over 60 ps at TT), electrical limits and size open; gatesim and crossings pass on a later run (signoff-top-gc). A second pass of the top (place-11 to route-7, runs/top-second-pass.rst) tried cell padding against the router's pin-access violations, the skew trim ahead of the hold repair, wider hold margins and leaf buffers for far clock sinks: it reached global route without overflow but with setup at -100.3 ps, and was not routed in detail, since the top has to be placed again on the rebuilt lane.
+The design is not signed off. The lane partition is signed off: in its 5:2 outline it is routed, repaired by a timing ECO on its routed database and streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (signoff-lane-8 on route-8 at e58202d, 26 checks, both modes at SS, TT and FF, runs/signoff-lane-8.txt). route-8 rebuilt the lane after the route-4 lane, signed off at 4aa6e19 and ea6e0f2, had been closed with its two clock pins in phase. Flat timing of the routed top then showed that the top delivers every lane's clk_pkt pin 58 to 178 ps after its clk_core pin, which a lane closed with its pins in phase cannot take: all 1,160 endpoints inside the lanes from clk_core to clk_pkt miss hold, down to -159.2 ps at SS, while the top's view-based timing cannot see them (runs/lane-clock-phase.rst). The lane's constraints now budget the lag and its scan chains run clock by clock, and route-8 is built on them. The RTL changed once after its freeze, at 5d08528, so that the rtl check's reader can map it (runs/rtl-freeze.rst). The top was placed at full size on route-4's lane, its clock trees are the flow's own trunks and balancing, and its detailed routing (route-6) left 10,173 router violations in the spine; the first whole `signoff run signoff/xts_top.toml` on its final views (signoff-top-1, runs/top-signoff.rst) ends in SIGNOFF FAIL, with routing, DRC, LVS (422 shorts), slack (setup -34.8 ps at SS, hold -33.3 ps at SS and -32.6 ps at FF), clock slew (92 pins over 60 ps at TT), electrical limits and size open; gatesim and crossings pass on a later run (signoff-top-gc). A second pass of the top (place-11 to route-7, runs/top-second-pass.rst) tried cell padding against the router's pin-access violations, the skew trim ahead of the hold repair, wider hold margins and leaf buffers for far clock sinks: it reached global route without overflow but with setup at -100.3 ps, and was not routed in detail, since the top has to be placed again on the rebuilt lane.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate | at most 44 clk_core cycles a sector | 39.2 | bench `test=workload`, whole `signoff run` of the lane at 4aa6e19 |
+| Sustained rate | at most 44 clk_core cycles a sector | 39.2 | bench `test=workload`, whole `signoff run` of the lane at 4aa6e19 and signoff-lane-8 |
 | Release latency | at most 7 clk_dma cycles | 7 | bench `test=latency`, same run |
 | Coverage, all runs | 90% of lines and branches | lane 100% and 100%; top 99.66% and 99.64% | same run; `signoff run --only bench,coverage` of the top at cea8e2f |
-| Mutants caught, lane | at least 85% | 93.3% (28 of 30) | same run |
-| clk_core setup at SS, lane | WNS 0 after routing | +22.3 ps (sign-off), +22.9 ps (flow) | route-4 (same run) |
-| Hold, lane | 0 at every corner | +10.6 ps (sign-off, worst mode and corner), +10.6 ps (flow, FF) | route-4 |
-| Insertion delay, lane | clk_core 595 ps, divided 714 ps | 200.8 ps (clk_core), 183.1 ps (clk_pkt) at SS from the lane pin | route-4 |
-| Skew, lane | at most 100 ps | 22.2 ps (clk_core), 14.6 ps (clk_pkt) at SS | route-4 |
-| Power, lane | see doc/specification.rst | 7.55 mW on the workload (sign-off, TT) | route-4 |
-| IR drop, lane | at most 1.0% | 0.29% | route-4 |
-| DRC and LVS, lane | clean | 0 violations in the judged rules; LVS passes (metal and vias traced to the cells' pins) | route-4 |
+| Mutants caught, lane | at least 85% | 93.3% (28 of 30) | same run; signoff-lane-8 |
+| clk_core setup at SS, lane | WNS 0 after routing | +24.5 ps (sign-off), +24.0 ps (flow) | route-8, signoff-lane-8 |
+| Hold, lane | 0 at every corner | +11.5 ps (sign-off, worst mode and corner, with the 245 ps clk_pkt lag budgeted), +11.5 ps (flow, FF) | route-8, signoff-lane-8 |
+| Insertion delay, lane | clk_core 595 ps, divided 714 ps | 200.5 ps (clk_core), 182.6 ps (clk_pkt) at SS from the lane pin | route-8 |
+| Skew, lane | at most 100 ps | 24.9 ps (clk_core), 13.5 ps (clk_pkt) at SS | route-8 |
+| Power, lane | see doc/specification.rst | 7.51 mW on the workload (sign-off, TT) | signoff-lane-8 |
+| IR drop, lane | at most 1.0% | 0.28% | signoff-lane-8 |
+| DRC and LVS, lane | clean | 0 violations in the judged rules; LVS passes (metal and vias traced to the cells' pins) | signoff-lane-8 |
 | clk_core setup at SS, top | placement target -47 ps | -63.2 ps at placement, ideal clocks | place-10 on c1803ea, route-4 lane views |
 | clk_pkt setup at SS, top | as above | -50.1 ps at placement | place-10 |
 | clk_dma setup at SS, top | as above | +49.8 ps at placement | place-10 |
@@ -29,7 +29,7 @@ The design is not signed off. The lane partition was signed off in its 5:2 outli
 | Top insertion delay | clk_core 595 ps, divided 714 ps | clk_core 585.2 ps, clk_pkt 711.5 ps, clk_dma 712.6 ps at SS alone (placement parasitics) | cts-9, route-5 (runs/top-clock-tree.rst) |
 | Top skew | at most 100 ps | clk_core 40.0 ps, clk_pkt 87.1 ps, clk_dma 50.3 ps at SS (placement parasitics, after the skew trim); up to 168 ps between a clk_core and a divided-clock register at a crossing | route-5 |
 | Top global routing | no overflow | 0 edges after 2 extra iterations, 30.4% of the resources on M2 to M7 | route-5 |
-| Lane utilization | 58% final | 55.7% of the core after the timing ECO | route-4 |
+| Lane utilization | 58% final | 55.4% of the core after the timing ECO | route-8 |
 | Top outline | 2:1 | 526.7 x 263.4 um, 2.000:1 | place-10 |
 | Channels between lanes | at most 12 um | 11.5 um | place-10 (`floorplan:` line of the stage) |
 | SLVT share | at most 25% | 0% at both levels | route-4, place-10 |
@@ -50,7 +50,7 @@ Figures that include the SRAMs rest on their typical-only views and are estimate
 
 Every item that a whole sign-off run would fail is listed in `signoff/pending` with its reason. The main ones:
 
-- The lane's rebuild. The lane signed off at route-4 was closed with its two clock pins in phase, which the top cannot deliver. Its constraints now budget 245 ps of clk_pkt lag on the paths between its clocks in both modes, and its chains run clock by clock (runs/lane-clock-phase.rst); the top has to be placed again on the rebuilt lane's views.
+- The top on the rebuilt lane. route-8's lane budgets 245 ps of clk_pkt lag on the paths between its clocks in both modes and runs its chains clock by clock (runs/lane-clock-phase.rst), and signs off alone; the top has to be placed, clocked and routed again on its views, and flat timing of both levels must then show the lanes' inner crossings met.
 - The top's routing. route-6 left 10,173 router violations after three iterations of about 85, 130 and 100 minutes, all in the spine and densest at the key and slot tables; most are end-of-line keep-out and spacing on M2 to M4, and about 1,900 touch VDD or VSS, beside the via stacks that join the M2 rails to the M5 stripes every 5.4 um (runs/top-route.rst). The timing ECO on the routed database costs about as much as a routing iteration (its iteration 0 reached 41 GB and 10% in 14 minutes), so the next pass must close timing before detailed routing and make the spine lighter to route (runs/top-signoff.rst).
 - The top's clock trees. On routed wires clk_pkt's latest register reaches 726.8 ps against 714 ps, a clk_core and a divided-clock register at a crossing differ by up to 168 ps against 100 ps, and 92 clock pins see more than 60 ps of slew at TT on leaf nets that span up to 112 um. The divided trees take about 400 to 480 ps below the mux, where the specification's clock section allows 150 to 230 ps. A trial with four smaller local trees a tap (cts-10) cut clk_pkt's skew by 28 ps but did not move its latest branch: the gated branches (clock gates six to a buffer, with the tree builder's trees below them) set the divided clocks' pace. Making those shallower is the next clock stage; giving far gates a buffer of their own on the tap's net made it worse (cts-12, runs/top-second-pass.rst). The lanes' two clock pins are no longer meant to arrive in phase: the lane takes the lag (runs/lane-clock-phase.rst).
 - The top's slack at sign-off (before any ECO): setup -34.8 ps at SS, hold down to -33.3 ps at SS and -32.6 ps at FF, in both modes. Flat timing on both levels' netlists and parasitics puts the lanes' scan outputs and inputs up to 177 ps past the 470 ps budget that the top gives its scan ports in the functional mode, which the top's timing on the lane's views does not show; the lane view's scan arcs are to be compared with the flat paths (runs/top-signoff.rst).
