@@ -191,3 +191,37 @@ now takes the wires off every net of a cell within a micron of a changed
 cell as well (171 cells changed, 1,898 within a micron, 3,019 nets routed
 again), and the router then ended at 0 violations after five iterations
 (3,922, 273, 173, 9, 0).
+
+What the budget costs at the lane's pins
+----------------------------------------
+
+The uncertainty between the clocks applies to the lane's input ports too,
+whose delays count from clk_core, wherever they reach a clk_pkt flop. The
+lane's hold repair therefore lengthened the paths from ``rst_core_n``, and
+route-8's timing view (``xts_lane_SS.lib``) asks more setup time there than
+route-4's did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc of ``rst_core_n``
+     - route-4 (ps)
+     - route-8 (ps)
+   * - setup to clk_core
+     - 148.8, 162.4
+     - 171.9, 190.5
+   * - setup to clk_pkt
+     - 32.1, 28.2
+     - 59.3, 71.0
+   * - hold to clk_pkt
+     - 23.2, 31.5
+     - 43.4, 55.6
+
+The top already times these port paths against the lane's real clk_pkt pin
+arrival through the view, so the budget counts the lag twice on them. An
+analysis session on route-7's database with route-8's views (placement
+parasitics, scan_en at 0) put ``u_resets.core_rst_n`` to four lanes'
+``rst_core_n`` at -86.9 to -159.8 ps at SS, behind the lanes' scan inputs
+(-88.1 to -230.2 ps, which the flow times at the functional period). Keeping
+the budget to the paths between the lane's own registers, for example by
+counting the lane's input delays from a virtual clock, is open.
