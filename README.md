@@ -50,7 +50,7 @@ Figures that include the SRAMs rest on their typical-only views and are estimate
 
 Every item that a whole sign-off run would fail is listed in `signoff/pending` with its reason. The main ones:
 
-- The top on the rebuilt lane. route-8's lane budgets 245 ps of clk_pkt lag on the paths between its clocks in both modes and runs its chains clock by clock (runs/lane-clock-phase.rst), and signs off alone; the top has to be placed, clocked and routed again on its views, and flat timing of both levels must then show the lanes' inner crossings met.
+- The top on the rebuilt lane. route-8's lane budgets 245 ps of clk_pkt lag on the paths between its clocks in both modes and runs its chains clock by clock (runs/lane-clock-phase.rst), and signs off alone; the top has to be placed, clocked and routed again on its views, and flat timing of both levels must then show the lanes' inner crossings met. The budget also lengthens the lane's port paths from clk_core-referenced inputs to clk_pkt flops, whose lag the top already times through the view (the reset pin's setup arc rose from 162 to 191 ps); keeping it to the lane's own register paths is open.
 - The top's routing. route-6 left 10,173 router violations after three iterations of about 85, 130 and 100 minutes, all in the spine and densest at the key and slot tables; most are end-of-line keep-out and spacing on M2 to M4, and about 1,900 touch VDD or VSS, beside the via stacks that join the M2 rails to the M5 stripes every 5.4 um (runs/top-route.rst). The timing ECO on the routed database costs about as much as a routing iteration (its iteration 0 reached 41 GB and 10% in 14 minutes), so the next pass must close timing before detailed routing and make the spine lighter to route (runs/top-signoff.rst).
 - The top's clock trees. On routed wires clk_pkt's latest register reaches 726.8 ps against 714 ps, a clk_core and a divided-clock register at a crossing differ by up to 168 ps against 100 ps, and 92 clock pins see more than 60 ps of slew at TT on leaf nets that span up to 112 um. The divided trees take about 400 to 480 ps below the mux, where the specification's clock section allows 150 to 230 ps. A trial with four smaller local trees a tap (cts-10) cut clk_pkt's skew by 28 ps but did not move its latest branch: the gated branches (clock gates six to a buffer, with the tree builder's trees below them) set the divided clocks' pace. Making those shallower is the next clock stage; giving far gates a buffer of their own on the tap's net made it worse (cts-12, runs/top-second-pass.rst). The lanes' two clock pins are no longer meant to arrive in phase: the lane takes the lag (runs/lane-clock-phase.rst).
 - The top's slack at sign-off (before any ECO): setup -34.8 ps at SS, hold down to -33.3 ps at SS and -32.6 ps at FF, in both modes. Flat timing on both levels' netlists and parasitics puts the lanes' scan outputs and inputs up to 177 ps past the 470 ps budget that the top gives its scan ports in the functional mode, which the top's timing on the lane's views does not show; the lane view's scan arcs are to be compared with the flat paths (runs/top-signoff.rst).
