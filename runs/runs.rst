@@ -405,3 +405,14 @@ something is in this folder.
      - 0 (routing, DRC in 36 of 78 windows, LVS)
      - 3,281 (sign-off, 55.4%)
      - signoff-lane-8.txt, lane-clock-phase.rst
+   * - place-12, cts-13
+     - flow of the record's commit, lane views of route-8
+     - ``xts_top``
+     - placement with repair and the clock stage with the trim
+     - -111.2 (clk_core, a top chain's end at scan_out[18]), -64.5 (clk_pkt) at placement
+     - -1.24e5
+     - not run
+     - not run
+     - not run
+     - 35.8% of the rows, 163,087 cells
+     - top-second-pass.rst

@@ -173,3 +173,23 @@ What the pass decides
   for.
 - Hold at SS needs more than 25 ps before global route, or a repair on the
   global routes.
+
+On route-8's lane
+-----------------
+
+The top was placed again on route-8's views with the same flow (place-12)
+and its clock stage run (cts-13), the last runs of this record::
+
+   place: clk_core WNS -111.2 ps TNS -124036.6 ps
+   place: clk_pkt WNS -64.5 ps TNS -954.5 ps
+   cts-after-trim: SS clk_pkt insertion 743.8 ps skew 90.0 ps over 27328 registers
+   cts-after-trim: SS clk_core insertion 593.1 ps skew 45.9 ps over 5215 registers
+   cts-after-trim: SS clk_dma insertion 699.4 ps skew 64.9 ps over 636 registers
+
+The clock trees are as cts-11's. Setup at placement is 48 ps worse than
+place-11's, and the repair's worst endpoints are now the lanes' scan inputs
+(``g_lane[3].u_lane/scan_in[0]`` at -114.8 ps): route-8's chains start on
+clk_core flops, so its view times ``scan_in`` against clk_core's period
+where route-4's timed it against clk_pkt's, and the flow, which leaves
+scan_en free, times those shift paths at the functional period. What else
+makes up the larger TNS was not analysed.
