@@ -237,15 +237,21 @@ TOP_THREADS ?= 4
 # same tree at SS alone).
 TOP_CLOCK := LANE_CORE_PS=201 LANE_PKT_PS=183 CLOCK_DELAY_STEP_PS=33 SHIFT_DELAY_BUFFERS=3 \
     SKEW_TRIM_PS="clk_core 40 clk_pkt 90 clk_dma 90" SKEW_TRIM_ROUNDS=8 SKEW_TRIM_GUARD_PS=30
+# Before the balance, far clock sinks and the SRAMs' clock pins get leaf buffers of their own
+# (flow/clock_leaves.tcl): sinks over 45 um from their leaf buffer, in groups of 20 um, after moving each
+# leaf buffer more than 20 um from its registers' median place there.
+TOP_CLOCK_LEAVES := CLOCK_FAR_SINKS="45 20 20"
 TOP_CTS_REPAIR := SCAN_RESTITCH=1 SCAN_CHAINS=4 SCAN_FIRST_PORT=16
 
 $(TOP)/cts.stamp: $(TOP)/4_place.odb $(LIBS_FF) FORCE
-	@$(STAMP) $@ $(TOP_CLOCK) $(TOP_PAD) -- $< $(LANE)/xts_lane_FF.lib flow/platform.tcl flow/report.tcl flow/top_clock.tcl flow/skew_trim.tcl \
+	@$(STAMP) $@ $(TOP_CLOCK) $(TOP_CLOCK_LEAVES) $(TOP_PAD) -- $< $(LANE)/xts_lane_FF.lib flow/platform.tcl flow/report.tcl flow/top_clock.tcl \
+	    flow/clock_leaves.tcl flow/skew_trim.tcl \
 	    constraints/xts_top.func.sdc
 
 $(TOP)/5_1_cts.odb: $(TOP)/cts.stamp
 	@echo "flow: top clock tree"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS $(TOP_CLOCK) $(TOP_PAD) openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/top_clock.tcl \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS $(TOP_CLOCK) $(TOP_CLOCK_LEAVES) $(TOP_PAD) openroad -no_init -no_splash -exit -threads $(TOP_THREADS) \
+	    $(call run_copy,flow/top_clock.tcl,5_1_cts) \
 	    > $(TOP)/5_1_cts.log 2>&1
 	@grep -E "^(clock|cts[a-z-]*|skew_trim):" $(TOP)/5_1_cts.log
 
@@ -259,11 +265,7 @@ $(TOP)/5_2_cts.odb: $(TOP)/cts_repair.stamp
 	    flow/top_cts_repair.tcl > $(TOP)/5_2_cts.log 2>&1
 	@grep -E "^(scan_restitch|cts[a-z-]*):" $(TOP)/5_2_cts.log
 
-# Hold, one corner a session: the slow corner, then the fast one (flow/top_hold.tcl). The first session
-# starts by giving far clock sinks and the SRAMs' clock pins leaf buffers of their own (flow/clock_leaves.tcl):
-# sinks over 45 um from their leaf buffer, in groups of 20 um, after moving each leaf buffer more than 20 um
-# from its registers' median place there.
-TOP_CLOCK_LEAVES := CLOCK_FAR_SINKS="45 20 20"
+# Hold, one corner a session: the slow corner, then the fast one (flow/top_hold.tcl).
 # Hold is repaired with 25 ps to spare at SS and 15 ps at FF. At FF, 20,350 scan hops lie 15 to 25 ps above
 # the hold limit before its repair (cts-11), each of which a 25 ps margin gives a buffer (30,277 buffers in
 # all, against 10,700 for cts-9 at 15 ps); a hop along one leaf net has no skew for routing to change.
@@ -271,12 +273,12 @@ TOP_HOLD_SS := HOLD_MARGIN_PS=25
 TOP_HOLD_FF := HOLD_MARGIN_PS=15
 
 $(TOP)/hold_ss.stamp: $(TOP)/5_2_cts.odb FORCE
-	@$(STAMP) $@ $(TOP_PAD) $(TOP_CLOCK_LEAVES) $(TOP_HOLD_SS) -- $< flow/platform.tcl flow/report.tcl flow/top_hold.tcl flow/clock_leaves.tcl \
+	@$(STAMP) $@ $(TOP_PAD) $(TOP_HOLD_SS) -- $< flow/platform.tcl flow/report.tcl flow/top_hold.tcl \
 	    constraints/xts_top.func.sdc
 
 $(TOP)/5_3_cts.odb: $(TOP)/hold_ss.stamp
 	@echo "flow: top hold repair at SS"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS $(TOP_PAD) $(TOP_CLOCK_LEAVES) $(TOP_HOLD_SS) HOLD_INPUT=5_2_cts.odb HOLD_OUTPUT=5_3_cts.odb \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS $(TOP_PAD) $(TOP_HOLD_SS) HOLD_INPUT=5_2_cts.odb HOLD_OUTPUT=5_3_cts.odb \
 	    openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/top_hold.tcl > $(TOP)/5_3_cts.log 2>&1
 	@grep -E "^hold[a-z-]*:" $(TOP)/5_3_cts.log
 

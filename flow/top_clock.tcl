@@ -213,7 +213,29 @@ proc lane_driver {pin tap} {
     $pin connect [new_buffer BUFx12f_ASAP7_75t_L $x $y $tap clk_lane]
 }
 
-# Hang a clock's sinks on its taps: lanes on a buffer of their own beside their pin, clock gates six to a buffer under the tap,
+# Groups of at most size clock gates that lie close together: the tap's gates, given as {x y pin}, are
+# halved across the longer side of their box until each part holds size or fewer, the first part of each
+# halving taking whole groups. cts-13 took the gates six at a time in order of x, which put gates from
+# the foot and the head of the spine in one group: its buffers' farthest gates lay 66 to 175 um away,
+# and the slot manager's l2 gate, 79 um from its group's buffer behind a repeater of the tree builder,
+# set clk_pkt's latest register (743.8 ps at SS against 714).
+proc gate_groups {items size} {
+    set n [llength $items]
+    if {$n <= $size} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide >= $tall ? 0 : 1}] $items]
+    set first [expr {$size * int(ceil(ceil($n / double($size)) / 2.0))}]
+    return [concat [gate_groups [lrange $sorted 0 [expr {$first - 1}]] $size] \
+        [gate_groups [lrange $sorted $first end] $size]]
+}
+
+# Hang a clock's sinks on its taps: lanes on a buffer of their own beside their pin, clock gates in groups of six
+# close together (gate_groups), each on a buffer under the tap,
 # and the tap's other registers on one local buffer, whose net the tree builder builds.
 # Returns the groups as {clock kind buffer-instance}.
 set leaf_nets {}
@@ -243,15 +265,13 @@ proc hang {clock sinks taps} {
         set placed {}
         foreach pin $pins {
             lassign [[$pin getInst] getLocation] x y
-            lappend placed [list [expr {$y / (4 * $dbu)}] $x $pin]
+            lappend placed [list $x $y $pin]
         }
-        set placed [lsort -integer -index 1 [lsort -integer -index 0 $placed]]
-        for {set first 0} {$first < [llength $placed]} {incr first 6} {
-            set chunk [lrange $placed $first [expr {$first + 5}]]
+        foreach chunk [gate_groups $placed 6] {
             set sx 0
             set sy 0
             foreach item $chunk {
-                lassign [[[lindex $item 2] getInst] getLocation] x y
+                lassign $item x y
                 incr sx $x
                 incr sy $y
             }
@@ -463,6 +483,16 @@ foreach entry $sram_clocks {
     if {!$joined} {
         error "clock: no leaf of $root found for [$inst getName]"
     }
+}
+
+# Far sinks and the SRAMs' clock pins get leaf buffers of their own (flow/clock_leaves.tcl) ahead of the
+# balance, which then sees the arrivals they leave, as does the setup repair after the tree (route-7 ran this
+# step in the hold stage, after that repair, and its worst path before the global route's repair ended at
+# the key table's SRAM address, whose clock the step had made earlier). CLOCK_FAR_SINKS: limit, group and
+# relocation distances in um.
+if {[info exists ::env(CLOCK_FAR_SINKS)]} {
+    source flow/clock_leaves.tcl
+    buffer_far_sinks {*}$::env(CLOCK_FAR_SINKS)
 }
 
 set_propagated_clock [all_clocks]
@@ -735,6 +765,24 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock: $added delay buffers ahead of early leaves below gates"
+
+# Then each lane's clock pins: delay ahead of the pin's own buffer until the lane's registers (the pin's
+# arrival plus the lane's own latency) reach their clock's target, as the top's branches do. The trunks
+# alone left the lanes' clk_core registers up to 539 ps against the top's 550 to 596 ps (cts-14), and the
+# paths into a lane's pins, whose budgets count from the mean arrival, lost that difference.
+set added 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "xts_lane"} continue
+    foreach clock {clk_core clk_pkt} {
+        set regs [expr {[lane_pin_arrival [get_pins "[$inst getName]/$clock"]] + [dict get $::lane_latency $clock]}]
+        set n [steps $clock [dict get $target $clock] $regs]
+        if {$n > 0} {
+            delay_ahead [driver_of [[$inst findITerm $clock] getNet]] $n
+            incr added $n
+        }
+    }
+}
+puts "clock: $added delay buffers ahead of early lanes' clock pins"
 detailed_placement
 estimate_parasitics -placement
 set table [arrivals]

@@ -9,14 +9,6 @@ source flow/report.tcl
 set dir $::env(STAGE_DIR)
 read_db $dir/$::env(HOLD_INPUT)
 
-# Give far clock sinks and the SRAMs' clock pins buffers of their own (flow/clock_leaves.tcl) ahead of the
-# first hold repair, which then sees the arrivals they leave (CLOCK_FAR_SINKS: limit, group and relocation
-# distances in um).
-if {[info exists ::env(CLOCK_FAR_SINKS)]} {
-    source flow/clock_leaves.tcl
-    buffer_far_sinks {*}$::env(CLOCK_FAR_SINKS)
-    detailed_placement
-}
 set ::clock_tree_built 1
 read_flow_constraints
 source $::env(PLATFORM)/setRC.tcl

@@ -1,5 +1,7 @@
 // Reset synchronization
-module xts_resets (
+module xts_resets #(
+    parameter int LANES = 8
+) (
     input  logic clk_core,
     input  logic clk_pkt,
     input  logic clk_dma,
@@ -8,6 +10,7 @@ module xts_resets (
     input  logic rst_pkt_n,
     input  logic rst_dma_n,
     output logic core_rst_n,
+    output logic [LANES-1:0] lane_core_rst_n,
     output logic pkt_rst_n,
     output logic dma_rst_n
 );
@@ -45,6 +48,16 @@ module xts_resets (
     // distribute to each domain
     always_ff @(posedge clk_core) begin
         core_rst_n <= staged_n;
+    end
+
+    // Each lane takes clk_core's reset from a copy of core_rst_n of its own, on the same edge, which the
+    // placer can put near that lane: from one register beside the clock root, the path to the farthest
+    // lanes' reset pins missed setup by up to 160 ps at global route (route-7). keep stops synthesis
+    // from merging the copies.
+    for (genvar l = 0; l < LANES; l++) begin : g_lane_copy
+        (* keep *) always_ff @(posedge clk_core) begin
+            lane_core_rst_n[l] <= staged_n;
+        end
     end
 
     always_ff @(posedge clk_pkt) begin

@@ -36,6 +36,7 @@ module xts_top #(
     logic clk_pkt;
     logic clk_dma;
     logic core_rst_n;
+    logic [LANES-1:0] lane_core_rst_n;
     logic pkt_rst_n;
     logic dma_rst_n;
     logic pkt_edge_next;
@@ -248,7 +249,9 @@ module xts_top #(
         .clk_dma  (clk_dma)
     );
 
-    xts_resets u_resets (
+    xts_resets #(
+        .LANES(LANES)
+    ) u_resets (
         .clk_core  (clk_core),
         .clk_pkt   (clk_pkt),
         .clk_dma   (clk_dma),
@@ -257,6 +260,7 @@ module xts_top #(
         .rst_pkt_n (rst_pkt_n),
         .rst_dma_n (rst_dma_n),
         .core_rst_n(core_rst_n),
+        .lane_core_rst_n(lane_core_rst_n),
         .pkt_rst_n (pkt_rst_n),
         .dma_rst_n (dma_rst_n)
     );
@@ -655,7 +659,7 @@ module xts_top #(
         xts_lane u_lane (
             .clk_core   (clk_core),
             .clk_pkt    (clk_pkt),
-            .rst_core_n (core_rst_n),
+            .rst_core_n (lane_core_rst_n[l]),
             .rst_pkt_n  (pkt_rst_n),
             .test_mode  (test_mode),
             .scan_en    (scan_en),

@@ -53,6 +53,16 @@ Changes after the freeze
        and its second reader stopped at a ``return``. A Yosys session with
        the same reader (read_slang, proc, memory, memory_map) names the
        seven arrays on the frozen RTL and none on this commit.
+   * - (this row's commit)
+     - ``xts_resets`` gives each lane a copy of the ``core_rst_n`` register
+       of its own (``lane_core_rst_n``), loaded from the same staged reset
+       on the same ``clk_core`` edge, and marked ``keep`` so that synthesis
+       does not merge the copies. No change of function or of any cycle.
+     - route-7's global route (analysis of ``5_1_grt.odb`` at SS): the
+       single register beside the clock root missed setup at the farthest
+       lanes' ``rst_core_n`` pins by up to 160 ps (lanes 3 and 7: -159.8 and
+       -151.2 ps), and cts-13 showed the same path at -162.6 ps before its
+       repair, the wire to the lane alone taking about 540 ps.
 
 Open against the frozen RTL
 ---------------------------
