@@ -304,7 +304,9 @@ TOP_ROUTE_THREADS ?= 12
 # from the same byte offset in the new text (route-6 stopped so at its last line, "invalid command name
 # oute_hold.rpt"). The long stages run a copy of their script, made when they start: run_copy SCRIPT,STAGE
 # copies SCRIPT to the stage folder and gives the copy's path.
-run_copy = $(shell cp $(1) $(TOP)/$(2).run.tcl && echo $(TOP)/$(2).run.tcl)
+# The copy is made by the recipe's shell, not by make: make -n expands a recipe, and a $(shell) copy there
+# overwrote cts-15's running script, which then stopped at its line 805.
+run_copy = $$(cp $(1) $(TOP)/$(2).run.tcl && echo $(TOP)/$(2).run.tcl)
 TOP_ROUTE_SLACK_FLOOR_PS ?= 47
 # Detailed routing stops after iteration TOP_ROUTE_END_ITER and the ECO's routing after TOP_ECO_END_ITER, both
 # counted from 0 (the router's own default is 64). Both preload jemalloc where it is installed (Debian's

@@ -63,11 +63,8 @@ set_max_delay -ignore_clock_latency 941.2 -from [get_ports {rst_core_n rst_pkt_n
 # Drop the reset pins' hold check, which has no launching clock to measure from.
 set_false_path -hold -from [get_ports {rst_core_n rst_pkt_n rst_dma_n}]
 
-# In functional operation scan_en is low, so no flop takes scan_in and nothing reads scan_out: the scan pins'
-# budget here only keeps a check on each chain's first and last flop. Half a clk_core cycle (470 ps) left
-# the lanes' chain inputs farthest from the south-centre pins 230 ps short at global route (route-7), so
-# they get a tenth of it; the shift mode holds the scan pins to the specification's budget.
-set_input_delay {*}$core_outside -max 94 [get_ports scan_in*]
+# Give the scan pins half a clk_core cycle here too, so that the first and last flop of each chain keep a check.
+set_input_delay {*}$core_outside -max 470 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 94 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 470 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]

@@ -626,11 +626,12 @@ proc show {stage latest lanes} {
     }
 }
 
-# Delay buffers to bring an arrival up to a target: to the nearest step, but never past clk_core's target,
-# which stands close to its limit (cts-5: rounding to the nearest step took its latest branch to 603 ps).
+# Delay buffers to bring an arrival up to a target, never past it: every clock stands close to its limit
+# (cts-5: rounding to the nearest step took clk_core's latest branch to 603 ps; cts-15: rounded so, the
+# clock gates took clk_pkt's latest branch from 701 to 713 ps against a target of 679 ps, since the first
+# delay buffer behind a tap takes up to 58 ps). The skew trim takes up what this leaves early.
 proc steps {clock target value} {
-    set fraction [expr {$clock eq "clk_core" ? 0.0 : 0.5}]
-    return [expr {int(floor(($target - $value) / $::step + $fraction))}]
+    return [expr {int(floor(($target - $value) / $::step))}]
 }
 
 set step $::env(CLOCK_DELAY_STEP_PS)
@@ -766,23 +767,24 @@ foreach inst [$block getInsts] {
 }
 puts "clock: $added delay buffers ahead of early leaves below gates"
 
-# Then each lane's clock pins: delay ahead of the pin's own buffer until the lane's registers (the pin's
-# arrival plus the lane's own latency) reach their clock's target, as the top's branches do. The trunks
+# Then each lane's clk_core pin: delay ahead of the pin's own buffer while the lane's registers (the pin's
+# arrival plus the lane's own latency) stay within clk_core's target, as the top's branches do. The trunks
 # alone left the lanes' clk_core registers up to 539 ps against the top's 550 to 596 ps (cts-14), and the
-# paths into a lane's pins, whose budgets count from the mean arrival, lost that difference.
+# paths into a lane's pins, whose budgets count from the mean arrival, lost that difference. The lanes'
+# clk_pkt registers set their clock's pace and are left as they are: delayed there too, rounded to the
+# nearest step as the branches then were, they reached 710 ps (cts-15), and a later clk_pkt pin widens the
+# skew at the lane's own crossings.
 set added 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "xts_lane"} continue
-    foreach clock {clk_core clk_pkt} {
-        set regs [expr {[lane_pin_arrival [get_pins "[$inst getName]/$clock"]] + [dict get $::lane_latency $clock]}]
-        set n [steps $clock [dict get $target $clock] $regs]
-        if {$n > 0} {
-            delay_ahead [driver_of [[$inst findITerm $clock] getNet]] $n
-            incr added $n
-        }
+    set regs [expr {[lane_pin_arrival [get_pins "[$inst getName]/clk_core"]] + [dict get $::lane_latency clk_core]}]
+    set n [steps clk_core [dict get $target clk_core] $regs]
+    if {$n > 0} {
+        delay_ahead [driver_of [[$inst findITerm clk_core] getNet]] $n
+        incr added $n
     }
 }
-puts "clock: $added delay buffers ahead of early lanes' clock pins"
+puts "clock: $added delay buffers ahead of early lanes' clk_core pins"
 detailed_placement
 estimate_parasitics -placement
 set table [arrivals]

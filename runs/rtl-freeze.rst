@@ -53,7 +53,7 @@ Changes after the freeze
        and its second reader stopped at a ``return``. A Yosys session with
        the same reader (read_slang, proc, memory, memory_map) names the
        seven arrays on the frozen RTL and none on this commit.
-   * - (this row's commit)
+   * - 8d3a15e
      - ``xts_resets`` gives each lane a copy of the ``core_rst_n`` register
        of its own (``lane_core_rst_n``), loaded from the same staged reset
        on the same ``clk_core`` edge, and marked ``keep`` so that synthesis
