@@ -416,3 +416,36 @@ something is in this folder.
      - not run
      - 35.8% of the rows, 163,087 cells
      - top-second-pass.rst
+   * - cts-14
+     - 8d3a15e's clock stage on place-12 (before the reset copies)
+     - ``xts_top``
+     - clock stage, to the skew trim; the database was lost when the script was edited during the run
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - top-third-pass.rst
+   * - place-13, cts-15
+     - 8d3a15e (reset copies; functional scan budget of 94 ps, later reverted)
+     - ``xts_top``
+     - placement with repair; the clock stage to the skew trim, whose script a make -n overwrote
+     - -81.5 (clk_core), -77.5 (clk_pkt) at placement; clk_pkt's latest register 712.7 ps at SS before the trim
+     - -7.70e4
+     - not run
+     - not run
+     - not run
+     - 35.8% of the rows, 162,825 cells
+     - top-third-pass.rst
+   * - place-14, cts-16
+     - fb77618
+     - ``xts_top``
+     - placement with repair and the clock stage with the trim
+     - -105.4 (clk_core, inside the tweak unit), -99.3 (clk_pkt) at placement
+     - -9.97e4
+     - not run
+     - not run
+     - not run
+     - 35.8% of the rows, 162,852 cells
+     - top-third-pass.rst

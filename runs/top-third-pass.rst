@@ -1,0 +1,141 @@
+Top, third pass: clock-gate groups, lane reset copies, scan budgets
+===================================================================
+
+The top's second pass (``top-second-pass.rst``) ended with clk_pkt's latest
+register at 743.8 ps at SS against 714 ps (cts-13) and, at global route,
+with setup missed by 100 to 118 ps at the lanes' scan and reset pins
+(route-7). This pass reads the cause of each and builds the top again on
+route-8's lane views, with the padding of one site kept.
+
+Clock gates: groups by place
+----------------------------
+
+An analysis session on cts-13's database (``5_1_cts.odb``, SS, placement
+parasitics) listed every clock gate with its latest register and the
+distance to the buffer that drives it, and each gate group's farthest
+gate::
+
+   gate: 743.8 clk_pkt u_slot_manager.u_l2_gate.u_cell 445 wire9447 78.6 ... u_slot_manager.l2_data[16]
+   group: clk_gates_buf_77 sinks 7 farthest 174.7 um
+   group: clk_gates_buf_67 sinks 6 farthest 135.9 um
+   group: clk_gates_buf_62 sinks 6 farthest 83.9 um
+
+The clock stage took a tap's gates six at a time in order of x, stable in
+rows of 4 um, so each group held gates from the foot to the head of the
+spine's 156 um: 19 groups had a gate more than 66 um from their buffer. The
+slot manager's l2 gate, 79 um from its group's buffer behind a repeater of
+the tree builder (64 ps) and a 69 ps wire to its clock pin, set clk_pkt's
+latest register. The stage now halves each tap's gates across the longer
+side of their box until a part holds six or fewer (``gate_groups`` in
+``flow/top_clock.tcl``).
+
+cts-14 ran the new grouping on place-12, with the clock-leaf step moved
+ahead of the balance. Before its balance a single gated branch stayed past
+672 ps (764 ps) where cts-13 had eleven. Its database was lost: the script
+was edited while the stage ran, and OpenSTA's ``source``, which reads a
+script as it runs, stopped at line 790 (``invalid command name "0}"``).
+The clock stage now runs a copy of its script, as routing does.
+
+Lane reset pins and scan pins
+-----------------------------
+
+An analysis session on route-7's global route (``5_1_grt.odb``, SS) gave
+the worst setup endpoints with scan_en at 0::
+
+   w: -230.2 scan_in[6] -> g_lane[3].u_lane/scan_in[0]
+   w: -210.7 scan_in[0] -> g_lane[0].u_lane/scan_in[0]
+   w: -159.8 u_resets.core_rst_n$_DFF_P_/QN -> g_lane[3].u_lane/rst_core_n
+   w: -151.2 u_resets.core_rst_n$_DFF_P_/QN -> g_lane[7].u_lane/rst_core_n
+
+and the same paths on cts-13 before its repair (lane 7's reset pin)::
+
+   u_resets.core_rst_n$_DFF_P_/CLK   604.7
+   g_lane[7].u_lane/rst_core_n      1219.6   data arrival time
+   library setup time               -190.5   (the lane view's arc)
+                                    -162.6   slack (VIOLATED)
+
+One register beside the clock root drove the eight lanes' reset pins
+across the die, about 540 ps of wire and buffers to lane 7. ``xts_resets``
+now gives each lane a copy of that register (``lane_core_rst_n``), loaded
+from the same staged reset on the same edge, which the placer can put
+near its lane; ``keep`` stops Yosys from merging the copies, which a test
+of the attribute showed it does otherwise (8d3a15e, entered in
+``rtl-freeze.rst``). The top's synthesis of 8d3a15e holds the eight
+registers (``u_resets.lane_core_rst_n[0..7]$_DFF_P_``).
+
+The scan pins stand in the middle of the south edge, in the channel between
+lanes 5 and 6, and the functional-mode SDC gives them half a clk_core cycle
+(470 ps) against the mean arrival. In that mode scan_en is low and no flop
+takes scan_in, so 8d3a15e cut the budget to 94 ps. The top's early sign-off
+in CI then failed::
+
+   FAIL  sdc          18 of 20 items passed, 201 s
+        fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 13 more: [0, 0.094] ns as written at SS (min at most 0, max at least 0.47)
+
+The specification's limits hold every port without an entry of its own to
+half its clock's period, so fb77618 put the 470 ps back; the place and
+clock stages that had started on the cut budget were stopped and run again.
+Where the time goes instead was read on route-8's lane alone (final
+database and ECO parasitics, SS, ``build/analysis/lanescan.tcl``)::
+
+   scan_in[0] (in)                       675.6
+   hold2476/Y  hold1438/Y  hold2477/Y  input1267/Y  hold2478/Y  hold1439/Y
+   u_prep.take_toggle[1]$_SDFFE_PN0P_/SI 850.1   data arrival time
+
+The lane's hold repair put five delay buffers (about 145 ps) between
+``scan_in[0]`` and its chain's first flop, since the lane's SDC lets the
+pin change at the mean clock arrival (``-min 0``), while at the top that
+pin lies at the end of about 330 um of wire from the south-centre pins.
+The view carries those buffers into the top's path. A lane built with a
+minimum input delay on its scan pins that the top's wire always gives would
+drop them; that needs the lane to be rebuilt and is not part of this pass.
+
+place-14 and cts-16
+-------------------
+
+The top was synthesized again with the reset copies (8d3a15e) and placed
+(place-14 on fb77618; place-13 had run on the cut scan budget and was not
+kept). The eight copies stand beside their lanes' reset pins, seven of them
+within 4 um, and the staged reset that loads them in the spine's south half
+(``build/analysis/copies.tcl`` on ``5_1_cts.odb``)::
+
+   lane: g_lane\[0\].u_lane rst_core_n at 60.444 209.76
+   copy: u_resets.lane_core_rst_n\[0\]$_DFF_P_ 59.616 206.55
+   lane: g_lane\[7\].u_lane rst_core_n at 461.724 53.24
+   copy: u_resets.lane_core_rst_n\[7\]$_DFF_P_ 292.41 110.43
+
+Placement ended at -105.4 ps (clk_core, inside the tweak unit) and
+-99.3 ps (clk_pkt); its worst paths are now the units' own, not the port
+paths of place-12.
+
+Two clock stages on place-13 showed what rounding the delay steps costs.
+cts-15 rounded the divided clocks' steps to the nearest step, as the stage
+did before, and balanced both of each lane's clock pins to the target::
+
+   clock: after balancing the branches, clk_pkt branches 637 to 701 ps, lanes' registers up to 675 ps
+   clock: 136 delay buffers ahead of early clock gates
+   clock: 8 delay buffers ahead of early lanes' clock pins
+   clock: after balance, clk_pkt branches 670 to 713 ps, lanes' registers up to 710 ps
+   cts: SS clk_pkt insertion 712.7 ps skew 81.8 ps over 27328 registers
+
+The first delay buffer behind a tap takes up to 58 ps at SS against a step
+of 33 ps (``clk_delay_buf_140`` on cts-13), so a branch rounded up can land
+25 to 40 ps past its target. Every step now rounds down, and the lanes'
+clk_pkt pins are left as the trunk sets them, since their registers set
+clk_pkt's pace and a later clk_pkt pin widens the skew at a lane's own
+crossings. cts-16 (fb77618, on place-14)::
+
+   clock: targets clk_pkt 679 clk_dma 679 clk_core 578 ps
+   clock: clk_core trunk delayed by 1 buffers
+   clock: after balance, clk_core branches 561 to 587 ps, lanes' registers up to 579 ps
+   clock: after balance, clk_pkt branches 644 to 689 ps, lanes' registers up to 658 ps
+   clock: after balance, clk_dma branches 655 to 702 ps
+   cts-after-trim: SS clk_pkt insertion 689.1 ps skew 89.4 ps over 27328 registers
+   cts-after-trim: SS clk_core insertion 586.9 ps skew 39.9 ps over 5222 registers
+   cts-after-trim: SS clk_dma insertion 677.3 ps skew 63.5 ps over 636 registers
+
+clk_pkt's latest register falls from 743.8 ps (cts-13) to 689.1 ps, inside
+its 714 ps limit by 25 ps at placement parasitics, and the lanes' clk_core
+registers now reach 579 ps against the top's 561 to 587 ps, where cts-13
+left them at 539 ps. These are estimates on placement parasitics, with the
+SRAMs on their typical-only view.
