@@ -19,14 +19,28 @@ VT ?= RVT LVT
 # Liberty views, decompressed at run time
 LIB_SRC := $(PLATFORM)/lib/NLDM
 LIB_OUT := $(OUT)/lib
-lib_views = $(foreach vt,$(VT),$(LIB_OUT)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
-    $(foreach vt,$(VT),$(LIB_OUT)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib \
+lib_views_of = $(foreach vt,$(2),$(LIB_OUT)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+    $(foreach vt,$(2),$(LIB_OUT)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib \
         $(LIB_OUT)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib \
         $(LIB_OUT)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib \
         $(LIB_OUT)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib)
+lib_views = $(call lib_views_of,$(1),$(VT))
 export LIBS_SS := $(call lib_views,SS)
 export LIBS_TT := $(call lib_views,TT)
 export LIBS_FF := $(call lib_views,FF)
+
+# The top's repairs, from the one after the clock tree on, may also take SLVT cells (at most 25% of the
+# cells by the specification). On cts-16's repaired database (SS at -183.1 ps on clk_core, TNS -38.0 ns,
+# and -87.5 ps on clk_pkt), two analysis sessions ran the wire bound and the setup repair again, one with
+# these views and one without: with SLVT, clk_core -84.1 ps (TNS -0.26 ns) and clk_pkt +10.2 ps with
+# 1,745 SLVT cells (1.0%), and only 8 scan-port endpoints below zero; without, -101.2 ps (TNS -1.09 ns)
+# and -7.3 ps, with 169 endpoints below zero in the coverage, tweak and slot-manager paths.
+# Every session from the clock stage on, and the reports on the routed levels, read these views.
+TOP_SIZING_VT := $(VT) SLVT
+TOP_LIBS_SS := $(call lib_views_of,SS,$(TOP_SIZING_VT))
+TOP_LIBS_TT := $(call lib_views_of,TT,$(TOP_SIZING_VT))
+TOP_LIBS_FF := $(call lib_views_of,FF,$(TOP_SIZING_VT))
+TOP_SIZING := LIBS_SS="$(TOP_LIBS_SS)" LIBS_TT="$(TOP_LIBS_TT)" LIBS_FF="$(TOP_LIBS_FF)"
 
 $(LIB_OUT)/%.lib: $(LIB_SRC)/%.lib.gz
 	@mkdir -p $(@D)
@@ -50,7 +64,7 @@ TOP_RTL := $(sort $(wildcard rtl/*.sv))
 all: lane-place top-place
 
 # Liberty views of every corner
-libs: $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
+libs: $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(TOP_LIBS_SS) $(TOP_LIBS_TT) $(TOP_LIBS_FF)
 
 # ---------------------------------------------------------------- lane
 LANE := $(OUT)/lane
@@ -78,9 +92,13 @@ $(LANE)/3_pdn.odb: $(LANE)/pdn.stamp
 	@echo "flow: lane power grid"
 	STAGE_DIR=$(LANE) CORNER=SS MACRO_LEFS="" MACRO_LIBS_SS="" $(OPENROAD) flow/lane_pdn.tcl > $(LANE)/3_pdn.log 2>&1
 
-# Each lane chain takes its clk_core flops first, then its clk_pkt flops (flow/scan_stitch.tcl), so that
-# scan_in meets a clk_core flop and the chain's one hop between the clocks lies inside the lane.
-LANE_SCAN_ORDER := SCAN_CLOCK_ORDER="clk_core clk_pkt"
+# Each lane chain takes its clk_pkt flops first, then its clk_core flops (flow/scan_stitch.tcl), so that the
+# chain's one hop between the clocks goes from the later clock to the earlier, which needs no hold delay,
+# and the chain's ends meet the clocks that the top's scan budgets favour: scan_in a clk_pkt flop, whose
+# clock comes later than the clk_core mean that the top's scan_in budget counts from, and scan_out a
+# clk_core flop. route-8 ran them clk_core first, and the top's functional scan paths to and from the far
+# lanes then missed setup by 100 to 185 ps (cts-16, runs/top-third-pass.rst).
+LANE_SCAN_ORDER := SCAN_CLOCK_ORDER="clk_pkt clk_core"
 
 $(LANE)/place.stamp: $(LANE)/3_pdn.odb FORCE
 	@$(STAMP) $@ $(LANE_SCAN_ORDER) TIMING_DRIVEN=1 REPAIR_TIMING=1 -- $< flow/platform.tcl flow/place.tcl flow/scan_stitch.tcl constraints/xts_lane.func.sdc
@@ -217,7 +235,7 @@ top-place: $(TOP)/4_place.odb
 
 # Clock tree, routing and final views of the top, on the lane's abstract. The SRAMs have one typical view for both corners.
 TOP_CORNERS := CORNERS="SS FF" MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SS="$(SRAM_LIBS) $(LANE)/xts_lane_SS.lib" \
-    MACRO_LIBS_FF="$(SRAM_LIBS) $(LANE)/xts_lane_FF.lib" SDC=constraints/xts_top.func.sdc ROUTE_TOP_LAYER=M7
+    MACRO_LIBS_FF="$(SRAM_LIBS) $(LANE)/xts_lane_FF.lib" SDC=constraints/xts_top.func.sdc ROUTE_TOP_LAYER=M7 $(TOP_SIZING)
 # flow/platform.tcl sets the thread count from THREADS, which the make exports as 4 unless given: the top's
 # clock, hold and global-route stages of route-5 ran so.
 TOP_THREADS ?= 4
@@ -241,7 +259,11 @@ TOP_CLOCK := LANE_CORE_PS=201 LANE_PKT_PS=183 CLOCK_DELAY_STEP_PS=33 SHIFT_DELAY
 # (flow/clock_leaves.tcl): sinks over 45 um from their leaf buffer, in groups of 20 um, after moving each
 # leaf buffer more than 20 um from its registers' median place there.
 TOP_CLOCK_LEAVES := CLOCK_FAR_SINKS="45 20 20"
-TOP_CTS_REPAIR := SCAN_RESTITCH=1 SCAN_CHAINS=4 SCAN_FIRST_PORT=16
+# Repair splits wires longer than 150 um with buffers after the tree and at global route: on cts-16's
+# repaired database, an analysis session with this bound took the worst scan input path to a lane from
+# -185.5 to -130.6 ps at SS, its wire from one buffer to three.
+TOP_MAX_WIRE := MAX_WIRE_UM=150
+TOP_CTS_REPAIR := SCAN_RESTITCH=1 SCAN_CHAINS=4 SCAN_FIRST_PORT=16 $(TOP_MAX_WIRE)
 
 $(TOP)/cts.stamp: $(TOP)/4_place.odb $(LIBS_FF) FORCE
 	@$(STAMP) $@ $(TOP_CLOCK) $(TOP_CLOCK_LEAVES) $(TOP_PAD) -- $< $(LANE)/xts_lane_FF.lib flow/platform.tcl flow/report.tcl flow/top_clock.tcl \
@@ -255,8 +277,8 @@ $(TOP)/5_1_cts.odb: $(TOP)/cts.stamp
 	    > $(TOP)/5_1_cts.log 2>&1
 	@grep -E "^(clock|cts[a-z-]*|skew_trim):" $(TOP)/5_1_cts.log
 
-$(TOP)/cts_repair.stamp: $(TOP)/5_1_cts.odb FORCE
-	@$(STAMP) $@ $(TOP_CTS_REPAIR) $(TOP_PAD) -- $< flow/platform.tcl flow/report.tcl flow/top_cts_repair.tcl flow/scan_restitch.tcl \
+$(TOP)/cts_repair.stamp: $(TOP)/5_1_cts.odb $(TOP_LIBS_SS) $(TOP_LIBS_FF) FORCE
+	@$(STAMP) $@ $(TOP_CTS_REPAIR) $(TOP_PAD) $(TOP_SIZING_VT) -- $< flow/platform.tcl flow/report.tcl flow/top_cts_repair.tcl flow/scan_restitch.tcl \
 	    constraints/xts_top.func.sdc
 
 $(TOP)/5_2_cts.odb: $(TOP)/cts_repair.stamp
@@ -322,11 +344,12 @@ JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 TOP_ROUTE_ENV := THREADS=$(TOP_ROUTE_THREADS) $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC))
 
 $(TOP)/grt.stamp: $(TOP)/5_cts.odb FORCE
-	@$(STAMP) $@ $(TOP_PAD) -- $< flow/platform.tcl flow/report.tcl flow/grt.tcl constraints/xts_top.func.sdc
+	@$(STAMP) $@ $(TOP_PAD) $(TOP_MAX_WIRE) -- $< flow/platform.tcl flow/report.tcl flow/grt.tcl constraints/xts_top.func.sdc
 
 $(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
 	@echo "flow: top global routing"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS $(TOP_PAD) openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/grt.tcl \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS $(TOP_PAD) $(TOP_MAX_WIRE) openroad -no_init -no_splash -exit -threads $(TOP_THREADS) \
+	    $(call run_copy,flow/grt.tcl,5_1_grt) \
 	    > $(TOP)/5_1_grt.log 2>&1
 	@grep -E "^grt" $(TOP)/5_1_grt.log
 
@@ -376,12 +399,12 @@ $(TOP)/5_eco.odb: $(TOP)/eco_shift.stamp
 # routing, for a pass whose ECO has not run.
 TOP_FINAL_INPUT ?= 5_eco.odb
 
-$(TOP)/final.stamp: $(TOP)/$(TOP_FINAL_INPUT) $(LANE)/6_final.gds FORCE
+$(TOP)/final.stamp: $(TOP)/$(TOP_FINAL_INPUT) $(LANE)/6_final.gds $(TOP_LIBS_SS) FORCE
 	@$(STAMP) $@ -- $< $(LANE)/6_final.gds flow/platform.tcl flow/final.tcl flow/stream.py
 
 $(TOP)/6_final.odb: $(TOP)/final.stamp
 	@echo "flow: top final views"
-	STAGE_DIR=$(TOP) DESIGN=xts_top CORNER=SS MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SS="$(SRAM_LIBS) $(LANE)/xts_lane_SS.lib" \
+	STAGE_DIR=$(TOP) DESIGN=xts_top CORNER=SS MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SS="$(SRAM_LIBS) $(LANE)/xts_lane_SS.lib" $(TOP_SIZING) \
 	    BLOCK_GDS="$(LANE)/6_final.gds" ABSTRACT_CELLS="$(SRAMS)" FINAL_INPUT=$(TOP_FINAL_INPUT) $(OPENROAD) flow/final.tcl > $(TOP)/6_final.log 2>&1
 	@grep -E "^(final|stream):" $(TOP)/6_final.log
 

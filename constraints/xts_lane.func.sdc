@@ -66,8 +66,10 @@ set_input_delay {*}$pkt_outside -max 940 [get_ports rst_pkt_n]
 set_input_delay {*}$pkt_outside -min 0 [get_ports rst_pkt_n]
 
 # Give the scan pins half a clk_core cycle here too, so that the first and last flop of each chain keep a check.
-# A chain starts on clk_core flops and ends on clk_pkt flops, so scan_out counts from clk_pkt.
-set_input_delay {*}$core_outside -max 470 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$pkt_outside -max 470 [get_ports scan_out*]
-set_output_delay {*}$pkt_outside -min 0 [get_ports scan_out*]
+# A chain starts on clk_pkt flops and ends on clk_core flops, so scan_in counts from clk_pkt and scan_out
+# from clk_core: each pin's budget counts from the clock of the flop behind it, and the lag budget between
+# the clocks stays off the scan pins.
+set_input_delay {*}$pkt_outside -max 470 [get_ports scan_in*]
+set_input_delay {*}$pkt_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 470 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]

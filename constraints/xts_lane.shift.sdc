@@ -35,11 +35,11 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set pkt_outside [at_mean_arrival clk_pkt]
 
-# scan chains, which start on clk_core flops and end on clk_pkt flops
-set_input_delay {*}$core_outside -max 2000 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$pkt_outside -max 2000 [get_ports scan_out*]
-set_output_delay {*}$pkt_outside -min 0 [get_ports scan_out*]
+# scan chains, which start on clk_pkt flops and end on clk_core flops
+set_input_delay {*}$pkt_outside -max 2000 [get_ports scan_in*]
+set_input_delay {*}$pkt_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 2000 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # functional ports at their functional budgets, each from its own clock
 set slow_inputs [get_ports {in_valid in_first in_data* in_slot* in_gen* in_granule* rst_pkt_n}]

@@ -25,8 +25,10 @@ report_slack grt-before-repair
 
 # Repair at global route, then reroute the nets that changed. Hold is left to the timing ECO, since with
 # both corners loaded the fast corner shows hold misses on the divided clocks that do not exist
-# (flow/top_hold.tcl).
-repair_design
+# (flow/top_hold.tcl). MAX_WIRE_UM splits longer wires with buffers: a lane's pins have no slew limit in
+# its view, so nothing else buffers a wire across the spine to them (cts-16's repair left 400 um from
+# scan_in[6] to lane 3 on one BUFx16f, 273 ps with 824 ps of slew at the pin).
+repair_design {*}[expr {[info exists ::env(MAX_WIRE_UM)] ? [list -max_wire_length $::env(MAX_WIRE_UM)] : {}}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $dir/5_1_congestion_design.rpt

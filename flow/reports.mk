@@ -19,7 +19,8 @@ ifeq ($(REPORT_ESTIMATE),1)
 REPORT_TOP_SPEF := $(REPORTS)/top/estimate.spef
 endif
 
-report_env = REPORT_LEVEL=$(1) REPORT_DIR=$(REPORTS)/$(1) SRAM_LIBS="$(SRAM_LIBS)" \
+# Both levels' netlists are read with the top's views, which hold the lane's RVT and LVT too.
+report_env = REPORT_LEVEL=$(1) REPORT_DIR=$(REPORTS)/$(1) SRAM_LIBS="$(SRAM_LIBS)" $(TOP_SIZING) \
     LANE_NETLIST=$(REPORT_LANE_NETLIST) LANE_SPEF=$(REPORT_LANE_SPEF) \
     TOP_NETLIST=$(REPORT_TOP_NETLIST) TOP_SPEF=$(REPORT_TOP_SPEF) TOP_SPEF_ESTIMATED=$(REPORT_ESTIMATE)
 report_table = $(if $(filter top,$(1)),$(REPORTS)/clock_pairs.txt,$(REPORTS)/$(1)/clock_pairs.txt)
@@ -41,13 +42,13 @@ REPORT_PAIR_TABLES := reports-lane-pairs reports-top-pairs
 REPORT_PAIR_SESSIONS := $(foreach level,lane top,$(foreach corner,SS FF,reports-$(level)-pairs-$(corner)))
 .PHONY: $(REPORT_PAIR_TABLES) $(REPORT_PAIR_SESSIONS)
 
-$(REPORT_PAIR_SESSIONS): reports-%: $(LIBS_SS) $(LIBS_FF)
+$(REPORT_PAIR_SESSIONS): reports-%: $(TOP_LIBS_SS) $(TOP_LIBS_FF)
 	$(call report_env,$(word 1,$(subst -, ,$*))) CORNER=$(lastword $(subst -, ,$*)) $(REPORT_STA) flow/flat_timing.tcl
 
 $(REPORT_PAIR_TABLES): reports-%-pairs: reports-%-pairs-SS reports-%-pairs-FF
 	$(call report_env,$*) REPORT_STEP=table REPORT_TABLE=$(call report_table,$*) tclsh flow/flat_timing.tcl
 
-reports-top-estimate: $(LIBS_SS)
+reports-top-estimate: $(TOP_LIBS_SS)
 	@mkdir -p $(REPORTS)/top
 	$(call report_env,top) REPORT_STEP=estimate TOP_DB=$(REPORT_TOP_DB) \
 	    openroad -no_init -no_splash -threads 4 -exit flow/flat_timing.tcl
@@ -57,7 +58,7 @@ REPORT_CLOCK_TABLES := reports-lane-clocks reports-top-clocks
 REPORT_CLOCK_SESSIONS := $(foreach level,lane top,$(foreach corner,SS TT FF,reports-$(level)-clocks-$(corner)))
 .PHONY: $(REPORT_CLOCK_TABLES) $(REPORT_CLOCK_SESSIONS)
 
-$(REPORT_CLOCK_SESSIONS): reports-%: $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
+$(REPORT_CLOCK_SESSIONS): reports-%: $(TOP_LIBS_SS) $(TOP_LIBS_TT) $(TOP_LIBS_FF)
 	$(call report_env,$(word 1,$(subst -, ,$*))) CORNER=$(lastword $(subst -, ,$*)) $(REPORT_STA) flow/clock_report.tcl
 
 $(REPORT_CLOCK_TABLES): reports-%-clocks: reports-%-clocks-SS reports-%-clocks-TT reports-%-clocks-FF

@@ -25,7 +25,8 @@ estimate_parasitics -placement
 report_insertion cts-before-repair
 report_slack cts-before-repair
 
-repair_design
+# MAX_WIRE_UM splits longer wires with buffers, as at global route (flow/grt.tcl).
+repair_design {*}[expr {[info exists ::env(MAX_WIRE_UM)] ? [list -max_wire_length $::env(MAX_WIRE_UM)] : {}}]
 estimate_parasitics -placement
 report_slack cts-after-design-repair
 # Repair setup with 10 ps to spare, since detailed routing took route-6 about 10 ps further than global route.

@@ -139,3 +139,79 @@ its 714 ps limit by 25 ps at placement parasitics, and the lanes' clk_core
 registers now reach 579 ps against the top's 561 to 587 ps, where cts-13
 left them at 539 ps. These are estimates on placement parasitics, with the
 SRAMs on their typical-only view.
+
+Where route-6's router violations lie
+-------------------------------------
+
+route-6's last violation report (``5_2_route_drc.rpt`` after iteration 2,
+10,173 violations) binned by the x of each violation's centre modulo the
+M5 and M6 stripe pitch of 5.4 um, in bins of 0.27 um (all violations,
+then those with VDD or VSS among their sources)::
+
+   0.81    442     4
+   1.08    767   122
+   1.35   2253  1794
+   1.62    675    33
+   1.89    533     0
+   (the other 15 bins 280 to 487 each, 0 or 1 with a supply)
+
+Three bins, 15% of the width, hold 3,695 violations, 1,949 of them with a
+supply net; the other bins average about 380. The band is where the M2
+rails meet the M5 stripes, through via stacks with landing pads on M3 and
+M4 every 5.4 um along every row: about 2,600 violations above the average
+come from those stacks. The rest, spread evenly, are the pin-access
+violations that the padding of one site addresses. A wider stripe pitch
+(10.8 um, half the stacks) is the next change to weigh against the top's
+static drop, 1.06% of the 1.5% limit in signoff-top-1 (estimate).
+
+Repair after the tree (cts-16)
+------------------------------
+
+``5_2_cts.log`` (both corners loaded)::
+
+   cts-before-repair: SS clk_core setup WNS -457.7 ps TNS -341107.1 ps
+   cts-after-design-repair: SS clk_core setup WNS -288.4 ps TNS -340299.9 ps
+   cts-repair: SS clk_core setup WNS -185.5 ps TNS -38618.3 ps
+   cts-repair: SS clk_pkt setup WNS -87.5 ps TNS -706.8 ps
+   cts-repair: SS clk_dma setup WNS 361.9 ps TNS 0.0 ps
+   cts-repair: cells 170112 area 26080.0 um2 utilization 37.9%
+
+cts-11 had ended this stage at -130.8 ps (TNS -44.1 ns) and -153.7 ps. An
+analysis session at SS alone on the repaired database
+(``build/analysis/worst4.tcl``) counted the endpoints still below zero by
+the units at their ends::
+
+   tally: 1309 endpoints below 0                  (clk_core group)
+   tally: 791 clk_core u_coverage -> u_retire_fifo
+   tally: 224 clk_core u_coverage -> u_coverage
+   tally: 157 clk_core u_tweak -> u_tweak
+   tally: 70 clk_pkt u_release -> u_coverage
+   tally: 36 clk_core g_lane -> u_coverage
+   tally: 11 clk_core scan_in -> g_lane
+   tally: 9 clk_pkt g_lane -> scan_out
+   tally: 31 endpoints below 0                    (clk_pkt group)
+   w3: -183.1 clk_core scan_in[6] -> g_lane[3].u_lane/scan_in[0]
+   w3: -166.6 clk_core scan_in[0] -> g_lane[0].u_lane/scan_in[0]
+   w3: -101.7 clk_pkt g_lane[3].u_lane/scan_out[0] -> scan_out[6]
+   w3: -95.4 clk_core u_tweak.state[103]$_DFFE_PP_/QN -> u_tweak.g_sbox[12].u_sbox.out_byte[5]$_DFF_P_/D
+   w3: -87.5 clk_pkt u_granule_queue.head[1]$_SDFFE_PN0P_/QN -> u_key_table.u_sram.u_ram/addr_in[1]
+
+The reset pins are gone from the list (one endpoint left, against 6 on
+cts-13). The worst path is the wire from ``scan_in[6]`` to lane 3, about
+400 um, which the repair left on the port's one BUFx16f::
+
+   input419/Y (BUFx16f_ASAP7_75t_L)          45.7  1134.6
+   g_lane[3].u_lane/scan_in[0]   slew 824.5  273.2  1407.8
+   library setup time (the view's arc)      -36.2
+                                            -185.5   slack (VIOLATED)
+
+A lane's pins have no slew limit in its view, so no repair buffers such a
+wire. An analysis session that ran ``repair_design -max_wire_length 150``
+on the same database took the path to -130.6 ps (three buffers of about
+91 ps each on the way); the flow now gives both repairs of the top that
+bound (``MAX_WIRE_UM``). What remains is the budget: the port's data
+arrives 470 ps after the mean clk_core arrival, lane 3's clock pin 345 ps
+after the edge, and the view's arc carries the lane's own five hold
+buffers, so the 400 um of wire get about 135 ps. The functional-mode scan
+paths to and from the far lanes cannot meet that on route-8's lane; the
+lane's chain starts and ends are to be rebuilt for it (see above).
