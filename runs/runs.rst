@@ -449,3 +449,36 @@ something is in this folder.
      - not run
      - 35.8% of the rows, 162,852 cells
      - top-third-pass.rst
+   * - route-9
+     - 26a00c5's grt.tcl on cts-16's repair (fb77618) and hold repairs, lane views of route-8
+     - ``xts_top``
+     - global route with repair
+     - -163.6 (clk_core, a lane's scan input), -36.4 (clk_pkt), SS, global routes
+     - -1.48e4
+     - +23.0 (SS)
+     - 0 (31.7% of M2 to M7)
+     - not run
+     - 39.8% of the rows, 185,420 cells
+     - top-third-pass.rst
+   * - route-10
+     - 26a00c5
+     - ``xts_lane``
+     - placement to final views and abstract, with the timing ECO
+     - +19.9 (clk_core, SS, extracted, after the ECO)
+     - 0
+     - +11.9 (FF, clk_pkt)
+     - 0
+     - 0 (router, after the ECO)
+     - 3,299 (55.3%)
+     - lane-scan-order.rst
+   * - signoff-lane-10
+     - route-10's final views, tree of 26a00c5, signoff 1.6d
+     - ``xts_lane``
+     - whole ``signoff run --record``: SIGNOFF PASS, 26 checks passed, both modes at SS, TT and FF
+     - +26.1 (sign-off, SS)
+     - not given by sign-off
+     - +11.7
+     - not run
+     - 0 (routing, DRC, LVS)
+     - 3,278 (sign-off)
+     - signoff-lane-10.txt, lane-scan-order.rst

@@ -215,3 +215,61 @@ after the edge, and the view's arc carries the lane's own five hold
 buffers, so the 400 um of wire get about 135 ps. The functional-mode scan
 paths to and from the far lanes cannot meet that on route-8's lane; the
 lane's chain starts and ends are to be rebuilt for it (see above).
+
+route-9: global route
+--------------------
+
+The stage ran with the wire bound of 150 um (26a00c5's ``grt.tcl``) on the
+hold repairs' database (SS: 25 ps to spare, FF: 15 ps; 183,654 cells).
+The repair after the tree had run before the bound was added, and make
+was told to keep it (``-o``). ``5_1_grt.log``::
+
+   Total         11507030       3647186           31.70%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2461305 um
+   grt-before-repair: SS clk_core setup WNS -150.7 ps TNS -79779.7 ps
+   grt-before-repair: SS clk_core hold WNS 23.6 ps TNS 0.0 ps
+   grt-before-repair: SS clk_pkt setup WNS -138.8 ps TNS -3835.7 ps
+   grt-before-repair: SS clk_pkt hold WNS 23.0 ps TNS 0.0 ps
+   grt: SS clk_core setup WNS -163.6 ps TNS -14824.5 ps
+   grt: SS clk_pkt setup WNS -36.4 ps TNS -1817.6 ps
+   grt: SS clk_dma setup WNS 447.0 ps TNS 0.0 ps
+   grt: cells 185420 area 27394.4 um2 utilization 39.8%
+
+No overflow, and hold at SS keeps 23 ps of its 25 on the global routes,
+where route-7 had kept 1.7 ps. Setup misses at the lanes' scan inputs, as
+on the placement parasitics, and in the tweak unit's S-box paths (-100 ps)
+and the coverage unit. It is not routed in detail: it rests on route-8's
+views, and the -47 ps floor of the detailed-routing stage is not met.
+
+The same database timed with route-10's views, whose chains run from
+clk_pkt to clk_core (``lane-scan-order.rst``), gave at SS on the global
+routes (``build/analysis/r9/worst.tcl``)::
+
+   tally: 1161 endpoints below 0             (clk_core group)
+   tally: 627 clk_core u_coverage -> u_coverage
+   tally: 397 clk_core u_coverage -> u_retire_fifo
+   tally: 111 clk_core u_tweak -> u_tweak
+   tally: 153 endpoints below 0              (clk_pkt group)
+   tally: 123 clk_pkt u_slot_manager -> u_ingress
+   tally: 2 clk_core scan_in -> g_lane
+   w3: -100.0 clk_core u_tweak.state[49]$_DFFE_PP_/QN -> u_tweak.g_sbox[7].u_sbox.out_byte[6]$_DFF_P_/D
+   w3: -42.6 clk_core scan_in[6] -> g_lane[3].u_lane/scan_in[0]
+
+The logic paths left are those that the SLVT trial on cts-16's database
+took below zero with 1% SLVT cells (26a00c5's Makefile comment): repaired
+with SLVT views and the wire bound, 8 scan-port endpoints stayed below
+zero (-84.1 ps, on route-8's views), and without SLVT 169 endpoints.
+
+What the next pass does
+-----------------------
+
+- Build the top again on route-10's views, with SLVT in the repairs after
+  the tree and the wire bound in both (26a00c5), and judge it at global
+  route against the -47 ps floor. Its placement and clock stage were
+  started at the end of this pass.
+- Weigh a wider M5 and M6 stripe pitch against the top's static drop
+  before its power grid is built again (the violation bins above).
+- The lanes' clk_pkt registers still set the divided clocks' pace (679 ps
+  at SS) and clk_core's registers reach 587 ps, so a clk_core and a
+  divided-clock register at a crossing may differ by more than 100 ps;
+  that skew is measured by the flat clock report on the routed levels.

@@ -4,23 +4,23 @@ Raynel-XTS is the receive-side XTS-AES-128 decrypt and verify engine of one 100 
 
 ![Routed top level (route-6): eight lanes in two rows, the spine with the key and slot tables (west) and the four staging banks (east); orange marks the detailed router's 10,173 violations](runs/xts_top_routed.png)
 
-The design is not signed off. The lane partition is signed off: in its 5:2 outline it is routed, repaired by a timing ECO on its routed database and streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (signoff-lane-8 on route-8 at e58202d, 26 checks, both modes at SS, TT and FF, runs/signoff-lane-8.txt). route-8 rebuilt the lane after the route-4 lane, signed off at 4aa6e19 and ea6e0f2, had been closed with its two clock pins in phase. Flat timing of the routed top then showed that the top delivers every lane's clk_pkt pin 58 to 178 ps after its clk_core pin, which a lane closed with its pins in phase cannot take: all 1,160 endpoints inside the lanes from clk_core to clk_pkt miss hold, down to -159.2 ps at SS, while the top's view-based timing cannot see them (runs/lane-clock-phase.rst). The lane's constraints now budget the lag and its scan chains run clock by clock, and route-8 is built on them. The RTL changed once after its freeze, at 5d08528, so that the rtl check's reader can map it (runs/rtl-freeze.rst). The top was placed at full size on route-4's lane, its clock trees are the flow's own trunks and balancing, and its detailed routing (route-6) left 10,173 router violations in the spine; the first whole `signoff run signoff/xts_top.toml` on its final views (signoff-top-1, runs/top-signoff.rst) ends in SIGNOFF FAIL, with routing, DRC, LVS (422 shorts), slack (setup -34.8 ps at SS, hold -33.3 ps at SS and -32.6 ps at FF), clock slew (92 pins over 60 ps at TT), electrical limits and size open; gatesim and crossings pass on a later run (signoff-top-gc). A second pass of the top (place-11 to route-7, runs/top-second-pass.rst) tried cell padding against the router's pin-access violations, the skew trim ahead of the hold repair, wider hold margins and leaf buffers for far clock sinks: it reached global route without overflow but with setup at -100.3 ps, and was not routed in detail, since the top has to be placed again on the rebuilt lane.
+The design is not signed off. The lane partition is signed off: in its 5:2 outline it is routed, repaired by a timing ECO on its routed database and streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (signoff-lane-10 on route-10 at 26a00c5, 26 checks, both modes at SS, TT and FF, runs/signoff-lane-10.txt). route-10 budgets the 245 ps by which the top delivers a lane's clk_pkt pin after its clk_core pin (runs/lane-clock-phase.rst), and runs each scan chain from its clk_pkt flops to its clk_core flops, so that the top's scan budgets meet the favourable clock at both ends (runs/lane-scan-order.rst). The RTL changed twice after its freeze, each time for a reason in runs/rtl-freeze.rst: at 5d08528, so that the rtl check's reader can map it, and at 8d3a15e, which gives each lane a copy of the clk_core reset register of its own. The top was routed once (route-6, on route-4's lane), with 10,173 router violations left in the spine, and the one whole `signoff run signoff/xts_top.toml` on its final views (signoff-top-1, runs/top-signoff.rst) ends in SIGNOFF FAIL, with routing, DRC, LVS (422 shorts), slack, clock slew, electrical limits and size open. Its third pass (runs/top-third-pass.rst) groups the clock gates by place and balances the lanes' clk_core pins, which takes clk_pkt's latest register from 743.8 to 689.1 ps at SS at placement (cts-16), and reached global route without overflow on route-8's views (route-9, setup -163.6 ps at a lane's scan input); timed with route-10's views, that database's worst scan path is -42.6 ps, and a trial repair with SLVT views on cts-16's database left only scan-port paths below zero. The top is to be built again on route-10's views with SLVT in its repairs.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate | at most 44 clk_core cycles a sector | 39.2 | bench `test=workload`, whole `signoff run` of the lane at 4aa6e19 and signoff-lane-8 |
+| Sustained rate | at most 44 clk_core cycles a sector | 39.2 | bench `test=workload`, whole `signoff run` of the lane at 4aa6e19 and signoff-lane-10 |
 | Release latency | at most 7 clk_dma cycles | 7 | bench `test=latency`, same run |
 | Coverage, all runs | 90% of lines and branches | lane 100% and 100%; top 99.66% and 99.64% | same run; `signoff run --only bench,coverage` of the top at cea8e2f |
-| Mutants caught, lane | at least 85% | 93.3% (28 of 30) | same run; signoff-lane-8 |
-| clk_core setup at SS, lane | WNS 0 after routing | +24.5 ps (sign-off), +24.0 ps (flow) | route-8, signoff-lane-8 |
-| Hold, lane | 0 at every corner | +11.5 ps (sign-off, worst mode and corner, with the 245 ps clk_pkt lag budgeted), +11.5 ps (flow, FF) | route-8, signoff-lane-8 |
-| Insertion delay, lane | clk_core 595 ps, divided 714 ps | 200.5 ps (clk_core), 182.6 ps (clk_pkt) at SS from the lane pin | route-8 |
-| Skew, lane | at most 100 ps | 24.9 ps (clk_core), 13.5 ps (clk_pkt) at SS | route-8 |
-| Power, lane | see doc/specification.rst | 7.51 mW on the workload (sign-off, TT) | signoff-lane-8 |
-| IR drop, lane | at most 1.0% | 0.28% | signoff-lane-8 |
-| DRC and LVS, lane | clean | 0 violations in the judged rules; LVS passes (metal and vias traced to the cells' pins) | signoff-lane-8 |
+| Mutants caught, lane | at least 85% | 93.3% (28 of 30) | same run; signoff-lane-10 |
+| clk_core setup at SS, lane | WNS 0 after routing | +26.1 ps (sign-off), +19.9 ps (flow) | route-10, signoff-lane-10 |
+| Hold, lane | 0 at every corner | +11.7 ps (sign-off, worst mode and corner, with the 245 ps clk_pkt lag budgeted), +11.9 ps (flow, FF) | route-10, signoff-lane-10 |
+| Insertion delay, lane | clk_core 595 ps, divided 714 ps | 200.9 ps (clk_core), 182.2 ps (clk_pkt) at SS from the lane pin | route-10 |
+| Skew, lane | at most 100 ps | 25.0 ps (clk_core), 13.3 ps (clk_pkt) at SS | route-10 |
+| Power, lane | see doc/specification.rst | 7.50 mW on the workload (sign-off, TT) | signoff-lane-10 |
+| IR drop, lane | at most 1.0% | 0.28% (VSS), 0.25% (VDD) | signoff-lane-10 |
+| DRC and LVS, lane | clean | 0 violations in the judged rules; LVS passes (metal and vias traced to the cells' pins) | signoff-lane-10 |
 | clk_core setup at SS, top | placement target -47 ps | -63.2 ps at placement, ideal clocks | place-10 on c1803ea, route-4 lane views |
 | clk_pkt setup at SS, top | as above | -50.1 ps at placement | place-10 |
 | clk_dma setup at SS, top | as above | +49.8 ps at placement | place-10 |
@@ -29,7 +29,10 @@ The design is not signed off. The lane partition is signed off: in its 5:2 outli
 | Top insertion delay | clk_core 595 ps, divided 714 ps | clk_core 585.2 ps, clk_pkt 711.5 ps, clk_dma 712.6 ps at SS alone (placement parasitics) | cts-9, route-5 (runs/top-clock-tree.rst) |
 | Top skew | at most 100 ps | clk_core 40.0 ps, clk_pkt 87.1 ps, clk_dma 50.3 ps at SS (placement parasitics, after the skew trim); up to 168 ps between a clk_core and a divided-clock register at a crossing | route-5 |
 | Top global routing | no overflow | 0 edges after 2 extra iterations, 30.4% of the resources on M2 to M7 | route-5 |
-| Lane utilization | 58% final | 55.4% of the core after the timing ECO | route-8 |
+| Top insertion delay, third pass | clk_core 595 ps, divided 714 ps | clk_core 586.9 ps, clk_pkt 689.1 ps, clk_dma 677.3 ps at SS alone after the skew trim (placement parasitics, estimate) | cts-16 (runs/top-third-pass.rst) |
+| Top skew, third pass | at most 100 ps | clk_core 39.9 ps, clk_pkt 89.4 ps, clk_dma 63.5 ps at SS alone (placement parasitics, estimate) | cts-16 |
+| Setup at SS, top, global route, third pass | WNS 0 after routing | clk_core -163.6 ps (a lane's scan input), clk_pkt -36.4 ps, clk_dma +447.0 ps; hold at SS +23.0 ps; 0 overflow, 31.7% | route-9, route-8 lane views (estimate) |
+| Lane utilization | 58% final | 55.3% of the core after the timing ECO | route-10 |
 | Top outline | 2:1 | 526.7 x 263.4 um, 2.000:1 | place-10 |
 | Channels between lanes | at most 12 um | 11.5 um | place-10 (`floorplan:` line of the stage) |
 | SLVT share | at most 25% | 0% at both levels | route-4, place-10 |
@@ -50,10 +53,10 @@ Figures that include the SRAMs rest on their typical-only views and are estimate
 
 Every item that a whole sign-off run would fail is listed in `signoff/pending` with its reason. The main ones:
 
-- The top on the rebuilt lane. route-8's lane budgets 245 ps of clk_pkt lag on the paths between its clocks in both modes and runs its chains clock by clock (runs/lane-clock-phase.rst), and signs off alone; the top has to be placed, clocked and routed again on its views, and flat timing of both levels must then show the lanes' inner crossings met. The budget also lengthens the lane's port paths from clk_core-referenced inputs to clk_pkt flops, whose lag the top already times through the view (the reset pin's setup arc rose from 162 to 191 ps); keeping it to the lane's own register paths is open.
-- The top's routing. route-6 left 10,173 router violations after three iterations of about 85, 130 and 100 minutes, all in the spine and densest at the key and slot tables; most are end-of-line keep-out and spacing on M2 to M4, and about 1,900 touch VDD or VSS, beside the via stacks that join the M2 rails to the M5 stripes every 5.4 um (runs/top-route.rst). The timing ECO on the routed database costs about as much as a routing iteration (its iteration 0 reached 41 GB and 10% in 14 minutes), so the next pass must close timing before detailed routing and make the spine lighter to route (runs/top-signoff.rst).
-- The top's clock trees. On routed wires clk_pkt's latest register reaches 726.8 ps against 714 ps, a clk_core and a divided-clock register at a crossing differ by up to 168 ps against 100 ps, and 92 clock pins see more than 60 ps of slew at TT on leaf nets that span up to 112 um. The divided trees take about 400 to 480 ps below the mux, where the specification's clock section allows 150 to 230 ps. A trial with four smaller local trees a tap (cts-10) cut clk_pkt's skew by 28 ps but did not move its latest branch: the gated branches (clock gates six to a buffer, with the tree builder's trees below them) set the divided clocks' pace. Making those shallower is the next clock stage; giving far gates a buffer of their own on the tap's net made it worse (cts-12, runs/top-second-pass.rst). The lanes' two clock pins are no longer meant to arrive in phase: the lane takes the lag (runs/lane-clock-phase.rst).
-- The top's slack at sign-off (before any ECO): setup -34.8 ps at SS, hold down to -33.3 ps at SS and -32.6 ps at FF, in both modes. Flat timing on both levels' netlists and parasitics puts the lanes' scan outputs and inputs up to 177 ps past the 470 ps budget that the top gives its scan ports in the functional mode, which the top's timing on the lane's views does not show; the lane view's scan arcs are to be compared with the flat paths (runs/top-signoff.rst).
+- The top on route-10's lane. The top has to be placed, clocked and routed again on route-10's views, with SLVT cells open to the repairs after the tree and the 150 um wire bound (26a00c5), then routed in detail, repaired on its routed database and signed off; flat timing of both levels must then show the lanes' inner crossings met. Its placement and clock stage on those views were started at the end of the third pass. The lag budget still lengthens the lane's port paths from clk_core-referenced inputs to clk_pkt flops (the reset pin's setup arc rose from 162 to 191 ps on route-8); with the reset register copied beside each lane (8d3a15e) those paths no longer limit the top (runs/top-third-pass.rst).
+- The top's routing. route-6 left 10,173 router violations after three iterations of about 85, 130 and 100 minutes, all in the spine and densest at the key and slot tables; most are end-of-line keep-out and spacing on M2 to M4 (runs/top-route.rst). Binned by their x modulo the 5.4 um pitch of the M5 stripes, 3,695 of them (1,949 with a supply net) lie in the 0.8 um band where the via stacks join the M2 rails to the M5 stripes, about 2,600 above the average of the other bins (runs/top-third-pass.rst); a wider stripe pitch is to be weighed against the static drop. The cell padding of one site, kept since the second pass, addresses the spread pin-access violations and has not yet been routed in detail. The timing ECO on the routed database costs about as much as a routing iteration, so the top must reach detailed routing with timing nearly met (runs/top-signoff.rst).
+- The top's clock trees. On route-6's routed wires clk_pkt's latest register reached 726.8 ps against 714 ps, and 92 clock pins saw more than 60 ps of slew at TT. Grouping the clock gates by place (cts-16) took clk_pkt's latest register at placement from 743.8 to 689.1 ps at SS, with clk_core at 586.9 ps and clk_dma at 677.3 ps (estimates on placement parasitics, runs/top-third-pass.rst); routing adds about 15 ps on clk_pkt (route-6). A clk_core and a divided-clock register at a crossing differed by up to 168 ps against 100 ps on route-5; the divided clocks' pace is set by the lanes' clk_pkt registers (679 ps at SS), so that skew remains to be measured on the routed levels.
+- The top's slack at sign-off (before any ECO): setup -34.8 ps at SS, hold down to -33.3 ps at SS and -32.6 ps at FF, in both modes (signoff-top-1). The functional-mode scan paths to and from the far lanes missed by up to 185 ps on route-8's views, whose chains started on clk_core flops and carried five hold buffers at each scan input; route-10's chains run from clk_pkt to clk_core, and on route-9's global routes its views leave the worst scan path at -42.6 ps (runs/lane-scan-order.rst). The tweak unit's S-box paths (-100 ps) and the coverage unit are the rest at global route; a trial repair with SLVT views on cts-16's placement took them above zero.
 - The rtl check could not read the frozen RTL: its reader left seven arrays whose entries are written through their own clock gates as memories it cannot map. Those arrays are registers of their own since 5d08528 (runs/rtl-freeze.rst), which a Yosys session with the same reader maps; the check itself waits for a final netlist of that RTL.
 - The top is about four times its planned size (144,563 synthesized cells against a planned 38,000). The count by unit is in runs/first-synthesis.rst.
 - The top-level bench alone catches 24 of 30 lane mutants, below the release bar of 26, and none of the six it misses can be reached at the top's ports (runs/mutants.rst).
