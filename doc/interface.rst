@@ -144,7 +144,7 @@ Ports of xts_lane
    * - ``rst_core_n``, ``rst_pkt_n``
      - in
      - own clock
-     - The top's synchronized ``core_rst_n`` and ``pkt_rst_n``
+     - The top's synchronized ``core_rst_n`` (the lane's own copy of it) and ``pkt_rst_n``
    * - ``test_mode``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
      - in, out
      -

@@ -270,7 +270,9 @@ every open sector has state in all three domains. The AND passes through a
 two-flop synchronizer in ``clk_core`` (``xts_sync``, without asynchronous
 clear). ``xts_resets`` then distributes it through timed registers as
 ``core_rst_n``, ``pkt_rst_n`` and ``dma_rst_n``, so both assertion and release
-are synchronous, and all three release on one ``clk_dma`` edge. Every flop
+are synchronous, and all three release on one ``clk_dma`` edge. Each lane
+takes its clk_core reset from a copy of ``core_rst_n`` of its own
+(``lane_core_rst_n``), loaded on the same edge and placed beside the lane. Every flop
 resets synchronously. The dividers are in no reset.
 
 The minimum length at the pins is 16 ``clk_core`` cycles. The synchronized
@@ -464,7 +466,9 @@ Both modes (``func`` and ``shift``) are timed at both levels. In ``shift`` the
 bypass muxes give every register ``clk_core`` at 100 MHz, and ``div_sync``
 must be sent again before functional operation resumes. Every flop except the
 reset synchronizers and the divider registers is on a chain. Each lane has two
-chains and the top four, each on its own top port. Clock gates sit behind
+chains and the top four, each on its own top port. A lane's chain takes its
+``clk_pkt`` flops first and its ``clk_core`` flops last, so that its one hop
+between the clocks goes from the later clock to the earlier. Clock gates sit behind
 ``xts_icg`` on the lane input entries, the idle round loop, the fragment
 entries and the slot rows.
 
