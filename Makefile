@@ -265,7 +265,7 @@ TOP_CLOCK_LEAVES := CLOCK_FAR_SINKS="45 20 20"
 TOP_MAX_WIRE := MAX_WIRE_UM=150
 TOP_CTS_REPAIR := SCAN_RESTITCH=1 SCAN_CHAINS=4 SCAN_FIRST_PORT=16 $(TOP_MAX_WIRE)
 
-$(TOP)/cts.stamp: $(TOP)/4_place.odb $(LIBS_FF) FORCE
+$(TOP)/cts.stamp: $(TOP)/4_place.odb $(LIBS_FF) $(TOP_LIBS_SS) $(TOP_LIBS_FF) FORCE
 	@$(STAMP) $@ $(TOP_CLOCK) $(TOP_CLOCK_LEAVES) $(TOP_PAD) -- $< $(LANE)/xts_lane_FF.lib flow/platform.tcl flow/report.tcl flow/top_clock.tcl \
 	    flow/clock_leaves.tcl flow/skew_trim.tcl \
 	    constraints/xts_top.func.sdc

@@ -482,3 +482,14 @@ something is in this folder.
      - 0 (routing, DRC, LVS)
      - 3,278 (sign-off)
      - signoff-lane-10.txt, lane-scan-order.rst
+   * - place-15
+     - 26a00c5, lane views of route-10
+     - ``xts_top``
+     - placement with repair; the clock stage after it first stopped on an SLVT view that make had not unpacked (fixed in the Makefile of the record's commit)
+     - -86.0 (clk_core), -77.5 (clk_pkt) at placement
+     - -6.88e4
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - top-third-pass.rst

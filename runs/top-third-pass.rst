@@ -265,8 +265,13 @@ What the next pass does
 
 - Build the top again on route-10's views, with SLVT in the repairs after
   the tree and the wire bound in both (26a00c5), and judge it at global
-  route against the -47 ps floor. Its placement and clock stage were
-  started at the end of this pass.
+  route against the -47 ps floor. Its placement ran at the end of this pass
+  (place-15 on 26a00c5: clk_core -86.0 ps, clk_pkt -77.5 ps at SS). Its
+  first clock stage stopped at once (``cannot read file
+  build/flow/lib/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib``): the stage
+  reads the SLVT views, which its stamp did not yet list among its
+  prerequisites, so make had not unpacked them. The stage was started
+  again on the fixed Makefile.
 - Weigh a wider M5 and M6 stripe pitch against the top's static drop
   before its power grid is built again (the violation bins above).
 - The lanes' clk_pkt registers still set the divided clocks' pace (679 ps
