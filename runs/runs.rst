@@ -493,3 +493,14 @@ something is in this folder.
      - not run
      - not recorded
      - top-third-pass.rst
+   * - cts-17
+     - 149f78a, on place-15
+     - ``xts_top``
+     - clock stage with the trim; clk_pkt 688.6 ps, clk_core 587.6 ps, clk_dma 674.6 ps at SS (placement parasitics, estimate); its repair was running at the end of the pass
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - top-third-pass.rst

@@ -271,7 +271,14 @@ What the next pass does
   build/flow/lib/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib``): the stage
   reads the SLVT views, which its stamp did not yet list among its
   prerequisites, so make had not unpacked them. The stage was started
-  again on the fixed Makefile.
+  again on the fixed Makefile (cts-17)::
+
+     cts-after-trim: SS clk_pkt insertion 688.6 ps skew 89.6 ps over 27328 registers
+     cts-after-trim: SS clk_core insertion 587.6 ps skew 40.0 ps over 5222 registers
+     cts-after-trim: SS clk_dma insertion 674.6 ps skew 39.1 ps over 636 registers
+
+  The repair after it, with SLVT views and the wire bound, was running at
+  the end of this pass.
 - Weigh a wider M5 and M6 stripe pitch against the top's static drop
   before its power grid is built again (the violation bins above).
 - The lanes' clk_pkt registers still set the divided clocks' pace (679 ps
