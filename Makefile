@@ -59,7 +59,7 @@ SRAM_LIBS := $(foreach m,$(SRAMS),$(LIB_SRC)/$(m).lib)
 LANE_RTL := $(sort $(wildcard rtl/xts_lane*.sv rtl/xts_aes_*.sv)) rtl/xts_phase.sv rtl/xts_icg.sv rtl/xts_sync.sv
 TOP_RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all ci libs model signoff signoff-lane signoff-top early-lane early-top lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-eco lane-final lane-abstract top-synth top-floorplan top-pdn top-place top-clock top-cts top-grt top-route top-eco top-final \
+.PHONY: all ci libs model signoff signoff-lane signoff-top early-lane early-top lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-eco lane-final lane-abstract top-synth top-floorplan top-pdn top-place top-clock top-cts top-grt top-route-1 top-route top-eco top-final \
     ci-flow check-floorplan scan-lane scan-top reset-x clean-flow FORCE
 all: lane-place top-place
 
@@ -330,9 +330,12 @@ TOP_ROUTE_THREADS ?= 12
 # overwrote cts-15's running script, which then stopped at its line 805.
 run_copy = $$(cp $(1) $(TOP)/$(2).run.tcl && echo $(TOP)/$(2).run.tcl)
 TOP_ROUTE_SLACK_FLOOR_PS ?= 47
-# Detailed routing stops after iteration TOP_ROUTE_END_ITER and the ECO's routing after TOP_ECO_END_ITER, both
-# counted from 0 (the router's own default is 64). Both preload jemalloc where it is installed (Debian's
-# libjemalloc2).
+# Detailed routing runs in two stages, each within a working session: the first from the global-route checkpoint
+# through iteration TOP_ROUTE_1_END_ITER (5_route_1), the second on its wires through iteration
+# TOP_ROUTE_END_ITER (5_route). Both count from 0, so 1 runs iterations 0 and 1, which took 3.5 hours on
+# route-6. Started on a routed database, the router's iterations begin again at 0 with that database's wires
+# kept. Detailed routing and the ECO preload jemalloc where it is installed (Debian's libjemalloc2).
+TOP_ROUTE_1_END_ITER ?= 1
 TOP_ROUTE_END_ITER ?= 64
 TOP_ECO_END_ITER ?= 64
 # Started on a routed database, the router's iteration 0 routes only the nets without wires, and the later
@@ -353,13 +356,22 @@ $(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
 	    > $(TOP)/5_1_grt.log 2>&1
 	@grep -E "^grt" $(TOP)/5_1_grt.log
 
-$(TOP)/route.stamp: $(TOP)/5_1_grt.odb FORCE
-	@$(STAMP) $@ ROUTE_SLACK_FLOOR_PS=$(TOP_ROUTE_SLACK_FLOOR_PS) ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) -- $< flow/platform.tcl flow/report.tcl flow/drt.tcl \
+$(TOP)/route_1.stamp: $(TOP)/5_1_grt.odb FORCE
+	@$(STAMP) $@ ROUTE_SLACK_FLOOR_PS=$(TOP_ROUTE_SLACK_FLOOR_PS) ROUTE_END_ITER=$(TOP_ROUTE_1_END_ITER) -- $< flow/platform.tcl flow/report.tcl flow/drt.tcl \
 	    constraints/xts_top.func.sdc
 
+$(TOP)/5_route_1.odb: $(TOP)/route_1.stamp
+	@echo "flow: top detailed routing, first stage"
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ROUTE_PART=1 ROUTE_SLACK_FLOOR_PS=$(TOP_ROUTE_SLACK_FLOOR_PS) ROUTE_END_ITER=$(TOP_ROUTE_1_END_ITER) $(TOP_ROUTE_ENV) \
+	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) $(call run_copy,flow/drt.tcl,5_route_1) > $(TOP)/5_route_1.log 2>&1
+	@grep -E "^(drt):" $(TOP)/5_route_1.log
+
+$(TOP)/route.stamp: $(TOP)/5_route_1.odb FORCE
+	@$(STAMP) $@ ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) -- $< flow/platform.tcl flow/report.tcl flow/drt.tcl constraints/xts_top.func.sdc
+
 $(TOP)/5_route.odb: $(TOP)/route.stamp
-	@echo "flow: top detailed routing"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ROUTE_SLACK_FLOOR_PS=$(TOP_ROUTE_SLACK_FLOOR_PS) ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) $(TOP_ROUTE_ENV) \
+	@echo "flow: top detailed routing, second stage"
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ROUTE_PART=2 ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) $(TOP_ROUTE_ENV) \
 	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) $(call run_copy,flow/drt.tcl,5_route) > $(TOP)/5_route.log 2>&1
 	@grep -E "^(drt):" $(TOP)/5_route.log
 
@@ -411,6 +423,7 @@ $(TOP)/6_final.odb: $(TOP)/final.stamp
 top-clock: $(TOP)/5_1_cts.odb
 top-cts: $(TOP)/5_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
+top-route-1: $(TOP)/5_route_1.odb
 top-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/5_eco.odb
 top-final: $(TOP)/6_final.odb

@@ -1,8 +1,21 @@
-# Detailed routing from the global-route checkpoint (the top's second routing stage)
+# Top detailed routing
 source flow/platform.tcl
 source flow/report.tcl
 set dir $::env(STAGE_DIR)
-read_db $dir/5_1_grt.odb
+
+# The top routes in two sessions, each within a working session's hours: the first from the global-route
+# checkpoint to 5_route_1, the second from there to 5_route. The second keeps the first's wires.
+set part $::env(ROUTE_PART)
+if {$part == 1} {
+    set input 5_1_grt
+    set output 5_route_1
+} elseif {$part == 2} {
+    set input 5_route_1
+    set output 5_route
+} else {
+    error "drt: ROUTE_PART must be 1 or 2, not '$part'"
+}
+read_db $dir/$input.odb
 set ::clock_tree_built 1
 read_flow_constraints
 source $::env(PLATFORM)/setRC.tcl
@@ -10,37 +23,40 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set top_layer $::env(ROUTE_TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# Route in detail only with setup nearly met at global route, since detailed routing repairs no timing.
-set in [open $dir/5_1_grt_slack.txt]
-set worst [string trim [read $in]]
-close $in
-if {![string is double -strict $worst]} {
-    error "drt: no worst slack from global routing"
-}
-if {$worst < -$::env(ROUTE_SLACK_FLOOR_PS)} {
-    error "drt: setup misses by $worst ps at global route, more than $::env(ROUTE_SLACK_FLOOR_PS) ps; not routing in detail"
-}
-
-# antennas
-check_antennas -report_file $dir/5_1_antenna.rpt
-
-# Fill the rows before detailed routing, so that the router sees the filler and decap cells. Each threshold flavour
-# needs its own, since a filler must match its neighbours' implant.
-set fillers {}
-foreach vt {R L SL} {
-    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fillers ${name}_ASAP7_75t_$vt
+# The first session checks the slack floor and fills the rows.
+if {$part == 1} {
+    # Route in detail only with setup nearly met at global route, since detailed routing repairs no timing.
+    set in [open $dir/5_1_grt_slack.txt]
+    set worst [string trim [read $in]]
+    close $in
+    if {![string is double -strict $worst]} {
+        error "drt: no worst slack from global routing"
     }
+    if {$worst < -$::env(ROUTE_SLACK_FLOOR_PS)} {
+        error "drt: setup misses by $worst ps at global route, more than $::env(ROUTE_SLACK_FLOOR_PS) ps; not routing in detail"
+    }
+
+    # antennas
+    check_antennas -report_file $dir/${input}_antenna.rpt
+
+    # Fill the rows before detailed routing, so that the router sees the filler and decap cells. Each threshold flavour
+    # needs its own, since a filler must match its neighbours' implant.
+    set fillers {}
+    foreach vt {R L SL} {
+        foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend fillers ${name}_ASAP7_75t_$vt
+        }
+    }
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
 }
-filler_placement $fillers
-global_connect
-check_placement -verbose
 
 # detailed route, with a violation report after every iteration, since a top's routing runs for hours and a
 # stopped run should still show where its violations lie. The router takes its layers from set_routing_layers
 # above. ROUTE_END_ITER bounds the iterations so that a run that has to end within a session still writes its
 # database. The router counts it inclusively: 2 runs iterations 0, 1 and 2.
-set args [list -output_drc $dir/5_2_route_drc.rpt -drc_report_iter_step 1 \
+set args [list -output_drc $dir/${output}_drc.rpt -drc_report_iter_step 1 \
     -save_guide_updates -verbose 1]
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
     if {![string is integer -strict $::env(ROUTE_END_ITER)] || $::env(ROUTE_END_ITER) < 0} {
@@ -51,18 +67,18 @@ if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
 detailed_route {*}$args
 set violations [drt::detailed_route_num_drvs]
 puts "drt: violations $violations"
-check_antennas -report_file $dir/5_2_antenna.rpt
-write_db $dir/5_route.odb
+check_antennas -report_file $dir/${output}_antenna.rpt
+write_db $dir/$output.odb
 
 # Time the routed design on extracted parasitics, read back into each corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-write_spef $dir/5_route.spef
+write_spef $dir/$output.spef
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $dir/5_route.spef
+    read_spef -corner $corner $dir/$output.spef
 }
 report_slack drt
 report_insertion drt
 report_area drt
-report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 > $dir/5_route_setup.rpt
-report_checks -path_delay min -group_path_count 1 -digits 1 > $dir/5_route_hold.rpt
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 > $dir/${output}_setup.rpt
+report_checks -path_delay min -group_path_count 1 -digits 1 > $dir/${output}_hold.rpt

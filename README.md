@@ -91,7 +91,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make lane-abstract` | writes the routed lane's LEF and one Liberty view per corner, each in a session of its own |
 | `make top-place` | synthesizes and places the top on the routed lane's abstract (`build/flow/top`) |
 | `make top-clock top-cts` | the top's clock trees and skew trim (`5_1_cts.odb`), then slew, load and setup repair (`5_2_cts.odb`) and hold repair at SS, after the leaf buffers for far clock sinks, and at FF, each corner alone (`5_cts.odb`) |
-| `make top-grt top-route top-eco top-final` | the top's global routing with repair, its detailed routing, its timing ECO (setup and hold at SS, hold at FF, and hold at FF in scan shift, a session each) and final views and GDS |
+| `make top-grt top-route-1 top-route top-eco top-final` | the top's global routing with repair, its detailed routing in two stages of a few hours each (`5_route_1.odb`, then `5_route.odb` on its wires), its timing ECO (setup and hold at SS, hold at FF, and hold at FF in scan shift, a session each) and final views and GDS |
 | `make signoff` | `signoff run` on each level's final views, then the scan shift and reset simulations and the reports |
 | `make reports` | flat clock-pair timing, insertion and skew, and layout figures of both routed levels |
 | `make scan-lane scan-top reset-x` | scan shift simulation through every chain of a final netlist, and the four-state reset simulation |
