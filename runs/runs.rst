@@ -496,11 +496,22 @@ something is in this folder.
    * - cts-17
      - 149f78a, on place-15
      - ``xts_top``
-     - clock stage with the trim; clk_pkt 688.6 ps, clk_core 587.6 ps, clk_dma 674.6 ps at SS (placement parasitics, estimate); its repair was running at the end of the pass
-     - not timed
-     - not timed
+     - clock stage with the trim; clk_pkt 688.6 ps, clk_core 587.6 ps, clk_dma 674.6 ps at SS (placement parasitics, estimate); then the repair with SLVT views and the 150 um wire bound, and the hold repairs at SS and FF
+     - -24.1 (clk_core), -24.9 (clk_pkt) after the hold repairs, SS alone
+     - -853.7 (clk_core)
+     - +21.1 (SS), +11.9 (FF)
      - not run
      - not run
-     - not run
-     - not recorded
-     - top-third-pass.rst
+     - 39.3% of the rows, 182,238 cells
+     - top-third-pass.rst, top-fourth-pass.rst
+   * - route-11
+     - dcd4688, on cts-17
+     - ``xts_top``
+     - global route with repair; detailed routing's first stage started
+     - +4.1 (clk_core), +13.4 (clk_pkt), +463.6 (clk_dma), SS, global routes
+     - 0
+     - -12.6 (SS, clk_pkt, TNS -20.4)
+     - 0 (31.6% of M2 to M7)
+     - not yet
+     - 39.5% of the rows, 182,991 cells
+     - top-fourth-pass.rst
