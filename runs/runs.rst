@@ -507,11 +507,11 @@ something is in this folder.
    * - route-11
      - dcd4688, on cts-17
      - ``xts_top``
-     - global route with repair; detailed routing's first stage started
-     - +4.1 (clk_core), +13.4 (clk_pkt), +463.6 (clk_dma), SS, global routes
-     - 0
-     - -12.6 (SS, clk_pkt, TNS -20.4)
+     - global route with repair (+4.1 clk_core, +13.4 clk_pkt, SS, hold -12.6); detailed routing's first stage, iterations 0 and 1
+     - -69.2 (clk_core), -22.9 (clk_pkt), +451.0 (clk_dma), SS, extracted with the router's violations
+     - -591 (clk_core)
+     - -41.4 (SS, clk_pkt)
      - 0 (31.6% of M2 to M7)
-     - not yet
+     - 9,982 router violations after iteration 1 (61,005 after 0)
      - 39.5% of the rows, 182,991 cells
      - top-fourth-pass.rst

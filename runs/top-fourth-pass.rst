@@ -144,3 +144,79 @@ An analysis session counted 4,971 SLVT cells in the hold repairs' database
 The detailed-routing stage's floor of -47 ps is met, and the first of its
 two stages was started on this database (``5_route_1``, iterations 0 and
 1, 12 threads).
+
+route-11: detailed routing, first stage
+---------------------------------------
+
+The first stage (``5_route_1``, dcd4688) filled the rows and ran the
+router's iterations 0 and 1 on 12 threads with jemalloc, in 3 hours 21
+minutes, with a peak of 42.1 GB (``5_route_1.log``)::
+
+   [INFO DRT-0199]   Number of violations = 61005.
+   [INFO DRT-0267] cpu time = 16:34:11, elapsed time = 01:27:12, memory = 6222.50 (MB), peak = 42027.80 (MB)
+   [INFO DRT-0199]   Number of violations = 9982.
+   [INFO DRT-0267] cpu time = 22:01:44, elapsed time = 01:54:07, memory = 6603.87 (MB), peak = 42138.08 (MB)
+   drt: violations 9982
+
+.. list-table:: Router violations after each iteration
+   :header-rows: 1
+
+   * - Run
+     - Iteration 0
+     - Iteration 1
+     - Iteration 2
+   * - route-6 (no padding, route-4's lane)
+     - 68,571 (84 min)
+     - 12,502 (129 min)
+     - 10,173 (99 min)
+   * - route-11 (one site of padding, route-10's lane)
+     - 61,005 (87 min)
+     - 9,982 (114 min)
+     - second stage
+
+After iteration 1 route-11 holds fewer violations than route-6 did after
+iteration 2. By type, M2 end-of-line keep-out still leads (2,790), then
+M3 spacing (1,387) and the M2 rechecks (990); 1,808 violations touch VDD
+or VSS. Binned over 25 um tiles (``build/analysis/drcmap.py``), they lie
+in the west two thirds of the spine and densest along its upper rows, as
+on route-6, and the east third (the staging banks) is nearly clean. Binned
+by x modulo the 5.4 um stripe pitch (``build/analysis/drcbins.py``), the
+two 0.4 um bins where the via stacks join the M2 rails to the M5 stripes
+hold 3,336 violations against about 550 in each other bin, so about 2,200
+come from those stacks, as on route-6.
+
+The stage then extracted the routed top (with its violations) and timed it
+at SS alone::
+
+   drt: SS clk_core setup WNS -69.2 ps TNS -590.8 ps
+   drt: SS clk_pkt setup WNS -22.9 ps TNS -42.7 ps
+   drt: SS clk_pkt hold WNS -41.4 ps TNS -61.7 ps
+   drt: SS clk_dma setup WNS 451.0 ps TNS 0.0 ps
+   drt: SS clk_pkt insertion 702.3 ps skew 111.0 ps over 27328 registers
+   drt: SS clk_core insertion 593.8 ps skew 96.8 ps over 5222 registers
+   drt: SS clk_dma insertion 619.6 ps skew 53.9 ps over 636 registers
+
+The worst setup path runs inside the coverage unit (``mark_lane[3]`` to a
+bitmap register), and the worst hold path from ``scan_in[17]`` into the
+fragment buffer; both are the timing ECO's. On the routed wires clk_pkt's
+latest register stays under its 714 ps limit (702.3 ps, route-6 726.8 ps),
+clk_core's reaches 593.8 ps against 595 ps, and clk_pkt's skew of 111.0 ps
+is over the 100 ps limit; the flat clock report on the final views gives
+the figures that count.
+
+What was not run, and what follows
+----------------------------------
+
+- The second routing stage, on 5_route_1's wires. The router restarts its
+  iterations at 0 there, and its iterations 1 and 2 rip up every net in
+  each window, as the first stage's did. An analysis session on the lane's
+  database after one iteration (``build/analysis/drtcont``) ran
+  ``detailed_route -single_step_dr`` and then only marker-driven steps
+  (``drt::step_dr`` with the DRC rip-up mode): they did nothing, since a
+  freshly read database has no markers. One rip-up step first was being
+  tried at the end of this pass.
+- The timing ECO, the final views, the whole top sign-off and the flat
+  reports.
+- A wider M5 and M6 stripe pitch, which would halve the via stacks behind
+  about 2,200 of route-11's violations, is still to be weighed against the
+  top's static drop.
