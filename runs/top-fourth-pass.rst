@@ -213,8 +213,11 @@ What was not run, and what follows
   database after one iteration (``build/analysis/drtcont``) ran
   ``detailed_route -single_step_dr`` and then only marker-driven steps
   (``drt::step_dr`` with the DRC rip-up mode): they did nothing, since a
-  freshly read database has no markers. One rip-up step first was being
-  tried at the end of this pass.
+  freshly read database has no markers. A rip-up step first
+  (``drt::step_dr 7 -2 3 8 8 8 0.95 1 1``, every net in each window)
+  stopped the tool at once with an assertion in the router's worker
+  creation (``Assertion '__n < this->size()' failed``, signal 6), so the
+  second stage stays a plain ``detailed_route`` on the first stage's wires.
 - The timing ECO, the final views, the whole top sign-off and the flat
   reports.
 - A wider M5 and M6 stripe pitch, which would halve the via stacks behind
