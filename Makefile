@@ -334,9 +334,13 @@ TOP_ROUTE_SLACK_FLOOR_PS ?= 47
 # through iteration TOP_ROUTE_1_END_ITER (5_route_1), the second on its wires through iteration
 # TOP_ROUTE_END_ITER (5_route). Both count from 0, so 1 runs iterations 0 and 1, which took 3.5 hours on
 # route-6. Started on a routed database, the router's iterations begin again at 0 with that database's wires
-# kept. Detailed routing and the ECO preload jemalloc where it is installed (Debian's libjemalloc2).
+# kept. Iterations after 0 rework only the router's tiles that hold violations, so the second stage's are
+# shorter than the first's. Iteration 0 takes longer than the first stage's on route-11 (20% of its tiles in
+# 21 minutes against 9), so 2 (iterations 0 to 2) is bounded to end within a working session, and the ECO's
+# routing goes on from its violations. Detailed routing and the ECO preload jemalloc where it is installed
+# (Debian's libjemalloc2).
 TOP_ROUTE_1_END_ITER ?= 1
-TOP_ROUTE_END_ITER ?= 64
+TOP_ROUTE_END_ITER ?= 2
 TOP_ECO_END_ITER ?= 64
 # Started on a routed database, the router's iteration 0 routes only the nets without wires, and the later
 # iterations repair the violations anywhere in the design, as detailed routing's did. The ECO's two sessions
@@ -380,12 +384,19 @@ $(TOP)/5_route.odb: $(TOP)/route.stamp
 # session of its own (flow/top_eco.tcl). Sign-off of route-6 found 357 hold misses at FF in function and 826
 # in shift, where clk_core reaches every domain through the bypass muxes, and some of them only there (a
 # lane's scan output to its port); the flow's other stages time the functional mode alone.
+# The slow-corner session first trims the clocks' skew on the routed parasitics (flow/eco_skew_trim.tcl):
+# registers more than the window ahead of their clock's latest register get a delay buffer. Routing took
+# route-11's skew from 89.6 to 111.0 ps in clk_pkt and from 40.7 to 96.8 ps in clk_core (5_route_1); the
+# windows are the tree's trim's for clk_core and 95 ps for the divided clocks, inside the 100 ps limit.
+TOP_ECO_TRIM := ECO_SKEW_TRIM_PS="clk_core 40 clk_pkt 95 clk_dma 95" ECO_SKEW_TRIM_ROUNDS=2 ECO_SKEW_TRIM_GUARD_PS=30
+
 $(TOP)/eco_ss.stamp: $(TOP)/5_route.odb FORCE
-	@$(STAMP) $@ ROUTE_END_ITER=$(TOP_ECO_SS_END_ITER) -- $< $(TOP)/5_route.spef flow/platform.tcl flow/report.tcl flow/top_eco.tcl constraints/xts_top.func.sdc
+	@$(STAMP) $@ ROUTE_END_ITER=$(TOP_ECO_SS_END_ITER) $(TOP_ECO_TRIM) -- $< $(TOP)/5_route.spef flow/platform.tcl flow/report.tcl flow/top_eco.tcl \
+	    flow/eco_skew_trim.tcl flow/skew_trim.tcl constraints/xts_top.func.sdc
 
 $(TOP)/5_4_eco.odb: $(TOP)/eco_ss.stamp
 	@echo "flow: top timing ECO at SS"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ECO_SETUP=1 ECO_INPUT=5_route.odb ECO_SPEF=5_route.spef ECO_OUTPUT=5_4_eco.odb ROUTE_END_ITER=$(TOP_ECO_SS_END_ITER) $(TOP_ROUTE_ENV) \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ECO_SETUP=1 ECO_INPUT=5_route.odb ECO_SPEF=5_route.spef ECO_OUTPUT=5_4_eco.odb ROUTE_END_ITER=$(TOP_ECO_SS_END_ITER) $(TOP_ECO_TRIM) $(TOP_ROUTE_ENV) \
 	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) $(call run_copy,flow/top_eco.tcl,5_4_eco) > $(TOP)/5_4_eco.log 2>&1
 	@grep -E "^eco" $(TOP)/5_4_eco.log
 

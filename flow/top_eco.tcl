@@ -32,6 +32,14 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 remove_fillers
 global_route -start_incremental
 if {$::env(ECO_SETUP)} {
+    # Bring each clock's early registers within its window on the extracted parasitics (flow/eco_skew_trim.tcl),
+    # ahead of the repairs, which then see the trimmed clocks.
+    if {[info exists ::env(ECO_SKEW_TRIM_PS)] && $::env(ECO_SKEW_TRIM_PS) ne ""} {
+        source flow/eco_skew_trim.tcl
+        report_insertion $stage-before-trim
+        eco_skew_trim $::env(ECO_SKEW_TRIM_PS) $::env(ECO_SKEW_TRIM_ROUNDS) $::env(ECO_SKEW_TRIM_GUARD_PS)
+        report_insertion $stage-after-trim
+    }
     # Keep slew and load a margin inside the limits, since routed wires load the nets more than the
     # placement's estimate did.
     # test_mode is a constant under case analysis, so buffer_ports and repair_design passed its net over, and
@@ -96,7 +104,8 @@ if {$changed > 0} {
     detailed_route {*}$args
     puts "eco: $corner violations [drt::detailed_route_num_drvs]"
 } else {
-    puts "eco: $corner violations 0 (nothing to route)"
+    # Nothing was routed, so the router has no count of its own; the input's violations stand unchanged.
+    puts "eco: $corner violations not counted: nothing to route, the input's wires stand"
 }
 write_db $dir/$::env(ECO_OUTPUT)
 
