@@ -331,16 +331,22 @@ TOP_ROUTE_THREADS ?= 12
 run_copy = $$(cp $(1) $(TOP)/$(2).run.tcl && echo $(TOP)/$(2).run.tcl)
 TOP_ROUTE_SLACK_FLOOR_PS ?= 47
 # Detailed routing runs in two stages, each within a working session: the first from the global-route checkpoint
-# through iteration TOP_ROUTE_1_END_ITER (5_route_1), the second on its wires through iteration
-# TOP_ROUTE_END_ITER (5_route). Both count from 0, so 1 runs iterations 0 and 1, which took 3.5 hours on
-# route-6. Started on a routed database, the router's iterations begin again at 0 with that database's wires
-# kept. Iterations after 0 rework only the router's tiles that hold violations, so the second stage's are
-# shorter than the first's. Iteration 0 takes longer than the first stage's on route-11 (20% of its tiles in
-# 21 minutes against 9), so 2 (iterations 0 to 2) is bounded to end within a working session, and the ECO's
-# routing goes on from its violations. Detailed routing and the ECO preload jemalloc where it is installed
-# (Debian's libjemalloc2).
+# through iteration TOP_ROUTE_1_END_ITER (5_route_1), the second on its wires in the steps TOP_ROUTE_STEPS
+# (5_route). Iterations count from 0, so 1 runs iterations 0 and 1, which took 3.5 hours on route-6.
+# Started on a routed database, the router's iterations begin again at 0 with that database's wires
+# kept, but the router's schedule then turns iterations 0 to 2 into incremental passes that repair little
+# (5,477, 5,447 and 5,447 violations on the lane's database after one iteration), and repairs at the
+# violations only from iteration 3. The second stage therefore runs its own steps (flow/drt.tcl,
+# TOP_ROUTE_STEPS, separated by semicolons): one incremental pass over every tile, which finds the
+# violations, then rip-up and reroute in the tiles that hold them, 5 by 5 and then 3 by 3 global-routing
+# cells, following the guides. On the lane's database an all-net pass and seven such steps took 8,756
+# violations to 1 in 46 minutes on 7 threads (build/analysis/drtstep, step.log), where the router's own
+# schedule left 5,447 after three iterations in about the same time. The top's stage takes the incremental
+# pass and the first two repair steps, bounded to end within a working session; the ECO's routing goes on
+# from its violations. Detailed routing and the ECO preload jemalloc where it is installed (Debian's
+# libjemalloc2).
 TOP_ROUTE_1_END_ITER ?= 1
-TOP_ROUTE_END_ITER ?= 2
+TOP_ROUTE_STEPS ?= 7 0 3 8 0 8 0.95 3 1;5 -5 3 8 8 8 0.95 0 1;3 -2 3 8 8 8 0.95 0 1
 TOP_ECO_END_ITER ?= 64
 # Started on a routed database, the router's iteration 0 routes only the nets without wires, and the later
 # iterations repair the violations anywhere in the design, as detailed routing's did. The ECO's two sessions
@@ -371,11 +377,11 @@ $(TOP)/5_route_1.odb: $(TOP)/route_1.stamp
 	@grep -E "^(drt):" $(TOP)/5_route_1.log
 
 $(TOP)/route.stamp: $(TOP)/5_route_1.odb FORCE
-	@$(STAMP) $@ ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) -- $< flow/platform.tcl flow/report.tcl flow/drt.tcl constraints/xts_top.func.sdc
+	@$(STAMP) $@ "ROUTE_STEPS=$(TOP_ROUTE_STEPS)" -- $< flow/platform.tcl flow/report.tcl flow/drt.tcl constraints/xts_top.func.sdc
 
 $(TOP)/5_route.odb: $(TOP)/route.stamp
 	@echo "flow: top detailed routing, second stage"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ROUTE_PART=2 ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) $(TOP_ROUTE_ENV) \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ROUTE_PART=2 ROUTE_STEPS="$(TOP_ROUTE_STEPS)" $(TOP_ROUTE_ENV) \
 	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) $(call run_copy,flow/drt.tcl,5_route) > $(TOP)/5_route.log 2>&1
 	@grep -E "^(drt):" $(TOP)/5_route.log
 

@@ -58,13 +58,54 @@ if {$part == 1} {
 # database. The router counts it inclusively: 2 runs iterations 0, 1 and 2.
 set args [list -output_drc $dir/${output}_drc.rpt -drc_report_iter_step 1 \
     -save_guide_updates -verbose 1]
-if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
-    if {![string is integer -strict $::env(ROUTE_END_ITER)] || $::env(ROUTE_END_ITER) < 0} {
-        error "drt: ROUTE_END_ITER must be an integer of 0 or more, not '$::env(ROUTE_END_ITER)'"
+if {[info exists ::env(ROUTE_STEPS)] && $::env(ROUTE_STEPS) ne ""} {
+    # The router's own schedule, started on a routed database, turns its first three iterations' rip-up of
+    # every net into an incremental pass (it does so for any net with wires), and only its iteration 3 and
+    # later repair at the violations. On the lane's database after one iteration (8,756 violations), those
+    # three incremental passes gave 5,477, 5,447 and 5,447 (build/analysis/drtstep, plain.log). This stage
+    # runs its own steps instead (detailed_route -single_step_dr, then drt::step_dr): one incremental pass
+    # over every tile, which finds the violations, then rip-up and reroute only in tiles that hold them.
+    # Each step is the router's search-and-repair arguments: tile size in global-routing cells, tile offset,
+    # maze iterations, DRC, marker and fixed-shape costs, marker decay, rip-up mode (0 at the violations,
+    # 1 every net, 2 near the violations, 3 incremental) and whether to follow the guides.
+    set steps [split $::env(ROUTE_STEPS) ";"]
+    set index 0
+    foreach step $steps {
+        if {[llength $step] != 9} {
+            error "drt: a routing step has nine arguments, not [llength $step]: '$step'"
+        }
+        foreach value $step {
+            if {![string is double -strict $value]} {
+                error "drt: routing step '$step' has a value that is not a number: '$value'"
+            }
+        }
+        # A freshly read database holds no violation markers, and steps at the violations start from them.
+        if {$index == 0 && [lindex $step 7] ni {1 3}} {
+            error "drt: the first routing step must visit every tile (rip-up mode 1 or 3), not '$step'"
+        }
+        incr index
     }
-    lappend args -droute_end_iter $::env(ROUTE_END_ITER)
+    set t0 [clock seconds]
+    detailed_route {*}$args -single_step_dr
+    set index 0
+    foreach step $steps {
+        drt::step_dr {*}$step
+        puts "drt: step $index ($step) violations [drt::detailed_route_num_drvs] after [expr {([clock seconds] - $t0) / 60}] min"
+        incr index
+    }
+    drt::step_end
+    if {![file exists $dir/${output}_drc.rpt]} {
+        error "drt: the router wrote no violation report ($dir/${output}_drc.rpt)"
+    }
+} else {
+    if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+        if {![string is integer -strict $::env(ROUTE_END_ITER)] || $::env(ROUTE_END_ITER) < 0} {
+            error "drt: ROUTE_END_ITER must be an integer of 0 or more, not '$::env(ROUTE_END_ITER)'"
+        }
+        lappend args -droute_end_iter $::env(ROUTE_END_ITER)
+    }
+    detailed_route {*}$args
 }
-detailed_route {*}$args
 set violations [drt::detailed_route_num_drvs]
 puts "drt: violations $violations"
 check_antennas -report_file $dir/${output}_antenna.rpt
