@@ -347,12 +347,12 @@ TOP_ROUTE_SLACK_FLOOR_PS ?= 47
 # libjemalloc2).
 TOP_ROUTE_1_END_ITER ?= 1
 TOP_ROUTE_STEPS ?= 7 0 3 8 0 8 0.95 3 1;5 -5 3 8 8 8 0.95 0 1;3 -2 3 8 8 8 0.95 0 1
-TOP_ECO_END_ITER ?= 64
-# Started on a routed database, the router's iteration 0 routes only the nets without wires, and the later
-# iterations repair the violations anywhere in the design, as detailed routing's did. The ECO's two sessions
-# take their own bounds: 0 routes the patch alone.
-TOP_ECO_SS_END_ITER ?= $(TOP_ECO_END_ITER)
-TOP_ECO_FF_END_ITER ?= $(TOP_ECO_END_ITER)
+# The ECO's sessions route in steps too (flow/drt_steps.tcl): the incremental pass routes the nets without
+# wires and finds the violations, and the steps after it repair them with rising costs, as the router's
+# iterations 3 and later would. The slow-corner session, which follows the second routing stage, takes the
+# longer list; the fast-corner sessions patch a few nets.
+TOP_ECO_SS_STEPS ?= 7 0 3 8 0 8 0.95 3 1;5 -5 3 8 8 8 0.95 0 1;3 -2 3 8 8 8 0.95 0 1;3 -2 3 8 32 16 0.95 0 0;5 -4 8 32 32 32 0.95 0 0;7 -3 8 64 64 64 0.95 2 0
+TOP_ECO_FF_STEPS ?= 7 0 3 8 0 8 0.95 3 1;5 -5 3 8 8 8 0.95 0 1;3 -2 3 8 32 16 0.95 0 0;5 -4 8 32 32 32 0.95 0 0
 JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 TOP_ROUTE_ENV := THREADS=$(TOP_ROUTE_THREADS) $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC))
 
@@ -397,30 +397,30 @@ $(TOP)/5_route.odb: $(TOP)/route.stamp
 TOP_ECO_TRIM := ECO_SKEW_TRIM_PS="clk_core 40 clk_pkt 95 clk_dma 95" ECO_SKEW_TRIM_ROUNDS=2 ECO_SKEW_TRIM_GUARD_PS=30
 
 $(TOP)/eco_ss.stamp: $(TOP)/5_route.odb FORCE
-	@$(STAMP) $@ ROUTE_END_ITER=$(TOP_ECO_SS_END_ITER) $(TOP_ECO_TRIM) -- $< $(TOP)/5_route.spef flow/platform.tcl flow/report.tcl flow/top_eco.tcl \
-	    flow/eco_skew_trim.tcl flow/skew_trim.tcl constraints/xts_top.func.sdc
+	@$(STAMP) $@ "ROUTE_STEPS=$(TOP_ECO_SS_STEPS)" $(TOP_ECO_TRIM) -- $< $(TOP)/5_route.spef flow/platform.tcl flow/report.tcl flow/top_eco.tcl \
+	    flow/eco_skew_trim.tcl flow/skew_trim.tcl flow/drt_steps.tcl constraints/xts_top.func.sdc
 
 $(TOP)/5_4_eco.odb: $(TOP)/eco_ss.stamp
 	@echo "flow: top timing ECO at SS"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ECO_SETUP=1 ECO_INPUT=5_route.odb ECO_SPEF=5_route.spef ECO_OUTPUT=5_4_eco.odb ROUTE_END_ITER=$(TOP_ECO_SS_END_ITER) $(TOP_ECO_TRIM) $(TOP_ROUTE_ENV) \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ECO_SETUP=1 ECO_INPUT=5_route.odb ECO_SPEF=5_route.spef ECO_OUTPUT=5_4_eco.odb ROUTE_STEPS="$(TOP_ECO_SS_STEPS)" $(TOP_ECO_TRIM) $(TOP_ROUTE_ENV) \
 	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) $(call run_copy,flow/top_eco.tcl,5_4_eco) > $(TOP)/5_4_eco.log 2>&1
 	@grep -E "^eco" $(TOP)/5_4_eco.log
 
 $(TOP)/eco_ff.stamp: $(TOP)/5_4_eco.odb FORCE
-	@$(STAMP) $@ ROUTE_END_ITER=$(TOP_ECO_FF_END_ITER) -- $< $(TOP)/5_4_eco.spef flow/platform.tcl flow/report.tcl flow/top_eco.tcl constraints/xts_top.func.sdc
+	@$(STAMP) $@ "ROUTE_STEPS=$(TOP_ECO_FF_STEPS)" -- $< $(TOP)/5_4_eco.spef flow/platform.tcl flow/report.tcl flow/top_eco.tcl flow/drt_steps.tcl constraints/xts_top.func.sdc
 
 $(TOP)/5_5_eco.odb: $(TOP)/eco_ff.stamp
 	@echo "flow: top timing ECO at FF"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 ECO_INPUT=5_4_eco.odb ECO_SPEF=5_4_eco.spef ECO_OUTPUT=5_5_eco.odb ROUTE_END_ITER=$(TOP_ECO_FF_END_ITER) $(TOP_ROUTE_ENV) \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 ECO_INPUT=5_4_eco.odb ECO_SPEF=5_4_eco.spef ECO_OUTPUT=5_5_eco.odb ROUTE_STEPS="$(TOP_ECO_FF_STEPS)" $(TOP_ROUTE_ENV) \
 	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) $(call run_copy,flow/top_eco.tcl,5_5_eco) > $(TOP)/5_5_eco.log 2>&1
 	@grep -E "^eco" $(TOP)/5_5_eco.log
 
 $(TOP)/eco_shift.stamp: $(TOP)/5_5_eco.odb FORCE
-	@$(STAMP) $@ ROUTE_END_ITER=$(TOP_ECO_FF_END_ITER) -- $< $(TOP)/5_5_eco.spef flow/platform.tcl flow/report.tcl flow/top_eco.tcl constraints/xts_top.shift.sdc
+	@$(STAMP) $@ "ROUTE_STEPS=$(TOP_ECO_FF_STEPS)" -- $< $(TOP)/5_5_eco.spef flow/platform.tcl flow/report.tcl flow/top_eco.tcl flow/drt_steps.tcl constraints/xts_top.shift.sdc
 
 $(TOP)/5_eco.odb: $(TOP)/eco_shift.stamp
 	@echo "flow: top timing ECO at FF in scan shift"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 SDC=constraints/xts_top.shift.sdc ECO_INPUT=5_5_eco.odb ECO_SPEF=5_5_eco.spef ECO_OUTPUT=5_eco.odb ROUTE_END_ITER=$(TOP_ECO_FF_END_ITER) $(TOP_ROUTE_ENV) \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 SDC=constraints/xts_top.shift.sdc ECO_INPUT=5_5_eco.odb ECO_SPEF=5_5_eco.spef ECO_OUTPUT=5_eco.odb ROUTE_STEPS="$(TOP_ECO_FF_STEPS)" $(TOP_ROUTE_ENV) \
 	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) $(call run_copy,flow/top_eco.tcl,5_eco) > $(TOP)/5_eco.log 2>&1
 	@grep -E "^eco" $(TOP)/5_eco.log
 

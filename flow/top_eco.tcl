@@ -93,16 +93,13 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 if {$changed > 0} {
-    # bound the router's iterations as in flow/drt.tcl
-    set args [list -output_drc $dir/[file rootname $::env(ECO_OUTPUT)]_drc.rpt -drc_report_iter_step 0 -verbose 1]
-    if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
-        if {![string is integer -strict $::env(ROUTE_END_ITER)] || $::env(ROUTE_END_ITER) < 0} {
-            error "eco: ROUTE_END_ITER must be an integer of 0 or more, not '$::env(ROUTE_END_ITER)'"
-        }
-        lappend args -droute_end_iter $::env(ROUTE_END_ITER)
-    }
-    detailed_route {*}$args
-    puts "eco: $corner violations [drt::detailed_route_num_drvs]"
+    # Route in the router's own steps (flow/drt_steps.tcl), as the second routing stage does: an incremental
+    # pass over every tile, which routes the nets without wires and finds the violations, then repair in the
+    # tiles that hold them.
+    source flow/drt_steps.tcl
+    set violations [route_steps eco [list -drc_report_iter_step 0 -verbose 1] $::env(ROUTE_STEPS) \
+        $dir/[file rootname $::env(ECO_OUTPUT)]_drc.rpt]
+    puts "eco: $corner violations $violations"
 } else {
     # Nothing was routed, so the router has no count of its own; the input's violations stand unchanged.
     puts "eco: $corner violations not counted: nothing to route, the input's wires stand"
