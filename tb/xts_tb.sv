@@ -156,6 +156,8 @@ module xts_tb;
         longint       expirable_at;
         longint       low;
         longint       high;
+        longint       complete_edge;
+        longint       complete_stalls;
     endclass
 
     class Packet;
@@ -582,6 +584,12 @@ module xts_tb;
     longint      beats_held = 0;
     longint      beats_idle = 0;
 
+    // Last piece of each sector to its record, in counted clk_pkt cycles
+    longint      stalled_cycles = 0;
+    longint      last_piece_longest = -1;
+    int          last_piece_sectors = 0;
+    string       last_piece_sector = "";
+
     function automatic string identity(logic [15:0] tag, logic [7:0] cmd, logic [63:0] lba);
         return Stimulus::identity(tag, cmd, lba);
     endfunction
@@ -730,6 +738,7 @@ module xts_tb;
         track.order = order_count++;
         track.counted = 0;
         track.expirable_at = -1;
+        track.complete_edge = -1;
         tracks.push_back(track);
         if (!key_valid[packet.key]) begin
             decide(track, KEY_NOT_LOADED, pkt_count, pkt_count + DECIDE_SLACK);
@@ -751,6 +760,8 @@ module xts_tb;
             return;
         status = (track.altered || track.guard != track.data.crc) ? GUARD_MISMATCH : VERIFIED;
         decide(track, status, pkt_count, pkt_count + ORDER_DISTANCE - 1);
+        track.complete_edge = core_edges;
+        track.complete_stalls = stalled_cycles;
     endfunction
 
     function automatic void accept_granule(Track track, int granule, Packet packet, int first_position);
@@ -872,6 +883,8 @@ module xts_tb;
     // Count timers on one clk_pkt cycle
     function automatic void model_timers(bit stalled);
         bit overdue = 1'b0;
+        if (stalled)
+            stalled_cycles++;
         foreach (tracks[i]) begin
             Track track = tracks[i];
             if (track.state == OPEN) begin
@@ -937,6 +950,22 @@ module xts_tb;
         release_wait = 0;
     endfunction
 
+    // Time a record from the beat that completed its sector
+    // The sector's timer stops before the record is offered, so this wait is an upper bound on the timer's.
+    function automatic void time_last_piece(Track track);
+        longint cycles;
+        if (track.complete_edge < 0) begin
+            fail($sformatf("bench: sector %s has a record but no completing beat to time it from", track.id));
+            return;
+        end
+        cycles = (core_edges - track.complete_edge) / 2 - (stalled_cycles - track.complete_stalls);
+        last_piece_sectors++;
+        if (cycles > last_piece_longest) begin
+            last_piece_longest = cycles;
+            last_piece_sector = track.id;
+        end
+    endfunction
+
     function automatic void dma_beat(logic first, logic last, logic [15:0] tag, logic [63:0] lba,
                                      logic [2:0] status, logic [511:0] data);
         if (record_state == 0) begin
@@ -968,6 +997,8 @@ module xts_tb;
             if (status > 7 || !effective[status])
                 fail($sformatf("sector %s released with status %0d, expected mask %b (counted %0d)",
                                found.id, status, effective[4:0], found.counted));
+            else if (found.state == DECIDED && status <= GUARD_MISMATCH)
+                time_last_piece(found);
 
             // Check the release order
             if (found.state == DECIDED) begin
@@ -1449,6 +1480,13 @@ module xts_tb;
                      beats_accepted, beats_held, beats_idle);
             $display("FIGURE sector_cycles %0.1f", cycles);
         end
+
+        // Last piece to record
+        if (last_piece_sectors == 0)
+            fail("workload: no verified sector was timed from its last piece");
+        else
+            $display("workload: last piece to record at most %0d counted clk_pkt cycles over %0d sectors, longest %s",
+                     last_piece_longest, last_piece_sectors, last_piece_sector);
     endtask
 
     // One sector on an idle block
