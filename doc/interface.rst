@@ -331,7 +331,12 @@ Interface rule
 ~~~~~~~~~~~~~~
 
 You must keep at most ``NUM_SLOTS`` sectors open at any time, and send the PI
-of a packet's sectors directly before or directly after that packet. A stream
+of a packet's sectors directly before or directly after that packet. Bytes
+and PI tuples count in their order within a beat, so a beat that opens a
+sector ahead of the bytes or guard that complete another holds one sector
+more than before it. This matters when every slot is held, because a piece
+that opens a sector waits at ingress for a free slot and the rest of its
+beat waits with it. A stream
 that breaks the rule stalls ingress until timeouts free slots. The oldest
 open sector expires first, and every sector whose timer reaches 32 ticks on
 the same prescaler tick expires with it. Each is released
@@ -360,11 +365,12 @@ accepted. DMA backpressure never makes a sector expire.
 A sector's timer stops when the engine has written the last of its bytes to
 staging, not when ingress accepts them. Without lane contention that is
 about 25 ``clk_pkt`` cycles after ingress accepts the sector's last piece,
-and later while its granules wait in the granule queues for a lane. A sector
-whose last piece is accepted at least 32 counted ``clk_pkt`` cycles before
-its expiry tick, with the lanes free, is never timed out; one whose last
-piece is accepted closer to the tick, or later behind other sectors'
-granules, may be released with status 4.
+and later while its initial tweak waits behind other sectors' or its
+granules wait in the granule queues for a lane. A sector whose last piece is
+accepted at least 32 counted ``clk_pkt`` cycles before its expiry tick, with
+the lanes free and no other sector waiting for its tweak, is never timed
+out; one whose last piece is accepted closer to the tick, or later behind
+other sectors' work, may be released with status 4.
 
 Keys
 ~~~~

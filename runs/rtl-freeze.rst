@@ -90,6 +90,62 @@ margin cut to 20 cycles (``timeout: sector complete 20 clk_pkt cycles before
 its expiry tick: 1 records, status 4``). The margin under lane contention is
 not bounded by a figure in the interface, which stays listed in the README.
 
+A search for that figure found no bound, and a case that breaks the
+interface's promise. A piece that opens a new sector waits in the slot
+manager's second stage until a slot is free (``xts_slot_manager.sv``,
+``alloc_ok`` and ``piece_done``), and the parser gives out the rest of its
+beat only when that piece moves on (``xts_parser.sv``). A slot is freed
+when a record's last DMA beat is accepted, and a slot whose sector is still
+open at ingress only when that sector expires. With every slot held, one
+beat that carries the last 16 bytes of a new sector and then the first 16
+bytes that complete an open sector keeps at most 32 sectors open, since
+both happen on the same beat, yet the completing bytes wait behind the new
+sector's piece until the oldest sector expires. A scratch simulation of the
+RTL (Icarus, reading the design's internals, which the project's bench may
+not) gave these waits with the lanes idle and the DMA link free:
+
+.. list-table:: Scratch simulation of a full slot table
+   :header-rows: 1
+
+   * - Case
+     - Last piece accepted (``clk_pkt``)
+     - Timer stop or expiry
+     - Outcome
+   * - new sector's last bytes, then the bytes that complete an open one
+     - 301
+     - expired at 8,207
+     - status 4, 7,906 cycles after its last piece
+   * - PI beat whose first tuple opens a sector and whose second is the open one's guard
+     - 340
+     - 8,281
+     - verified, because older sectors expired first
+   * - the same tuples in the other order
+     - 340
+     - 432
+     - verified after 92 cycles, its tweak job queued behind the others'
+
+The third case is longer than the interface's "about 25 cycles" with the
+lanes free, since a sector's tweak job waits behind those of the sectors
+ahead of it. From the granule queues to staging no arbiter was found that
+can starve a sector, but no figure was derived either. The bench's
+workload run now prints the longest wait from a sector's completing beat to
+its record's first beat, which bounds the timer's wait from above::
+
+   workload: last piece to record at most 93 counted clk_pkt cycles over 51 sectors, longest 019c/6b/00d89dee9155a501
+
+A temporary print in every run gave at most 66 cycles in most runs, 149 to
+252 in ``overlap`` and ``fragments``, and about 500 in ``dma_stall``,
+``errors`` and ``pi_order``, where records queue behind up to 31 others
+after a stall. The first case is not in the project's bench, whose model
+expects the sector's record within about 350 cycles and would fail. The RTL
+is frozen, so the interface now states both waits (the interface's
+Interface rule and Timeout sections): bytes and PI tuples count in their
+order within a beat, so the first case holds 33 sectors open for a moment
+and breaks the rule, and the 32-cycle margin needs the lanes free and no
+other sector waiting for its tweak. A slot manager that let a completing
+piece pass a waiting one would lift the first restriction; no figure under
+contention is given.
+
 The two runs that the freeze had not yet seen have now run on route-6's
 final views (``top-signoff.rst``). The bench on the top's final netlist
 missed ``div_phase`` through a bench defect, not the RTL: the bench judged

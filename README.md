@@ -62,7 +62,7 @@ Every item that a whole sign-off run would fail is listed in `signoff/pending` w
 - The rtl check could not read the frozen RTL: its reader left seven arrays whose entries are written through their own clock gates as memories it cannot map. Those arrays are registers of their own since 5d08528 (runs/rtl-freeze.rst), which a Yosys session with the same reader maps; the check itself waits for a final netlist of that RTL.
 - The top is about four times its planned size (144,563 synthesized cells against a planned 38,000). The count by unit is in runs/first-synthesis.rst.
 - The top-level bench alone catches 24 of 30 lane mutants, below the release bar of 26, and none of the six it misses can be reached at the top's ports (runs/mutants.rst).
-- A slot's timer stops when the sector's last bytes reach staging, about 25 `clk_pkt` cycles after ingress accepts them with the lanes free, so a sector completed closer than that to its expiry can still time out. The interface states the rule with a 32-cycle margin, which the bench's `test=timeout` checks on both sides; under lane contention the margin grows with the wait for a lane and is not given as a figure (runs/rtl-freeze.rst).
+- The timeout margin under contention has no figure. A search for one found two waits that the interface had not stated, now written into it (runs/rtl-freeze.rst). With every slot held, a piece that opens a sector waits at ingress for a free slot and holds the rest of its beat, so a beat that opens a sector ahead of the bytes that complete another kept those bytes until the oldest sector expired, and in a scratch simulation of the RTL that sector was released with status 4 although its last piece had been accepted 7,906 `clk_pkt` cycles before; the interface rule now counts a beat's bytes in order. A sector's initial tweak can also queue behind other sectors' with the lanes free (92 cycles in the same simulation, against "about 25"). The bench's workload run prints the longest wait from a sector's completing beat to its record (93 counted cycles over 51 sectors). Neither case is in the project's bench, which cannot read the design's internals.
 
 ## Layout of the repository
 
