@@ -341,12 +341,13 @@ TOP_ROUTE_SLACK_FLOOR_PS ?= 47
 # violations, then rip-up and reroute in the tiles that hold them, 5 by 5 and then 3 by 3 global-routing
 # cells, following the guides. On the lane's database an all-net pass and seven such steps took 8,756
 # violations to 1 in 46 minutes on 7 threads (build/analysis/drtstep, step.log), where the router's own
-# schedule left 5,447 after three iterations in about the same time. The top's stage takes the incremental
-# pass and the first two repair steps, bounded to end within a working session; the ECO's routing goes on
-# from its violations. Detailed routing and the ECO preload jemalloc where it is installed (Debian's
+# schedule left 5,447 after three iterations in about the same time. On route-11 the incremental pass took
+# 79 minutes (9,982 to 9,248 violations) and the 5 by 5 step about 14 minutes for each tenth of its tiles, so
+# the top's stage takes those two alone, started at the beginning of a working session, and the ECO's routing
+# goes on from its violations. Detailed routing and the ECO preload jemalloc where it is installed (Debian's
 # libjemalloc2).
 TOP_ROUTE_1_END_ITER ?= 1
-TOP_ROUTE_STEPS ?= 7 0 3 8 0 8 0.95 3 1;5 -5 3 8 8 8 0.95 0 1;3 -2 3 8 8 8 0.95 0 1
+TOP_ROUTE_STEPS ?= 7 0 3 8 0 8 0.95 3 1;5 -5 3 8 8 8 0.95 0 1
 # The ECO's sessions route in steps too (flow/drt_steps.tcl): the incremental pass routes the nets without
 # wires and finds the violations, and the steps after it repair them with rising costs, as the router's
 # iterations 3 and later would. The slow-corner session, which follows the second routing stage, takes the

@@ -507,11 +507,11 @@ something is in this folder.
    * - route-11
      - dcd4688, on cts-17
      - ``xts_top``
-     - global route with repair (+4.1 clk_core, +13.4 clk_pkt, SS, hold -12.6); detailed routing's first stage, iterations 0 and 1
+     - global route with repair (+4.1 clk_core, +13.4 clk_pkt, SS, hold -12.6); detailed routing's first stage, iterations 0 and 1; second stage in router steps (3aa021b): incremental pass, then the 5 by 5 repair step stopped at about a fifth of its tiles, nothing kept
      - -69.2 (clk_core), -22.9 (clk_pkt), +451.0 (clk_dma), SS, extracted with the router's violations
      - -591 (clk_core)
      - -41.4 (SS, clk_pkt)
      - 0 (31.6% of M2 to M7)
-     - 9,982 router violations after iteration 1 (61,005 after 0)
+     - 9,982 router violations after iteration 1 (61,005 after 0); 9,248 after the second stage's incremental pass
      - 39.5% of the rows, 182,991 cells
      - top-fourth-pass.rst

@@ -204,22 +204,176 @@ clk_core's reaches 593.8 ps against 595 ps, and clk_pkt's skew of 111.0 ps
 is over the 100 ps limit; the flat clock report on the final views gives
 the figures that count.
 
+Clock-pin slew on the first stage's wires
+-----------------------------------------
+
+An analysis session read 5_route_1 with its SPEF at TT alone
+(``build/analysis/clkslew.tcl``, ``clkslew_route1_TT.log``) and measured
+the slew at every register clock pin against the 60 ps that sign-off
+holds at TT::
+
+   clkslew: 33205 register clock pins, worst 69.0 ps at u_clocks.dma_divider[0]$_SDFF_PP1_/CLK, 3 over 60 ps
+   clkslew: 69.0 u_clocks.dma_divider[0]$_SDFF_PP1_/CLK
+   clkslew: 68.8 u_clocks.dma_divider[1]$_SDFF_PP0_/CLK
+   clkslew: 67.9 u_clocks.pkt_divider$_SDFF_PP1_/CLK
+
+On route-6 sign-off found 92 pins over, up to 164.8 ps, on leaf nets
+spread over up to 112 um; the far-sink leaf buffers of the third pass took
+those away. The three left are the clock dividers, on the root net
+``clk_root_net_1``: its BUFx16f drives them, a delay buffer and a bypass
+buffer, with 8.8 ps at its output and 67 to 69 ps at the five loads, so
+the wire to the spine centre sets the slew (``divnet.log``). A buffer
+beside the dividers would add its delay to the clocks behind them, whose
+latest registers stand 11.7 ps (clk_pkt, 702.3 of 714 ps) inside their
+limit; a wider wire on that one net is the cheaper cure, and neither has
+been tried.
+
+route-11: the router's schedule on a routed database
+----------------------------------------------------
+
+The second stage first ran as a plain ``detailed_route`` on 5_route_1's
+wires, bounded to iterations 0 to 4 and then, since its iteration 0 ran
+slower than the first stage's (20% of the tiles in 21 minutes against 9,
+50% in 43 minutes with 5,609 violations against 28 minutes), to 0 to 2
+(e27b547). It was stopped 56 minutes into that iteration, before any
+figure of its own, once the router's source (``FlexDR.cpp`` of
+OpenROAD, read in the library's code index) and a test on the lane showed
+what its iterations 1 and 2 would do:
+
+- ``FlexDR::main`` turns the rip-up of every net (the schedule's
+  iterations 0, 1 and 2) into an incremental pass as soon as any net has
+  wires: ``if (hasFixed || (incremental && iter_ <= 2)) args.ripupMode =
+  RipUpMode::INCR``. The schedule repairs at the violations only from
+  iteration 3.
+- A tile of an iteration after 0 that holds no violation is skipped
+  unless it needs a recheck (``if (getDRIter() && getInitNumMarkers() == 0
+  && !needRecheck_) skipRouting_ = true``), and a step at the violations
+  returns at once while there are none (``searchRepair``). A freshly read
+  database has no violation markers, so a session's first pass must visit
+  every tile to find them; the incremental step of ``scan.log`` below did.
+- At iteration 0 a worker reads the global-routing cells' boundary pins
+  from its tile's start (``initDR_mergeBoundaryPin``), which a negative
+  offset puts outside the array; that fits the assertion of the
+  single-step test above, whose first step had offset -2. At offset 0 the
+  single step ran.
+
+On the lane's database after one iteration from its global routes
+(8,756 violations, ``build/analysis/drtcont/a.odb``), three sessions ran
+side by side on 7 threads each (``build/analysis/drtstep``):
+
+.. list-table:: Router sessions on the lane's database after one iteration
+   :header-rows: 1
+
+   * - Session
+     - Pass
+     - Violations after
+     - Minutes
+   * - plain ``detailed_route`` (``plain.log``)
+     - iteration 0 (incremental)
+     - 5,477
+     - 7.4
+   * -
+     - iteration 1 (incremental)
+     - 5,447
+     - 7.7
+   * -
+     - iteration 2 (incremental)
+     - 5,447
+     - 7.9
+   * -
+     - iteration 3 (7 by 7 tiles at the violations)
+     - 3,209 at 60% of the tiles, then stopped
+     -
+   * - steps (``step.log``)
+     - every net, offset 0 (``7 0 3 8 0 8 0.95 1 1``)
+     - 8,909
+     - 17.8
+   * -
+     - at the violations, 5 by 5, guides (``5 -5 3 8 8 8 0.95 0 1``)
+     - 803
+     - 12.8
+   * -
+     - at the violations, 3 by 3, guides (``3 -2 3 8 8 8 0.95 0 1``)
+     - 277
+     - 5.8
+   * -
+     - 3 by 3, marker cost 32 (``3 -2 3 8 32 16 0.95 0 0``)
+     - 109
+     - 3.2
+   * -
+     - 5 by 5, costs 32 (``5 -4 8 32 32 32 0.95 0 0``)
+     - 12
+     - 1.7
+   * -
+     - near the violations, 7 by 7, then 7 by 7 and 9 by 9
+     - 7, 5, 1
+     - 0.6
+   * - steps (``scan.log``)
+     - incremental, offset 0, after an empty step
+     - 5,477
+     - 7.7
+
+The step session reached 1 violation in 46 minutes including 4 minutes of
+pin access, where the router's own schedule still held 5,447 after three
+iterations in the same time. Its all-net first pass was slower and worse
+than the incremental one (8,909 in 17.8 minutes against 5,477 in 7.4),
+so the top's stage starts with the incremental pass. The repair steps
+held 11 to 13 GB on the lane against 9 GB for the incremental pass.
+
+The top's second stage (3aa021b) runs ``detailed_route -single_step_dr``
+and then ``TOP_ROUTE_STEPS``: the incremental pass and the 5 by 5 and 3 by
+3 repair steps, bounded to end within a working session; the ECO's
+sessions (5c07fa7, ``flow/drt_steps.tcl``) route in steps too, with the
+longer list in the slow-corner session.
+
+route-11: second routing stage in steps
+---------------------------------------
+
+The stage (3aa021b) started at the beginning of a session on 5_route_1's
+wires, 12 threads, with the incremental pass and the 5 by 5 and 3 by 3
+repair steps (``5_route.log``)::
+
+   [INFO DRT-0199]   Number of violations = 9248.
+   [INFO DRT-0267] cpu time = 15:01:05, elapsed time = 01:19:11, memory = 7290.92 (MB), peak = 42386.93 (MB)
+   drt: step 0 (7 0 3 8 0 8 0.95 3 1) violations 9248 after 81 min
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 10% with 8651 violations.
+       elapsed time = 00:22:00, memory = 30955.72 (MB).
+       Completing 20% with 7328 violations.
+       elapsed time = 00:35:33, memory = 13763.38 (MB).
+       Completing 30% with 7212 violations.
+       elapsed time = 00:43:41, memory = 26731.82 (MB).
+       Completing 50% with 5424 violations.
+       elapsed time = 01:12:41, memory = 9343.11 (MB).
+       Completing 80% with 3586 violations.
+       elapsed time = 01:55:18, memory = 27408.44 (MB).
+
+The incremental pass took the violations from 9,982 to 9,248 in 79
+minutes. The 5 by 5 step then worked through its tiles at about 14 minutes
+a tenth (80% of them in 115 minutes, the count of violations down to
+3,586 on the way), far slower than on the lane, where it took 1.7 times
+the incremental pass; the top's violations crowd the west of the spine, where
+each tile reroutes many nets in a congested field. At that pace the stage
+could not end within the session, and it was stopped at 80% of the 5 by 5 step's tiles, 3 hours 20 minutes in; a step
+session cannot write its database before its last step, so nothing of it
+was kept. ``TOP_ROUTE_STEPS`` now holds the incremental pass and the 5 by 5
+step alone, about four hours in all, for a session that starts with it.
+
 What was not run, and what follows
 ----------------------------------
 
-- The second routing stage, on 5_route_1's wires. The router restarts its
-  iterations at 0 there, and its iterations 1 and 2 rip up every net in
-  each window, as the first stage's did. An analysis session on the lane's
-  database after one iteration (``build/analysis/drtcont``) ran
-  ``detailed_route -single_step_dr`` and then only marker-driven steps
-  (``drt::step_dr`` with the DRC rip-up mode): they did nothing, since a
-  freshly read database has no markers. A rip-up step first
-  (``drt::step_dr 7 -2 3 8 8 8 0.95 1 1``, every net in each window)
-  stopped the tool at once with an assertion in the router's worker
-  creation (``Assertion '__n < this->size()' failed``, signal 6), so the
-  second stage stays a plain ``detailed_route`` on the first stage's wires.
-- The timing ECO, the final views, the whole top sign-off and the flat
-  reports.
-- A wider M5 and M6 stripe pitch, which would halve the via stacks behind
-  about 2,200 of route-11's violations, is still to be weighed against the
-  top's static drop.
+- The second routing stage in steps from its start, the slow-corner ECO
+  with the skew trim on the routed parasitics (e27b547), the fast-corner
+  and shift ECOs, the final views, the whole top sign-off and the flat
+  reports. Each routing session pays the incremental pass (79 minutes) to
+  find the violations again before it can repair any.
+- The violations themselves: about 9,000 in the west of the spine, where
+  the router's repair steps run slowest. A lighter spine at placement (a
+  lower density there, or soft blockages over the densest rows) and a
+  wider M5 and M6 stripe pitch, which would halve the via stacks behind
+  about 2,200 of route-11's violations, are still to be tried; the pitch has
+  to be weighed against the top's static drop (1.06% of 1.5%, estimate,
+  signoff-top-1).
+- The clock dividers' slew (69.0 ps at TT against 60 ps), and the skew at
+  crossing register pairs, which the flat clock report measures on final
+  views.
