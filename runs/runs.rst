@@ -507,7 +507,7 @@ something is in this folder.
    * - route-11
      - dcd4688, on cts-17
      - ``xts_top``
-     - global route with repair (+4.1 clk_core, +13.4 clk_pkt, SS, hold -12.6); detailed routing's first stage, iterations 0 and 1; second stage in router steps (3aa021b): incremental pass, then the 5 by 5 repair step stopped at about a fifth of its tiles, nothing kept
+     - global route with repair (+4.1 clk_core, +13.4 clk_pkt, SS, hold -12.6); detailed routing's first stage, iterations 0 and 1; second stage in router steps (3aa021b): incremental pass, then the 5 by 5 repair step stopped for time at 80% of its tiles (3,586 violations), nothing kept
      - -69.2 (clk_core), -22.9 (clk_pkt), +451.0 (clk_dma), SS, extracted with the router's violations
      - -591 (clk_core)
      - -41.4 (SS, clk_pkt)
