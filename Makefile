@@ -347,13 +347,22 @@ TOP_ROUTE_SLACK_FLOOR_PS ?= 47
 # goes on from its violations. Detailed routing and the ECO preload jemalloc where it is installed (Debian's
 # libjemalloc2).
 TOP_ROUTE_1_END_ITER ?= 1
-TOP_ROUTE_STEPS ?= 7 0 3 8 0 8 0.95 3 1;5 -5 3 8 8 8 0.95 0 1
+# route-12's 5 by 5 step left 79 port nets open (DRT-0206), each cut where the first or last column of
+# global-routing cells ends (x = 0.570 um on the west, 526.110 um on the east). Each of those ports had a
+# spacing violation at its pin from the first stage, since the floorplan drew the M4 pins 32 nm wide
+# (flow/port_pins.tcl), and the step rips up the nets at each violation. The second stage draws those pins
+# again at 24 nm before it routes. Its 5 by 5 step also moves from offset -5 to -3: at an offset of minus the
+# tile size, the first column and row of tiles lie wholly outside the die, and the router, which clamps a
+# tile's first global-routing cell to the die's edge, gives them a routing box no wider than the edge itself
+# (FlexDR's worker boxes, read in the library's code index); whether those tiles cut the west side's nets was
+# not tested, and they do not explain the east side's.
+TOP_ROUTE_STEPS ?= 7 0 3 8 0 8 0.95 3 1;5 -3 3 8 8 8 0.95 0 1
 # The ECO's sessions route in steps too (flow/drt_steps.tcl): the incremental pass routes the nets without
 # wires and finds the violations, and the steps after it repair them with rising costs, as the router's
 # iterations 3 and later would. The slow-corner session, which follows the second routing stage, takes the
 # longer list; the fast-corner sessions patch a few nets.
-TOP_ECO_SS_STEPS ?= 7 0 3 8 0 8 0.95 3 1;5 -5 3 8 8 8 0.95 0 1;3 -2 3 8 8 8 0.95 0 1;3 -2 3 8 32 16 0.95 0 0;5 -4 8 32 32 32 0.95 0 0;7 -3 8 64 64 64 0.95 2 0
-TOP_ECO_FF_STEPS ?= 7 0 3 8 0 8 0.95 3 1;5 -5 3 8 8 8 0.95 0 1;3 -2 3 8 32 16 0.95 0 0;5 -4 8 32 32 32 0.95 0 0
+TOP_ECO_SS_STEPS ?= 7 0 3 8 0 8 0.95 3 1;5 -3 3 8 8 8 0.95 0 1;3 -2 3 8 8 8 0.95 0 1;3 -2 3 8 32 16 0.95 0 0;5 -4 8 32 32 32 0.95 0 0;7 -3 8 64 64 64 0.95 2 0
+TOP_ECO_FF_STEPS ?= 7 0 3 8 0 8 0.95 3 1;5 -3 3 8 8 8 0.95 0 1;3 -2 3 8 32 16 0.95 0 0;5 -4 8 32 32 32 0.95 0 0
 JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 TOP_ROUTE_ENV := THREADS=$(TOP_ROUTE_THREADS) $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC))
 
@@ -369,6 +378,7 @@ $(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
 
 $(TOP)/route_1.stamp: $(TOP)/5_1_grt.odb FORCE
 	@$(STAMP) $@ ROUTE_SLACK_FLOOR_PS=$(TOP_ROUTE_SLACK_FLOOR_PS) ROUTE_END_ITER=$(TOP_ROUTE_1_END_ITER) -- $< flow/platform.tcl flow/report.tcl flow/drt.tcl \
+	    flow/drt_steps.tcl flow/port_pins.tcl \
 	    constraints/xts_top.func.sdc
 
 $(TOP)/5_route_1.odb: $(TOP)/route_1.stamp
@@ -378,13 +388,17 @@ $(TOP)/5_route_1.odb: $(TOP)/route_1.stamp
 	@grep -E "^(drt):" $(TOP)/5_route_1.log
 
 $(TOP)/route.stamp: $(TOP)/5_route_1.odb FORCE
-	@$(STAMP) $@ "ROUTE_STEPS=$(TOP_ROUTE_STEPS)" -- $< flow/platform.tcl flow/report.tcl flow/drt.tcl constraints/xts_top.func.sdc
+	@$(STAMP) $@ "ROUTE_STEPS=$(TOP_ROUTE_STEPS)" -- $< flow/platform.tcl flow/report.tcl flow/drt.tcl flow/drt_steps.tcl flow/open_nets.sh \
+	    flow/port_pins.tcl constraints/xts_top.func.sdc
 
+# The stage keeps its wires where the router's post-processing finds open nets (DRT-0206), and lists them
+# (5_route_opens.txt) for the slow-corner ECO, whose incremental pass routes them anew.
 $(TOP)/5_route.odb: $(TOP)/route.stamp
 	@echo "flow: top detailed routing, second stage"
 	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ROUTE_PART=2 ROUTE_STEPS="$(TOP_ROUTE_STEPS)" $(TOP_ROUTE_ENV) \
 	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) $(call run_copy,flow/drt.tcl,5_route) > $(TOP)/5_route.log 2>&1
 	@grep -E "^(drt):" $(TOP)/5_route.log
+	@flow/open_nets.sh $(TOP)/5_route.log $(TOP)/5_route_connectivity.txt $(TOP)/5_route_opens.txt
 
 # Repair the last misses on the routed top, on its extracted parasitics, and route the touched nets again:
 # setup, load, slew and hold at SS, then hold at FF, then hold at FF in scan shift, each corner and mode in a
@@ -402,32 +416,38 @@ TOP_ECO_TRIM := ECO_SKEW_TRIM_PS="clk_core 40 clk_pkt 95 clk_dma 95" ECO_SKEW_TR
 TOP_ECO_RULE := ECO_RULE_CLOCK_NETS="clk_root_net_1"
 
 $(TOP)/eco_ss.stamp: $(TOP)/5_route.odb FORCE
-	@$(STAMP) $@ "ROUTE_STEPS=$(TOP_ECO_SS_STEPS)" $(TOP_ECO_TRIM) $(TOP_ECO_RULE) -- $< $(TOP)/5_route.spef flow/platform.tcl flow/report.tcl flow/top_eco.tcl \
-	    flow/eco_skew_trim.tcl flow/skew_trim.tcl flow/eco_clock_rule.tcl flow/drt_steps.tcl constraints/xts_top.func.sdc
+	@$(STAMP) $@ "ROUTE_STEPS=$(TOP_ECO_SS_STEPS)" $(TOP_ECO_TRIM) $(TOP_ECO_RULE) -- $< $(TOP)/5_route.spef $(TOP)/5_route_opens.txt flow/platform.tcl flow/report.tcl flow/top_eco.tcl \
+	    flow/eco_skew_trim.tcl flow/skew_trim.tcl flow/eco_clock_rule.tcl flow/drt_steps.tcl flow/open_nets.sh flow/port_pins.tcl \
+	    constraints/xts_top.func.sdc
 
 $(TOP)/5_4_eco.odb: $(TOP)/eco_ss.stamp
 	@echo "flow: top timing ECO at SS"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ECO_SETUP=1 ECO_INPUT=5_route.odb ECO_SPEF=5_route.spef ECO_OUTPUT=5_4_eco.odb ROUTE_STEPS="$(TOP_ECO_SS_STEPS)" $(TOP_ECO_TRIM) $(TOP_ECO_RULE) $(TOP_ROUTE_ENV) \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ECO_SETUP=1 ECO_INPUT=5_route.odb ECO_SPEF=5_route.spef ECO_OUTPUT=5_4_eco.odb ECO_OPEN_NETS=$(TOP)/5_route_opens.txt ROUTE_STEPS="$(TOP_ECO_SS_STEPS)" $(TOP_ECO_TRIM) $(TOP_ECO_RULE) $(TOP_ROUTE_ENV) \
 	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) $(call run_copy,flow/top_eco.tcl,5_4_eco) > $(TOP)/5_4_eco.log 2>&1
 	@grep -E "^eco" $(TOP)/5_4_eco.log
+	@flow/open_nets.sh $(TOP)/5_4_eco.log $(TOP)/5_4_eco_connectivity.txt $(TOP)/5_4_eco_opens.txt
 
 $(TOP)/eco_ff.stamp: $(TOP)/5_4_eco.odb FORCE
-	@$(STAMP) $@ "ROUTE_STEPS=$(TOP_ECO_FF_STEPS)" -- $< $(TOP)/5_4_eco.spef flow/platform.tcl flow/report.tcl flow/top_eco.tcl flow/drt_steps.tcl constraints/xts_top.func.sdc
+	@$(STAMP) $@ "ROUTE_STEPS=$(TOP_ECO_FF_STEPS)" -- $< $(TOP)/5_4_eco.spef $(TOP)/5_4_eco_opens.txt flow/platform.tcl flow/report.tcl flow/top_eco.tcl flow/drt_steps.tcl \
+	    flow/open_nets.sh constraints/xts_top.func.sdc
 
 $(TOP)/5_5_eco.odb: $(TOP)/eco_ff.stamp
 	@echo "flow: top timing ECO at FF"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 ECO_INPUT=5_4_eco.odb ECO_SPEF=5_4_eco.spef ECO_OUTPUT=5_5_eco.odb ROUTE_STEPS="$(TOP_ECO_FF_STEPS)" $(TOP_ROUTE_ENV) \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 ECO_INPUT=5_4_eco.odb ECO_SPEF=5_4_eco.spef ECO_OUTPUT=5_5_eco.odb ECO_OPEN_NETS=$(TOP)/5_4_eco_opens.txt ROUTE_STEPS="$(TOP_ECO_FF_STEPS)" $(TOP_ROUTE_ENV) \
 	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) $(call run_copy,flow/top_eco.tcl,5_5_eco) > $(TOP)/5_5_eco.log 2>&1
 	@grep -E "^eco" $(TOP)/5_5_eco.log
+	@flow/open_nets.sh $(TOP)/5_5_eco.log $(TOP)/5_5_eco_connectivity.txt $(TOP)/5_5_eco_opens.txt
 
 $(TOP)/eco_shift.stamp: $(TOP)/5_5_eco.odb FORCE
-	@$(STAMP) $@ "ROUTE_STEPS=$(TOP_ECO_FF_STEPS)" -- $< $(TOP)/5_5_eco.spef flow/platform.tcl flow/report.tcl flow/top_eco.tcl flow/drt_steps.tcl constraints/xts_top.shift.sdc
+	@$(STAMP) $@ "ROUTE_STEPS=$(TOP_ECO_FF_STEPS)" -- $< $(TOP)/5_5_eco.spef $(TOP)/5_5_eco_opens.txt flow/platform.tcl flow/report.tcl flow/top_eco.tcl flow/drt_steps.tcl \
+	    flow/open_nets.sh constraints/xts_top.shift.sdc
 
 $(TOP)/5_eco.odb: $(TOP)/eco_shift.stamp
 	@echo "flow: top timing ECO at FF in scan shift"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 SDC=constraints/xts_top.shift.sdc ECO_INPUT=5_5_eco.odb ECO_SPEF=5_5_eco.spef ECO_OUTPUT=5_eco.odb ROUTE_STEPS="$(TOP_ECO_FF_STEPS)" $(TOP_ROUTE_ENV) \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 SDC=constraints/xts_top.shift.sdc ECO_INPUT=5_5_eco.odb ECO_SPEF=5_5_eco.spef ECO_OUTPUT=5_eco.odb ECO_OPEN_NETS=$(TOP)/5_5_eco_opens.txt ROUTE_STEPS="$(TOP_ECO_FF_STEPS)" $(TOP_ROUTE_ENV) \
 	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) $(call run_copy,flow/top_eco.tcl,5_eco) > $(TOP)/5_eco.log 2>&1
 	@grep -E "^eco" $(TOP)/5_eco.log
+	@flow/open_nets.sh $(TOP)/5_eco.log $(TOP)/5_eco_connectivity.txt $(TOP)/5_eco_opens.txt
 
 # The final views come from the ECO's database; TOP_FINAL_INPUT=5_route.odb takes them straight from detailed
 # routing, for a pass whose ECO has not run.
@@ -441,6 +461,7 @@ $(TOP)/6_final.odb: $(TOP)/final.stamp
 	STAGE_DIR=$(TOP) DESIGN=xts_top CORNER=SS MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SS="$(SRAM_LIBS) $(LANE)/xts_lane_SS.lib" $(TOP_SIZING) \
 	    BLOCK_GDS="$(LANE)/6_final.gds" ABSTRACT_CELLS="$(SRAMS)" FINAL_INPUT=$(TOP_FINAL_INPUT) $(OPENROAD) flow/final.tcl > $(TOP)/6_final.log 2>&1
 	@grep -E "^(final|stream):" $(TOP)/6_final.log
+	@echo "flow: $$(grep -c . $(TOP)/$(basename $(TOP_FINAL_INPUT))_opens.txt) nets left open by the last routing session ($(TOP)/$(basename $(TOP_FINAL_INPUT))_opens.txt)"
 
 top-clock: $(TOP)/5_1_cts.odb
 top-cts: $(TOP)/5_cts.odb

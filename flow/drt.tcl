@@ -1,6 +1,7 @@
 # Top detailed routing
 source flow/platform.tcl
 source flow/report.tcl
+source flow/drt_steps.tcl
 set dir $::env(STAGE_DIR)
 
 # The top routes in two sessions, each within a working session's hours: the first from the global-route
@@ -22,6 +23,12 @@ source $::env(PLATFORM)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set top_layer $::env(ROUTE_TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# Port pins wider than their layer's wires break the layer's spacing to the router's own wires beside them
+# (flow/port_pins.tcl); route-11's wires came on M4 pins 32 nm wide, and its pins are drawn again at 24 nm
+# here. On a floorplan with pins at their layers' widths this changes nothing.
+source flow/port_pins.tcl
+conform_port_pins drt
 
 # The first session checks the slack floor and fills the rows.
 if {$part == 1} {
@@ -93,9 +100,20 @@ if {[info exists ::env(ROUTE_STEPS)] && $::env(ROUTE_STEPS) ne ""} {
         puts "drt: step $index ($step) violations [drt::detailed_route_num_drvs] after [expr {([clock seconds] - $t0) / 60}] min"
         incr index
     }
-    drt::step_end
+    # The router's post-processing checks each net's connectivity and stops on DRT-0206 where a pin is not
+    # reached. It writes its wires to the database before it stops, so the stage keeps them: route-12 lost
+    # four hours of routing to 79 open port nets here. The open nets are named in the log's "checkConnectivity
+    # break" lines (flow/open_nets.sh lists them after the session), and the next routing session routes them
+    # anew.
+    set connectivity [route_step_end drt]
+    set out [open $dir/${output}_connectivity.txt w]
+    puts $out $connectivity
+    close $out
     if {![file exists $dir/${output}_drc.rpt]} {
-        error "drt: the router wrote no violation report ($dir/${output}_drc.rpt)"
+        if {$connectivity eq "clean"} {
+            error "drt: the router wrote no violation report ($dir/${output}_drc.rpt)"
+        }
+        puts "drt: the router wrote no violation report, since it stopped on DRT-0206"
     }
 } else {
     if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
@@ -106,10 +124,13 @@ if {[info exists ::env(ROUTE_STEPS)] && $::env(ROUTE_STEPS) ne ""} {
     }
     detailed_route {*}$args
 }
-set violations [drt::detailed_route_num_drvs]
+# The database is written first, so that the routing survives any later failure of the session.
+write_db $dir/$output.odb
+if {[catch {drt::detailed_route_num_drvs} violations]} {
+    error "drt: the router gave no violation count: $violations"
+}
 puts "drt: violations $violations"
 check_antennas -report_file $dir/${output}_antenna.rpt
-write_db $dir/$output.odb
 
 # Time the routed design on extracted parasitics, read back into each corner.
 define_process_corner -ext_model_index 0 X

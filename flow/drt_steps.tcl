@@ -45,9 +45,62 @@ proc route_steps {prefix route_args text report} {
         puts "$prefix: step $index ($step) violations [drt::detailed_route_num_drvs] after [expr {([clock seconds] - $t0) / 60}] min"
         incr index
     }
-    drt::step_end
+    set connectivity [route_step_end $prefix]
+    set ::route_steps_connectivity $connectivity
     if {![file exists $report]} {
-        error "drt_steps: the router wrote no violation report ($report)"
+        if {$connectivity eq "clean"} {
+            error "drt_steps: the router wrote no violation report ($report)"
+        }
+        puts "$prefix: the router wrote no violation report, since it stopped on DRT-0206"
     }
     return [drt::detailed_route_num_drvs]
+}
+
+# End a step session (drt::step_end) and give "clean", or "open" where the router's post-processing stopped
+# on DRT-0206 (checkConnectivity: a pin not reached). The router writes its wires to the database before it
+# stops there, so the session can keep them; the open nets are named only in the log's "checkConnectivity
+# break, net NAME" lines, which flow/open_nets.sh lists once the session has ended. Any other error stops
+# the session.
+proc route_step_end {prefix} {
+    if {[catch {drt::step_end} message]} {
+        if {![string match "*DRT-0206*" $message]} {
+            error $message
+        }
+        puts "$prefix: DRT-0206: the router's connectivity check left nets open; its wires are kept and the open nets are listed from the log"
+        return open
+    }
+    return clean
+}
+
+# Destroy the wires of the nets named in a file, one name a line, so that the session's incremental pass
+# routes them anew; give their count. Nets named in skip, whose wires the caller destroyed already, are
+# counted but not touched. A name that is no net, or any other net without wires, stops the session.
+proc route_open_nets {prefix path {skip {}}} {
+    set in [open $path]
+    set names [split [string trim [read $in]] "\n"]
+    close $in
+    set block [ord::get_db_block]
+    set count 0
+    foreach name $names {
+        set name [string trim $name]
+        if {$name eq ""} {
+            continue
+        }
+        if {$name in $skip} {
+            incr count
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "$prefix: open net '$name' of $path is no net of the design"
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            error "$prefix: open net '$name' of $path has no wires"
+        }
+        odb::dbWire_destroy $wire
+        incr count
+    }
+    puts "$prefix: destroyed the wires of $count open nets from $path, for the incremental pass to route"
+    return $count
 }

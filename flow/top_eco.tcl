@@ -27,6 +27,14 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Port pins drawn wider than their layer's width (the M4 pins of route-13 and earlier) are drawn again at
+# that width (flow/port_pins.tcl), in the first session only.
+set conformed 0
+if {$::env(ECO_SETUP)} {
+    source flow/port_pins.tcl
+    set conformed [conform_port_pins eco]
+}
+
 array set rerouted {}
 set top_layer $::env(ROUTE_TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -87,6 +95,14 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
+# Nets that the previous routing session left open (its router stopped on DRT-0206, flow/drt_steps.tcl) lose
+# their wires too, so that the incremental pass routes them anew. ECO_OPEN_NETS names the list, one net a
+# line, which flow/open_nets.sh wrote from that session's log; an empty list reopens nothing.
+source flow/drt_steps.tcl
+if {![info exists ::env(ECO_OPEN_NETS)] || ![file exists $::env(ECO_OPEN_NETS)]} {
+    error "top_eco: ECO_OPEN_NETS must name the previous routing session's list of open nets"
+}
+set reopened [route_open_nets eco $::env(ECO_OPEN_NETS) [dict keys $touched]]
 # Without -allow_congestion the incremental global route also takes up every net that crosses a congested
 # edge. On route-6's database it ran 40 minutes on one thread without it (eco-3) and 28 with it (eco-4).
 global_route -end_incremental -allow_congestion -congestion_report_file $dir/[file rootname $::env(ECO_OUTPUT)]_congestion.rpt
@@ -101,19 +117,25 @@ foreach vt {R L SL} {
 filler_placement $fillers
 global_connect
 check_placement -verbose
-if {$changed > 0 || $rewired > 0} {
+set connectivity clean
+if {$changed > 0 || $rewired > 0 || $reopened > 0 || $conformed > 0} {
     # Route in the router's own steps (flow/drt_steps.tcl), as the second routing stage does: an incremental
     # pass over every tile, which routes the nets without wires and finds the violations, then repair in the
     # tiles that hold them.
-    source flow/drt_steps.tcl
     set violations [route_steps eco [list -drc_report_iter_step 0 -verbose 1] $::env(ROUTE_STEPS) \
         $dir/[file rootname $::env(ECO_OUTPUT)]_drc.rpt]
+    set connectivity $::route_steps_connectivity
     puts "eco: $corner violations $violations"
 } else {
-    # Nothing was routed, so the router has no count of its own; the input's violations stand unchanged.
+    # Nothing was routed, so the router has no count of its own; the input's violations stand unchanged,
+    # and with no open net in its list its connectivity was clean.
     puts "eco: $corner violations not counted: nothing to route, the input's wires stand"
 }
 write_db $dir/$::env(ECO_OUTPUT)
+set out [open $dir/[file rootname $::env(ECO_OUTPUT)]_connectivity.txt w]
+puts $out $connectivity
+close $out
+puts "eco: $corner connectivity $connectivity"
 
 # Time the patched design on parasitics extracted afresh.
 define_process_corner -ext_model_index 0 X

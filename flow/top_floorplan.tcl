@@ -138,13 +138,16 @@ proc place_side_pins {names edge from to layers} {
         }
         set pitch [dict get {M4 0.048 M5 0.048 M6 0.064} $layer]
         set offset [dict get {M4 0.012 M5 0.012 M6 0.016} $layer]
+        # Each pin is as wide as its layer's wires: on M4 a shape wider than 24 nm asks 72 nm of spacing
+        # (flow/port_pins.tcl).
+        set width [dict get {M4 0.024 M5 0.024 M6 0.032} $layer]
         set step [expr {max(1, floor(($to - $from) / max(1, [llength $share]) / $pitch)) * $pitch}]
         set position [expr {$offset + ceil(($from - $offset) / $pitch) * $pitch + $slot * $pitch}]
         foreach name $share {
             switch $edge {
-                west { set location [list 0.1 $position]; set size {0.2 0.032} }
-                east { set location [list [expr {$die_width - 0.1}] $position]; set size {0.2 0.032} }
-                south { set location [list $position 0.1]; set size {0.024 0.2} }
+                west { set location [list 0.1 $position]; set size [list 0.2 $width] }
+                east { set location [list [expr {$die_width - 0.1}] $position]; set size [list 0.2 $width] }
+                south { set location [list $position 0.1]; set size [list $width 0.2] }
             }
             place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
             set position [expr {$position + $step}]
