@@ -435,26 +435,58 @@ a net on a top-level port: 39 ``s_axis_tdata``, 18 ``s_axis_tuser``, 5
 objects the check did not visit are short M2 and M3 pieces and vias by the
 output buffers of those ports (``output1018`` on ``dma_tag[8]``, for one).
 
-Diagnosis, not yet confirmed: the unreached pin is the port itself, and
-only the repair step of the steps session (offset -5, tiles that reach
-past the die's edge) touched those nets; the lane's test database ended
-its steps with no such error, and its ports do not sit in its violation
-tiles. The first stage, a plain ``detailed_route`` from the global routes,
-passed the same check on the same ports. What was not tried: the step
-with offset 0, the router's own schedule from iteration 3 on the
-stage-one wires, and catching the error to keep the wires of the other
-178,000 nets.
-
 The figures: 1,689 router violations after the 5 by 5 step, in about four
-hours, nothing kept. ``TOP_ROUTE_STEPS`` is unchanged; the next run of the
-stage must first reproduce and remove the port-net failure on a smaller
-database.
+hours, nothing kept.
+
+route-12: why the port nets opened
+----------------------------------
+
+Read on 5_route_1 (``build/analysis/portnet``: the ports' pin shapes and
+wires, the global-routing grid, and the first stage's violation report):
+
+- The die is 526.716 by 263.358 um and its global-routing cells are
+  0.570 um, 924 by 462. Every piece the check did not reach starts where
+  the outermost column of cells ends: ``s_axis_tdata[106]``'s M4 wire from
+  x = 0.570 um to its hold buffer, ``dma_tag[8]``'s M2 and M3 pieces from
+  x = 526.113 um (the last column starts at 526.110) to its output buffer.
+  The port's side of each net, inside that column, had been routed again
+  and no longer met them.
+- The broken ports' pins are on M4: the floorplan deals each edge's ports
+  to M4 and M6 in turn, and all 39 broken ``s_axis_tdata`` bits are even
+  ones, on M4; no M6 pin broke. The floorplan drew the west and east M4 pins 0.2 by
+  0.032 um. The kit's M4 allows 24 nm and then 120 nm in its width table,
+  and its spacing table asks 72 nm from any shape wider than 24 nm. On
+  5_route_1, ``s_axis_tdata[106]`` enters its pin (y 93.164 to 93.196 um)
+  by a VIA45 at x = 0.108 um, an M5 jog and an M4 wire two tracks below
+  (y = 93.084 um), whose edge lies 68 nm from the pin's.
+- The first stage's report holds 271 M4 violations within 0.25 um of the
+  die's west or east edge on 220 port nets (230 spacing, 41 end-of-line
+  keep-out), and all 79 open nets are among those 220. The repair step
+  rips up the nets at each violation, so it took up exactly those ports'
+  pin connections, and left 79 of them cut at the column's edge.
+- The router writes its wires back to the database before it stops on
+  DRT-0206 (``FlexDRConnectivityChecker``, read in the library's code
+  index), so a session that catches the error can keep them.
+- The step's offset of -5 with 5 by 5 tiles puts the first column and row
+  of tiles wholly outside the die; the router clamps a tile's first cell to
+  the die's edge (``getGCellBox``), so those tiles get a routing box no
+  wider than the edge. That fits the west side's cut at 0.570 um but not
+  the east side's, and was not tested alone.
+
+The fix (d5f4229): the floorplan draws each pin at its layer's width
+(M4 and M5 24 nm, M6 32 nm), and ``flow/port_pins.tcl`` draws the pins of
+an existing database again at that width, with centre and long side kept,
+so that their vias at the centre still meet them; the second routing stage
+and the slow-corner ECO run it first. The steps sessions catch DRT-0206,
+keep the wires and write ``NAME_connectivity.txt``; ``flow/open_nets.sh``
+lists the open nets from the session's log, and the next ECO session
+destroys their wires so that its incremental pass routes them anew. The 5
+by 5 steps move to offset -3.
 
 What was not run, and what follows
 ----------------------------------
 
-- The second routing stage to a written database (route-12 stopped in
-  the router's post-processing on 79 port nets), the slow-corner ECO
+- The slow-corner ECO
   with the skew trim on the routed parasitics (e27b547), the fast-corner
   and shift ECOs, the final views, the whole top sign-off and the flat
   reports. Each routing session pays the incremental pass (79 minutes) to
