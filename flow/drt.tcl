@@ -95,17 +95,25 @@ if {[info exists ::env(ROUTE_STEPS)] && $::env(ROUTE_STEPS) ne ""} {
     set t0 [clock seconds]
     detailed_route {*}$args -single_step_dr
     set index 0
+    set connectivity clean
     foreach step $steps {
-        drt::step_dr {*}$step
-        puts "drt: step $index ($step) violations [drt::detailed_route_num_drvs] after [expr {([clock seconds] - $t0) / 60}] min"
+        # route_step (flow/drt_steps.tcl) catches DRT-0206 from the connectivity check at the step's end.
+        set connectivity [route_step drt $step]
+        puts "drt: step $index ($step) violations [route_drvs] after [expr {([clock seconds] - $t0) / 60}] min, connectivity $connectivity"
         incr index
+        if {$connectivity ne "clean"} {
+            puts "drt: the steps after step [expr {$index - 1}] were not run"
+            break
+        }
     }
-    # The router's post-processing checks each net's connectivity and stops on DRT-0206 where a pin is not
-    # reached. It writes its wires to the database before it stops, so the stage keeps them: route-12 lost
-    # four hours of routing to 79 open port nets here. The open nets are named in the log's "checkConnectivity
-    # break" lines (flow/open_nets.sh lists them after the session), and the next routing session routes them
-    # anew.
-    set connectivity [route_step_end drt]
+    # The router checks each net's connectivity at the end of each step and in its post-processing, and stops
+    # on DRT-0206 where a pin is not reached. It writes its wires to the database before it stops, so the stage
+    # keeps them: route-12 and route-13 each lost four hours of routing to open port nets (79 and 12) at the
+    # end of their 5 by 5 step. The open nets are named in the log's "checkConnectivity break" lines
+    # (flow/open_nets.sh lists them after the session), and the next routing session routes them anew.
+    if {[route_step_end drt] ne "clean"} {
+        set connectivity open
+    }
     set out [open $dir/${output}_connectivity.txt w]
     puts $out $connectivity
     close $out
@@ -126,10 +134,7 @@ if {[info exists ::env(ROUTE_STEPS)] && $::env(ROUTE_STEPS) ne ""} {
 }
 # The database is written first, so that the routing survives any later failure of the session.
 write_db $dir/$output.odb
-if {[catch {drt::detailed_route_num_drvs} violations]} {
-    error "drt: the router gave no violation count: $violations"
-}
-puts "drt: violations $violations"
+puts "drt: violations [route_drvs]"
 check_antennas -report_file $dir/${output}_antenna.rpt
 
 # Time the routed design on extracted parasitics, read back into each corner.

@@ -40,12 +40,19 @@ proc route_steps {prefix route_args text report} {
     set t0 [clock seconds]
     detailed_route {*}$route_args -output_drc $report -single_step_dr
     set index 0
+    set connectivity clean
     foreach step $steps {
-        drt::step_dr {*}$step
-        puts "$prefix: step $index ($step) violations [drt::detailed_route_num_drvs] after [expr {([clock seconds] - $t0) / 60}] min"
+        set connectivity [route_step $prefix $step]
+        puts "$prefix: step $index ($step) violations [route_drvs] after [expr {([clock seconds] - $t0) / 60}] min, connectivity $connectivity"
         incr index
+        if {$connectivity ne "clean"} {
+            puts "$prefix: the steps after step [expr {$index - 1}] were not run"
+            break
+        }
     }
-    set connectivity [route_step_end $prefix]
+    if {[route_step_end $prefix] ne "clean"} {
+        set connectivity open
+    }
     set ::route_steps_connectivity $connectivity
     if {![file exists $report]} {
         if {$connectivity eq "clean"} {
@@ -53,7 +60,31 @@ proc route_steps {prefix route_args text report} {
         }
         puts "$prefix: the router wrote no violation report, since it stopped on DRT-0206"
     }
-    return [drt::detailed_route_num_drvs]
+    return [route_drvs]
+}
+
+# The router's violation count, or "not counted" where it has none (after a step that stopped).
+proc route_drvs {} {
+    if {[catch {drt::detailed_route_num_drvs} count]} {
+        return "not counted"
+    }
+    return $count
+}
+
+# Run one router step (drt::step_dr) and give "clean", or "open" where the router's connectivity check at the
+# step's end stopped on DRT-0206. That check runs after every step, not only in the post-processing: route-13
+# stopped so at the end of its 5 by 5 step, outside the stage's catch around drt::step_end, and lost its wires
+# (route-12 too, which stopped at the same place).
+# The router writes its wires to the database before it stops there, as in route_step_end below.
+proc route_step {prefix step} {
+    if {[catch {drt::step_dr {*}$step} message]} {
+        if {![string match "*DRT-0206*" $message]} {
+            error $message
+        }
+        puts "$prefix: DRT-0206 at the end of step ($step): the router's connectivity check left nets open; its wires are kept and the open nets are listed from the log"
+        return open
+    }
+    return clean
 }
 
 # End a step session (drt::step_end) and give "clean", or "open" where the router's post-processing stopped
