@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Port pins drawn wider than their layer's width (the M4 pins of route-13 and earlier) are drawn again at
+# Port pins drawn wider than their layer's width (the M4 pins of route-11's floorplan) are drawn again at
 # that width (flow/port_pins.tcl), in the first session only.
 set conformed 0
 if {$::env(ECO_SETUP)} {

@@ -526,3 +526,14 @@ something is in this folder.
      - 1,689 router violations after the 5 by 5 step, not kept
      - 182,991 cells (route-11)
      - top-fourth-pass.rst
+   * - route-13
+     - d5f4229, on route-11's first stage
+     - ``xts_top``
+     - detailed routing's second stage in router steps, with the 499 M4 port pins drawn again at 24 nm: incremental pass (9,011 violations, 98 min), 5 by 5 repair step at offset -3 (1,655, 146 min); the connectivity check at the end of that step stopped the session (DRT-0206, 12 port nets open) outside the catch around the session's end, and nothing was written
+     - not timed
+     - not timed
+     - not timed
+     - 0 (route-11's global routes)
+     - 1,655 router violations after the 5 by 5 step, 12 nets open, not kept
+     - 182,991 cells (route-11)
+     - top-fourth-pass.rst

@@ -425,10 +425,10 @@ beside it), and the 5 by 5 step went through all its tiles in 152 minutes
    [ERROR DRT-0206] checkConnectivity error.
    Error: 5_route.run.tcl, 108 DRT-0206
 
-The 5 by 5 step took the violations from 9,248 to 1,689, but
-``drt::step_end`` stopped in the router's connectivity check before it
-wrote the wires back, so the database was not written and the stage
-failed. 79 nets were reported with one pin not reached, every one of them
+The 5 by 5 step took the violations from 9,248 to 1,689, but the
+router's connectivity check at the end of that step stopped the session
+(the log has no line for step 1, which the script prints after the step
+returns), so the database was not written and the stage failed. 79 nets were reported with one pin not reached, every one of them
 a net on a top-level port: 39 ``s_axis_tdata``, 18 ``s_axis_tuser``, 5
 ``s_axis_tkeep`` (the ingress, west edge), 14 ``dma_data``, and one each of
 ``dma_lba``, ``dma_tag`` and ``dma_ready`` (the DMA link, east edge). The
@@ -477,17 +477,62 @@ The fix (d5f4229): the floorplan draws each pin at its layer's width
 (M4 and M5 24 nm, M6 32 nm), and ``flow/port_pins.tcl`` draws the pins of
 an existing database again at that width, with centre and long side kept,
 so that their vias at the centre still meet them; the second routing stage
-and the slow-corner ECO run it first. The steps sessions catch DRT-0206,
-keep the wires and write ``NAME_connectivity.txt``; ``flow/open_nets.sh``
+and the slow-corner ECO run it first. The steps sessions catch DRT-0206 in
+``drt::step_end``, keep the wires and write ``NAME_connectivity.txt``; ``flow/open_nets.sh``
 lists the open nets from the session's log, and the next ECO session
 destroys their wires so that its incremental pass routes them anew. The 5
 by 5 steps move to offset -3.
 
+route-13: second routing stage with the pins drawn again
+--------------------------------------------------------
+
+The stage ran again on 5_route_1 (d5f4229, 12 threads), with the 499 M4
+port pins drawn again at 24 nm before routing and the 5 by 5 step at
+offset -3 (``5_route.log``, kept as
+``build/analysis/opennets/route13.log``)::
+
+   drt: 499 port pins drawn again at their layer's width
+   drt: step 0 (7 0 3 8 0 8 0.95 3 1) violations 9011 after 98 min
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 100% with 1655 violations.
+       elapsed time = 02:25:45, memory = 7067.56 (MB).
+   Error: s_axis_tdata[122] 1 pin not visited #guides = 5
+   ...
+   [INFO DRT-0180] Post processing.
+   [ERROR DRT-0206] checkConnectivity error.
+   Error: 5_route.run.tcl, 126 DRT-0206
+
+- The incremental pass found 9,011 violations against route-12's 9,248:
+  237 fewer, about the 230 M4 spacing violations at the wide pins.
+- The 5 by 5 step took them to 1,655 in 146 minutes, and then the router's
+  connectivity check stopped the session again, on 12 port nets against
+  79: six ``s_axis_tdata`` and five ``s_axis_tuser``, all even bits, and
+  ``dma_data[280]``; 11 of the 12 were open on route-12 too. The check runs
+  at the end of every step, not only in the post-processing: the stage's
+  catch stood around ``drt::step_end`` alone, the error came from
+  ``drt::step_dr``, and the wires were lost again. Peak memory 42.4 GB.
+- Where the pieces are cut: ``s_axis_tuser[36]``'s M4 wire now starts at
+  x = 1.140 um, the end of the step's first column of tiles (offset -3:
+  cells 0 and 1), and the other west nets' unreached pieces lie 3 to 5.5 um
+  in, by their input and hold buffers. The first column of tiles routes
+  those ports' pin connections again and leaves them short of the wire
+  beyond; the cause inside the router is not known. The pins' width was
+  one cause of the rip-ups (the 237 violations fewer), not the only one.
+
+The fix (a295923): each ``drt::step_dr`` runs under the same catch
+(``route_step``), a step that leaves nets open ends the list, and the
+session writes its database, whose open nets the slow-corner ECO routes
+again. That the router's database after a stopped step holds the other
+nets' wires is read in its source (it writes them before it stops), not
+yet seen on a run. The figures: 1,655 router violations after the 5 by 5
+step, 12 nets open, nothing kept; no timing.
+
 What was not run, and what follows
 ----------------------------------
 
-- The slow-corner ECO
-  with the skew trim on the routed parasitics (e27b547), the fast-corner
+- The second routing stage to a written database (route-12 and route-13
+  stopped at the end of their 5 by 5 step on open port nets), the
+  slow-corner ECO with the skew trim on the routed parasitics (e27b547), the fast-corner
   and shift ECOs, the final views, the whole top sign-off and the flat
   reports. Each routing session pays the incremental pass (79 minutes) to
   find the violations again before it can repair any.
