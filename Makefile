@@ -59,7 +59,7 @@ SRAM_LIBS := $(foreach m,$(SRAMS),$(LIB_SRC)/$(m).lib)
 LANE_RTL := $(sort $(wildcard rtl/xts_lane*.sv rtl/xts_aes_*.sv)) rtl/xts_phase.sv rtl/xts_icg.sv rtl/xts_sync.sv
 TOP_RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all ci libs model signoff signoff-lane signoff-top early-lane early-top lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-eco lane-final lane-abstract top-synth top-floorplan top-pdn top-place top-clock top-cts top-grt top-route-1 top-route top-eco top-final \
+.PHONY: all ci libs model signoff signoff-lane signoff-top early-lane early-top lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-eco lane-final lane-abstract top-synth top-floorplan top-pdn top-place top-clock top-cts top-grt top-route-1 top-route top-eco top-clean top-final \
     ci-flow check-floorplan scan-lane scan-top reset-x clean-flow FORCE
 all: lane-place top-place
 
@@ -359,10 +359,12 @@ TOP_ROUTE_1_END_ITER ?= 1
 TOP_ROUTE_STEPS ?= 7 0 3 8 0 8 0.95 3 1;5 -3 3 8 8 8 0.95 0 1
 # The ECO's sessions route in steps too (flow/drt_steps.tcl): the incremental pass routes the nets without
 # wires and finds the violations, and the steps after it repair them with rising costs, as the router's
-# iterations 3 and later would. The slow-corner session, which follows the second routing stage, takes the
-# longer list; the fast-corner sessions patch a few nets.
-TOP_ECO_SS_STEPS ?= 7 0 3 8 0 8 0.95 3 1;5 -3 3 8 8 8 0.95 0 1;3 -2 3 8 8 8 0.95 0 1;3 -2 3 8 32 16 0.95 0 0;5 -4 8 32 32 32 0.95 0 0;7 -3 8 64 64 64 0.95 2 0
-TOP_ECO_FF_STEPS ?= 7 0 3 8 0 8 0.95 3 1;5 -3 3 8 8 8 0.95 0 1;3 -2 3 8 32 16 0.95 0 0;5 -4 8 32 32 32 0.95 0 0
+# iterations 3 and later would. The ECO's routing session, which routes on the first stage's wires, runs the
+# second stage's steps (about four hours on route-13); the third routing stage (flow/drt.tcl, ROUTE_PART=3)
+# then runs an incremental pass and the 3 by 3 and larger repair steps with rising costs on the ECO's
+# database, in a session of its own.
+TOP_ECO_ROUTE_STEPS ?= $(TOP_ROUTE_STEPS)
+TOP_CLEAN_STEPS ?= 7 0 3 8 0 8 0.95 3 1;3 -2 3 8 8 8 0.95 0 1;3 -2 3 8 32 16 0.95 0 0;5 -4 8 32 32 32 0.95 0 0;7 -3 8 64 64 64 0.95 2 0
 JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 TOP_ROUTE_ENV := THREADS=$(TOP_ROUTE_THREADS) $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC))
 
@@ -405,6 +407,10 @@ $(TOP)/5_route.odb: $(TOP)/route.stamp
 # session of its own (flow/top_eco.tcl). Sign-off of route-6 found 357 hold misses at FF in function and 826
 # in shift, where clk_core reaches every domain through the bypass muxes, and some of them only there (a
 # lane's scan output to its port); the flow's other stages time the functional mode alone.
+# Only the last session routes (ECO_ROUTE=1): every net that the three sessions took the wires off, in one
+# incremental pass and the steps after it. The top's incremental pass alone took 98 minutes on route-13, and a
+# routed session each paid it three times. The first two sessions time on the second routing stage's
+# extraction without the nets they found without wires (flow/spef_drop.py).
 # The slow-corner session first trims the clocks' skew on the routed parasitics (flow/eco_skew_trim.tcl):
 # registers more than the window ahead of their clock's latest register get a delay buffer. Routing took
 # route-11's skew from 89.6 to 111.0 ps in clk_pkt and from 40.7 to 96.8 ps in clk_core (5_route_1); the
@@ -412,46 +418,65 @@ $(TOP)/5_route.odb: $(TOP)/route.stamp
 TOP_ECO_TRIM := ECO_SKEW_TRIM_PS="clk_core 40 clk_pkt 95 clk_dma 95" ECO_SKEW_TRIM_ROUNDS=2 ECO_SKEW_TRIM_GUARD_PS=30
 # The same session routes the root net from the root buffer at the spine's edge to the dividers at its centre
 # again, at twice the spacing (flow/eco_clock_rule.tcl): on route-11's first routing stage the
-# dividers' clock pins there saw up to 69.0 ps of slew at TT against 60 ps, from the 76 um wire alone.
-TOP_ECO_RULE := ECO_RULE_CLOCK_NETS="clk_root_net_1"
+# dividers' clock pins there saw up to 69.0 ps of slew at TT against 60 ps, from the 76 um wire alone. The
+# routing session reports the slew at that net's loads.
+TOP_ECO_RULE_NETS := clk_root_net_1
+TOP_ECO_RULE := ECO_RULE_CLOCK_NETS="$(TOP_ECO_RULE_NETS)"
+TOP_ECO_SCRIPTS := flow/platform.tcl flow/report.tcl flow/top_eco.tcl flow/spef_drop.py flow/drt_steps.tcl flow/open_nets.sh
+# The ECO takes the first routing stage's database (5_route_1, iterations 0 and 1) by default: its routing session
+# runs the second stage's steps itself, on the ECO's changes too, so a pass pays the incremental pass once
+# where the second stage and the ECO paid it twice (98 minutes each on route-13). The first stage's router
+# ends on its own connectivity check, so its written database has no open net to list. TOP_ECO_INPUT=5_route
+# takes the second stage's database instead, with the open nets that stage listed.
+TOP_ECO_INPUT ?= 5_route_1
+TOP_ECO_OPENS := $(if $(filter 5_route,$(TOP_ECO_INPUT)),$(TOP)/5_route_opens.txt,none)
 
-$(TOP)/eco_ss.stamp: $(TOP)/5_route.odb FORCE
-	@$(STAMP) $@ "ROUTE_STEPS=$(TOP_ECO_SS_STEPS)" $(TOP_ECO_TRIM) $(TOP_ECO_RULE) -- $< $(TOP)/5_route.spef $(TOP)/5_route_opens.txt flow/platform.tcl flow/report.tcl flow/top_eco.tcl \
-	    flow/eco_skew_trim.tcl flow/skew_trim.tcl flow/eco_clock_rule.tcl flow/drt_steps.tcl flow/open_nets.sh flow/port_pins.tcl \
-	    constraints/xts_top.func.sdc
+$(TOP)/eco_ss.stamp: $(TOP)/$(TOP_ECO_INPUT).odb FORCE
+	@$(STAMP) $@ $(TOP_ECO_TRIM) $(TOP_ECO_RULE) ECO_OPEN_NETS=$(TOP_ECO_OPENS) -- $< $(TOP)/$(TOP_ECO_INPUT).spef $(filter-out none,$(TOP_ECO_OPENS)) $(TOP_ECO_SCRIPTS) \
+	    flow/eco_skew_trim.tcl flow/skew_trim.tcl flow/eco_clock_rule.tcl flow/port_pins.tcl constraints/xts_top.func.sdc
 
 $(TOP)/5_4_eco.odb: $(TOP)/eco_ss.stamp
-	@echo "flow: top timing ECO at SS"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ECO_SETUP=1 ECO_INPUT=5_route.odb ECO_SPEF=5_route.spef ECO_OUTPUT=5_4_eco.odb ECO_OPEN_NETS=$(TOP)/5_route_opens.txt ROUTE_STEPS="$(TOP_ECO_SS_STEPS)" $(TOP_ECO_TRIM) $(TOP_ECO_RULE) $(TOP_ROUTE_ENV) \
-	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) $(call run_copy,flow/top_eco.tcl,5_4_eco) > $(TOP)/5_4_eco.log 2>&1
+	@echo "flow: top timing ECO at SS, repair only"
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ECO_SETUP=1 ECO_ROUTE=0 ECO_INPUT=$(TOP_ECO_INPUT).odb ECO_SPEF=$(TOP_ECO_INPUT).spef ECO_OUTPUT=5_4_eco.odb ECO_OPEN_NETS=$(TOP_ECO_OPENS) $(TOP_ECO_TRIM) $(TOP_ECO_RULE) THREADS=$(TOP_THREADS) \
+	    openroad -no_init -no_splash -exit -threads $(TOP_THREADS) $(call run_copy,flow/top_eco.tcl,5_4_eco) > $(TOP)/5_4_eco.log 2>&1
 	@grep -E "^eco" $(TOP)/5_4_eco.log
-	@flow/open_nets.sh $(TOP)/5_4_eco.log $(TOP)/5_4_eco_connectivity.txt $(TOP)/5_4_eco_opens.txt
 
 $(TOP)/eco_ff.stamp: $(TOP)/5_4_eco.odb FORCE
-	@$(STAMP) $@ "ROUTE_STEPS=$(TOP_ECO_FF_STEPS)" -- $< $(TOP)/5_4_eco.spef $(TOP)/5_4_eco_opens.txt flow/platform.tcl flow/report.tcl flow/top_eco.tcl flow/drt_steps.tcl \
-	    flow/open_nets.sh constraints/xts_top.func.sdc
+	@$(STAMP) $@ -- $< $(TOP)/$(TOP_ECO_INPUT).spef $(TOP_ECO_SCRIPTS) constraints/xts_top.func.sdc
 
 $(TOP)/5_5_eco.odb: $(TOP)/eco_ff.stamp
-	@echo "flow: top timing ECO at FF"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 ECO_INPUT=5_4_eco.odb ECO_SPEF=5_4_eco.spef ECO_OUTPUT=5_5_eco.odb ECO_OPEN_NETS=$(TOP)/5_4_eco_opens.txt ROUTE_STEPS="$(TOP_ECO_FF_STEPS)" $(TOP_ROUTE_ENV) \
-	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) $(call run_copy,flow/top_eco.tcl,5_5_eco) > $(TOP)/5_5_eco.log 2>&1
+	@echo "flow: top timing ECO at FF, repair only"
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 ECO_ROUTE=0 ECO_INPUT=5_4_eco.odb ECO_SPEF=$(TOP_ECO_INPUT).spef ECO_OUTPUT=5_5_eco.odb ECO_OPEN_NETS=none THREADS=$(TOP_THREADS) \
+	    openroad -no_init -no_splash -exit -threads $(TOP_THREADS) $(call run_copy,flow/top_eco.tcl,5_5_eco) > $(TOP)/5_5_eco.log 2>&1
 	@grep -E "^eco" $(TOP)/5_5_eco.log
-	@flow/open_nets.sh $(TOP)/5_5_eco.log $(TOP)/5_5_eco_connectivity.txt $(TOP)/5_5_eco_opens.txt
 
 $(TOP)/eco_shift.stamp: $(TOP)/5_5_eco.odb FORCE
-	@$(STAMP) $@ "ROUTE_STEPS=$(TOP_ECO_FF_STEPS)" -- $< $(TOP)/5_5_eco.spef $(TOP)/5_5_eco_opens.txt flow/platform.tcl flow/report.tcl flow/top_eco.tcl flow/drt_steps.tcl \
-	    flow/open_nets.sh constraints/xts_top.shift.sdc
+	@$(STAMP) $@ "ROUTE_STEPS=$(TOP_ECO_ROUTE_STEPS)" ECO_SLEW_NETS=$(TOP_ECO_RULE_NETS) -- $< $(TOP)/$(TOP_ECO_INPUT).spef $(TOP_ECO_SCRIPTS) constraints/xts_top.shift.sdc
 
 $(TOP)/5_eco.odb: $(TOP)/eco_shift.stamp
-	@echo "flow: top timing ECO at FF in scan shift"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 SDC=constraints/xts_top.shift.sdc ECO_INPUT=5_5_eco.odb ECO_SPEF=5_5_eco.spef ECO_OUTPUT=5_eco.odb ECO_OPEN_NETS=$(TOP)/5_5_eco_opens.txt ROUTE_STEPS="$(TOP_ECO_FF_STEPS)" $(TOP_ROUTE_ENV) \
+	@echo "flow: top timing ECO at FF in scan shift, then routing of every net the ECO took the wires off"
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 ECO_ROUTE=1 SDC=constraints/xts_top.shift.sdc ECO_INPUT=5_5_eco.odb ECO_SPEF=$(TOP_ECO_INPUT).spef ECO_OUTPUT=5_eco.odb ECO_OPEN_NETS=none ROUTE_STEPS="$(TOP_ECO_ROUTE_STEPS)" ECO_SLEW_NETS="$(TOP_ECO_RULE_NETS)" $(TOP_ROUTE_ENV) \
 	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) $(call run_copy,flow/top_eco.tcl,5_eco) > $(TOP)/5_eco.log 2>&1
 	@grep -E "^eco" $(TOP)/5_eco.log
 	@flow/open_nets.sh $(TOP)/5_eco.log $(TOP)/5_eco_connectivity.txt $(TOP)/5_eco_opens.txt
 
-# The final views come from the ECO's database; TOP_FINAL_INPUT=5_route.odb takes them straight from detailed
-# routing, for a pass whose ECO has not run.
-TOP_FINAL_INPUT ?= 5_eco.odb
+# The third routing stage: the smaller repair steps on the ECO's database, its open nets routed anew.
+$(TOP)/clean.stamp: $(TOP)/5_eco.odb FORCE
+	@$(STAMP) $@ "ROUTE_STEPS=$(TOP_CLEAN_STEPS)" -- $< $(TOP)/5_eco_opens.txt flow/platform.tcl flow/report.tcl flow/drt.tcl flow/drt_steps.tcl \
+	    flow/open_nets.sh flow/port_pins.tcl constraints/xts_top.func.sdc
+
+$(TOP)/5_route_clean.odb: $(TOP)/clean.stamp
+	@echo "flow: top detailed routing, third stage, on the ECO's database"
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ROUTE_PART=3 ROUTE_OPEN_NETS=$(TOP)/5_eco_opens.txt ROUTE_STEPS="$(TOP_CLEAN_STEPS)" $(TOP_ROUTE_ENV) \
+	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) $(call run_copy,flow/drt.tcl,5_route_clean) > $(TOP)/5_route_clean.log 2>&1
+	@grep -E "^(drt):" $(TOP)/5_route_clean.log
+	@flow/open_nets.sh $(TOP)/5_route_clean.log $(TOP)/5_route_clean_connectivity.txt $(TOP)/5_route_clean_opens.txt
+
+top-clean: $(TOP)/5_route_clean.odb
+
+# The final views come from the third routing stage's database; TOP_FINAL_INPUT=5_eco.odb takes them from the
+# ECO's, and 5_route.odb straight from the second routing stage, for a pass whose ECO has not run.
+TOP_FINAL_INPUT ?= 5_route_clean.odb
 
 $(TOP)/final.stamp: $(TOP)/$(TOP_FINAL_INPUT) $(LANE)/6_final.gds $(TOP_LIBS_SS) FORCE
 	@$(STAMP) $@ -- $< $(LANE)/6_final.gds flow/platform.tcl flow/final.tcl flow/stream.py

@@ -4,8 +4,10 @@ source flow/report.tcl
 source flow/drt_steps.tcl
 set dir $::env(STAGE_DIR)
 
-# The top routes in two sessions, each within a working session's hours: the first from the global-route
-# checkpoint to 5_route_1, the second from there to 5_route. The second keeps the first's wires.
+# The top routes in sessions, each within a working session's hours: the first from the global-route
+# checkpoint to 5_route_1, the second from there to 5_route, and the third on the timing ECO's database
+# (5_eco, which the ECO's routing session left after its 5 by 5 step) to 5_route_clean, in the smaller
+# steps. The later ones keep the earlier wires.
 set part $::env(ROUTE_PART)
 if {$part == 1} {
     set input 5_1_grt
@@ -13,8 +15,11 @@ if {$part == 1} {
 } elseif {$part == 2} {
     set input 5_route_1
     set output 5_route
+} elseif {$part == 3} {
+    set input 5_eco
+    set output 5_route_clean
 } else {
-    error "drt: ROUTE_PART must be 1 or 2, not '$part'"
+    error "drt: ROUTE_PART must be 1, 2 or 3, not '$part'"
 }
 read_db $dir/$input.odb
 set ::clock_tree_built 1
@@ -29,6 +34,15 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # here. On a floorplan with pins at their layers' widths this changes nothing.
 source flow/port_pins.tcl
 conform_port_pins drt
+
+# The third session takes the wires off the nets that the ECO's router left open (ROUTE_OPEN_NETS, from
+# flow/open_nets.sh), so that its incremental pass routes them anew.
+if {$part == 3} {
+    if {![info exists ::env(ROUTE_OPEN_NETS)] || ![file exists $::env(ROUTE_OPEN_NETS)]} {
+        error "drt: ROUTE_OPEN_NETS must name the ECO routing session's list of open nets"
+    }
+    route_open_nets drt $::env(ROUTE_OPEN_NETS)
+}
 
 # The first session checks the slack floor and fills the rows.
 if {$part == 1} {

@@ -9,7 +9,7 @@ REPORT_LANE_NETLIST ?= $(LANE)/6_final.v
 REPORT_LANE_SPEF ?= $(LANE)/5_eco.spef
 REPORT_LANE_DB ?= $(LANE)/6_final.odb
 REPORT_TOP_NETLIST ?= $(TOP)/6_final.v
-REPORT_TOP_SPEF ?= $(TOP)/5_eco.spef
+REPORT_TOP_SPEF ?= $(TOP)/$(basename $(TOP_FINAL_INPUT)).spef
 REPORT_TOP_DB ?= $(TOP)/6_final.odb
 
 # REPORT_ESTIMATE=1 times the top on wires estimated from REPORT_TOP_DB's placement. It serves development

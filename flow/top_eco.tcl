@@ -1,9 +1,14 @@
-# Timing ECO on the routed top, one corner a session
+# Timing ECO on the routed top, one corner a session, routed once
 #
 # With both corners loaded, a divided clock gets the slow corner's latency up to its divider at the fast
 # corner too (flow/top_hold.tcl), so the top's ECO times one corner a session: setup, load, slew and hold at
-# SS first (ECO_SETUP=1), then hold at FF (ECO_SETUP=0). Each session routes the nets it touched and
-# extracts the parasitics that the next one reads. A session that changes nothing writes its input through.
+# SS first (ECO_SETUP=1), then hold at FF, then hold at FF in scan shift (ECO_SETUP=0). Each session takes
+# the wires off the nets it touched. Only the session with ECO_ROUTE=1 routes: the nets without wires, all
+# the sessions' at once, then extracts the parasitics. The router's incremental pass over the whole top took
+# 98 minutes on route-13, and routing once pays it once where a routed session each paid it three times.
+# A session with ECO_ROUTE=0 times on ECO_SPEF, the last extraction, without the nets that have no wires in
+# its input (flow/spef_drop.py): those nets' cells changed in an earlier session, so the timer sees them as
+# it sees the nets a repair creates, with pin loads and no wire, as the single routed session did.
 source flow/platform.tcl
 source flow/report.tcl
 set dir $::env(STAGE_DIR)
@@ -11,17 +16,54 @@ set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
     error "top_eco: CORNERS must name one corner, not '$corner'"
 }
+if {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ni {0 1}} {
+    error "top_eco: ECO_ROUTE must be 0 (repair only) or 1 (repair, then route every net without wires)"
+}
+set route $::env(ECO_ROUTE)
 set stage eco-$corner
+if {[info exists ::env(SDC)] && [string match "*shift*" [file tail $::env(SDC)]]} {
+    set stage eco-$corner-shift
+}
 read_db $dir/$::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_flow_constraints
 source $::env(PLATFORM)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
-read_spef $dir/$::env(ECO_SPEF)
+
+# The signal nets with two pins or more and no wires: those an earlier session of this ECO touched, and
+# any the input's router left so. Their extracted networks no longer match them (flow/spef_drop.py).
+proc unrouted_nets {block} {
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        lappend names [$net getName]
+    }
+    return $names
+}
+set block [ord::get_db_block]
+set unrouted_in [unrouted_nets $block]
+set base $dir/[file rootname $::env(ECO_OUTPUT)]
+set spef $dir/$::env(ECO_SPEF)
+if {[llength $unrouted_in] > 0} {
+    set out [open ${base}_unrouted_in.txt w]
+    puts $out [join $unrouted_in "\n"]
+    close $out
+    set spef ${base}_timing.spef
+    puts [exec python3 flow/spef_drop.py $dir/$::env(ECO_SPEF) ${base}_unrouted_in.txt $spef]
+}
+puts "eco: $corner [llength $unrouted_in] nets without wires in $::env(ECO_INPUT), timed without wire parasitics"
+read_spef $spef
+if {$spef ne "$dir/$::env(ECO_SPEF)"} {
+    file delete $spef
+}
 report_slack $stage-before
 
 # Note each cell's master and place, to find the nets that the repair touches.
-set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -97,66 +139,94 @@ dict for {name net} $touched {
 }
 # Nets that the previous routing session left open (its router stopped on DRT-0206, flow/drt_steps.tcl) lose
 # their wires too, so that the incremental pass routes them anew. ECO_OPEN_NETS names the list, one net a
-# line, which flow/open_nets.sh wrote from that session's log; an empty list reopens nothing.
+# line, which flow/open_nets.sh wrote from that session's log; an empty list reopens nothing. "none" names no
+# list: the input comes from an ECO session that did not route (the first session took those wires off), or
+# from the first routing stage, whose router ends on its own connectivity check and lists nothing.
 source flow/drt_steps.tcl
-if {![info exists ::env(ECO_OPEN_NETS)] || ![file exists $::env(ECO_OPEN_NETS)]} {
-    error "top_eco: ECO_OPEN_NETS must name the previous routing session's list of open nets"
+if {![info exists ::env(ECO_OPEN_NETS)]} {
+    error "top_eco: ECO_OPEN_NETS must name the previous routing session's list of open nets, or none"
 }
-set reopened [route_open_nets eco $::env(ECO_OPEN_NETS) [dict keys $touched]]
+if {$::env(ECO_OPEN_NETS) eq "none"} {
+    set reopened 0
+    puts "eco: no list of open nets (ECO_OPEN_NETS=none)"
+} elseif {![file exists $::env(ECO_OPEN_NETS)]} {
+    error "top_eco: ECO_OPEN_NETS names $::env(ECO_OPEN_NETS), which does not exist"
+} else {
+    set reopened [route_open_nets eco $::env(ECO_OPEN_NETS) [dict keys $touched]]
+}
 # Without -allow_congestion the incremental global route also takes up every net that crosses a congested
 # edge. On route-6's database it ran 40 minutes on one thread without it (eco-3) and 28 with it (eco-4).
 global_route -end_incremental -allow_congestion -congestion_report_file $dir/[file rootname $::env(ECO_OUTPUT)]_congestion.rpt
 
-# Fill the rows again and route the open nets.
-set fillers {}
-foreach vt {R L SL} {
-    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fillers ${name}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-set connectivity clean
-if {$changed > 0 || $rewired > 0 || $reopened > 0 || $conformed > 0} {
-    # Route in the router's own steps (flow/drt_steps.tcl), as the second routing stage does: an incremental
-    # pass over every tile, which routes the nets without wires and finds the violations, then repair in the
-    # tiles that hold them.
-    set violations [route_steps eco [list -drc_report_iter_step 0 -verbose 1] $::env(ROUTE_STEPS) \
-        $dir/[file rootname $::env(ECO_OUTPUT)]_drc.rpt]
-    set connectivity $::route_steps_connectivity
-    puts "eco: $corner violations $violations"
-} else {
-    # Nothing was routed, so the router has no count of its own; the input's violations stand unchanged,
-    # and with no open net in its list its connectivity was clean.
-    puts "eco: $corner violations not counted: nothing to route, the input's wires stand"
-}
-write_db $dir/$::env(ECO_OUTPUT)
-set out [open $dir/[file rootname $::env(ECO_OUTPUT)]_connectivity.txt w]
-puts $out $connectivity
-close $out
-puts "eco: $corner connectivity $connectivity"
+set unrouted [unrouted_nets $block]
+puts "eco: $corner [llength $unrouted] nets without wires after the repair"
 
-# Time the patched design on parasitics extracted afresh.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-set spef $dir/[file rootname $::env(ECO_OUTPUT)].spef
-write_spef $spef
-read_spef $spef
-report_slack $stage
-report_insertion $stage
-# The slew at the loads of each net on the spacing rule, on the new parasitics (this session's corner).
-foreach name [lsort [array names rerouted]] {
-    set worst 0.0
-    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
-        set slew [get_property $pin slew_max]
-        if {$slew > $worst} {
-            set worst $slew
+if {!$route} {
+    # Repair only: legal cells, no fillers, the wires off the touched nets. The session that routes fills
+    # the rows and routes every net without wires.
+    check_placement -verbose
+    write_db $dir/$::env(ECO_OUTPUT)
+    set out [open ${base}_unrouted.txt w]
+    puts $out [join $unrouted "\n"]
+    close $out
+    puts "eco: $corner not routed in this session; [llength $unrouted] nets left for the routing session"
+    report_slack $stage
+    report_area $stage
+    report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 > ${base}_setup.rpt
+    report_checks -path_delay min -group_path_count 1 -digits 1 > ${base}_hold.rpt
+} else {
+    # Fill the rows again and route the nets without wires.
+    set fillers {}
+    foreach vt {R L SL} {
+        foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend fillers ${name}_ASAP7_75t_$vt
         }
     }
-    puts [format "eco: %s net %s worst load slew %.1f ps" $corner $name $worst]
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+    set connectivity clean
+    if {[llength $unrouted] > 0 || $rewired > 0 || $conformed > 0} {
+        # Route in the router's own steps (flow/drt_steps.tcl), as the second routing stage does: an incremental
+        # pass over every tile, which routes the nets without wires and finds the violations, then repair in the
+        # tiles that hold them.
+        set violations [route_steps eco [list -drc_report_iter_step 0 -verbose 1] $::env(ROUTE_STEPS) ${base}_drc.rpt]
+        set connectivity $::route_steps_connectivity
+        puts "eco: $corner violations $violations"
+    } else {
+        # Nothing was routed, so the router has no count of its own; the input's violations stand unchanged,
+        # and with no open net in its list its connectivity was clean.
+        puts "eco: $corner violations not counted: nothing to route, the input's wires stand"
+    }
+    write_db $dir/$::env(ECO_OUTPUT)
+    set out [open ${base}_connectivity.txt w]
+    puts $out $connectivity
+    close $out
+    puts "eco: $corner connectivity $connectivity"
+
+    # Time the patched design on parasitics extracted afresh.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+    set spef ${base}.spef
+    write_spef $spef
+    read_spef $spef
+    report_slack $stage
+    report_insertion $stage
+    # The slew at the loads of each clock net on a spacing rule (ECO_SLEW_NETS, set by the first session's
+    # ECO_RULE_CLOCK_NETS), on the new parasitics (this session's corner).
+    if {[info exists ::env(ECO_SLEW_NETS)]} {
+        foreach name $::env(ECO_SLEW_NETS) {
+            set worst 0.0
+            foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+                set slew [get_property $pin slew_max]
+                if {$slew > $worst} {
+                    set worst $slew
+                }
+            }
+            puts [format "eco: %s net %s worst load slew %.1f ps" $corner $name $worst]
+        }
+    }
+    report_area $stage
+    report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 > ${base}_setup.rpt
+    report_checks -path_delay min -group_path_count 1 -digits 1 > ${base}_hold.rpt
 }
-report_area $stage
-set base $dir/[file rootname $::env(ECO_OUTPUT)]
-report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 > ${base}_setup.rpt
-report_checks -path_delay min -group_path_count 1 -digits 1 > ${base}_hold.rpt

@@ -537,3 +537,14 @@ something is in this folder.
      - 1,655 router violations after the 5 by 5 step, 12 nets open, not kept
      - 182,991 cells (route-11)
      - top-fourth-pass.rst
+   * - route-14
+     - a295923, on route-11's first stage
+     - ``xts_top``
+     - detailed routing's second stage in router steps, run again with each step under the catch; stopped by the kernel (out of memory) at 80% of its incremental pass (7,642 violations, 64 minutes), with a lane trial session of 11.6 GB running beside the router's 39 GB; nothing written
+     - not timed
+     - not timed
+     - not timed
+     - 0 (route-11's global routes)
+     - not counted
+     - 182,991 cells (route-11)
+     - top-fourth-pass.rst

@@ -85,7 +85,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, the four-state reset simulation, the self-test of the routing sessions' open-net list (`tests/open_nets.sh`, on good and bad inputs), the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` at both levels, the lane flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed lane and on the top's synthesized netlist, and ends with a line `N passed, M failed`. It took 19 minutes on a clean checkout of 4aa6e19 (9 passed, 0 failed), with the top's synthesis (15 minutes) running in the background of the other steps, 24 minutes on dbe83e9 at the lowest priority beside the flow's runs (9 passed, 0 failed), and 33 minutes on a295923 at the lowest priority, with the open-net list's self-test added (10 passed, 0 failed).
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, the four-state reset simulation, the self-tests of the routing sessions' open-net list (`tests/open_nets.sh`) and of the timing ECO's SPEF filter (`tests/spef_drop.sh`), each on good and bad inputs, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` at both levels, the lane flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed lane and on the top's synthesized netlist, and ends with a line `N passed, M failed`. It took 19 minutes on a clean checkout of 4aa6e19 (9 passed, 0 failed), with the top's synthesis (15 minutes) running in the background of the other steps, 24 minutes on dbe83e9 at the lowest priority beside the flow's runs (9 passed, 0 failed), and 33 minutes on a295923 at the lowest priority, with the open-net list's self-test added (10 passed, 0 failed).
 
 | Command | What it does |
 |---|---|
@@ -94,7 +94,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make lane-abstract` | writes the routed lane's LEF and one Liberty view per corner, each in a session of its own |
 | `make top-place` | synthesizes and places the top on the routed lane's abstract (`build/flow/top`) |
 | `make top-clock top-cts` | the top's clock trees and skew trim (`5_1_cts.odb`), then slew, load and setup repair (`5_2_cts.odb`) and hold repair at SS, after the leaf buffers for far clock sinks, and at FF, each corner alone (`5_cts.odb`) |
-| `make top-grt top-route-1 top-route top-eco top-final` | the top's global routing with repair, its detailed routing in two stages of a few hours each (`5_route_1.odb`, then `5_route.odb` on its wires), its timing ECO (setup and hold at SS, hold at FF, and hold at FF in scan shift, a session each) and final views and GDS |
+| `make top-grt top-route-1 top-eco top-clean top-final` | the top's global routing with repair, its detailed routing's first stage (`5_route_1.odb`, iterations 0 and 1), its timing ECO on that stage's wires (setup and hold at SS, hold at FF, and hold at FF in scan shift, a session each, of which only the last routes: every net the three took the wires off, in an incremental pass and a 5 by 5 repair step, `5_eco.odb`), a third routing stage in smaller repair steps (`5_route_clean.odb`) and the final views and GDS; `make top-route` runs the second routing stage (`5_route.odb`) for a pass without an ECO |
 | `make signoff` | `signoff run` on each level's final views, then the scan shift and reset simulations and the reports |
 | `make reports` | flat clock-pair timing, insertion and skew, and layout figures of both routed levels |
 | `make scan-lane scan-top reset-x` | scan shift simulation through every chain of a final netlist, and the four-state reset simulation |
