@@ -548,3 +548,14 @@ something is in this folder.
      - not counted
      - 182,991 cells (route-11)
      - top-fourth-pass.rst
+   * - eco-5
+     - a8bf301, on route-11's first stage
+     - ``xts_top``
+     - the timing ECO in its new form on ``5_route_1``: SS repair with the skew trim and 2,065 slew buffers, FF hold repair (1,135 buffers), FF shift hold repair (2,545 buffers) and the routing of the 15,591 nets without wires, in the incremental pass alone (run with that step only, to fit the working session); connectivity clean
+     - -12.2 (clk_core), -169.2 (clk_pkt, scan_in[19] through shift hold buffers), SS, extracted
+     - -229.7 (clk_core), -1,183.3 (clk_pkt)
+     - +15.9 (SS), -1.3 (FF, clk_core), -1.3 (FF in shift)
+     - 0 (route-11's global routes)
+     - 47,261 router violations after the incremental pass (route-11's first stage: 9,982)
+     - 27,695 (189,242 cells)
+     - top-fourth-pass.rst, top-eco5.txt, xts_top_eco5.png

@@ -607,14 +607,71 @@ database. Each of those two routing sessions fits a working session's
 hours by the figures of route-13 (about four hours and three hours); the
 second stage (``make top-route``) stays for a pass without an ECO.
 
+eco-5: the ECO on the first stage's wires
+-----------------------------------------
+
+eco-5 ran the three sessions on ``5_route_1`` (a8bf301). The routing
+session was run with its incremental pass alone
+(``TOP_ECO_ROUTE_STEPS="7 0 3 8 0 8 0.95 3 1"``), since the pass and the
+5 by 5 step would not have ended within the working session; the default
+list runs both. Excerpts are in ``top-eco5.txt``, the picture with the
+router's violations in orange is ``xts_top_eco5.png``.
+
+- SS, repair only (23 minutes, 4 threads): the 499 port pins drawn again
+  at 24 nm; the skew trim on the extracted parasitics added 505 buffers and
+  took clk_pkt's skew from 111.0 to 96.5 ps and clk_core's from 96.8 to
+  67.1 ps; the slew and load repair added 2,065 buffers on 1,258 nets (1,432
+  slew and 83 load violations, with the 25% and 10% margins); setup went
+  from -69.2 ps (clk_core) and -22.9 ps (clk_pkt) to +0.4 and +1.5 ps, on
+  parasitics that leave out the 7,133 touched nets' wires.
+- FF, repair only (7 minutes): hold at FF -49.0 ps (TNS -1.9 ns) to
+  +10.0 ps with 1,135 buffers.
+- FF in scan shift: hold -55.1 ps (TNS -26.9 ns, 1,123 endpoints) to
+  -1.3 ps after routing, with 2,545 buffers. The router then routed the
+  15,591 nets without wires in its incremental pass (93 minutes, peak 46.2
+  GB of the machine's 47, which leaves no room for a larger ECO) with clean
+  connectivity, and found 47,261 violations against the first stage's
+  9,982. Of the 37,465 that its report lists (it stops at 10,000 of a kind),
+  28,773 touch a net that the first two sessions took up.
+- On 5_eco's extraction in the functional mode (``build/analysis/eco5``,
+  one corner a session): at SS setup misses by 12.2 ps in clk_core (TNS
+  -229.7 ps) and by 169.2 ps in clk_pkt (TNS -1.18 ns); hold holds at SS
+  (+15.9 ps) and misses by 1.3 ps at FF in clk_core; skew is 97.2 ps in
+  clk_pkt and 65.6 ps in clk_core at SS; 169 pins are over the slew limit
+  (worst 471.7 ps against 320) and 5 over the load limit. The clock root
+  net on its double-spacing rule shows 83.8 ps of slew at its loads at FF
+  (69.0 ps at TT before), on wires among the pass's violations.
+
+What this shows:
+
+- The worst SS path is a functional-mode scan path, ``scan_in[19]`` to a
+  staging flop's scan input, through eleven buffers, eight of them hold
+  buffers (which repair inserted each was not traced; the shift session,
+  which added 2,545, repairs at FF in shift, where setup has microseconds
+  to spare). No session sees function-mode setup at SS while it repairs
+  shift-mode hold at FF. The port's minimum input delay is 0 in both modes,
+  against a capture clock that reaches clk_pkt's registers 461.0 ps after
+  its source at FF, so the hold repair makes up that latency in buffers. That path is a crossing
+  from clk_core to clk_pkt and stays timed. The next ECO has to guard the
+  shift repair with the function mode's SS slack (for example a list of
+  the pins below a margin, written by the SS session and held by the shift
+  session), or meet the scan ports' hold at their lane-side end.
+- The ECO's size, not the router, limits it: 15,591 nets taken up in a
+  top whose spine is already full gives an incremental pass about five
+  times the violations of the first stage. The third routing stage cannot
+  start its 3 by 3 steps from 47,261 violations; a 5 by 5 step first would
+  take several hours (route-13: 146 minutes from 9,011). The repairs that
+  the routed parasitics call for have to shrink before they reach the
+  router: slew margins nearer the limit, the trim's buffers only where a
+  pair of registers is over its window, and the shift-mode hold fixed
+  once, where the chains enter each lane.
+
 What was not run, and what follows
 ----------------------------------
 
-- The second routing stage to a written database (route-12 and route-13
-  stopped at the end of their 5 by 5 step on open port nets), the
-  slow-corner ECO with the skew trim on the routed parasitics (e27b547), the fast-corner
-  and shift ECOs, the final views, the whole top sign-off and the flat
-  reports. Each routing session pays the incremental pass (79 to 98
+- The ECO's 5 by 5 step and the third routing stage on eco-5's database
+  (47,261 violations), the final views, the whole top sign-off and the
+  flat reports. Each routing session pays the incremental pass (79 to 98
   minutes) to find the violations again before it can repair any; the ECO
   now pays it once.
 - The violations themselves: about 9,000 in the west of the spine, where

@@ -4,7 +4,9 @@ Raynel-XTS is the receive-side XTS-AES-128 decrypt and verify engine of one 100 
 
 ![Routed top level (route-6): eight lanes in two rows, the spine with the key and slot tables (west) and the four staging banks (east); orange marks the detailed router's 10,173 violations](runs/xts_top_routed.png)
 
-The design is not signed off. The lane partition is signed off: in its 5:2 outline it is routed, repaired by a timing ECO on its routed database and streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (signoff-lane-10 on route-10 at 26a00c5, 26 checks, both modes at SS, TT and FF, runs/signoff-lane-10.txt). route-10 budgets the 245 ps by which the top delivers a lane's clk_pkt pin after its clk_core pin (runs/lane-clock-phase.rst), and runs each scan chain from its clk_pkt flops to its clk_core flops, so that the top's scan budgets meet the favourable clock at both ends (runs/lane-scan-order.rst). The RTL changed twice after its freeze, each time for a reason in runs/rtl-freeze.rst: at 5d08528, so that the rtl check's reader can map it, and at 8d3a15e, which gives each lane a copy of the clk_core reset register of its own. The top was routed once (route-6, on route-4's lane), with 10,173 router violations left in the spine, and the one whole `signoff run signoff/xts_top.toml` on its final views (signoff-top-1, runs/top-signoff.rst) ends in SIGNOFF FAIL, with routing, DRC, LVS (422 shorts), slack, clock slew, electrical limits and size open. Its third pass (runs/top-third-pass.rst) groups the clock gates by place and balances the lanes' clk_core pins, which takes clk_pkt's latest register from 743.8 to 689.1 ps at SS at placement (cts-16), and reached global route without overflow on route-8's views (route-9, setup -163.6 ps at a lane's scan input); timed with route-10's views, that database's worst scan path is -42.6 ps. Its fourth pass (runs/top-fourth-pass.rst) builds the top on route-10's views with SLVT cells open to the repairs after the tree and unbuffered wires bounded to 150 um: its global route (route-11) meets setup at SS in every clock (clk_core +4.1 ps, clk_pkt +13.4 ps) with no overflow and 2.9% SLVT cells, and its detailed routing's first stage left 9,982 router violations after two iterations. Started on those wires, the router's own schedule only repeats incremental passes for three iterations, so the second stage runs its own router steps, an incremental pass and then repair in the tiles that hold violations, which took the lane's test database from 8,756 violations to 1 in 46 minutes; on the top the incremental pass left 9,248 in 79 minutes, and its first repair step needs about two and a half hours in all (80% of its tiles in 115 minutes, down to 3,586 violations), so that stage is to start at the beginning of a session. Run again from its start (route-12), the incremental pass and the whole 5 by 5 step took the violations to 1,689 in about four hours, but the router's connectivity check then stopped on 79 nets of top-level ports with one pin not reached (DRT-0206), before writing the wires, so nothing of it was kept. Those ports had M4 pins 32 nm wide, a width the kit's M4 spacing table treats as wide metal, and every open net was among those with a violation at its pin; drawn again at 24 nm (route-13), the same stage ended its 5 by 5 step at 1,655 violations with 12 port nets open and was lost again, since the check runs at the end of each step and the catch that keeps the wires stood only around the session's end. Each step now runs under it (runs/top-fourth-pass.rst). The slow-corner ECO now routes the clock root net again under a double-spacing rule, for the dividers' clock slew (a double-width rule broke the kit's rectangles-only rule on the lane's test database).
+![The top after its timing ECO's incremental routing pass (eco-5, on route-11's first routing stage): orange marks the 37,465 violations that the router's report lists of 47,261, across the west and centre of the spine](runs/xts_top_eco5.png)
+
+The design is not signed off. The lane partition is signed off: in its 5:2 outline it is routed, repaired by a timing ECO on its routed database and streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (signoff-lane-10 on route-10 at 26a00c5, 26 checks, both modes at SS, TT and FF, runs/signoff-lane-10.txt). route-10 budgets the 245 ps by which the top delivers a lane's clk_pkt pin after its clk_core pin (runs/lane-clock-phase.rst), and runs each scan chain from its clk_pkt flops to its clk_core flops, so that the top's scan budgets meet the favourable clock at both ends (runs/lane-scan-order.rst). The RTL changed twice after its freeze, each time for a reason in runs/rtl-freeze.rst: at 5d08528, so that the rtl check's reader can map it, and at 8d3a15e, which gives each lane a copy of the clk_core reset register of its own. The top was routed once (route-6, on route-4's lane), with 10,173 router violations left in the spine, and the one whole `signoff run signoff/xts_top.toml` on its final views (signoff-top-1, runs/top-signoff.rst) ends in SIGNOFF FAIL, with routing, DRC, LVS (422 shorts), slack, clock slew, electrical limits and size open. Its third pass (runs/top-third-pass.rst) groups the clock gates by place and balances the lanes' clk_core pins, which takes clk_pkt's latest register from 743.8 to 689.1 ps at SS at placement (cts-16), and reached global route without overflow on route-8's views (route-9, setup -163.6 ps at a lane's scan input); timed with route-10's views, that database's worst scan path is -42.6 ps. Its fourth pass (runs/top-fourth-pass.rst) builds the top on route-10's views with SLVT cells open to the repairs after the tree and unbuffered wires bounded to 150 um: its global route (route-11) meets setup at SS in every clock (clk_core +4.1 ps, clk_pkt +13.4 ps) with no overflow and 2.9% SLVT cells, and its detailed routing's first stage left 9,982 router violations after two iterations. Started on those wires, the router's own schedule only repeats incremental passes for three iterations, so the second stage runs its own router steps, an incremental pass and then repair in the tiles that hold violations, which took the lane's test database from 8,756 violations to 1 in 46 minutes; on the top the incremental pass left 9,248 in 79 minutes, and its first repair step needs about two and a half hours in all (80% of its tiles in 115 minutes, down to 3,586 violations), so that stage is to start at the beginning of a session. Run again from its start (route-12), the incremental pass and the whole 5 by 5 step took the violations to 1,689 in about four hours, but the router's connectivity check then stopped on 79 nets of top-level ports with one pin not reached (DRT-0206), before writing the wires, so nothing of it was kept. Those ports had M4 pins 32 nm wide, a width the kit's M4 spacing table treats as wide metal, and every open net was among those with a violation at its pin; drawn again at 24 nm (route-13), the same stage ended its 5 by 5 step at 1,655 violations with 12 port nets open and was lost again, since the check runs at the end of each step and the catch that keeps the wires stood only around the session's end. Each step now runs under it (runs/top-fourth-pass.rst). The slow-corner ECO now routes the clock root net again under a double-spacing rule, for the dividers' clock slew (a double-width rule broke the kit's rectangles-only rule on the lane's test database). The timing ECO now repairs in three sessions (SS, FF, FF in shift) and routes once, on the first routing stage's wires. Its first run on the top (eco-5, runs/top-eco5.txt) took setup and hold to within 1.5 ps on the parasitics of the first stage, but it took up 15,591 nets, and the router's incremental pass left 47,261 violations (9,982 before); on that database's extraction setup misses by 169.2 ps at SS in clk_pkt, on a functional-mode scan path that the shift session's hold buffers lengthened, and by 12.2 ps in clk_core, and hold by 1.3 ps at FF. The next ECO has to be smaller and has to guard the shift repair with the function mode's SS slack.
 
 ## Targets and results
 
@@ -33,7 +35,7 @@ The design is not signed off. The lane partition is signed off: in its 5:2 outli
 | Top skew, third pass | at most 100 ps | clk_core 39.9 ps, clk_pkt 89.4 ps, clk_dma 63.5 ps at SS alone (placement parasitics, estimate) | cts-16 |
 | Setup at SS, top, global route, third pass | WNS 0 after routing | clk_core -163.6 ps (a lane's scan input), clk_pkt -36.4 ps, clk_dma +447.0 ps; hold at SS +23.0 ps; 0 overflow, 31.7% | route-9, route-8 lane views (estimate) |
 | Setup at SS, top, global route, fourth pass | WNS 0 after routing | clk_core +4.1 ps, clk_pkt +13.4 ps, clk_dma +463.6 ps; hold at SS -12.6 ps (clk_pkt, TNS -20.4 ps); 0 overflow, 31.6% | route-11, route-10 lane views (estimate) |
-| Top detailed routing, fourth pass | no violation | route-13: 1,655 router violations after the second stage's 5 by 5 step, not written (the router's connectivity check at the end of that step stopped on 12 open port nets; route-12: 1,689 and 79); route-11: 9,982 router violations after iterations 0 and 1 (61,005, 9,982); setup at SS clk_core -69.2 ps, clk_pkt -22.9 ps, hold -41.4 ps, extracted, before the second stage and the ECO; clk_pkt 702.3 ps (skew 111.0 ps), clk_core 593.8 ps (skew 96.8 ps) | route-11, route-13 (runs/top-fourth-pass.rst) |
+| Top detailed routing, fourth pass | no violation | eco-5: 47,261 router violations after the ECO's incremental pass over 15,591 nets it took up (connectivity clean), setup at SS clk_core -12.2 ps, clk_pkt -169.2 ps, hold at FF -1.3 ps, extracted; before it, route-13: 1,655 router violations after the second stage's 5 by 5 step, not written (the router's connectivity check at the end of that step stopped on 12 open port nets; route-12: 1,689 and 79); route-11: 9,982 router violations after iterations 0 and 1 (61,005, 9,982); setup at SS clk_core -69.2 ps, clk_pkt -22.9 ps, hold -41.4 ps, extracted, before the second stage and the ECO; clk_pkt 702.3 ps (skew 111.0 ps), clk_core 593.8 ps (skew 96.8 ps) | route-11, route-13, eco-5 (runs/top-fourth-pass.rst) |
 | Lane utilization | 58% final | 55.3% of the core after the timing ECO | route-10 |
 | Top outline | 2:1 | 526.7 x 263.4 um, 2.000:1 | place-10 |
 | Channels between lanes | at most 12 um | 11.5 um | place-10 (`floorplan:` line of the stage) |
@@ -56,7 +58,7 @@ Figures that include the SRAMs rest on their typical-only views and are estimate
 
 Every item that a whole sign-off run would fail is listed in `signoff/pending` with its reason. The main ones:
 
-- The top on route-10's lane. Its fourth pass meets setup at SS on the global routes (route-11, runs/top-fourth-pass.rst), and its detailed routing's first stage (`5_route_1`, iterations 0 and 1) left 9,982 router violations, fewer than route-6 after three iterations. The second stage in router steps was stopped for time after its incremental pass (9,248) and part of its first repair step (route-11); run again from its start (route-12) it reached 1,689 violations, and the router's connectivity check then stopped on 79 nets of top-level ports (DRT-0206) before the database was written. Those ports' M4 pins were drawn 32 nm wide, which the kit's M4 spacing table treats as wide metal (72 nm), so the router's wires beside them broke it and the repair step ripped up exactly those nets; with the pins drawn again at 24 nm (route-13) the same stage reached 1,655 violations with 12 port nets open, and stopped again, since the check also runs at the end of each step, outside the catch that was to keep the wires. Each step now runs under that catch, so the next run of the stage keeps its wires and the slow-corner ECO routes the open nets again; the timing ECO on the routed database (clk_pkt hold misses by up to 12.6 ps at global route, TNS -20.4 ps, and a skew trim on the routed parasitics for clk_pkt's 111.0 ps), the final views, a whole sign-off and the flat reports follow. Flat timing of both levels must then show the lanes' inner crossings met. The lag budget still lengthens the lane's port paths from clk_core-referenced inputs to clk_pkt flops (the reset pin's setup arc rose from 162 to 191 ps on route-8); with the reset register copied beside each lane (8d3a15e) those paths no longer limit the top (runs/top-third-pass.rst).
+- The top on route-10's lane. Its fourth pass meets setup at SS on the global routes (route-11, runs/top-fourth-pass.rst), and its detailed routing's first stage (`5_route_1`, iterations 0 and 1) left 9,982 router violations, fewer than route-6 after three iterations. The second stage in router steps was stopped for time after its incremental pass (9,248) and part of its first repair step (route-11); run again from its start (route-12) it reached 1,689 violations, and the router's connectivity check then stopped on 79 nets of top-level ports (DRT-0206) before the database was written. Those ports' M4 pins were drawn 32 nm wide, which the kit's M4 spacing table treats as wide metal (72 nm), so the router's wires beside them broke it and the repair step ripped up exactly those nets; with the pins drawn again at 24 nm (route-13) the same stage reached 1,655 violations with 12 port nets open, and stopped again, since the check also runs at the end of each step, outside the catch that was to keep the wires. Each step now runs under that catch. The timing ECO now starts on the first stage's wires and routes once; its first run (eco-5) trimmed clk_pkt's skew from 111.0 to 97.2 ps and clk_core's to 65.6 ps (SS, extracted), but took up 15,591 nets and left 47,261 router violations and setup at SS missing by 169.2 ps (runs/top-fourth-pass.rst). A smaller ECO, the third routing stage, the final views, a whole sign-off and the flat reports follow. Flat timing of both levels must then show the lanes' inner crossings met. The lag budget still lengthens the lane's port paths from clk_core-referenced inputs to clk_pkt flops (the reset pin's setup arc rose from 162 to 191 ps on route-8); with the reset register copied beside each lane (8d3a15e) those paths no longer limit the top (runs/top-third-pass.rst).
 - The top's routing. route-6 left 10,173 router violations after three iterations of about 85, 130 and 100 minutes, all in the spine and densest at the key and slot tables; most are end-of-line keep-out and spacing on M2 to M4 (runs/top-route.rst). Binned by their x modulo the 5.4 um pitch of the M5 stripes, 3,695 of them (1,949 with a supply net) lie in the 0.8 um band where the via stacks join the M2 rails to the M5 stripes, about 2,600 above the average of the other bins (runs/top-third-pass.rst); a wider stripe pitch is to be weighed against the static drop. The cell padding of one site, kept since the second pass, addresses the spread pin-access violations and has not yet been routed in detail. The timing ECO on the routed database costs about as much as a routing iteration, so the top must reach detailed routing with timing nearly met (runs/top-signoff.rst).
 - The top's clock trees. On route-6's routed wires clk_pkt's latest register reached 726.8 ps against 714 ps, and 92 clock pins saw more than 60 ps of slew at TT. Grouping the clock gates by place (cts-16) took clk_pkt's latest register at placement from 743.8 to 689.1 ps at SS, with clk_core at 586.9 ps and clk_dma at 677.3 ps (estimates on placement parasitics, runs/top-third-pass.rst); routing adds about 15 ps on clk_pkt (route-6). A clk_core and a divided-clock register at a crossing differed by up to 168 ps against 100 ps on route-5; the divided clocks' pace is set by the lanes' clk_pkt registers (679 ps at SS), so that skew remains to be measured on the routed levels.
 - The top's slack at sign-off (before any ECO): setup -34.8 ps at SS, hold down to -33.3 ps at SS and -32.6 ps at FF, in both modes (signoff-top-1). The functional-mode scan paths to and from the far lanes missed by up to 185 ps on route-8's views, whose chains started on clk_core flops and carried five hold buffers at each scan input; route-10's chains run from clk_pkt to clk_core, and on route-9's global routes its views leave the worst scan path at -42.6 ps (runs/lane-scan-order.rst). The tweak unit's S-box paths (-100 ps) and the coverage unit are the rest at global route; a trial repair with SLVT views on cts-16's placement took them above zero.
