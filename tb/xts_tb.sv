@@ -765,6 +765,12 @@ module xts_tb;
     endfunction
 
     function automatic void accept_granule(Track track, int granule, Packet packet, int first_position);
+        // Return the entry of an earlier partial of this granule
+        if (track.fragment_mask[granule] != 16'h0) begin
+            track.fragment_mask[granule] = 16'h0;
+            fragments_used--;
+        end
+
         if (track.done_mask[granule])
             return;
         track.done_mask[granule] = 1'b1;
@@ -774,6 +780,10 @@ module xts_tb;
     endfunction
 
     function automatic void merge_fragment(Track track, int granule, int low, int high, Packet packet, int first_position);
+        // Drop a partial of a granule that is already whole, without an entry
+        if (track.done_mask[granule])
+            return;
+
         // Drop a new partial when every fragment entry is taken
         if (track.fragment_mask[granule] == 16'h0) begin
             if (fragments_used == NUM_SLOTS) begin
@@ -793,12 +803,10 @@ module xts_tb;
         if (track.fragment_mask[granule] == 16'hffff) begin
             track.fragment_mask[granule] = 16'h0;
             fragments_used--;
-            if (!track.done_mask[granule]) begin
-                track.done_mask[granule] = 1'b1;
-                for (int i = 0; i < 16; i++)
-                    if (track.fragment_bytes[granule][i] != track.data.cipher[16*granule + i])
-                        track.altered = 1'b1;
-            end
+            track.done_mask[granule] = 1'b1;
+            for (int i = 0; i < 16; i++)
+                if (track.fragment_bytes[granule][i] != track.data.cipher[16*granule + i])
+                    track.altered = 1'b1;
         end
     endfunction
 
