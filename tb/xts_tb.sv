@@ -44,6 +44,13 @@ module xts_tb;
     // A dropped copy must be taken within this many cycles, with no slot to wait for
     localparam int PROMPT_ACCEPT = 64;
 
+    // Fragment entry cases: dma_ready offsets swept against the accept of two partials, the clk_pkt cycles
+    // before those partials and before the rest of their sector, and the granule of a copy of a complete sector
+    localparam int FREE_OFFSETS = 9;
+    localparam int FREE_GAP = 100;
+    localparam int FREE_REST_GAP = 120;
+    localparam int COPY_GRANULE = 9;
+
     // Lane hold run: ready sectors queued before the load, bank 0 granules and three-granule packets per round,
     // and the shortest pause before each burst, in clk_pkt cycles
     localparam int HOLD_BACKLOG = 16;
@@ -543,6 +550,10 @@ module xts_tb;
     logic [2:0]  held_status;
     logic        held_first;
     logic        held_last;
+
+    // Hold dma_ready low for every clk_dma edge before this clk_pkt edge number, and note the last clk_dma edge
+    longint      dma_ready_from = 0;
+    longint      dma_edge = 0;
 
     // Clock phase state
     longint      core_edges = 0;
@@ -1225,7 +1236,9 @@ module xts_tb;
             dma_beat(sample_first, sample_last, sample_tag, sample_lba, sample_status, sample_data);
 
         // Next ready
-        if (dma_hold_low)
+        // This runs before the edge's clk_pkt count, and the block samples dma_ready at the next clk_dma edge,
+        // which is clk_pkt edge pkt_count + 3.
+        if (dma_hold_low || pkt_count + 3 < dma_ready_from)
             dma_ready = 1'b0;
         else
             dma_ready = (random_range(1, 100) <= dma_ready_percent);
@@ -1248,6 +1261,7 @@ module xts_tb;
                 started = 1'b1;
             end
             if (phase % 4 == 1 && started) begin
+                dma_edge = pkt_count + 1;
                 dma_cycle(ready_before);
             end
             if (phase % 2 == 1) begin
@@ -1963,6 +1977,198 @@ module xts_tb;
         end
     endtask
 
+    // Slot free against a partial that is written to the freed sector's old fragment entry
+    // The first sector's partial takes the lowest vacant entry and leaves it when its granule completes, so
+    // the second sector's partial of granule 0 takes the same entry, whose slot field still names the first
+    // sector's slot. Each offset moves the first sector's record, and with it the free, against that write.
+    task automatic run_fragment_free();
+        SectorData freed [FREE_OFFSETS];
+        SectorData merged [FREE_OFFSETS];
+        Packet partials [FREE_OFFSETS];
+
+        for (int offset = 0; offset < FREE_OFFSETS; offset++) begin
+            SectorData first;
+            SectorData second;
+            Packet last_piece;
+            longint planned;
+            int gap = FREE_GAP;
+
+            $display("fragments: slot free planned at T+%0d against a partial in the freed sector's entry", offset);
+            first = make_sector(16'ha200 + 16'(2 * offset), 8'h00, 64'd100, 1);
+            second = make_sector(16'ha201 + 16'(2 * offset), 8'h00, 64'd200, 1);
+            freed[offset] = first;
+            merged[offset] = second;
+
+            // Complete the first sector with a wrong guard, its granule 0 merged through one entry
+            dma_hold_low = 1'b1;
+            send(pi_packet(first.tag, first.cmd, 1, first.lba, 1, 0));
+            send(data_packet(first.tag, first.cmd, 1, first.lba, 0, 8));
+            send(data_packet(first.tag, first.cmd, 1, first.lba, 8, 504));
+            wait_ingress();
+            while (!sample_valid)
+                wait_pkt(1);
+
+            send(pi_packet(second.tag, second.cmd, 1, second.lba, 1));
+            wait_ingress();
+
+            // Plan the accept T of the second sector's two partials, with T + offset on a clk_dma edge
+            // A packet queued between edges counts its gap from the next clk_pkt edge, is offered at the edge
+            // after the gap and accepted at the one after that.
+            @(negedge clk_core);
+            planned = pkt_count + gap + 2;
+            if ((planned + offset - dma_edge) % 2 != 0) begin
+                gap++;
+                planned++;
+            end
+            dma_ready_from = planned + offset;
+            dma_hold_low = 1'b0;
+            partials[offset] = data_packet(second.tag, second.cmd, 1, second.lba, 8, 16);
+            send(partials[offset], gap);
+
+            // Send the rest of the second sector
+            send(data_packet(second.tag, second.cmd, 1, second.lba, 0, 8), FREE_REST_GAP);
+            last_piece = data_packet(second.tag, second.cmd, 1, second.lba, 24, 488);
+            send(last_piece);
+            wait_accepted(last_piece);
+            if (partials[offset].accepted_pkt != planned)
+                fail($sformatf("bench: partials of %s accepted at clk_pkt %0d, planned %0d", sector_id(second),
+                               partials[offset].accepted_pkt, planned));
+
+            // Expect the second sector's record well inside its timeout
+            while (releases_of(second) == 0 && pkt_count - last_piece.accepted_pkt < ORDER_DISTANCE)
+                wait_pkt(1);
+            if (releases_of(second) == 0)
+                fail($sformatf("fragments: sector %s not released within %0d clk_pkt cycles of its last piece (free at T+%0d)",
+                               sector_id(second), ORDER_DISTANCE, offset));
+        end
+        wait_records(TIMEOUT_MAX + 4000);
+        dma_ready_from = 0;
+
+        // Check the planned offsets and the outcome of each
+        for (int offset = 0; offset < FREE_OFFSETS; offset++) begin
+            longint record_edge = -1;
+            foreach (record_ids[i])
+                if (record_ids[i] == sector_id(freed[offset]))
+                    record_edge = record_edges[i];
+            $display("fragments: free record at T+%0d: sector %s status %0d, sector %s status %0d in %0d records",
+                     (record_edge - partials[offset].accepted_edge) / 2, sector_id(freed[offset]),
+                     status_of(freed[offset]), sector_id(merged[offset]), status_of(merged[offset]),
+                     releases_of(merged[offset]));
+            if (record_edge - partials[offset].accepted_edge != 2 * offset)
+                fail($sformatf("bench: record of %s accepted %0d clk_core cycles after T, planned %0d",
+                               sector_id(freed[offset]), record_edge - partials[offset].accepted_edge, 2 * offset));
+            if (status_of(freed[offset]) != GUARD_MISMATCH || releases_of(freed[offset]) != 1)
+                fail($sformatf("fragments: sector %s with a wrong guard released %0d times, last status %0d",
+                               sector_id(freed[offset]), releases_of(freed[offset]), status_of(freed[offset])));
+            if (status_of(merged[offset]) != VERIFIED || releases_of(merged[offset]) != 1)
+                fail($sformatf("fragments: sector %s with partials accepted at T and a free at T+%0d released %0d times, last status %0d",
+                               sector_id(merged[offset]), offset, releases_of(merged[offset]),
+                               status_of(merged[offset])));
+        end
+    endtask
+
+    // Partial copy of a complete sector, then exactly one partial for each fragment entry
+    task automatic run_fragment_complete_copy();
+        SectorData complete;
+        SectorData filled [16];
+        Packet whole;
+        Packet copy;
+        int dropped_before = fragments_dropped;
+
+        $display("fragments: a partial copy of a complete sector, then 32 partials for 32 entries");
+        complete = make_sector(16'h7100, 8'h00, 64'd100, 1);
+        for (int f = 0; f < 16; f++)
+            filled[f] = make_sector(16'h7102, 8'(f), 64'(1000 + f), 2);
+
+        // Complete the sector, then send bytes 3 to 8 of one of its granules and its guard again
+        dma_hold_low = 1'b1;
+        send(pi_packet(complete.tag, complete.cmd, 1, complete.lba, 1));
+        whole = data_packet(complete.tag, complete.cmd, 1, complete.lba, 0, 512);
+        send(whole);
+        copy = data_packet(complete.tag, complete.cmd, 1, complete.lba, 16 * COPY_GRANULE + 3, 6);
+        send(copy);
+        send(pi_packet(complete.tag, complete.cmd, 1, complete.lba, 1));
+        wait_ingress();
+        $display("fragments: copy of granule %0d accepted %0d clk_pkt cycles after the sector's last byte",
+                 COPY_GRANULE, copy.accepted_pkt - whole.accepted_pkt);
+
+        // Park two partials of each of 16 sectors
+        for (int f = 0; f < 16; f++) begin
+            send(pi_packet(filled[f].tag, filled[f].cmd, 2, filled[f].lba, 1), (f == 0) ? 100 : 0);
+            send(data_packet(filled[f].tag, filled[f].cmd, 2, filled[f].lba, 0, 8));
+            send(data_packet(filled[f].tag, filled[f].cmd, 2, filled[f].lba, 100, 8));
+            send(pi_packet(filled[f].tag, filled[f].cmd, 2, filled[f].lba, 1));
+        end
+        wait_ingress();
+        if (fragments_used != NUM_SLOTS || fragments_dropped != dropped_before)
+            fail($sformatf("bench: %0d fragment entries modelled, %0d partials dropped, after 32 parked partials",
+                           fragments_used, fragments_dropped - dropped_before));
+
+        // Complete every parked sector, then let the records out
+        for (int f = 0; f < 16; f++) begin
+            send(data_packet(filled[f].tag, filled[f].cmd, 2, filled[f].lba, 8, 92), (f == 0) ? 100 : 0);
+            send(pi_packet(filled[f].tag, filled[f].cmd, 2, filled[f].lba, 1));
+            send(data_packet(filled[f].tag, filled[f].cmd, 2, filled[f].lba, 108, 404));
+            send(pi_packet(filled[f].tag, filled[f].cmd, 2, filled[f].lba, 1));
+        end
+        wait_ingress();
+        dma_hold_low = 1'b0;
+        wait_records(TIMEOUT_MAX + 4000);
+
+        if (status_of(complete) != VERIFIED || releases_of(complete) != 1)
+            fail($sformatf("fragments: complete sector %s released %0d times, last status %0d", sector_id(complete),
+                           releases_of(complete), status_of(complete)));
+        for (int f = 0; f < 16; f++)
+            if (status_of(filled[f]) != VERIFIED || releases_of(filled[f]) != 1)
+                fail($sformatf("fragments: sector %s with parked partials released %0d times, last status %0d",
+                               sector_id(filled[f]), releases_of(filled[f]), status_of(filled[f])));
+    endtask
+
+    // Partial copies of granules that already arrived whole, while their sector stays open
+    task automatic run_fragment_landed_copies();
+        SectorData open_sector;
+        SectorData split;
+        int dropped_before = fragments_dropped;
+
+        $display("fragments: 31 partial copies of whole granules, then a sector that needs two entries");
+        open_sector = make_sector(16'h6400, 8'h00, 64'd100, 1);
+        split = make_sector(16'h6401, 8'h00, 64'd200, 1);
+
+        // Land granules 0 to 30, then resend bytes 4 to 11 of each
+        send(pi_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 1));
+        send(data_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 0, 496));
+        send(pi_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 1));
+        for (int g = 0; g < 31; g++) begin
+            send(data_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 16 * g + 4, 8));
+            send(pi_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 1));
+        end
+
+        // Hold granules 6 and 12 of the second sector as partials at once
+        send(pi_packet(split.tag, split.cmd, 1, split.lba, 1));
+        send(data_packet(split.tag, split.cmd, 1, split.lba, 0, 100));
+        send(pi_packet(split.tag, split.cmd, 1, split.lba, 1));
+        send(data_packet(split.tag, split.cmd, 1, split.lba, 200, 312));
+        send(pi_packet(split.tag, split.cmd, 1, split.lba, 1));
+        send(data_packet(split.tag, split.cmd, 1, split.lba, 100, 100));
+        send(pi_packet(split.tag, split.cmd, 1, split.lba, 1));
+        wait_ingress();
+        if (fragments_dropped != dropped_before)
+            fail($sformatf("bench: the model dropped %0d partials of sector %s", fragments_dropped - dropped_before,
+                           sector_id(split)));
+
+        // Complete the first sector
+        send(data_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 496, 16));
+        send(pi_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 1));
+        wait_records(TIMEOUT_MAX + 4000);
+
+        if (status_of(open_sector) != VERIFIED || releases_of(open_sector) != 1)
+            fail($sformatf("fragments: sector %s with copies of whole granules released %0d times, last status %0d",
+                           sector_id(open_sector), releases_of(open_sector), status_of(open_sector)));
+        if (status_of(split) != VERIFIED || releases_of(split) != 1)
+            fail($sformatf("fragments: sector %s that needed two entries released %0d times, last status %0d",
+                           sector_id(split), releases_of(split), status_of(split)));
+    endtask
+
     // Key loads against open, queued and prefetched work
     task automatic run_keys();
         SectorData sector;
@@ -2611,6 +2817,9 @@ module xts_tb;
         wait (start_run);
         if (test_name == "fragments") begin
             run_fragments();
+            run_fragment_free();
+            run_fragment_complete_copy();
+            run_fragment_landed_copies();
             run_done = 1'b1;
         end
     end
