@@ -251,8 +251,9 @@ module xts_dispatcher #(
             end
 
             // Forget a freed slot, because its generation can come round again
+            // A context loaded in this cycle is compared by the slot it is loaded with.
             for (int c = 0; c < 2; c++) begin
-                if (free_valid && context_slot[c] == free_slot)
+                if (free_valid && ((load_start && victim == c[0]) ? load_slot : context_slot[c]) == free_slot)
                     context_valid[c] <= 1'b0;
             end
         end

@@ -16,6 +16,11 @@ module xts_fragment_buffer #(
     input  logic [127:0]           part_data,
     input  logic [15:0]            part_mask,
 
+    input  logic [1:0]             row_valid,
+    input  logic [11:0]            row_slot,
+    input  logic [3:0]             row_gen,
+    input  logic [9:0]             row_granule,
+
     output logic                   done_valid,
     input  logic                   done_ready,
     output logic [5:0]             done_slot,
@@ -52,11 +57,68 @@ module xts_fragment_buffer #(
     logic          vacant;
     logic [5:0]    vacant_pick;
     logic [N-1:0]  write_entry;
+    logic [5:0]    next_slot     [N];
+    logic [1:0]    next_gen      [N];
+    logic [4:0]    next_granule  [N];
+
+    logic [31:0]   arrived       [N];
+    logic [N-1:0]  arrived_clk;
+    logic [31:0]   arrived_set   [N];
+    logic [1:0]    row_current;
+    logic          row_same;
+    logic          used;
+
+    // Mark granules that arrived whole or were completed here
+    // A partial of a marked granule can no longer contribute, so it takes no entry.
+    always_comb begin
+        for (int r = 0; r < 2; r++)
+            row_current[r] = row_valid[r] && slot_open[row_slot[6*r +: SW]]
+                             && slot_gen[2*row_slot[6*r +: 6] +: 2] == row_gen[2*r +: 2];
+    end
+
+    always_comb begin
+        for (int s = 0; s < N; s++) begin
+            arrived_set[s] = '0;
+            for (int r = 0; r < 2; r++)
+                if (row_current[r] && row_slot[6*r +: 6] == 6'(s))
+                    arrived_set[s][row_granule[5*r +: 5]] = 1'b1;
+            if (take && complete && part_slot == 6'(s))
+                arrived_set[s][part_granule] = 1'b1;
+        end
+    end
+
+    for (genvar s = 0; s < N; s++) begin : g_arrived
+        xts_icg u_gate (
+            .clk        (clk_pkt),
+            .enable     (!pkt_rst_n || arrived_set[s] != '0 || (!slot_open[s] && arrived[s] != '0)),
+            .test_enable(scan_en),
+            .gated_clk  (arrived_clk[s])
+        );
+
+        logic [31:0] arrived_q;
+
+        always_ff @(posedge arrived_clk[s]) begin
+            if (!pkt_rst_n || !slot_open[s])
+                arrived_q <= '0;
+            else
+                arrived_q <= arrived_q | arrived_set[s];
+        end
+
+        assign arrived[s] = arrived_q;
+    end
 
     // Look the granule up
+    always_comb begin
+        row_same = 1'b0;
+        for (int r = 0; r < 2; r++)
+            if (row_current[r] && row_slot[6*r +: 6] == part_slot && row_granule[5*r +: 5] == part_granule)
+                row_same = 1'b1;
+    end
+
     assign current    = slot_open[part_slot[SW-1:0]] && slot_gen[2*part_slot +: 2] == part_gen;
+    assign used       = arrived[part_slot[SW-1:0]][part_granule] || row_same;
     assign part_ready = !done_valid || done_ready;
-    assign take       = part_valid && part_ready && current;
+    assign take       = part_valid && part_ready && current && !used;
 
     always_comb begin
         old_data = '0;
@@ -99,6 +161,15 @@ module xts_fragment_buffer #(
             write_entry[e] = take && !complete && (hit ? match[e] : (vacant && vacant_pick == 6'(e)));
     end
 
+    // Compare clears against what each entry holds after this edge
+    always_comb begin
+        for (int e = 0; e < N; e++) begin
+            next_slot[e]    = write_entry[e] ? part_slot : entry_slot[e];
+            next_gen[e]     = write_entry[e] ? part_gen : entry_gen[e];
+            next_granule[e] = write_entry[e] ? part_granule : entry_granule[e];
+        end
+    end
+
     // Update entries
     always_ff @(posedge clk_pkt) begin
         if (!pkt_rst_n) begin
@@ -109,7 +180,11 @@ module xts_fragment_buffer #(
                     entry_valid[e] <= 1'b1;
                 if (take && complete && match[e])
                     entry_valid[e] <= 1'b0;
-                if (free_valid && entry_slot[e] == free_slot)
+                for (int r = 0; r < 2; r++)
+                    if (row_current[r] && next_slot[e] == row_slot[6*r +: 6] && next_gen[e] == row_gen[2*r +: 2]
+                        && next_granule[e] == row_granule[5*r +: 5])
+                        entry_valid[e] <= 1'b0;
+                if (free_valid && next_slot[e] == free_slot)
                     entry_valid[e] <= 1'b0;
             end
         end

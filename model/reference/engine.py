@@ -115,13 +115,17 @@ class Engine:
 
     # pieces
     def _granule_piece(self, sector, granule, start, chunk):
+        key = (sector.identity, granule)
         if len(chunk) == 16:
             if not sector.arrived[granule]:
                 sector.arrived[granule] = True
                 sector.cipher[16 * granule:16 * granule + 16] = chunk
+            self.fragments.pop(key, None)
             self._try_complete(sector)
             return
-        key = (sector.identity, granule)
+        # a partial of a granule that is already whole takes no entry
+        if sector.arrived[granule]:
+            return
         if key not in self.fragments:
             if len(self.fragments) == self.num_slots:
                 return

@@ -142,6 +142,20 @@ def check_streams(run):
                                                        pi(7, 1, 100, engine.pi_payload(plain)[:8])])
     run.check("a new command on the same tag and LBA is released", statuses(records) == [0, 0])
 
+    plain, cipher = sector_stream(generator, key1, key2, 0x64, 0, 100, 1)
+    other_plain, other_cipher = sector_stream(generator, key1, key2, 0x65, 0, 200, 1)
+    guard = pi(0x64, 0, 100, engine.pi_payload(plain))
+    other_guard = pi(0x65, 0, 200, engine.pi_payload(other_plain))
+    stream = [load, guard, data(0x64, 0, 100, 0, cipher[:496]), guard]
+    for g in range(31):
+        stream += [data(0x64, 0, 100, 16 * g + 4, cipher[16 * g + 4:16 * g + 12]), guard]
+    for a, b in [(0, 100), (200, 512), (100, 200)]:
+        stream += [data(0x65, 0, 200, a, other_cipher[a:b]), other_guard]
+    stream += [data(0x64, 0, 100, 496, cipher[496:512]), guard]
+    records = engine.expected_records(stream)
+    run.check("partial copies of whole granules hold no fragment entry",
+              len(records) == 2 and statuses(records) == [0, 0])
+
     plain, cipher = sector_stream(generator, key1, key2, 3, 0, 0, 33)
     records = engine.expected_records([load, data(3, 0, 0, 0, cipher), pi(3, 0, 0, engine.pi_payload(plain))])
     run.check("33 sectors with trailing PI end by timeout", statuses(records)[0] == 4 and len(records) == 33)
