@@ -105,8 +105,8 @@ and they were worked through in the same way.
    * - S4
      - A key load changes the key of whole granules that are still queued.
      - high
-     - The key load is held at ingress until no whole granule or T0 job is
-       pending.
+     - The key load waits until no granule is queued, in a lane, in the
+       coverage unit or in the crossing FIFO, and no T0 job is pending.
      - ``test=keys``
    * - S5
      - A closed CAM entry can be reused at once, so it covers no later

@@ -92,6 +92,8 @@ Parser and DMA engine
   PI directly before or after it, and increment ``cmd`` whenever it reuses a
   tag.
 * The parser must load a key before the first packet that uses its index.
+* Reuse a tag only after every sector of its earlier command that reached the
+  block has been released at the DMA port, because records carry no ``cmd``.
 * The DMA engine may hold ``dma_ready`` low for any time. Verified sectors do
   not time out while it does.
 

@@ -206,9 +206,11 @@ packet. A packet whose first beat has ``sop`` low is dropped whole, up to and
 including its ``s_axis_tlast``. A reserved packet (type 3) is dropped whole.
 A beat is accepted under the same rules whatever its packet's fate.
 
-``s_axis_tready`` is low while any domain is in reset, while a beat needs a
-slot and none can be allocated, while a key-load packet waits to take effect,
-and while the dispatch queue is full. You must accept such stalls at any beat.
+``s_axis_tready`` is low while any domain is in reset and while the dispatch
+queue is full. A key-load beat that waits to take effect, and a beat that needs
+a slot when none can be allocated, are accepted and wait inside the block, and
+``s_axis_tready`` goes low once the beats behind them fill the ingress
+registers. You must accept such stalls at any beat.
 
 Data packet
 ~~~~~~~~~~~
@@ -281,7 +283,7 @@ holds until ``dma_ready`` is high.
 ``dma_tag``, ``dma_lba`` and ``dma_status`` are valid on every beat. While
 ``dma_valid`` is low, ``dma_first``, ``dma_last`` and ``dma_status`` are 0,
 and ``dma_data``, ``dma_tag`` and ``dma_lba`` hold their last beat, or are
-unknown before the first one.
+unknown before the first beat after a reset.
 
 .. list-table::
    :header-rows: 1
@@ -308,14 +310,20 @@ Normal operation
 ~~~~~~~~~~~~~~~~
 
 A sector is open from the acceptance of its first byte or its guard until all
-512 bytes and its guard have been accepted at ingress. It is then complete.
+512 bytes and its guard have been accepted at ingress, or until it is decided
+(status 2 to 4). A sector whose bytes and guard have all been accepted is
+complete.
 It becomes ready when its 32 granules have passed the coverage unit, and it is
 released in the order in which sectors became ready. When a sector is opened,
 a slot is allocated from a FIFO of free slots. After reset the FIFO holds
 slots 0, 1, 2 and so on in order, and every freed slot joins its tail. When no
-slot is free, ingress stalls (``s_axis_tready`` low) until one is freed.
-A piece of a sector that is complete or already decided is dropped at
-ingress.
+slot is free, the beat that needs one is accepted and waits at ingress until
+one is freed, and ``s_axis_tready`` goes low behind it. A piece of a decided
+sector is dropped at ingress, and so is a partial copy of a granule that has
+already arrived whole or been completed in the fragment buffer. A whole copy
+of a granule of a complete sector is dropped at ingress once the sector's
+granules have all been written to staging, and before that by the coverage
+unit.
 
 A slot is freed when the last beat of its record has been accepted on the DMA
 link. Its generation (2 bits) advances in the same cycle, and every item still
@@ -353,9 +361,9 @@ A prescaler counts the ``clk_pkt`` cycles in which the DMA link is not stalled
 such cycles. It starts at 0 when ``pkt_rst_n`` is released, which is within
 two ``clk_dma`` cycles of the last reset pin rising, and its first tick ends
 its 256th counted cycle. Each open sector's
-timer starts at 0 when the sector opens and counts ticks while the sector is
-open. At 32 ticks the sector expires, which is after 7,937 to 8,192 counted
-``clk_pkt`` cycles (14.9 to 15.4 us without stalls). A sector that opens
+timer starts at 0 when the sector's slot is allocated and counts ticks while
+the sector is open. At 32 ticks the sector expires, which is after 7,937 to
+8,192 counted ``clk_pkt`` cycles (14.9 to 15.4 us without stalls). A sector that opens
 before the first tick after reset therefore expires at the tick that ends the
 8,192nd counted cycle, and without contention its status beat is on the DMA
 link at most 32 ``clk_pkt`` cycles later. An expired sector joins
@@ -380,13 +388,15 @@ so you must load every key again. A sector that opens under a key index whose
 flag is clear joins the release order at once with status 2. Its later
 pieces are dropped, because they meet either its decided slot or the history.
 
-A key-load packet is held at ingress (``s_axis_tready`` low) until no whole
-granule waits for dispatch and no T0 job (demand or prefetch) is pending. It
-then writes the key table and sets the valid flag. Every sector that is open
-under that key index joins the release order with status 3 at once, and a
-prefetched T0 under that index is discarded. Sectors that are complete but
-not yet released are not affected and use the old key. Sectors that open
-afterwards use the new key.
+The key-load beat is accepted and waits inside the block, and
+``s_axis_tready`` goes low once the beats behind it fill the ingress
+registers. The load waits until no granule is queued, in a lane, in the
+coverage unit or in the crossing FIFO, and no T0 job (demand or prefetch) is
+pending. It then writes the key table and sets the valid flag. Every sector
+that is open under that key index joins the release order with status 3 at
+once, and a prefetched T0 under that index is discarded. Sectors that are
+complete but not yet released are not affected and use the old key. Sectors
+that open afterwards use the new key.
 
 Release latency
 ~~~~~~~~~~~~~~~
@@ -432,21 +442,31 @@ or resource, or states that the order is free.
      - The partial is dropped, and its sector ends by timeout unless a
        later copy completes the granule.
    * - Partial granule that already arrived whole
-     - It takes a fragment entry until the entry completes (the completed
-       granule is then a dropped copy) or the slot is freed.
+     - Dropped at ingress without taking a fragment entry. A partial that
+       already holds an entry gives it back when its granule arrives whole.
    * - Key load against open sectors
      - Open sectors under the index get status 3, in free order among
        themselves. Complete sectors keep the old key.
    * - Key load against queued granules and T0 jobs
-     - The key load waits at ingress until the dispatch queue has no whole
-       granule and no T0 job is pending. A prefetched T0 under the index is
-       discarded.
+     - The key load waits inside the block until no granule is queued, in a
+       lane, in the coverage unit or in the crossing FIFO, and no T0 job is
+       pending. A prefetched T0 under the index is discarded.
+   * - Key load against the expiry tick of an open sector under its index
+     - A sector whose tick comes before the load takes effect ends with
+       status 4, otherwise with status 3. With nothing queued the load takes
+       effect about 15 ``clk_pkt`` cycles after its beat, because the key is
+       expanded first.
    * - Slot allocation against a free
      - A freed slot joins the tail of the free FIFO. It can be allocated
        64 ``clk_pkt`` cycles after its free at the earliest, and only after
        every slot ahead of it in the FIFO.
    * - Copy of a granule of a complete sector
-     - Dropped at ingress, before and after a key load.
+     - A partial copy is dropped at ingress, because its granule has
+       arrived whole or been completed, unless a partial of that granule was
+       dropped while the fragment buffer was full. A whole copy is dropped at
+       ingress once the sector's granules have all been written to staging,
+       which every key load waits for, and before that by the coverage unit,
+       which has already accepted the first copy.
    * - Item of a freed slot still in flight
      - Its generation differs from the slot's, and it is dropped where it
        meets the slot (dispatch, fragment buffer, coverage unit, staging
@@ -581,11 +601,11 @@ testbench covers M1 in ``test=reuse``, M2 in ``test=keys`` and M3 in
        load to A's index takes effect, a retransmitted granule of A is
        dispatched with the new round-10 key, and it retires before the
        original copy. A is then released with plaintext from the wrong key.
-     - A key load waits at ingress until no granule is queued, in a lane,
-       in the coverage unit or in the crossing FIFO, and no T0 job is
-       pending. A copy of a complete sector that arrives after the key load
-       is decrypted with the new key and then dropped by the coverage unit,
-       because the first copy of each granule has already been accepted.
+     - A key load waits until no granule is queued, in a lane, in the
+       coverage unit or in the crossing FIFO, and no T0 job is pending. The
+       sector's granules have then all been written to staging, so the
+       sector is no longer open, and a copy of it that arrives after the key
+       load is dropped at ingress.
    * - M3
      - A slot is freed in the cycle in which C2 accepts a granule of it.
        The accepted item moves to C3 and sets a bit and an accumulator term

@@ -54,7 +54,10 @@ Units
      - ``clk_pkt``
      - ``NUM_SLOTS`` entries of slot, generation, granule, 16 data bytes
        and a byte mask. It merges the partial first and last granules of
-       packets, keeping the first copy of each byte.
+       packets, keeping the first copy of each byte. A bit for each granule
+       of each open slot marks granules that arrived whole or were completed
+       here. A partial of a marked granule takes no entry, and an entry is
+       given back when its granule arrives whole.
    * - Slot manager
      - ``clk_pkt``
      - Looks up (tag, cmd, LBA) in the slot CAM and in the history of
