@@ -2169,6 +2169,86 @@ module xts_tb;
                            sector_id(split), releases_of(split), status_of(split)));
     endtask
 
+    // Partials that hold entries, then their granules whole, while their sector stays open
+    // The second sector then needs all NUM_SLOTS entries at once, so a single entry that is not given back
+    // drops one of its partials.
+    task automatic run_fragment_returned_entries();
+        SectorData open_sector;
+        SectorData halved;
+        Packet last_piece;
+        int used_before = fragments_used;
+        int dropped_before = fragments_dropped;
+
+        $display("fragments: 31 partials take entries, their granules arrive whole, then a sector that needs every entry");
+        open_sector = make_sector(16'h6500, 8'h00, 64'd100, 1);
+        halved = make_sector(16'h6501, 8'h00, 64'd200, 1);
+
+        // Send bytes 4 to 11 of granules 0 to 30, each taking an entry
+        send(pi_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 1));
+        for (int g = 0; g < 31; g++) begin
+            send(data_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 16 * g + 4, 8));
+            send(pi_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 1));
+        end
+        wait_ingress();
+        if (fragments_used != used_before + 31 || fragments_dropped != dropped_before)
+            fail($sformatf("bench: %0d fragment entries modelled, %0d partials dropped, after 31 partials of sector %s",
+                           fragments_used - used_before, fragments_dropped - dropped_before, sector_id(open_sector)));
+
+        // Land granules 0 to 30 whole, which gives the 31 entries back
+        send(data_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 0, 496));
+        send(pi_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 1));
+        wait_ingress();
+        if (fragments_used != used_before)
+            fail($sformatf("bench: %0d fragment entries modelled after granules 0 to 30 of sector %s arrived whole",
+                           fragments_used - used_before, sector_id(open_sector)));
+        $display("fragments: sector %s sends the first half of each granule, one entry each", sector_id(halved));
+
+        // Send the first half of every granule of the second sector, one entry each
+        send(pi_packet(halved.tag, halved.cmd, 1, halved.lba, 1));
+        for (int g = 0; g < 32; g++) begin
+            send(data_packet(halved.tag, halved.cmd, 1, halved.lba, 16 * g, 8));
+            send(pi_packet(halved.tag, halved.cmd, 1, halved.lba, 1));
+        end
+        wait_ingress();
+        if (fragments_used != used_before + NUM_SLOTS || fragments_dropped != dropped_before)
+            fail($sformatf("bench: %0d fragment entries modelled, %0d partials dropped, after the first halves of sector %s",
+                           fragments_used - used_before, fragments_dropped - dropped_before, sector_id(halved)));
+
+        // Complete each granule with its second half
+        for (int g = 0; g < 32; g++) begin
+            Packet half = data_packet(halved.tag, halved.cmd, 1, halved.lba, 16 * g + 8, 8);
+            send(half);
+            send(pi_packet(halved.tag, halved.cmd, 1, halved.lba, 1));
+            last_piece = half;
+        end
+        wait_ingress();
+        if (fragments_used != used_before || fragments_dropped != dropped_before)
+            fail($sformatf("bench: %0d fragment entries modelled, %0d partials dropped, after the second halves of sector %s",
+                           fragments_used - used_before, fragments_dropped - dropped_before, sector_id(halved)));
+
+        // Expect the second sector's record well inside its timeout
+        while (releases_of(halved) == 0 && pkt_count - last_piece.accepted_pkt < ORDER_DISTANCE)
+            wait_pkt(1);
+        if (releases_of(halved) == 0)
+            fail($sformatf("fragments: sector %s not released within %0d clk_pkt cycles of its last piece",
+                           sector_id(halved), ORDER_DISTANCE));
+        else
+            $display("fragments: sector %s released %0d clk_pkt cycles after its last piece",
+                     sector_id(halved), pkt_count - last_piece.accepted_pkt);
+
+        // Complete the first sector
+        send(data_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 496, 16));
+        send(pi_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 1));
+        wait_records(TIMEOUT_MAX + 4000);
+
+        if (status_of(open_sector) != VERIFIED || releases_of(open_sector) != 1)
+            fail($sformatf("fragments: sector %s whose partials came before its whole granules released %0d times, last status %0d",
+                           sector_id(open_sector), releases_of(open_sector), status_of(open_sector)));
+        if (status_of(halved) != VERIFIED || releases_of(halved) != 1)
+            fail($sformatf("fragments: sector %s that needed every entry after 31 were given back released %0d times, last status %0d",
+                           sector_id(halved), releases_of(halved), status_of(halved)));
+    endtask
+
     // Key loads against open, queued and prefetched work
     task automatic run_keys();
         SectorData sector;
@@ -2820,6 +2900,7 @@ module xts_tb;
             run_fragment_free();
             run_fragment_complete_copy();
             run_fragment_landed_copies();
+            run_fragment_returned_entries();
             run_done = 1'b1;
         end
     end
