@@ -64,6 +64,23 @@ which is below the bar that binds at a release.
 At cea8e2f both levels pass the mutation check again: the top catches 28
 of 30 and 18 of 20, the lane with its unit bench 28 of 30 and 18 of 20.
 
+After the fragment buffer repair (3ab3b3a) the draw at the top took one
+mutant from the new code. On the bench with the repair's first three
+sub-cases, ``signoff run signoff/xts_top.toml --only
+lock,design,bench,coverage,mutants`` passed, with that mutant among its
+survivors::
+
+   note: survivor 1 (all): rtl/xts_fragment_buffer.sv:168: u_fragment_buffer.entry_gen[49] inverted in 'write_entry[e] ? part_gen : entry_gen[e]', in the logic of u_fragment_buffer.next_gen (Yosys's $mux, pin A, bit 1 of 2)
+
+It keeps one entry from being given back when its granule arrives whole,
+which no sub-case then needed. The fourth sub-case (177962d) fills the
+buffer after 31 entries must have been given back. The same check at
+177962d caught it: 29 of 30 and 19 of 20 caught, with one mutant of each
+draw proved equivalent (``xts_staging.sv:53``, and
+``xts_fragment_buffer.sv:161`` with ``vacant`` stuck at 1), and the two
+phase-tracker faults of lanes 2 and 4 (``xts_phase.sv:28`` and ``:23``)
+survive as above (``PASS mutants 2 of 2``).
+
 The top-level bench alone is below the release bar. Read from the lane's
 mutant table of the whole lane run at ea6e0f2
 (``build/signoff/xts_lane/mutants/mutants.csv``), where the lane unit bench

@@ -63,6 +63,17 @@ Changes after the freeze
        lanes' ``rst_core_n`` pins by up to 160 ps (lanes 3 and 7: -159.8 and
        -151.2 ps), and cts-13 showed the same path at -162.6 ps before its
        repair, the wire to the lane alone taking about 540 ps.
+   * - 3ab3b3a
+     - The fragment buffer compares every clear against the slot,
+       generation and granule that an entry holds after the edge, and keeps
+       a bit for each granule of each open slot: a partial of a granule
+       that arrived whole or was completed takes no entry, and an entry is
+       given back when its granule arrives whole. The dispatcher's context
+       clear compares the slot being loaded in that cycle.
+     - A failing test: three sub-cases of ``test=fragments`` (committed
+       ahead of the change) in which a sector that received every byte and
+       its guard once is released with status 4, and a fourth that checks
+       the give-back (``fragment-buffer.rst``).
 
 Open against the frozen RTL
 ---------------------------
