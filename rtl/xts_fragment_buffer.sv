@@ -57,23 +57,25 @@ module xts_fragment_buffer #(
     logic          vacant;
     logic [5:0]    vacant_pick;
     logic [N-1:0]  write_entry;
-    logic [5:0]    next_slot     [N];
-    logic [1:0]    next_gen      [N];
-    logic [4:0]    next_granule  [N];
+    logic [N-1:0]  stored_clear;
 
     logic [31:0]   arrived       [N];
     logic [N-1:0]  arrived_clk;
     logic [31:0]   arrived_set   [N];
     logic [1:0]    row_current;
     logic          row_same;
+    logic          done_current;
+    logic          done_same;
     logic          used;
 
     // Mark granules that arrived whole or were completed here
-    // A partial of a marked granule can no longer contribute, so it takes no entry.
+    // A partial of a marked granule can no longer contribute, so it takes no entry. A merged
+    // granule is marked from the output register, which keeps the merge off the gates' enables.
     always_comb begin
         for (int r = 0; r < 2; r++)
             row_current[r] = row_valid[r] && slot_open[row_slot[6*r +: SW]]
                              && slot_gen[2*row_slot[6*r +: 6] +: 2] == row_gen[2*r +: 2];
+        done_current = done_valid && slot_open[done_slot[SW-1:0]] && slot_gen[2*done_slot +: 2] == done_gen;
     end
 
     always_comb begin
@@ -82,8 +84,8 @@ module xts_fragment_buffer #(
             for (int r = 0; r < 2; r++)
                 if (row_current[r] && row_slot[6*r +: 6] == 6'(s))
                     arrived_set[s][row_granule[5*r +: 5]] = 1'b1;
-            if (take && complete && part_slot == 6'(s))
-                arrived_set[s][part_granule] = 1'b1;
+            if (done_current && done_slot == 6'(s))
+                arrived_set[s][done_granule] = 1'b1;
         end
     end
 
@@ -115,8 +117,9 @@ module xts_fragment_buffer #(
                 row_same = 1'b1;
     end
 
+    assign done_same  = done_current && done_slot == part_slot && done_granule == part_granule;
     assign current    = slot_open[part_slot[SW-1:0]] && slot_gen[2*part_slot +: 2] == part_gen;
-    assign used       = arrived[part_slot[SW-1:0]][part_granule] || row_same;
+    assign used       = arrived[part_slot[SW-1:0]][part_granule] || row_same || done_same;
     assign part_ready = !done_valid || done_ready;
     assign take       = part_valid && part_ready && current && !used;
 
@@ -161,12 +164,16 @@ module xts_fragment_buffer #(
             write_entry[e] = take && !complete && (hit ? match[e] : (vacant && vacant_pick == 6'(e)));
     end
 
-    // Compare clears against what each entry holds after this edge
+    // Clear entries that are not written in this cycle
+    // A written entry takes a partial of an open slot whose granule is not marked, which nothing
+    // clears, while its stored fields may still name the slot that used it last.
     always_comb begin
         for (int e = 0; e < N; e++) begin
-            next_slot[e]    = write_entry[e] ? part_slot : entry_slot[e];
-            next_gen[e]     = write_entry[e] ? part_gen : entry_gen[e];
-            next_granule[e] = write_entry[e] ? part_granule : entry_granule[e];
+            stored_clear[e] = free_valid && entry_slot[e] == free_slot;
+            for (int r = 0; r < 2; r++)
+                if (row_current[r] && entry_slot[e] == row_slot[6*r +: 6] && entry_gen[e] == row_gen[2*r +: 2]
+                    && entry_granule[e] == row_granule[5*r +: 5])
+                    stored_clear[e] = 1'b1;
         end
     end
 
@@ -178,13 +185,7 @@ module xts_fragment_buffer #(
             for (int e = 0; e < N; e++) begin
                 if (write_entry[e])
                     entry_valid[e] <= 1'b1;
-                if (take && complete && match[e])
-                    entry_valid[e] <= 1'b0;
-                for (int r = 0; r < 2; r++)
-                    if (row_current[r] && next_slot[e] == row_slot[6*r +: 6] && next_gen[e] == row_gen[2*r +: 2]
-                        && next_granule[e] == row_granule[5*r +: 5])
-                        entry_valid[e] <= 1'b0;
-                if (free_valid && next_slot[e] == free_slot)
+                else if ((take && complete && match[e]) || stored_clear[e])
                     entry_valid[e] <= 1'b0;
             end
         end
