@@ -2249,6 +2249,101 @@ module xts_tb;
                            sector_id(halved), releases_of(halved), status_of(halved)));
     endtask
 
+    // Partial copies of granules completed by merging, while their sector stays open
+    // The first sector sends each granule as two halves, so granules 0 to 30 are completed in the fragment
+    // buffer and granule 31 keeps one entry. A copy of each granule directly follows the half that completes
+    // it, while the merged granule is still in the output register, and another comes once all are merged.
+    // The second sector then needs the other 31 entries at once, so a single copy that takes an entry drops
+    // one of its partials.
+    task automatic run_fragment_merged_copies();
+        SectorData open_sector;
+        SectorData halved;
+        Packet last_piece;
+        int used_before = fragments_used;
+        int dropped_before = fragments_dropped;
+
+        $display("fragments: 31 granules completed by merging, two partial copies of each, then a sector that needs 31 entries");
+        open_sector = make_sector(16'h6600, 8'h00, 64'd100, 1);
+        halved = make_sector(16'h6601, 8'h00, 64'd200, 1);
+
+        // Complete granules 0 to 30 by merging, and park the first half of granule 31
+        // Bytes 4 to 11 of each merged granule follow its second half at once and take no entry.
+        send(pi_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 1));
+        send(data_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 0, 8));
+        send(pi_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 1));
+        for (int g = 0; g < 31; g++) begin
+            send(data_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 16 * g + 8, 8));
+            send(data_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 16 * g + 4, 8));
+            send(pi_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 1));
+            send(data_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 16 * g + 16, 8));
+            send(pi_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 1));
+        end
+        wait_ingress();
+        if (fragments_used != used_before + 1 || fragments_dropped != dropped_before)
+            fail($sformatf("bench: %0d fragment entries modelled, %0d partials dropped, after granules 0 to 30 of sector %s merged",
+                           fragments_used - used_before, fragments_dropped - dropped_before, sector_id(open_sector)));
+
+        // Resend bytes 4 to 11 of each merged granule, which takes no entry
+        $display("fragments: sector %s sends a later partial copy of each merged granule", sector_id(open_sector));
+        for (int g = 0; g < 31; g++) begin
+            send(data_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 16 * g + 4, 8));
+            send(pi_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 1));
+        end
+        wait_ingress();
+        if (fragments_used != used_before + 1 || fragments_dropped != dropped_before)
+            fail($sformatf("bench: %0d fragment entries modelled, %0d partials dropped, after the copies of sector %s",
+                           fragments_used - used_before, fragments_dropped - dropped_before, sector_id(open_sector)));
+        $display("fragments: sector %s sends granule 31 whole and the first half of granules 0 to 30, one entry each",
+                 sector_id(halved));
+
+        // Land granule 31 of the second sector whole, then hold the first half of each other granule
+        send(pi_packet(halved.tag, halved.cmd, 1, halved.lba, 1));
+        send(data_packet(halved.tag, halved.cmd, 1, halved.lba, 496, 16));
+        send(pi_packet(halved.tag, halved.cmd, 1, halved.lba, 1));
+        for (int g = 0; g < 31; g++) begin
+            send(data_packet(halved.tag, halved.cmd, 1, halved.lba, 16 * g, 8));
+            send(pi_packet(halved.tag, halved.cmd, 1, halved.lba, 1));
+        end
+        wait_ingress();
+        if (fragments_used != used_before + NUM_SLOTS || fragments_dropped != dropped_before)
+            fail($sformatf("bench: %0d fragment entries modelled, %0d partials dropped, after the first halves of sector %s",
+                           fragments_used - used_before, fragments_dropped - dropped_before, sector_id(halved)));
+
+        // Complete each granule with its second half
+        for (int g = 0; g < 31; g++) begin
+            Packet half = data_packet(halved.tag, halved.cmd, 1, halved.lba, 16 * g + 8, 8);
+            send(half);
+            send(pi_packet(halved.tag, halved.cmd, 1, halved.lba, 1));
+            last_piece = half;
+        end
+        wait_ingress();
+        if (fragments_used != used_before + 1 || fragments_dropped != dropped_before)
+            fail($sformatf("bench: %0d fragment entries modelled, %0d partials dropped, after the second halves of sector %s",
+                           fragments_used - used_before, fragments_dropped - dropped_before, sector_id(halved)));
+
+        // Expect the second sector's record well inside its timeout
+        while (releases_of(halved) == 0 && pkt_count - last_piece.accepted_pkt < ORDER_DISTANCE)
+            wait_pkt(1);
+        if (releases_of(halved) == 0)
+            fail($sformatf("fragments: sector %s not released within %0d clk_pkt cycles of its last piece",
+                           sector_id(halved), ORDER_DISTANCE));
+        else
+            $display("fragments: sector %s released %0d clk_pkt cycles after its last piece",
+                     sector_id(halved), pkt_count - last_piece.accepted_pkt);
+
+        // Complete granule 31 of the first sector by merging
+        send(data_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 504, 8));
+        send(pi_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 1));
+        wait_records(TIMEOUT_MAX + 4000);
+
+        if (status_of(open_sector) != VERIFIED || releases_of(open_sector) != 1)
+            fail($sformatf("fragments: sector %s with copies of merged granules released %0d times, last status %0d",
+                           sector_id(open_sector), releases_of(open_sector), status_of(open_sector)));
+        if (status_of(halved) != VERIFIED || releases_of(halved) != 1)
+            fail($sformatf("fragments: sector %s that needed 31 entries after the copies released %0d times, last status %0d",
+                           sector_id(halved), releases_of(halved), status_of(halved)));
+    endtask
+
     // Key loads against open, queued and prefetched work
     task automatic run_keys();
         SectorData sector;
@@ -2901,6 +2996,7 @@ module xts_tb;
             run_fragment_complete_copy();
             run_fragment_landed_copies();
             run_fragment_returned_entries();
+            run_fragment_merged_copies();
             run_done = 1'b1;
         end
     end
