@@ -50,7 +50,11 @@ whose granule arrives whole is given back. Each slot's 32 bits sit behind
 one clock gate. The dispatcher's context clear had the same form as the
 first cause, comparing the old slot of a context loaded in that cycle. There
 it cost a reload of the context, not data, and it now compares the slot
-being loaded; no test reaches that cycle.
+being loaded; no test reaches that cycle. The other clears in the top's RTL
+that compare a stored slot were read for the same form: the coverage unit's
+``order_current`` clear is followed by the write of the entry at the queue's
+tail, which wins, and the slot manager's and the coverage unit's per-slot
+state is indexed by the slot itself.
 
 Tests
 -----
@@ -73,3 +77,112 @@ third fail. The first sub-case sweeps the record's acceptance from T to
 T + 8 after the partials' beat, and only T + 2 reproduced the fault on the
 unrepaired RTL; the stalled-ingress window (T + 5 and later) is not
 exercised.
+
+A fourth sub-case (177962d) sends the partials first: 31 partials of one
+sector take entries, the granules then arrive whole, and a second sector
+needs all 32 entries at once. A scratch copy of the repaired RTL that never
+gives an entry back passes the first three sub-cases and fails this one
+(``sector 6501/00/00000000000000c8 ... released 1 times, last status 4``).
+Not exercised: a partial and a whole copy of one granule in the same cycle,
+and a give-back in the cycle of a slot free.
+
+Checks at 177962d (``signoff run signoff/xts_top.toml --only
+lock,design,bench,coverage,mutants``): bench 15 of 15, coverage 99.66% of
+lines (2,065 of 2,072) and 99.65% of branches (1,133 of 1,137), mutants 29
+of 30 and 19 of 20 caught. The one mutant drawn in the new code survived
+before the fourth sub-case and is caught by it (``mutants.rst``). At
+70ae438, in its CI run: bench 15 of 15, coverage 99.66% of lines (2,062 of
+2,069) and 99.65% of branches (1,124 of 1,128), mutants 29 of 30 and 19 of
+20, with the three drawn in the new code caught. The
+four-state reset simulation passes at both levels, and
+``signoff run --early`` on the top's synthesized netlist passes its sdc,
+constrained and exceptions checks.
+
+Cost
+----
+
+.. list-table:: Top synthesis (``build/flow/top/synth_stat.txt``, flow synthesis at SS)
+   :header-rows: 1
+
+   * - RTL
+     - Cells
+     - Area (um2)
+     - Sequential area (um2)
+   * - 14cf1e1, before the repair
+     - 143,755
+     - 20,274.8
+     - 9,676.2
+   * - 3ab3b3a
+     - 153,042
+     - 21,473.9
+     - 9,974.8
+   * - df88412
+     - 152,284
+     - 21,403.3
+     - 9,974.8
+
+The granule bits cost about 300 um2 of flops and 830 um2 of logic at
+df88412: their set decode from three sources, the merge into each bit, the
+1,024-way read for the partial's granule and the entries' compares against
+both row granules. That is 5.6% of the top's synthesized area.
+
+Timing at placement and df88412
+-------------------------------
+
+The top was built again from 3ab3b3a on the lane rebuilt from the same
+committed files, whose figures equal route-10's (``eco: SS clk_core setup
+WNS 19.9 ps``, hold +11.9 ps at FF, 55.3% utilization). At its placement
+(place-16) the worst paths were as on place-15 (clk_core -79.3 ps against
+-86.0, clk_pkt -68.4 ps against -77.5, SS, ideal clocks), but a report of
+the fragment buffer's endpoints (``report_checks`` on ``4_place.odb`` with
+placement parasitics) showed two new groups below zero::
+
+   u_fragment_buffer.g_arrived[28].u_gate.u_cell/ENA      -63.6 ps
+   u_fragment_buffer.entry_valid[25]/D                    -57.3 ps
+   u_fragment_buffer.g_entry[25].u_gate.u_cell/ENA        +94.8 ps
+   u_fragment_buffer.g_arrived[30].arrived_q[2]/D         +53.3 ps
+
+The first path ran from the partial's registers through the entry match,
+the merge and its completion into the granule bits' clock gates; the second
+through the entry pick into a multiplexer of each entry's fields and their
+compares. df88412 marks a merged granule from the buffer's output register
+instead, blocking a partial of the granule in that register as for a row
+granule, and lets a write to an entry win over the clears, which now compare
+stored fields only. The outcome is unchanged, because a written entry takes a
+partial of an open slot whose granule is not marked, which no free or whole
+granule can clear. A scratch copy in which the clears override the write
+fails the first sub-case again. A scratch copy that never marks a merged
+granule passed all four sub-cases, so a fifth was written for it.
+
+The fifth sub-case (70ae438) completes 31 granules of one sector by merging,
+sends a partial copy of each right behind the piece that completes it (while
+the merged granule is still in the output register) and again later, and
+then a second sector that needs 31 entries at once. On the scratch copy that
+never marks a merged granule it fails::
+
+   ERROR at 52119.7 ns: fragments: sector 6601/00/00000000000000c8 that needed 31 entries after the copies released 1 times, last status 4
+   fragments: 241 records, 230 verified, 5 errors
+   BENCH FAIL
+
+With 16-byte merge packets the copy came after the output register had
+emptied, and a scratch copy that did not block a partial of the granule in
+that register then passed; the sub-case uses 8-byte packets so that it
+fails. On df88412 all twelve runs pass (``fragments: 241 records, 231
+verified, 0 errors``). Not covered: a copy that arrives while the merged
+granule waits in the output register with the queue stalled, since partials
+are held back then, and the rule's exception for a granule whose partial was
+dropped while the buffer was full.
+
+At the placement of df88412 (place-17, same report) the fragment buffer's
+endpoints are all above zero::
+
+   frag2: arrived_gate 32 cells worst 311.1 at u_fragment_buffer.g_arrived[17].u_gate.u_cell/ENA
+   frag2: entry_valid 32 cells worst 325.2 at u_fragment_buffer.entry_valid[3]$_SDFFE_PN0P_/D
+   frag2: entry_gate 32 cells worst 353.0 at u_fragment_buffer.g_entry[14].u_gate.u_cell/ENA
+
+The design's worst paths at placement (clk_core -84.4 ps, clk_pkt -77.4 ps,
+SS, ideal clocks) lie in the coverage unit, the tweak unit, the retire FIFO
+and from the slot manager's free list to the ingress register's clock gate,
+as on place-15. The clock stage, the repairs after it, routing and sign-off
+of this RTL are not yet run. cts-18, on 3ab3b3a, was stopped in its setup
+repair when df88412 replaced its RTL.

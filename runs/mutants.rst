@@ -81,6 +81,15 @@ draw proved equivalent (``xts_staging.sv:53``, and
 phase-tracker faults of lanes 2 and 4 (``xts_phase.sv:28`` and ``:23``)
 survive as above (``PASS mutants 2 of 2``).
 
+At 70ae438 (df88412's RTL, five fragment sub-cases), in the CI run of
+that commit, the draw took three mutants from the new code, all caught
+(``xts_fragment_buffer.sv:174``, ``row_current[1]`` inverted in an entry's
+clear; a granule bits' clock gate enable stuck at 0; and
+``xts_fragment_buffer.sv:95``, the gate's clearing term stuck at 0). The
+counts are again 29 of 30 and 19 of 20, with ``xts_staging.sv:53`` and
+``xts_fragment_buffer.sv:164`` (``vacant`` stuck at 1) proved equivalent
+and the two phase-tracker faults surviving.
+
 The top-level bench alone is below the release bar. Read from the lane's
 mutant table of the whole lane run at ea6e0f2
 (``build/signoff/xts_lane/mutants/mutants.csv``), where the lane unit bench

@@ -74,6 +74,13 @@ Changes after the freeze
        ahead of the change) in which a sector that received every byte and
        its guard once is released with status 4, and a fourth that checks
        the give-back (``fragment-buffer.rst``).
+   * - df88412
+     - The fragment buffer marks a merged granule from its output register,
+       and a write to an entry wins over the clears, which compare stored
+       fields. No change of outcome.
+     - A report: at the top's placement on 3ab3b3a the granule bits' clock
+       gates missed setup by 63.6 ps and the entries' valid flags by
+       57.3 ps at SS (``fragment-buffer.rst``).
 
 Open against the frozen RTL
 ---------------------------

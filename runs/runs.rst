@@ -559,3 +559,36 @@ something is in this folder.
      - 47,261 router violations after the incremental pass (route-11's first stage: 9,982)
      - 27,695 (189,242 cells)
      - top-fourth-pass.rst, top-eco5.txt, xts_top_eco5.png
+   * - place-16
+     - 177962d (RTL of 3ab3b3a), lane rebuilt from committed files (route-10's figures)
+     - ``xts_top``
+     - placement with repair; a report of the fragment buffer's endpoints found the granule bits' clock gates at -63.6 ps and the entries' valid flags at -57.3 ps
+     - -79.3 (clk_core), -68.4 (clk_pkt) at placement
+     - -6.80e4 (clk_core)
+     - not run
+     - not run
+     - not run
+     - 37.7% of the rows, 172,434 cells
+     - fragment-buffer.rst
+   * - cts-18
+     - 177962d, on place-16
+     - ``xts_top``
+     - clock stage with the trim: clk_core 585.5 ps (skew 39.9), clk_pkt 693.2 ps (85.2), clk_dma 683.3 ps (54.0) at SS (placement parasitics, estimate); the repair's setup pass (from -294.2 ps, 2,692 endpoints) printed no iteration in 106 minutes and was stopped, since df88412 replaced its RTL
+     - -415.4 (clk_core), -185.0 (clk_pkt) before repair; -294.2, -163.9 after the slew and load repair
+     - -3.35e5 (clk_core)
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - fragment-buffer.rst
+   * - place-17
+     - df88412, lane rebuilt from committed files
+     - ``xts_top``
+     - placement with repair; the fragment buffer's endpoints at +311.1 ps (granule bits' clock gates) and +325.2 ps (entries' valid flags) or more; the worst clk_pkt path runs from the slot manager's free list to the ingress register's clock gate, as before the repair
+     - -84.4 (clk_core), -77.4 (clk_pkt) at placement
+     - -7.00e4 (clk_core)
+     - not run
+     - not run
+     - not run
+     - 37.6% of the rows, 171,574 cells
+     - fragment-buffer.rst

@@ -6,7 +6,7 @@ Raynel-XTS is the receive-side XTS-AES-128 decrypt and verify engine of one 100 
 
 ![The top after its timing ECO's incremental routing pass (eco-5, on route-11's first routing stage): orange marks the 37,465 violations that the router's report lists of 47,261, across the west and centre of the spine](runs/xts_top_eco5.png)
 
-The design is not signed off. The lane partition is signed off: in its 5:2 outline it is routed, repaired by a timing ECO on its routed database and streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (signoff-lane-10 on route-10 at 26a00c5, 26 checks, both modes at SS, TT and FF, runs/signoff-lane-10.txt). route-10 budgets the 245 ps by which the top delivers a lane's clk_pkt pin after its clk_core pin (runs/lane-clock-phase.rst), and runs each scan chain from its clk_pkt flops to its clk_core flops, so that the top's scan budgets meet the favourable clock at both ends (runs/lane-scan-order.rst). The RTL changed twice after its freeze, each time for a reason in runs/rtl-freeze.rst: at 5d08528, so that the rtl check's reader can map it, and at 8d3a15e, which gives each lane a copy of the clk_core reset register of its own. The top was routed once (route-6, on route-4's lane), with 10,173 router violations left in the spine, and the one whole `signoff run signoff/xts_top.toml` on its final views (signoff-top-1, runs/top-signoff.rst) ends in SIGNOFF FAIL, with routing, DRC, LVS (422 shorts), slack, clock slew, electrical limits and size open. Its third pass (runs/top-third-pass.rst) groups the clock gates by place and balances the lanes' clk_core pins, which takes clk_pkt's latest register from 743.8 to 689.1 ps at SS at placement (cts-16), and reached global route without overflow on route-8's views (route-9, setup -163.6 ps at a lane's scan input); timed with route-10's views, that database's worst scan path is -42.6 ps. Its fourth pass (runs/top-fourth-pass.rst) builds the top on route-10's views with SLVT cells open to the repairs after the tree and unbuffered wires bounded to 150 um: its global route (route-11) meets setup at SS in every clock (clk_core +4.1 ps, clk_pkt +13.4 ps) with no overflow and 2.9% SLVT cells, and its detailed routing's first stage left 9,982 router violations after two iterations. Started on those wires, the router's own schedule only repeats incremental passes for three iterations, so the second stage runs its own router steps, an incremental pass and then repair in the tiles that hold violations, which took the lane's test database from 8,756 violations to 1 in 46 minutes; on the top the incremental pass left 9,248 in 79 minutes, and its first repair step needs about two and a half hours in all (80% of its tiles in 115 minutes, down to 3,586 violations), so that stage is to start at the beginning of a session. Run again from its start (route-12), the incremental pass and the whole 5 by 5 step took the violations to 1,689 in about four hours, but the router's connectivity check then stopped on 79 nets of top-level ports with one pin not reached (DRT-0206), before writing the wires, so nothing of it was kept. Those ports had M4 pins 32 nm wide, a width the kit's M4 spacing table treats as wide metal, and every open net was among those with a violation at its pin; drawn again at 24 nm (route-13), the same stage ended its 5 by 5 step at 1,655 violations with 12 port nets open and was lost again, since the check runs at the end of each step and the catch that keeps the wires stood only around the session's end. Each step now runs under it (runs/top-fourth-pass.rst). The slow-corner ECO now routes the clock root net again under a double-spacing rule, for the dividers' clock slew (a double-width rule broke the kit's rectangles-only rule on the lane's test database). The timing ECO now repairs in three sessions (SS, FF, FF in shift) and routes once, on the first routing stage's wires. Its first run on the top (eco-5, runs/top-eco5.txt) took setup and hold to within 1.5 ps on the parasitics of the first stage, but it took up 15,591 nets, and the router's incremental pass left 47,261 violations (9,982 before); on that database's extraction setup misses by 169.2 ps at SS in clk_pkt, on a functional-mode scan path that the shift session's hold buffers lengthened, and by 12.2 ps in clk_core, and hold by 1.3 ps at FF. The next ECO has to be smaller and has to guard the shift repair with the function mode's SS slack.
+The design is not signed off. The lane partition is signed off: in its 5:2 outline it is routed, repaired by a timing ECO on its routed database and streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (signoff-lane-10 on route-10 at 26a00c5, 26 checks, both modes at SS, TT and FF, runs/signoff-lane-10.txt). route-10 budgets the 245 ps by which the top delivers a lane's clk_pkt pin after its clk_core pin (runs/lane-clock-phase.rst), and runs each scan chain from its clk_pkt flops to its clk_core flops, so that the top's scan budgets meet the favourable clock at both ends (runs/lane-scan-order.rst). The RTL changed four times after its freeze, each time for a reason in runs/rtl-freeze.rst: at 5d08528, so that the rtl check's reader can map it, at 8d3a15e, which gives each lane a copy of the clk_core reset register of its own, at 3ab3b3a, which repairs the fragment buffer (runs/fragment-buffer.rst), and at df88412, which takes the repair's new logic off two paths that missed setup at the top's placement. Three legal streams had released a sector that received every byte and its guard once with status 4: a slot free cleared an entry written in the same cycle, and partial copies of granules that had already arrived whole, or of a complete sector, held entries that other sectors needed. The buffer now keeps a bit for each granule of each open slot, so such a partial takes no entry and an entry is given back when its granule arrives whole; five sub-cases of `test=fragments` each fail on a copy of the RTL without the part of the repair that it checks, and pass with it. The lane's RTL did not change, and its sign-off stands. The top was routed once (route-6, on route-4's lane), with 10,173 router violations left in the spine, and the one whole `signoff run signoff/xts_top.toml` on its final views (signoff-top-1, runs/top-signoff.rst) ends in SIGNOFF FAIL, with routing, DRC, LVS (422 shorts), slack, clock slew, electrical limits and size open. Its third pass (runs/top-third-pass.rst) groups the clock gates by place and balances the lanes' clk_core pins, which takes clk_pkt's latest register from 743.8 to 689.1 ps at SS at placement (cts-16), and reached global route without overflow on route-8's views (route-9, setup -163.6 ps at a lane's scan input); timed with route-10's views, that database's worst scan path is -42.6 ps. Its fourth pass (runs/top-fourth-pass.rst) builds the top on route-10's views with SLVT cells open to the repairs after the tree and unbuffered wires bounded to 150 um: its global route (route-11) meets setup at SS in every clock (clk_core +4.1 ps, clk_pkt +13.4 ps) with no overflow and 2.9% SLVT cells, and its detailed routing's first stage left 9,982 router violations after two iterations. Started on those wires, the router's own schedule only repeats incremental passes for three iterations, so the second stage runs its own router steps, an incremental pass and then repair in the tiles that hold violations, which took the lane's test database from 8,756 violations to 1 in 46 minutes; on the top the incremental pass left 9,248 in 79 minutes, and its first repair step needs about two and a half hours in all (80% of its tiles in 115 minutes, down to 3,586 violations), so that stage is to start at the beginning of a session. Run again from its start (route-12), the incremental pass and the whole 5 by 5 step took the violations to 1,689 in about four hours, but the router's connectivity check then stopped on 79 nets of top-level ports with one pin not reached (DRT-0206), before writing the wires, so nothing of it was kept. Those ports had M4 pins 32 nm wide, a width the kit's M4 spacing table treats as wide metal, and every open net was among those with a violation at its pin; drawn again at 24 nm (route-13), the same stage ended its 5 by 5 step at 1,655 violations with 12 port nets open and was lost again, since the check runs at the end of each step and the catch that keeps the wires stood only around the session's end. Each step now runs under it (runs/top-fourth-pass.rst). The slow-corner ECO now routes the clock root net again under a double-spacing rule, for the dividers' clock slew (a double-width rule broke the kit's rectangles-only rule on the lane's test database). The timing ECO now repairs in three sessions (SS, FF, FF in shift) and routes once, on the first routing stage's wires. Its first run on the top (eco-5, runs/top-eco5.txt) took setup and hold to within 1.5 ps on the parasitics of the first stage, but it took up 15,591 nets, and the router's incremental pass left 47,261 violations (9,982 before); on that database's extraction setup misses by 169.2 ps at SS in clk_pkt, on a functional-mode scan path that the shift session's hold buffers lengthened, and by 12.2 ps in clk_core, and hold by 1.3 ps at FF. The next ECO has to be smaller and has to guard the shift repair with the function mode's SS slack. Every top layout named so far was built from the RTL before the fragment buffer repair, so the top is being built again from df88412, on the lane rebuilt from the same committed files (its figures equal route-10's): its placement (place-17) has clk_core at -84.4 ps and clk_pkt at -77.4 ps at SS with ideal clocks (place-15: -86.0 and -77.5), and the fragment buffer's endpoints at +311 ps or more. The tree, the repairs, routing, the timing ECO, the final views and a whole sign-off of the top remain to run. The flow's stages serve the new run unchanged, so no script or patch of the earlier layout has been set aside.
 
 ## Targets and results
 
@@ -14,8 +14,9 @@ The design is not signed off. The lane partition is signed off: in its 5:2 outli
 |---|---|---|---|
 | Sustained rate | at most 44 clk_core cycles a sector | 39.2 | bench `test=workload`, whole `signoff run` of the lane at 4aa6e19 and signoff-lane-10 |
 | Release latency | at most 7 clk_dma cycles | 7 | bench `test=latency`, same run |
-| Coverage, all runs | 90% of lines and branches | lane 100% and 100%; top 99.66% and 99.64% | same run; `signoff run --only bench,coverage` of the top at cea8e2f |
+| Coverage, all runs | 90% of lines and branches | lane 100% and 100%; top 99.66% and 99.65% | same run; `signoff run --only lock,design,bench,coverage,mutants` of the top in the CI run of 70ae438 |
 | Mutants caught, lane | at least 85% | 93.3% (28 of 30) | same run; signoff-lane-10 |
+| Mutants caught, top | at least 85% | 96.7% (29 of 30, one proved equivalent), control 19 of 20 | same run as coverage, 70ae438 (runs/mutants.rst) |
 | clk_core setup at SS, lane | WNS 0 after routing | +26.1 ps (sign-off), +19.9 ps (flow) | route-10, signoff-lane-10 |
 | Hold, lane | 0 at every corner | +11.7 ps (sign-off, worst mode and corner, with the 245 ps clk_pkt lag budgeted), +11.9 ps (flow, FF) | route-10, signoff-lane-10 |
 | Insertion delay, lane | clk_core 595 ps, divided 714 ps | 200.9 ps (clk_core), 182.2 ps (clk_pkt) at SS from the lane pin | route-10 |
@@ -41,6 +42,7 @@ The design is not signed off. The lane partition is signed off: in its 5:2 outli
 | Channels between lanes | at most 12 um | 11.5 um | place-10 (`floorplan:` line of the stage) |
 | SLVT share | at most 25% | lane 0%; top 2.9% of 172,891 cells after the hold repairs | route-10, cts-17 (runs/top-fourth-pass.rst) |
 | Cells | about 227,000 placed | about 365,000 (8 x 25,245 + 162,969), estimate | route-4 lane, place-10 top (runs/first-synthesis.rst) |
+| Top after the fragment buffer repair | setup WNS 0 after routing | placement: clk_core -84.4 ps, clk_pkt -77.4 ps, clk_dma +53.9 ps at SS, ideal clocks; 171,574 cells, 37.6% of the rows; synthesis 152,284 cells (143,755 before the repair) | place-17 on df88412 (runs/fragment-buffer.rst) |
 | Setup and hold at SS, top, detailed route | WNS 0 after routing, hold 0 | setup clk_core -33.2 ps, clk_pkt -34.8 ps, clk_dma +487.0 ps; hold clk_pkt -31.8 ps, SS alone, extracted, before the ECO | route-6 |
 | Top insertion after routing | clk_core 595 ps, divided 714 ps | clk_core 562.2 ps, clk_pkt 726.8 ps (skew 137.9 ps), clk_dma 669.4 ps at SS, extracted | route-6 |
 | Top detailed routing | no violation | 10,173 router violations after three iterations (68,571, 12,502, 10,173); 8,508 in sign-off's routing check, 0 of 178,590 nets open, 422 shorts in LVS | route-6, signoff-top-1 |
@@ -58,12 +60,14 @@ Figures that include the SRAMs rest on their typical-only views and are estimate
 
 Every item that a whole sign-off run would fail is listed in `signoff/pending` with its reason. The main ones:
 
+- The top after the fragment buffer repair. It is built again from df88412 (place-17, runs/fragment-buffer.rst) and has reached placement. The repair adds 1,024 flops and about 830 um2 of logic to the spine (5.6% of the top's synthesized area). The runs below were built from the RTL before the repair, and what they found about the flow (the ECO's size, the routing stages, the port pins) holds for the new run.
 - The top on route-10's lane. Its fourth pass meets setup at SS on the global routes (route-11, runs/top-fourth-pass.rst), and its detailed routing's first stage (`5_route_1`, iterations 0 and 1) left 9,982 router violations, fewer than route-6 after three iterations. The second stage in router steps was stopped for time after its incremental pass (9,248) and part of its first repair step (route-11); run again from its start (route-12) it reached 1,689 violations, and the router's connectivity check then stopped on 79 nets of top-level ports (DRT-0206) before the database was written. Those ports' M4 pins were drawn 32 nm wide, which the kit's M4 spacing table treats as wide metal (72 nm), so the router's wires beside them broke it and the repair step ripped up exactly those nets; with the pins drawn again at 24 nm (route-13) the same stage reached 1,655 violations with 12 port nets open, and stopped again, since the check also runs at the end of each step, outside the catch that was to keep the wires. Each step now runs under that catch. The timing ECO now starts on the first stage's wires and routes once; its first run (eco-5) trimmed clk_pkt's skew from 111.0 to 97.2 ps and clk_core's to 65.6 ps (SS, extracted), but took up 15,591 nets and left 47,261 router violations and setup at SS missing by 169.2 ps (runs/top-fourth-pass.rst). A smaller ECO, the third routing stage, the final views, a whole sign-off and the flat reports follow. Flat timing of both levels must then show the lanes' inner crossings met. The lag budget still lengthens the lane's port paths from clk_core-referenced inputs to clk_pkt flops (the reset pin's setup arc rose from 162 to 191 ps on route-8); with the reset register copied beside each lane (8d3a15e) those paths no longer limit the top (runs/top-third-pass.rst).
 - The top's routing. route-6 left 10,173 router violations after three iterations of about 85, 130 and 100 minutes, all in the spine and densest at the key and slot tables; most are end-of-line keep-out and spacing on M2 to M4 (runs/top-route.rst). Binned by their x modulo the 5.4 um pitch of the M5 stripes, 3,695 of them (1,949 with a supply net) lie in the 0.8 um band where the via stacks join the M2 rails to the M5 stripes, about 2,600 above the average of the other bins (runs/top-third-pass.rst); a wider stripe pitch is to be weighed against the static drop. The cell padding of one site, kept since the second pass, addresses the spread pin-access violations and has not yet been routed in detail. The timing ECO on the routed database costs about as much as a routing iteration, so the top must reach detailed routing with timing nearly met (runs/top-signoff.rst).
 - The top's clock trees. On route-6's routed wires clk_pkt's latest register reached 726.8 ps against 714 ps, and 92 clock pins saw more than 60 ps of slew at TT. Grouping the clock gates by place (cts-16) took clk_pkt's latest register at placement from 743.8 to 689.1 ps at SS, with clk_core at 586.9 ps and clk_dma at 677.3 ps (estimates on placement parasitics, runs/top-third-pass.rst); routing adds about 15 ps on clk_pkt (route-6). A clk_core and a divided-clock register at a crossing differed by up to 168 ps against 100 ps on route-5; the divided clocks' pace is set by the lanes' clk_pkt registers (679 ps at SS), so that skew remains to be measured on the routed levels.
 - The top's slack at sign-off (before any ECO): setup -34.8 ps at SS, hold down to -33.3 ps at SS and -32.6 ps at FF, in both modes (signoff-top-1). The functional-mode scan paths to and from the far lanes missed by up to 185 ps on route-8's views, whose chains started on clk_core flops and carried five hold buffers at each scan input; route-10's chains run from clk_pkt to clk_core, and on route-9's global routes its views leave the worst scan path at -42.6 ps (runs/lane-scan-order.rst). The tweak unit's S-box paths (-100 ps) and the coverage unit are the rest at global route; a trial repair with SLVT views on cts-16's placement took them above zero.
 - The rtl check could not read the frozen RTL: its reader left seven arrays whose entries are written through their own clock gates as memories it cannot map. Those arrays are registers of their own since 5d08528 (runs/rtl-freeze.rst), which a Yosys session with the same reader maps; the check itself waits for a final netlist of that RTL.
 - The top is about four times its planned size (144,563 synthesized cells against a planned 38,000). The count by unit is in runs/first-synthesis.rst.
+- Parts of the fragment buffer repair that no bench run reaches: a partial and a whole copy of one granule in the same cycle, a give-back in the cycle of a slot free, a copy that arrives while a merged granule waits in the buffer's output register with the queue stalled, and the stalled-ingress window of the free case (runs/fragment-buffer.rst). The dispatcher's context clear, mended in the same way as the buffer's free, has no test of its own; there it cost a reload, not data.
 - The top-level bench alone catches 24 of 30 lane mutants, below the release bar of 26, and none of the six it misses can be reached at the top's ports (runs/mutants.rst).
 - The timeout margin under contention has no figure. A search for one found two waits that the interface had not stated, now written into it (runs/rtl-freeze.rst). With every slot held, a piece that opens a sector waits at ingress for a free slot and holds the rest of its beat, so a beat that opens a sector ahead of the bytes that complete another kept those bytes until the oldest sector expired, and in a scratch simulation of the RTL that sector was released with status 4 although its last piece had been accepted 7,906 `clk_pkt` cycles before; the interface rule now counts a beat's bytes in order. A sector's initial tweak can also queue behind other sectors' with the lanes free (92 cycles in the same simulation, against "about 25"). The bench's workload run prints the longest wait from a sector's completing beat to its record (93 counted cycles over 51 sectors). Neither case is in the project's bench, which cannot read the design's internals.
 
@@ -87,7 +91,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, the four-state reset simulation, the self-tests of the routing sessions' open-net list (`tests/open_nets.sh`) and of the timing ECO's SPEF filter (`tests/spef_drop.sh`), each on good and bad inputs, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` at both levels, the lane flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed lane and on the top's synthesized netlist, and ends with a line `N passed, M failed`. It took 19 minutes on a clean checkout of 4aa6e19 (9 passed, 0 failed), with the top's synthesis (15 minutes) running in the background of the other steps, 24 minutes on dbe83e9 at the lowest priority beside the flow's runs (9 passed, 0 failed), and 33 minutes on a295923 at the lowest priority, with the open-net list's self-test added (10 passed, 0 failed).
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, the four-state reset simulation, the self-tests of the routing sessions' open-net list (`tests/open_nets.sh`) and of the timing ECO's SPEF filter (`tests/spef_drop.sh`), each on good and bad inputs, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` at both levels, the lane flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed lane and on the top's synthesized netlist, and ends with a line `N passed, M failed`. It took 19 minutes on a clean checkout of 4aa6e19 (9 passed, 0 failed), with the top's synthesis (15 minutes) running in the background of the other steps, 24 minutes on dbe83e9 at the lowest priority beside the flow's runs (9 passed, 0 failed), 33 minutes on a295923 at the lowest priority, with the open-net list's self-test added (10 passed, 0 failed), and 40 minutes on 8d99c33, the fragment buffer repair with its four bench sub-cases, at the lowest priority beside the top's layout run (11 passed, 0 failed).
 
 | Command | What it does |
 |---|---|
