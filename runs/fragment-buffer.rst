@@ -183,6 +183,16 @@ endpoints are all above zero::
 The design's worst paths at placement (clk_core -84.4 ps, clk_pkt -77.4 ps,
 SS, ideal clocks) lie in the coverage unit, the tweak unit, the retire FIFO
 and from the slot manager's free list to the ingress register's clock gate,
-as on place-15. The clock stage, the repairs after it, routing and sign-off
-of this RTL are not yet run. cts-18, on 3ab3b3a, was stopped in its setup
+as on place-15. Its clock stage (cts-19, ``5_1_cts.log``) gives::
+
+   cts-after-trim: SS clk_pkt insertion 694.5 ps skew 68.0 ps over 28352 registers
+   cts-after-trim: SS clk_core insertion 583.4 ps skew 40.0 ps over 5222 registers
+   cts-after-trim: SS clk_dma insertion 714.8 ps skew 53.0 ps over 636 registers
+
+clk_dma's latest register is 0.8 ps over the 714 ps limit (placement
+parasitics, an estimate). Its gated branch was already at 718 ps before
+balancing (``clock: branch clk_gates_buf_133 clk_dma gates latest 718 ps``),
+against 686 ps on cts-18, so the placement of that gate group, not the
+balancing, set it. ``xts_top_cts19.png`` shows the placed spine. The repairs
+after the tree, routing and sign-off of this RTL are not yet run. cts-18, on 3ab3b3a, was stopped in its setup
 repair when df88412 replaced its RTL.

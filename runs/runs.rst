@@ -592,3 +592,14 @@ something is in this folder.
      - not run
      - 37.6% of the rows, 171,574 cells
      - fragment-buffer.rst
+   * - cts-19
+     - df88412, on place-17
+     - ``xts_top``
+     - clock stage with the trim: clk_core 583.4 ps (skew 40.0), clk_pkt 694.5 ps (68.0), clk_dma 714.8 ps (53.0) at SS (placement parasitics, estimate); clk_dma's gated branch was at 718 ps before balancing (686 ps on cts-18), so its latest register is 0.8 ps over the 714 ps limit; the repairs after the tree were not started in this working session
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - fragment-buffer.rst, xts_top_cts19.png
