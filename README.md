@@ -4,6 +4,8 @@ Raynel-XTS is the receive-side XTS-AES-128 decrypt and verify engine of one 100 
 
 ![Routed top level (route-6): eight lanes in two rows, the spine with the key and slot tables (west) and the four staging banks (east); orange marks the detailed router's 10,173 violations](runs/xts_top_routed.png)
 
+![The top after the fragment buffer repair, at its clock stage (cts-19 on df88412): the spine's placed cells with the key and slot tables (west) and the four staging banks (east)](runs/xts_top_cts19.png)
+
 ![The top after its timing ECO's incremental routing pass (eco-5, on route-11's first routing stage): orange marks the 37,465 violations that the router's report lists of 47,261, across the west and centre of the spine](runs/xts_top_eco5.png)
 
 The design is not signed off. The lane partition is signed off: in its 5:2 outline it is routed, repaired by a timing ECO on its routed database and streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (signoff-lane-10 on route-10 at 26a00c5, 26 checks, both modes at SS, TT and FF, runs/signoff-lane-10.txt). route-10 budgets the 245 ps by which the top delivers a lane's clk_pkt pin after its clk_core pin (runs/lane-clock-phase.rst), and runs each scan chain from its clk_pkt flops to its clk_core flops, so that the top's scan budgets meet the favourable clock at both ends (runs/lane-scan-order.rst). The RTL changed four times after its freeze, each time for a reason in runs/rtl-freeze.rst: at 5d08528, so that the rtl check's reader can map it, at 8d3a15e, which gives each lane a copy of the clk_core reset register of its own, at 3ab3b3a, which repairs the fragment buffer (runs/fragment-buffer.rst), and at df88412, which takes the repair's new logic off two paths that missed setup at the top's placement. Three legal streams had released a sector that received every byte and its guard once with status 4: a slot free cleared an entry written in the same cycle, and partial copies of granules that had already arrived whole, or of a complete sector, held entries that other sectors needed. The buffer now keeps a bit for each granule of each open slot, so such a partial takes no entry and an entry is given back when its granule arrives whole; five sub-cases of `test=fragments` each fail on a copy of the RTL without the part of the repair that it checks, and pass with it. The lane's RTL did not change, and its sign-off stands. The top was routed once (route-6, on route-4's lane), with 10,173 router violations left in the spine, and the one whole `signoff run signoff/xts_top.toml` on its final views (signoff-top-1, runs/top-signoff.rst) ends in SIGNOFF FAIL, with routing, DRC, LVS (422 shorts), slack, clock slew, electrical limits and size open. Its third pass (runs/top-third-pass.rst) groups the clock gates by place and balances the lanes' clk_core pins, which takes clk_pkt's latest register from 743.8 to 689.1 ps at SS at placement (cts-16), and reached global route without overflow on route-8's views (route-9, setup -163.6 ps at a lane's scan input); timed with route-10's views, that database's worst scan path is -42.6 ps. Its fourth pass (runs/top-fourth-pass.rst) builds the top on route-10's views with SLVT cells open to the repairs after the tree and unbuffered wires bounded to 150 um: its global route (route-11) meets setup at SS in every clock (clk_core +4.1 ps, clk_pkt +13.4 ps) with no overflow and 2.9% SLVT cells, and its detailed routing's first stage left 9,982 router violations after two iterations. Started on those wires, the router's own schedule only repeats incremental passes for three iterations, so the second stage runs its own router steps, an incremental pass and then repair in the tiles that hold violations, which took the lane's test database from 8,756 violations to 1 in 46 minutes; on the top the incremental pass left 9,248 in 79 minutes, and its first repair step needs about two and a half hours in all (80% of its tiles in 115 minutes, down to 3,586 violations), so that stage is to start at the beginning of a session. Run again from its start (route-12), the incremental pass and the whole 5 by 5 step took the violations to 1,689 in about four hours, but the router's connectivity check then stopped on 79 nets of top-level ports with one pin not reached (DRT-0206), before writing the wires, so nothing of it was kept. Those ports had M4 pins 32 nm wide, a width the kit's M4 spacing table treats as wide metal, and every open net was among those with a violation at its pin; drawn again at 24 nm (route-13), the same stage ended its 5 by 5 step at 1,655 violations with 12 port nets open and was lost again, since the check runs at the end of each step and the catch that keeps the wires stood only around the session's end. Each step now runs under it (runs/top-fourth-pass.rst). The slow-corner ECO now routes the clock root net again under a double-spacing rule, for the dividers' clock slew (a double-width rule broke the kit's rectangles-only rule on the lane's test database). The timing ECO now repairs in three sessions (SS, FF, FF in shift) and routes once, on the first routing stage's wires. Its first run on the top (eco-5, runs/top-eco5.txt) took setup and hold to within 1.5 ps on the parasitics of the first stage, but it took up 15,591 nets, and the router's incremental pass left 47,261 violations (9,982 before); on that database's extraction setup misses by 169.2 ps at SS in clk_pkt, on a functional-mode scan path that the shift session's hold buffers lengthened, and by 12.2 ps in clk_core, and hold by 1.3 ps at FF. The next ECO has to be smaller and has to guard the shift repair with the function mode's SS slack. Every top layout named so far was built from the RTL before the fragment buffer repair, so the top is being built again from df88412, on the lane rebuilt from the same committed files (its figures equal route-10's): its placement (place-17) has clk_core at -84.4 ps and clk_pkt at -77.4 ps at SS with ideal clocks (place-15: -86.0 and -77.5), and the fragment buffer's endpoints at +311 ps or more. Its clock stage (cts-19) puts clk_core's latest register at 583.4 ps, clk_pkt's at 694.5 ps and clk_dma's at 714.8 ps, 0.8 ps over the limit, because one clk_dma gate group was placed 32 ps later on the tree than on the earlier RTL (placement parasitics, estimate). The repairs after the tree, routing, the timing ECO, the final views and a whole sign-off of the top remain to run. The flow's stages serve the new run unchanged, so no script or patch of the earlier layout has been set aside.
