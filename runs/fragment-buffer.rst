@@ -194,5 +194,5 @@ parasitics, an estimate). Its gated branch was already at 718 ps before
 balancing (``clock: branch clk_gates_buf_133 clk_dma gates latest 718 ps``),
 against 686 ps on cts-18, so the placement of that gate group, not the
 balancing, set it. ``xts_top_cts19.png`` shows the placed spine. The repairs
-after the tree, routing and sign-off of this RTL are not yet run. cts-18, on 3ab3b3a, was stopped in its setup
-repair when df88412 replaced its RTL.
+after the tree, routing and sign-off of this RTL are not yet run. cts-18, on
+3ab3b3a, was stopped in its setup repair when df88412 replaced its RTL.
