@@ -194,5 +194,10 @@ parasitics, an estimate). Its gated branch was already at 718 ps before
 balancing (``clock: branch clk_gates_buf_133 clk_dma gates latest 718 ps``),
 against 686 ps on cts-18, so the placement of that gate group, not the
 balancing, set it. ``xts_top_cts19.png`` shows the placed spine. The repairs
-after the tree, routing and sign-off of this RTL are not yet run. cts-18, on
-3ab3b3a, was stopped in its setup repair when df88412 replaced its RTL.
+after the tree was started on it: after its slew and load repair setup is
+at -302.9 ps in clk_core and -247.4 ps in clk_pkt (cts-18: -294.2 and
+-163.9), and its setup pass over 3,494 endpoints was stopped for the end of
+the working session after printing its first line, as cts-18's had printed
+nothing more in 106 minutes (cts-17's whole repair took about 75). Routing
+and sign-off of this RTL are not yet run. cts-18, on 3ab3b3a, was stopped in
+its setup repair when df88412 replaced its RTL.

@@ -595,9 +595,9 @@ something is in this folder.
    * - cts-19
      - df88412, on place-17
      - ``xts_top``
-     - clock stage with the trim: clk_core 583.4 ps (skew 40.0), clk_pkt 694.5 ps (68.0), clk_dma 714.8 ps (53.0) at SS (placement parasitics, estimate); clk_dma's gated branch was at 718 ps before balancing (686 ps on cts-18), so its latest register is 0.8 ps over the 714 ps limit; the repairs after the tree were not started in this working session
-     - not timed
-     - not timed
+     - clock stage with the trim: clk_core 583.4 ps (skew 40.0), clk_pkt 694.5 ps (68.0), clk_dma 714.8 ps (53.0) at SS (placement parasitics, estimate); clk_dma's gated branch was at 718 ps before balancing (686 ps on cts-18), so its latest register is 0.8 ps over the 714 ps limit; the repair after the tree took setup after its slew and load repair to -302.9 ps (clk_core) and -247.4 ps (clk_pkt), and its setup pass (3,494 endpoints) was stopped for the end of the working session after its first line
+     - -522.1 (clk_core), -249.2 (clk_pkt) before repair; -302.9, -247.4 after the slew and load repair
+     - -3.18e5 (clk_core)
      - not run
      - not run
      - not run
