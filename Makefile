@@ -437,7 +437,13 @@ TOP_ECO_TRIM := ECO_SKEW_TRIM_PS="clk_core 40 clk_pkt 95 clk_dma 95" ECO_SKEW_TR
 # routing session reports the slew at that net's loads.
 TOP_ECO_RULE_NETS := clk_root_net_1
 TOP_ECO_RULE := ECO_RULE_CLOCK_NETS="$(TOP_ECO_RULE_NETS)"
-TOP_ECO_SCRIPTS := flow/platform.tcl flow/report.tcl flow/top_eco.tcl flow/spef_drop.py flow/drt_steps.tcl flow/open_nets.sh
+TOP_ECO_SCRIPTS := flow/platform.tcl flow/report.tcl flow/top_eco.tcl flow/eco_guard.tcl flow/spef_drop.py flow/drt_steps.tcl flow/open_nets.sh
+# The slow-corner session repairs slew and load with 10% and 5% to spare on the routed wires' extraction
+# (eco-5's 25% and 10% added 2,065 buffers), and writes the endpoints within TOP_ECO_GUARD_PS of their setup
+# bound (5_4_eco_setup_guard.txt); the fast-corner sessions bound each of those by its SS slack times
+# TOP_ECO_GUARD_RATIO while they repair hold (flow/eco_guard.tcl).
+TOP_ECO_REPAIR := ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=5 ECO_GUARD_PS=60
+TOP_ECO_GUARD := ECO_SETUP_GUARD=$(TOP)/5_4_eco_setup_guard.txt ECO_GUARD_RATIO=0.5
 # The ECO takes the first routing stage's database (5_route_1, iterations 0 and 1) by default: its routing session
 # runs the second stage's steps itself, on the ECO's changes too, so a pass pays the incremental pass once
 # where the second stage and the ECO paid it twice (98 minutes each on route-13). The first stage's router
@@ -447,30 +453,30 @@ TOP_ECO_INPUT ?= 5_route_1
 TOP_ECO_OPENS := $(if $(filter 5_route,$(TOP_ECO_INPUT)),$(TOP)/5_route_opens.txt,none)
 
 $(TOP)/eco_ss.stamp: $(TOP)/$(TOP_ECO_INPUT).odb FORCE
-	@$(STAMP) $@ $(TOP_ECO_TRIM) $(TOP_ECO_RULE) ECO_OPEN_NETS=$(TOP_ECO_OPENS) -- $< $(TOP)/$(TOP_ECO_INPUT).spef $(filter-out none,$(TOP_ECO_OPENS)) $(TOP_ECO_SCRIPTS) \
+	@$(STAMP) $@ $(TOP_ECO_TRIM) $(TOP_ECO_RULE) $(TOP_ECO_REPAIR) ECO_OPEN_NETS=$(TOP_ECO_OPENS) -- $< $(TOP)/$(TOP_ECO_INPUT).spef $(filter-out none,$(TOP_ECO_OPENS)) $(TOP_ECO_SCRIPTS) \
 	    flow/eco_skew_trim.tcl flow/skew_trim.tcl flow/eco_clock_rule.tcl flow/port_pins.tcl constraints/xts_top.func.sdc
 
 $(TOP)/5_4_eco.odb: $(TOP)/eco_ss.stamp
 	@echo "flow: top timing ECO at SS, repair only"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ECO_SETUP=1 ECO_ROUTE=0 ECO_INPUT=$(TOP_ECO_INPUT).odb ECO_SPEF=$(TOP_ECO_INPUT).spef ECO_OUTPUT=5_4_eco.odb ECO_OPEN_NETS=$(TOP_ECO_OPENS) $(TOP_ECO_TRIM) $(TOP_ECO_RULE) THREADS=$(TOP_THREADS) \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=SS ECO_SETUP=1 ECO_ROUTE=0 ECO_INPUT=$(TOP_ECO_INPUT).odb ECO_SPEF=$(TOP_ECO_INPUT).spef ECO_OUTPUT=5_4_eco.odb ECO_OPEN_NETS=$(TOP_ECO_OPENS) $(TOP_ECO_TRIM) $(TOP_ECO_RULE) $(TOP_ECO_REPAIR) THREADS=$(TOP_THREADS) \
 	    openroad -no_init -no_splash -exit -threads $(TOP_THREADS) $(call run_copy,flow/top_eco.tcl,5_4_eco) > $(TOP)/5_4_eco.log 2>&1
 	@grep -E "^eco" $(TOP)/5_4_eco.log
 
 $(TOP)/eco_ff.stamp: $(TOP)/5_4_eco.odb FORCE
-	@$(STAMP) $@ -- $< $(TOP)/$(TOP_ECO_INPUT).spef $(TOP_ECO_SCRIPTS) constraints/xts_top.func.sdc
+	@$(STAMP) $@ $(TOP_ECO_GUARD) -- $< $(TOP)/5_4_eco_setup_guard.txt $(TOP)/$(TOP_ECO_INPUT).spef $(TOP_ECO_SCRIPTS) constraints/xts_top.func.sdc
 
 $(TOP)/5_5_eco.odb: $(TOP)/eco_ff.stamp
 	@echo "flow: top timing ECO at FF, repair only"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 ECO_ROUTE=0 ECO_INPUT=5_4_eco.odb ECO_SPEF=$(TOP_ECO_INPUT).spef ECO_OUTPUT=5_5_eco.odb ECO_OPEN_NETS=none THREADS=$(TOP_THREADS) \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 ECO_ROUTE=0 ECO_INPUT=5_4_eco.odb ECO_SPEF=$(TOP_ECO_INPUT).spef ECO_OUTPUT=5_5_eco.odb ECO_OPEN_NETS=none $(TOP_ECO_GUARD) THREADS=$(TOP_THREADS) \
 	    openroad -no_init -no_splash -exit -threads $(TOP_THREADS) $(call run_copy,flow/top_eco.tcl,5_5_eco) > $(TOP)/5_5_eco.log 2>&1
 	@grep -E "^eco" $(TOP)/5_5_eco.log
 
 $(TOP)/eco_shift.stamp: $(TOP)/5_5_eco.odb FORCE
-	@$(STAMP) $@ "ROUTE_STEPS=$(TOP_ECO_ROUTE_STEPS)" ECO_SLEW_NETS=$(TOP_ECO_RULE_NETS) -- $< $(TOP)/$(TOP_ECO_INPUT).spef $(TOP_ECO_SCRIPTS) constraints/xts_top.shift.sdc
+	@$(STAMP) $@ "ROUTE_STEPS=$(TOP_ECO_ROUTE_STEPS)" ECO_SLEW_NETS=$(TOP_ECO_RULE_NETS) $(TOP_ECO_GUARD) -- $< $(TOP)/5_4_eco_setup_guard.txt $(TOP)/$(TOP_ECO_INPUT).spef $(TOP_ECO_SCRIPTS) constraints/xts_top.shift.sdc
 
 $(TOP)/5_eco.odb: $(TOP)/eco_shift.stamp
 	@echo "flow: top timing ECO at FF in scan shift, then routing of every net the ECO took the wires off"
-	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 ECO_ROUTE=1 SDC=constraints/xts_top.shift.sdc ECO_INPUT=5_5_eco.odb ECO_SPEF=$(TOP_ECO_INPUT).spef ECO_OUTPUT=5_eco.odb ECO_OPEN_NETS=none ROUTE_STEPS="$(TOP_ECO_ROUTE_STEPS)" ECO_SLEW_NETS="$(TOP_ECO_RULE_NETS)" $(TOP_ROUTE_ENV) \
+	STAGE_DIR=$(TOP) $(TOP_CORNERS) CORNERS=FF ECO_SETUP=0 ECO_ROUTE=1 SDC=constraints/xts_top.shift.sdc ECO_INPUT=5_5_eco.odb ECO_SPEF=$(TOP_ECO_INPUT).spef ECO_OUTPUT=5_eco.odb ECO_OPEN_NETS=none $(TOP_ECO_GUARD) ROUTE_STEPS="$(TOP_ECO_ROUTE_STEPS)" ECO_SLEW_NETS="$(TOP_ECO_RULE_NETS)" $(TOP_ROUTE_ENV) \
 	    openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) $(call run_copy,flow/top_eco.tcl,5_eco) > $(TOP)/5_eco.log 2>&1
 	@grep -E "^eco" $(TOP)/5_eco.log
 	@flow/open_nets.sh $(TOP)/5_eco.log $(TOP)/5_eco_connectivity.txt $(TOP)/5_eco_opens.txt

@@ -20,6 +20,9 @@ if {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ni {0 1}} {
     error "top_eco: ECO_ROUTE must be 0 (repair only) or 1 (repair, then route every net without wires)"
 }
 set route $::env(ECO_ROUTE)
+if {$::env(ECO_SETUP) && $::env(ECO_ROUTE)} {
+    error "top_eco: the slow-corner session (ECO_SETUP=1) writes the fast sessions' guard and does not route"
+}
 set stage eco-$corner
 if {[info exists ::env(SDC)] && [string match "*shift*" [file tail $::env(SDC)]]} {
     set stage eco-$corner-shift
@@ -104,12 +107,24 @@ if {$::env(ECO_SETUP)} {
     # it reached the clock muxes and the eight lanes unbuffered, with a 1.0 ns slew at the muxes at SS
     # (sign-off of route-6). Repair the design with the case lifted: on route-6's database that buffered the
     # net and took that slew to 11 ps on placement parasitics. The case is set again before timing repair.
+    # The margins are smaller than the placement stages' (25% of slew, 10% of load): this session times the
+    # routed wires' extraction, and eco-5's margins of 25 and 10 added 2,065 buffers in 1,258 nets, most of
+    # the 7,133 nets that its slow-corner session sent back to the router.
     unset_case_analysis [get_ports test_mode]
-    repair_design -slew_margin 25 -cap_margin 10
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     set_case_analysis 0 [get_ports test_mode]
     repair_timing -setup -repair_tns 100 -skip_buffer_removal
+    repair_timing -hold -hold_margin 10
+} else {
+    # The fast-corner sessions see the function mode's setup at SS only through a guard (flow/eco_guard.tcl):
+    # each endpoint that the slow-corner session left within ECO_GUARD_PS of its setup bound gets a path
+    # delay bound here, so that hold repair may add no more delay in front of it than its SS slack allows.
+    # eco-5's shift session, which had no such guard, left a scan input path 169.2 ps short at SS.
+    source flow/eco_guard.tcl
+    set guarded [eco_guard_apply $::env(ECO_SETUP_GUARD) $::env(ECO_GUARD_RATIO)]
+    repair_timing -hold -hold_margin 10
+    eco_guard_release $guarded
 }
-repair_timing -hold -hold_margin 10
 detailed_placement
 
 # Take the wires off every net of a new, resized or moved cell, so that the router draws them again.
@@ -171,6 +186,10 @@ if {!$route} {
     close $out
     puts "eco: $corner not routed in this session; [llength $unrouted] nets left for the routing session"
     report_slack $stage
+    if {$::env(ECO_SETUP)} {
+        source flow/eco_guard.tcl
+        eco_guard_write ${base}_setup_guard.txt $::env(ECO_GUARD_PS)
+    }
     report_area $stage
     report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 > ${base}_setup.rpt
     report_checks -path_delay min -group_path_count 1 -digits 1 > ${base}_hold.rpt
