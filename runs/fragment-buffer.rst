@@ -201,3 +201,65 @@ the working session after printing its first line, as cts-18's had printed
 nothing more in 106 minutes (cts-17's whole repair took about 75). Routing
 and sign-off of this RTL are not yet run. cts-18, on 3ab3b3a, was stopped in
 its setup repair when df88412 replaced its RTL.
+
+Sub-cases six and seven
+-----------------------
+
+Two more sub-cases reach parts of the repair that the first five did not.
+Each was run on a scratch copy of the RTL with exactly that part reverted,
+where it fails with its own message, and on the RTL of df88412, where the
+whole ``fragments`` run passes (Verilator 5.046, ``+test=fragments
++seed=1``, ``NUM_SLOTS`` = 32, the bench's only setting).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Sub-case
+     - Stream
+     - Scratch copy that fails it
+   * - Free behind a key load
+     - As the first sub-case, with a key load to an unused index accepted
+       one cycle ahead of the partials. The key expansion holds the
+       partials about 14 ``clk_pkt`` cycles, and the record is swept from
+       T + 5 to T + 24.
+     - The clears override a write in the same cycle (``else if`` made
+       ``if``). It fails at T + 16: ``sector a317/00/00000000000000c8 not
+       released within 256 clk_pkt cycles of its last piece (free at T+16
+       behind a key load)``.
+   * - Give-back against a free
+     - Granules 0 to 8 of an open sector hold an entry each. Granule k then
+       arrives whole at T, while the record of a sector with a wrong guard
+       is accepted at T + k. A last sector then needs all 32 entries.
+     - The give-back loses to a free in the same cycle. It fails at
+       T + 2: ``sector 6701/00/00000000000000c8 that needed every entry
+       after give-backs against frees released 1 times, last status 4``.
+
+On df88412 the run ends ``fragments: 292 records, 253 verified, 0 errors``
+in 3.3 s (2.5 s before), and ``signoff run signoff/xts_top.toml --only
+bench`` passes 15 of 15 items.
+
+Three parts still have no sub-case:
+
+- A partial and a whole copy of one granule in the same cycle. A scratch
+  k-induction proof (SymbiYosys, on a copy of ``xts_aligner`` with its
+  clock gates written as enables, not part of the project's checks) shows
+  that the aligner never presents a partial and a row of the same slot,
+  generation and granule in one cycle. It takes a piece only when its
+  partial register is empty or empties at that edge, so a partial and a row
+  seen together come from one piece. The term is not reachable from the
+  ports, and a scratch copy without it passes the bench.
+- A copy behind a merged granule with the queue stalled. A scratch stream
+  reached that state (merged granule 0 of slot 11 held more than 20 cycles),
+  but the copy cannot be taken while the queue stalls, and the granule's
+  mark and the block of a partial of the granule in the output register each
+  stop it alone. Scratch copies without either one passed.
+- The dispatcher's context clear. A scratch copy with the old compare passes
+  the bench. Its only effect at the ports in a sweep of the free against a
+  context load was a record 4 ``clk_core`` cycles later (74 against 70 at
+  T + 3). The repaired RTL itself spread from 68 to 72 cycles over the same
+  offsets, because the free's history copy takes the slot table's port, and
+  the interface bounds latency only without contention, so no check was
+  written. The same sweep put some records of the repaired RTL at 8
+  ``clk_dma`` cycles by the interface's latency formula, with a context miss
+  and a nearby free, which that formula does not cover.

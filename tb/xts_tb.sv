@@ -51,6 +51,12 @@ module xts_tb;
     localparam int FREE_REST_GAP = 120;
     localparam int COPY_GRANULE = 9;
 
+    // Free against a partial held behind a key load: the first offset, the number of offsets and the key index,
+    // which no sector uses
+    localparam int STALL_FIRST = 5;
+    localparam int STALL_OFFSETS = 20;
+    localparam int STALL_KEY = 4;
+
     // Lane hold run: ready sectors queued before the load, bank 0 granules and three-granule packets per round,
     // and the shortest pause before each burst, in clk_pkt cycles
     localparam int HOLD_BACKLOG = 16;
@@ -2344,6 +2350,224 @@ module xts_tb;
                            sector_id(halved), releases_of(halved), status_of(halved)));
     endtask
 
+    // Slot free against a partial held behind a key load
+    // As in the free case above, but a key load goes just ahead of the partials. The key is expanded before the
+    // load takes effect, so the partials wait in the block and reach the entry about 14 clk_pkt cycles later
+    // than there. The offsets sweep the first sector's record, and with it the free, over that window.
+    task automatic run_fragment_free_stalled();
+        SectorData freed [STALL_OFFSETS];
+        SectorData merged [STALL_OFFSETS];
+        Packet partials [STALL_OFFSETS];
+
+        for (int index = 0; index < STALL_OFFSETS; index++) begin
+            SectorData first;
+            SectorData second;
+            Packet last_piece;
+            longint planned;
+            int offset = STALL_FIRST + index;
+            int gap = FREE_GAP;
+
+            $display("fragments: slot free planned at T+%0d against a partial held behind a key load", offset);
+            first = make_sector(16'ha300 + 16'(2 * index), 8'h00, 64'd100, 1);
+            second = make_sector(16'ha301 + 16'(2 * index), 8'h00, 64'd200, 1);
+            freed[index] = first;
+            merged[index] = second;
+
+            // Complete the first sector with a wrong guard, its granule 0 merged through one entry
+            dma_hold_low = 1'b1;
+            send(pi_packet(first.tag, first.cmd, 1, first.lba, 1, 0));
+            send(data_packet(first.tag, first.cmd, 1, first.lba, 0, 8));
+            send(data_packet(first.tag, first.cmd, 1, first.lba, 8, 504));
+            wait_ingress();
+            while (!sample_valid)
+                wait_pkt(1);
+
+            send(pi_packet(second.tag, second.cmd, 1, second.lba, 1));
+            wait_ingress();
+
+            // Plan the key load's accept one cycle ahead of T, the accept of the partials, with T + offset on a
+            // clk_dma edge
+            @(negedge clk_core);
+            planned = pkt_count + gap + 3;
+            if ((planned + offset - dma_edge) % 2 != 0) begin
+                gap++;
+                planned++;
+            end
+            dma_ready_from = planned + offset;
+            dma_hold_low = 1'b0;
+            load_key(STALL_KEY, gap);
+            partials[index] = data_packet(second.tag, second.cmd, 1, second.lba, 8, 16);
+            send(partials[index]);
+
+            // Send the rest of the second sector
+            send(data_packet(second.tag, second.cmd, 1, second.lba, 0, 8), FREE_REST_GAP);
+            last_piece = data_packet(second.tag, second.cmd, 1, second.lba, 24, 488);
+            send(last_piece);
+            wait_accepted(last_piece);
+            if (partials[index].accepted_pkt != planned)
+                fail($sformatf("bench: partials of %s behind a key load accepted at clk_pkt %0d, planned %0d",
+                               sector_id(second), partials[index].accepted_pkt, planned));
+
+            // Expect the second sector's record well inside its timeout
+            while (releases_of(second) == 0 && pkt_count - last_piece.accepted_pkt < ORDER_DISTANCE)
+                wait_pkt(1);
+            if (releases_of(second) == 0)
+                fail($sformatf("fragments: sector %s not released within %0d clk_pkt cycles of its last piece (free at T+%0d behind a key load)",
+                               sector_id(second), ORDER_DISTANCE, offset));
+        end
+        wait_records(TIMEOUT_MAX + 4000);
+        dma_ready_from = 0;
+
+        // Check the planned offsets and the outcome of each
+        for (int index = 0; index < STALL_OFFSETS; index++) begin
+            longint record_edge = -1;
+            int offset = STALL_FIRST + index;
+            foreach (record_ids[i])
+                if (record_ids[i] == sector_id(freed[index]))
+                    record_edge = record_edges[i];
+            if (record_edge - partials[index].accepted_edge != 2 * offset)
+                fail($sformatf("bench: record of %s accepted %0d clk_core cycles after T, planned %0d",
+                               sector_id(freed[index]), record_edge - partials[index].accepted_edge, 2 * offset));
+            if (status_of(freed[index]) != GUARD_MISMATCH || releases_of(freed[index]) != 1)
+                fail($sformatf("fragments: sector %s with a wrong guard released %0d times, last status %0d",
+                               sector_id(freed[index]), releases_of(freed[index]), status_of(freed[index])));
+            if (status_of(merged[index]) != VERIFIED || releases_of(merged[index]) != 1)
+                fail($sformatf("fragments: sector %s with partials behind a key load at T and a free at T+%0d released %0d times, last status %0d",
+                               sector_id(merged[index]), offset, releases_of(merged[index]), status_of(merged[index])));
+        end
+        $display("fragments: %0d frees from T+%0d to T+%0d against partials behind a key load", STALL_OFFSETS,
+                 STALL_FIRST, STALL_FIRST + STALL_OFFSETS - 1);
+    endtask
+
+    // Give-back of an entry in the cycle of a slot free
+    // Granules 0 to 8 of the open sector hold one entry each, from bytes 4 to 11. Granule k then arrives whole
+    // at T, which gives its entry back, while the record of a sector with a wrong guard is accepted at T + k.
+    // The open sector stays open, so an entry that is not given back stays taken, and the last sector then
+    // needs every entry at once.
+    task automatic run_fragment_return_free();
+        SectorData open_sector;
+        SectorData halved;
+        SectorData freed [FREE_OFFSETS];
+        Packet wholes [FREE_OFFSETS];
+        Packet last_piece;
+        int used_before = fragments_used;
+        int dropped_before = fragments_dropped;
+
+        $display("fragments: %0d entries given back against slot frees, then a sector that needs every entry",
+                 FREE_OFFSETS);
+        open_sector = make_sector(16'h6700, 8'h00, 64'd100, 1);
+        halved = make_sector(16'h6701, 8'h00, 64'd200, 1);
+
+        // Send bytes 4 to 11 of granules 0 to 8, each taking an entry
+        send(pi_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 1));
+        for (int g = 0; g < FREE_OFFSETS; g++) begin
+            send(data_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 16 * g + 4, 8));
+            send(pi_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 1));
+        end
+        wait_ingress();
+        if (fragments_used != used_before + FREE_OFFSETS || fragments_dropped != dropped_before)
+            fail($sformatf("bench: %0d fragment entries modelled, %0d partials dropped, after %0d partials of sector %s",
+                           fragments_used - used_before, fragments_dropped - dropped_before, FREE_OFFSETS,
+                           sector_id(open_sector)));
+
+        for (int offset = 0; offset < FREE_OFFSETS; offset++) begin
+            longint planned;
+            int gap = FREE_GAP;
+
+            $display("fragments: granule %0d of sector %s arrives whole at T, slot free planned at T+%0d", offset,
+                     sector_id(open_sector), offset);
+            freed[offset] = make_sector(16'h6710 + 16'(offset), 8'h00, 64'd300, 1);
+
+            // Complete a sector with a wrong guard and hold its record
+            dma_hold_low = 1'b1;
+            send(pi_packet(freed[offset].tag, freed[offset].cmd, 1, freed[offset].lba, 1, 0));
+            send(data_packet(freed[offset].tag, freed[offset].cmd, 1, freed[offset].lba, 0, 512));
+            wait_ingress();
+            while (!sample_valid)
+                wait_pkt(1);
+
+            // Plan the accept T of the whole granule, with T + offset on a clk_dma edge
+            @(negedge clk_core);
+            planned = pkt_count + gap + 2;
+            if ((planned + offset - dma_edge) % 2 != 0) begin
+                gap++;
+                planned++;
+            end
+            dma_ready_from = planned + offset;
+            dma_hold_low = 1'b0;
+            wholes[offset] = data_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 16 * offset, 16);
+            send(wholes[offset], gap);
+            send(pi_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 1));
+            wait_released(sector_id(freed[offset]));
+            if (wholes[offset].accepted_pkt != planned)
+                fail($sformatf("bench: granule %0d of %s accepted at clk_pkt %0d, planned %0d", offset,
+                               sector_id(open_sector), wholes[offset].accepted_pkt, planned));
+        end
+        wait_ingress();
+        dma_ready_from = 0;
+        if (fragments_used != used_before || fragments_dropped != dropped_before)
+            fail($sformatf("bench: %0d fragment entries modelled after granules 0 to %0d of sector %s arrived whole",
+                           fragments_used - used_before, FREE_OFFSETS - 1, sector_id(open_sector)));
+
+        // Check the planned offsets
+        for (int offset = 0; offset < FREE_OFFSETS; offset++) begin
+            longint record_edge = -1;
+            foreach (record_ids[i])
+                if (record_ids[i] == sector_id(freed[offset]))
+                    record_edge = record_edges[i];
+            if (record_edge - wholes[offset].accepted_edge != 2 * offset)
+                fail($sformatf("bench: record of %s accepted %0d clk_core cycles after T, planned %0d",
+                               sector_id(freed[offset]), record_edge - wholes[offset].accepted_edge, 2 * offset));
+        end
+        $display("fragments: sector %s sends the first half of each granule, one entry each", sector_id(halved));
+
+        // Send the first half of every granule of the last sector, one entry each
+        send(pi_packet(halved.tag, halved.cmd, 1, halved.lba, 1));
+        for (int g = 0; g < 32; g++) begin
+            send(data_packet(halved.tag, halved.cmd, 1, halved.lba, 16 * g, 8));
+            send(pi_packet(halved.tag, halved.cmd, 1, halved.lba, 1));
+        end
+        wait_ingress();
+        if (fragments_used != used_before + NUM_SLOTS || fragments_dropped != dropped_before)
+            fail($sformatf("bench: %0d fragment entries modelled, %0d partials dropped, after the first halves of sector %s",
+                           fragments_used - used_before, fragments_dropped - dropped_before, sector_id(halved)));
+
+        // Complete each granule with its second half
+        for (int g = 0; g < 32; g++) begin
+            Packet half = data_packet(halved.tag, halved.cmd, 1, halved.lba, 16 * g + 8, 8);
+            send(half);
+            send(pi_packet(halved.tag, halved.cmd, 1, halved.lba, 1));
+            last_piece = half;
+        end
+        wait_ingress();
+
+        // Expect the last sector's record well inside its timeout
+        while (releases_of(halved) == 0 && pkt_count - last_piece.accepted_pkt < ORDER_DISTANCE)
+            wait_pkt(1);
+        if (releases_of(halved) == 0)
+            fail($sformatf("fragments: sector %s not released within %0d clk_pkt cycles of its last piece after give-backs against frees",
+                           sector_id(halved), ORDER_DISTANCE));
+        else
+            $display("fragments: sector %s released %0d clk_pkt cycles after its last piece",
+                     sector_id(halved), pkt_count - last_piece.accepted_pkt);
+
+        // Complete the open sector
+        send(data_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 16 * FREE_OFFSETS, 512 - 16 * FREE_OFFSETS));
+        send(pi_packet(open_sector.tag, open_sector.cmd, 1, open_sector.lba, 1));
+        wait_records(TIMEOUT_MAX + 4000);
+
+        foreach (freed[offset])
+            if (status_of(freed[offset]) != GUARD_MISMATCH || releases_of(freed[offset]) != 1)
+                fail($sformatf("fragments: sector %s with a wrong guard released %0d times, last status %0d",
+                               sector_id(freed[offset]), releases_of(freed[offset]), status_of(freed[offset])));
+        if (status_of(open_sector) != VERIFIED || releases_of(open_sector) != 1)
+            fail($sformatf("fragments: sector %s whose entries were given back against frees released %0d times, last status %0d",
+                           sector_id(open_sector), releases_of(open_sector), status_of(open_sector)));
+        if (status_of(halved) != VERIFIED || releases_of(halved) != 1)
+            fail($sformatf("fragments: sector %s that needed every entry after give-backs against frees released %0d times, last status %0d",
+                           sector_id(halved), releases_of(halved), status_of(halved)));
+    endtask
+
     // Key loads against open, queued and prefetched work
     task automatic run_keys();
         SectorData sector;
@@ -2997,6 +3221,8 @@ module xts_tb;
             run_fragment_landed_copies();
             run_fragment_returned_entries();
             run_fragment_merged_copies();
+            run_fragment_free_stalled();
+            run_fragment_return_free();
             run_done = 1'b1;
         end
     end
