@@ -71,7 +71,7 @@ Every item that a whole sign-off run would fail is listed in `signoff/pending` w
 - The top's slack at sign-off (before any ECO): setup -34.8 ps at SS, hold down to -33.3 ps at SS and -32.6 ps at FF, in both modes (signoff-top-1). The functional-mode scan paths to and from the far lanes missed by up to 185 ps on route-8's views, whose chains started on clk_core flops and carried five hold buffers at each scan input; route-10's chains run from clk_pkt to clk_core, and on route-9's global routes its views leave the worst scan path at -42.6 ps (runs/lane-scan-order.rst). The tweak unit's S-box paths (-100 ps) and the coverage unit are the rest at global route; a trial repair with SLVT views on cts-16's placement took them above zero.
 - The rtl check could not read the frozen RTL: its reader left seven arrays whose entries are written through their own clock gates as memories it cannot map. Those arrays are registers of their own since 5d08528 (runs/rtl-freeze.rst), which a Yosys session with the same reader maps; the check itself waits for a final netlist of that RTL.
 - The top is about four times its planned size (144,563 synthesized cells against a planned 38,000). The count by unit is in runs/first-synthesis.rst.
-- Parts of the fragment buffer repair that no bench run reaches: a copy that arrives while a merged granule waits in the buffer's output register with the queue stalled, whose two blocks each stop it alone, and the dispatcher's context clear, whose old form cost only a few cycles of latency at the ports. A partial and a whole copy of one granule in the same cycle cannot occur, by a scratch proof on the aligner that is not among the project's checks. The stalled-ingress window of the free case and a give-back in the cycle of a slot free are now sub-cases of `test=fragments`, each failing on a copy of the RTL without its part of the repair (runs/fragment-buffer.rst). The same sweep put some records at 8 `clk_dma` cycles by the interface's latency formula, with a context miss and a nearby free, which the formula does not cover.
+- Parts of the fragment buffer repair that no bench run reaches: a copy that arrives while a merged granule waits in the buffer's output register with the queue stalled, whose two blocks each stop it alone, and the dispatcher's context clear, whose old form cost only a few cycles of latency at the ports. A partial and a whole copy of one granule in the same cycle cannot occur, by a scratch proof on the aligner that is not among the project's checks. The stalled-ingress window of the free case and a give-back in the cycle of a slot free are now sub-cases of `test=fragments`, each failing on a copy of the RTL without its part of the repair (runs/fragment-buffer.rst). The same sweep put some records at 8 `clk_dma` cycles by the interface's latency formula, with a context miss and a nearby free. That is contention, for which the interface states no bound.
 - The top-level bench alone catches 24 of 30 lane mutants, below the release bar of 26, and none of the six it misses can be reached at the top's ports (runs/mutants.rst).
 - The timeout margin under contention has no figure. A search for one found two waits that the interface had not stated, now written into it (runs/rtl-freeze.rst). With every slot held, a piece that opens a sector waits at ingress for a free slot and holds the rest of its beat, so a beat that opens a sector ahead of the bytes that complete another kept those bytes until the oldest sector expired, and in a scratch simulation of the RTL that sector was released with status 4 although its last piece had been accepted 7,906 `clk_pkt` cycles before; the interface rule now counts a beat's bytes in order. A sector's initial tweak can also queue behind other sectors' with the lanes free (92 cycles in the same simulation, against "about 25"). The bench's workload run prints the longest wait from a sector's completing beat to its record (93 counted cycles over 51 sectors). Neither case is in the project's bench, which cannot read the design's internals.
 
