@@ -262,4 +262,5 @@ Three parts still have no sub-case:
   the interface bounds latency only without contention, so no check was
   written. The same sweep put some records of the repaired RTL at 8
   ``clk_dma`` cycles by the interface's latency formula, with a context miss
-  and a nearby free, which that formula does not cover.
+  and a nearby free. That is contention, for which the interface states no
+  bound.
