@@ -636,3 +636,25 @@ something is in this folder.
      - not run
      - 42.0% of the rows, 198,150 cells
      - top-fifth-pass.rst
+   * - route-15, first detailed stage
+     - 4819a0a, on cts-20
+     - ``xts_top``
+     - detailed routing, iterations 0 and 1 (4 h 9 min, 12 threads, peak 43.7 GB); clk_pkt skew 130.1 ps at SS
+     - -46.3 (clk_core, ``scan_out[16]``), -18.4 (clk_pkt), extracted
+     - -144.7 (clk_core)
+     - -9.1 (SS, clk_pkt)
+     - 0
+     - 11,686 router violations
+     - 42.0% of the rows, 198,150 cells
+     - top-fifth-pass.rst
+   * - eco-6, SS and FF sessions
+     - b421d30, on route-15's first detailed stage
+     - ``xts_top``
+     - timing ECO before its routing session: 571 trim buffers, 1,055 slew and load buffers and setup repair at SS, 1,259 hold buffers at FF under the setup guard; 8,276 nets without wires
+     - -25.7 (clk_core, ``scan_out[16]``) at the SS session's end; -4.9 at SS after the FF session with the unwired nets at pin loads only
+     - -25.7 (clk_core)
+     - +10.0 (FF), +7.4 (SS, unwired nets at pin loads)
+     - not run
+     - not run
+     - 42.4% of the rows, 201,056 cells
+     - top-fifth-pass.rst

@@ -191,20 +191,99 @@ Setup at SS misses by 1.6 ps at one endpoint, and hold at SS holds with
 incremental global routes after the repairs wrote no congestion report.
 The whole global-route stage took 58 minutes on 4 threads.
 
+Detailed routing, first stage
+-----------------------------
+
+The first stage of detailed routing ran on route-15's global routes
+(``make top-route-1``, iterations 0 and 1, 12 threads with jemalloc) and
+took 4 hours 9 minutes, with a peak of 43.7 GB. Iteration 0 left 68,607
+violations (1 h 47 min) and iteration 1 left 11,686 (2 h 19 min), against
+9,982 for route-11's first stage. Timed on its extraction at SS::
+
+   drt: SS clk_core setup WNS -46.3 ps TNS -144.7 ps
+   drt: SS clk_pkt setup WNS -18.4 ps TNS -35.7 ps
+   drt: SS clk_pkt hold WNS -9.1 ps TNS -9.1 ps
+   drt: SS clk_pkt insertion 709.6 ps skew 130.1 ps over 28352 registers
+   drt: SS clk_core insertion 592.1 ps skew 96.8 ps over 5222 registers
+   drt: SS clk_dma insertion 624.4 ps skew 70.2 ps over 636 registers
+
+The worst path runs from the last register of a scan chain
+(``u_ready_records.ready_lba[7]``, a ``clk_pkt`` register clocked at
+721 ps) through eight wire buffers to ``scan_out[16]``, whose
+function-mode budget counts against ``clk_core``. Routing widened
+clk_pkt's skew from 86.2 ps at the clock stage to 130.1 ps.
+
+Timing ECO, first two sessions (eco-6)
+--------------------------------------
+
+The ECO now repairs slew and load with 10% and 5% to spare instead of 25%
+and 10%, and guards the fast-corner sessions' hold repair with the slow
+corner's setup slack (b421d30, ``flow/eco_guard.tcl``). The slow-corner
+session writes every endpoint within 60 ps of its setup bound, and each
+fast-corner session bounds those endpoints by a path delay so that hold
+repair can spend no more than half of the endpoint's SS slack in front of
+it. The first two sessions ran on the first stage's database.
+
+.. list-table:: Timing ECO sessions before routing, eco-5 (route-11) and eco-6 (route-15)
+   :header-rows: 1
+
+   * - Session
+     - eco-5
+     - eco-6
+   * - SS: skew trim buffers
+     - 505
+     - 571
+   * - SS: slew and load repair
+     - 2,065 buffers in 1,258 nets
+     - 1,055 buffers in 739 nets
+   * - SS: nets to route again
+     - 7,133
+     - 5,620
+   * - SS: setup after the session
+     - +0.4 (clk_core), +1.5 (clk_pkt)
+     - -25.7 (clk_core, ``scan_out[16]``), +0.3 (clk_pkt)
+   * - FF: hold buffers
+     - 1,135
+     - 1,259 (669 endpoints)
+   * - Nets without wires after FF
+     - not recorded (7,142 after SS)
+     - 8,276 (5,626 after SS)
+
+The trim took clk_pkt's skew from 130.1 to 96.9 ps and clk_core's from
+96.8 to 60.9 ps at SS. The FF session's lines::
+
+   eco-FF-before: FF clk_core hold WNS -16.9 ps TNS -861.7 ps
+   eco-FF-before: FF clk_pkt hold WNS -21.4 ps TNS -449.1 ps
+   eco_guard: 2577 endpoints bounded to their SS setup slack times 0.5, the tightest to 0.0 ps
+   [INFO RSZ-0032] Inserted 1259 hold buffers.
+   eco_guard: bounds released; 0 of 2577 guarded endpoints still miss hold at this corner
+   eco-FF: FF clk_core hold WNS 10.0 ps TNS 0.0 ps
+   eco-FF: FF clk_pkt hold WNS 10.0 ps TNS 0.0 ps
+
+A scratch session timed the FF session's database at SS, with the 8,276
+nets that have no wires at pin loads only (optimistic for those nets)::
+
+   ssguard: SS clk_core setup WNS -4.9 ps TNS -8.2 ps
+   ssguard: SS clk_pkt setup WNS 4.1 ps TNS 0.0 ps
+   ssguard: SS clk_pkt hold WNS 7.4 ps TNS 0.0 ps
+
+Its two endpoints below zero are in the tweak unit's S-box and the coverage
+unit (``full_seen[6]``, which was on the guard list at 0.0 ps). The
+``scan_out[16]`` path is not among them, because its rebuffered nets have
+no wires in that session. Which of the two figures its routed wires will
+follow is open until the routing session's extraction.
+
 What follows
 ------------
 
-- Detailed routing's first stage (``make top-route-1``, about three and a
-  half hours at 12 threads on route-11, peak 42 GB), started at the
-  beginning of a working session, then the timing ECO on its wires. The
-  ECO has still to be made smaller, as eco-5 showed: slew margins nearer
-  the limits, the trim's buffers only where a pair of registers is over
-  its window, and a guard for its shift-mode hold repair from the function
-  mode's setup at SS (the two-mode session above did not serve). With the
-  scan shift hold now repaired before routing, that session should find
-  only what routing changes.
+- The ECO's third session, hold at FF in scan shift under the same guard,
+  and its routing of every net without wires (``make top-eco``). On eco-5
+  that session's routing took 93 minutes for its incremental pass alone,
+  so it starts at the beginning of a working session.
+- The ``scan_out[16]`` path, whose last scan register sits far from its
+  port. If the routed wires leave it below zero, the chain's end has to
+  move closer to the port.
 - The function-mode scan paths from the ports to lanes 0 and 3 at the
   clock stage's end (-102.4 ps), which the repair at global route took
-  above its worst endpoint; whether the hold buffers of the shift session
+  above its worst endpoint. Whether the hold buffers of the shift session
   lengthened them was not traced.
-
