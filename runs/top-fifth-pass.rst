@@ -280,9 +280,11 @@ What follows
   and its routing of every net without wires (``make top-eco``). On eco-5
   that session's routing took 93 minutes for its incremental pass alone,
   so it starts at the beginning of a working session.
-- The ``scan_out[16]`` path, whose last scan register sits far from its
-  port. If the routed wires leave it below zero, the chain's end has to
-  move closer to the port.
+- The ``scan_out[16]`` path. Its chain's last register stands at (93.7,
+  185.8) um and the port at (266.8, 0.0) um on the south edge, 359 um
+  apart (read from ``5_route_1.odb``), so the stitch by location has not
+  ended that chain near its port. If the routed wires leave the path below
+  zero, the chain's end has to move closer to the port.
 - The function-mode scan paths from the ports to lanes 0 and 3 at the
   clock stage's end (-102.4 ps), which the repair at global route took
   above its worst endpoint. Whether the hold buffers of the shift session
