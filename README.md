@@ -96,7 +96,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, the four-state reset simulation, the self-tests of the routing sessions' open-net list (`tests/open_nets.sh`) and of the timing ECO's SPEF filter (`tests/spef_drop.sh`), each on good and bad inputs, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` at both levels, the lane flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed lane and on the top's synthesized netlist, and ends with a line `N passed, M failed`. It took 19 minutes on a clean checkout of 4aa6e19 (9 passed, 0 failed), with the top's synthesis (15 minutes) running in the background of the other steps, 24 minutes on dbe83e9 at the lowest priority beside the flow's runs (9 passed, 0 failed), 33 minutes on a295923 at the lowest priority, with the open-net list's self-test added (10 passed, 0 failed), 40 minutes on 8d99c33, the fragment buffer repair with four bench sub-cases, 26 minutes on 70ae438, with the fifth sub-case and the repair's second RTL change, and 27 minutes on 665e179, each at the lowest priority beside the top's layout runs (11 passed, 0 failed).
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, the four-state reset simulation, the self-tests of the routing sessions' open-net list (`tests/open_nets.sh`) and of the timing ECO's SPEF filter (`tests/spef_drop.sh`), each on good and bad inputs, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` at both levels, the lane flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed lane and on the top's synthesized netlist, and ends with a line `N passed, M failed`. It took 19 minutes on a clean checkout of 4aa6e19 (9 passed, 0 failed), with the top's synthesis (15 minutes) running in the background of the other steps, 24 minutes on dbe83e9 at the lowest priority beside the flow's runs (9 passed, 0 failed), 33 minutes on a295923 at the lowest priority, with the open-net list's self-test added (10 passed, 0 failed), 40 minutes on 8d99c33, the fragment buffer repair with four bench sub-cases, 26 minutes on 70ae438, with the fifth sub-case and the repair's second RTL change, 27 minutes on 665e179, and 26 minutes on 7972170, with the sixth and seventh sub-cases of `test=fragments`, each at the lowest priority beside the top's layout runs (11 passed, 0 failed).
 
 | Command | What it does |
 |---|---|
