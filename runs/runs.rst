@@ -644,7 +644,7 @@ something is in this folder.
      - -144.7 (clk_core)
      - -9.1 (SS, clk_pkt)
      - 0
-     - 11,686 router violations
+     - 11,686 router violations (``xts_top_route15.png``)
      - 42.0% of the rows, 198,150 cells
      - top-fifth-pass.rst
    * - eco-6, SS and FF sessions

@@ -213,6 +213,12 @@ The worst path runs from the last register of a scan chain
 function-mode budget counts against ``clk_core``. Routing widened
 clk_pkt's skew from 86.2 ps at the clock stage to 130.1 ps.
 
+``runs/xts_top_route15.png`` shows the stage's database, drawn by
+``scripts/layout_picture`` from ``5_route_1.odb`` with the router's report
+(``5_route_1_drc.rpt``): its 11,686 violations, grown to 2 um and drawn in
+orange, spread over the spine west of the staging banks, densest around
+the key and slot tables, as on route-6 and eco-5.
+
 Timing ECO, first two sessions (eco-6)
 --------------------------------------
 

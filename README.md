@@ -2,6 +2,8 @@
 
 Raynel-XTS is the receive-side XTS-AES-128 decrypt and verify engine of one 100 GbE port of a DPU. It takes NVMe-oF payload from the transport parser on a 256-bit AXI4-Stream, decrypts every 512-byte sector, checks the sector's T10-DIF guard, and passes only verified sectors, or an error status, to the DMA engine over a 512-bit valid/ready link. It is built in ASAP7 at 1.0625 GHz as eight copies of one hardened lane partition (`xts_lane`) and a top level (`xts_top`) that holds the shared units and six SRAMs.
 
+![The top after the fragment buffer repair, at the end of its detailed routing's first stage (route-15, on df88412's RTL): orange marks the router's 11,686 violations, spread over the spine west of the staging banks](runs/xts_top_route15.png)
+
 ![Routed top level (route-6): eight lanes in two rows, the spine with the key and slot tables (west) and the four staging banks (east); orange marks the detailed router's 10,173 violations](runs/xts_top_routed.png)
 
 ![The top after the fragment buffer repair, at the end of its clock stage (cts-20, on df88412's RTL, with its hold repairs): the spine's placed cells with the key and slot tables (west) and the four staging banks (east)](runs/xts_top_cts20.png)
