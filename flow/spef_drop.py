@@ -9,7 +9,7 @@ but the sessions before it have taken the wires off the nets they touched, and a
 changed no longer matches its extracted network. This writes the SPEF without those nets, so that the
 timer sees them as it sees a net that the repair creates: pin loads and no wire.
 
-NETS holds one net name a line, as the database spells it. A net that the SPEF does not hold is counted,
+NETS holds one net name a line, as the database spells it (escaped or not). A net that the SPEF does not hold is counted,
 not an error, since a net the repair created was never extracted. The script fails on a file that is not
 SPEF as OpenROAD writes it: no name map, a net section without its *END, or no net section at all.
 """
@@ -28,7 +28,9 @@ def main(argv):
         return 2
     spef_in, nets_path, spef_out = argv[1:]
     with open(nets_path) as handle:
-        wanted = {line.strip() for line in handle if line.strip()}
+        # The database escapes a bus bit's brackets in its net names (alloc_lba\[1\]), as SPEF does, so
+        # both sides are compared unescaped.
+        wanted = {unescape(line.strip()) for line in handle if line.strip()}
 
     index = {}  # name map index ("*123") of each wanted name
     in_map = False

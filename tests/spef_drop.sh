@@ -72,6 +72,14 @@ if ! grep -q "3 of 4 listed nets dropped from 4" "$work/out.txt"; then
     echo "spef_drop test: the count is not 3 of 4 dropped from 4"
     failures=$((failures + 1))
 fi
+# The database spells a bus bit's net with escaped brackets (getName gives 'dma_data\[280\]'), as the
+# ECO's list of nets without wires does: those names must drop the same sections.
+printf '%s\n' 'dma_data\[280\]' 'u_x.y\[0\].z' > "$work/nets_db.txt"
+expect pass flow/spef_drop.py "$work/good.spef" "$work/nets_db.txt" "$work/out3.spef"
+if [ "$(grep '^\*D_NET' "$work/out3.spef" 2>/dev/null | tr '\n' ' ')" != "*D_NET *1 0.001 *D_NET p_in 0.004 " ]; then
+    echo "spef_drop test: names spelled as the database spells them did not drop their sections"
+    failures=$((failures + 1))
+fi
 : > "$work/none.txt"
 expect pass flow/spef_drop.py "$work/good.spef" "$work/none.txt" "$work/out2.spef"
 if ! cmp -s "$work/good.spef" "$work/out2.spef"; then
