@@ -658,3 +658,14 @@ something is in this folder.
      - not run
      - 42.4% of the rows, 201,056 cells
      - top-fifth-pass.rst
+   * - eco-6, routing session
+     - 4877022, on eco-6's SS and FF sessions
+     - ``xts_top``
+     - hold at FF in scan shift under the guard (115 buffers), then routing of 8,580 nets without wires: incremental pass (102 min) and 5 by 5 step, 4 h 2 min in all, 12 threads
+     - -14.2 (clk_core), -277.3 (clk_pkt, ``scan_in[17]``), -9.3 (``scan_out[16]``); scratch sessions on the session's extraction
+     - -65.7 (clk_core), -281.3 (clk_pkt)
+     - -79.0 (FF, clk_pkt, staging bank 3's SRAM), -23.9 (SS)
+     - 0
+     - 5,802 router violations (``xts_top_eco6.png``)
+     - 42.5% of the rows, 201,171 cells
+     - top-fifth-pass.rst

@@ -279,19 +279,89 @@ unit (``full_seen[6]``, which was on the guard list at 0.0 ps). The
 no wires in that session. Which of the two figures its routed wires will
 follow is open until the routing session's extraction.
 
+Timing ECO, routing session (eco-6)
+-----------------------------------
+
+``make top-eco`` on 4877022 ran the third session, hold at FF in scan
+shift under the guard, and then routed every net without wires (12
+threads, jemalloc)::
+
+   eco-FF-shift-before: FF clk_core hold WNS -23.2 ps TNS -229.5 ps
+   eco_guard: 2577 endpoints bounded to their SS setup slack times 0.5, the tightest to 0.0 ps
+   [INFO RSZ-0032] Inserted 115 hold buffers.
+   eco_guard: bounds released; 1 of 2577 guarded endpoints still miss hold at this corner
+   eco: FF 8580 nets without wires after the repair
+   eco: step 0 (7 0 3 8 0 8 0.95 3 1) violations 41383 after 102 min, connectivity clean
+   eco: step 1 (5 -3 3 8 8 8 0.95 0 1) violations 5802 after 242 min, connectivity clean
+   eco-FF-shift: FF clk_core hold WNS -79.0 ps TNS -8953.6 ps
+   eco-FF-shift: cells 201171 area 29213.0 um2 utilization 42.5%
+
+The routing took 4 hours 2 minutes, the incremental pass 102 minutes of it
+(eco-5: 93 minutes and 47,261 violations), and the 5 by 5 step took the
+violations to 5,802 with no net open. Most are shorts on M2 to M6 (2,454),
+M2 end-of-line keep-out (825) and M3 spacing (669); 1,053 of them name a
+supply net. ``runs/xts_top_eco6.png`` draws them (``scripts/layout_picture``
+on ``5_eco.odb`` and ``5_eco_drc.rpt``): spread over the spine, with rows
+and columns along the power stripes.
+
+Scratch sessions, one corner and mode each, timed ``5_eco.odb`` on the
+session's own extraction (``5_eco.spef``)::
+
+   eco7-SS-xts_top.func: SS clk_core setup WNS -14.2 ps TNS -65.7 ps
+   eco7-SS-xts_top.func: SS clk_pkt setup WNS -277.3 ps TNS -281.3 ps
+   eco7-SS-xts_top.func: SS clk_pkt hold WNS -23.9 ps TNS -640.8 ps
+   eco7-SS-xts_top.func: SS clk_pkt insertion 749.9 ps skew 139.7 ps over 28352 registers
+   eco7-SS-xts_top.func: SS clk_core insertion 597.4 ps skew 59.2 ps over 5222 registers
+   eco7-FF-xts_top.func: FF clk_core hold WNS -19.4 ps TNS -119.5 ps
+   eco7-FF-xts_top.func: FF clk_pkt hold WNS -79.0 ps TNS -8828.6 ps
+   eco7-SS-xts_top.shift: SS clk_core hold WNS -23.9 ps TNS -640.8 ps
+
+``scan_out[16]`` is at -9.3 ps (from -46.3 ps on the first stage); the
+other 16 clk_core endpoints below zero are the coverage unit's order head
+to the retire FIFO (-14.2 ps). Two faults made the rest:
+
+- Hold at FF, -79.0 ps, is at the inputs of staging bank 3's SRAM, whose
+  clock pin the tree delivers 144 ps after the bank's registers. The skew
+  trim of the SS session put a BUFx2 (``eco_skew_trim_buf_56``) after the
+  far buffer in front of that pin; it drives 35.2 fF of routed wire, with
+  103 ps of slew at its output and 203 ps at the SRAM's clock pin.
+- Setup at SS in clk_pkt, -277.3 ps, is the function-mode path from
+  ``scan_in[17]`` to a fragment record register's scan input: eleven
+  hold buffers (BUFx2), the last three each driving 11 to 13 fF of wire
+  with about 100 ps of slew. The endpoint was not on the guard list, since
+  it was more than 60 ps from its bound at the SS session.
+
+Both buffers were chosen on nets that had no wires in the session that
+placed them, and every such net was timed with pin loads only, so a BUFx2
+in front of a long wire looked as fast as one in front of a pin. Besides,
+``flow/spef_drop.py`` compared the database's spelling of a bus bit's net
+(``alloc_lba\[1\]``) with the SPEF's unescaped names, so 863 of the 8,276
+nets without wires kept their old extracted networks in the FF and shift
+sessions (the timer's STA-1651 warnings). a3077a4 repairs both: names are
+compared unescaped (with a self-test case in the database's spelling, seen
+to fail before the fix), and each ECO session estimates every net from its
+placement before it reads the extraction. In a lane trial the new net of an
+inserted buffer then carried 10.3 fF of estimated wire instead of none, and
+the routed nets kept their extracted values. That change is an input of
+every ECO session, so the ECO runs again from the first stage's wires.
+
 What follows
 ------------
 
-- The ECO's third session, hold at FF in scan shift under the same guard,
-  and its routing of every net without wires (``make top-eco``). On eco-5
-  that session's routing took 93 minutes for its incremental pass alone,
-  so it starts at the beginning of a working session.
-- The ``scan_out[16]`` path. Its chain's last register stands at (93.7,
-  185.8) um and the port at (266.8, 0.0) um on the south edge, 359 um
-  apart (read from ``5_route_1.odb``), so the stitch by location has not
-  ended that chain near its port. If the routed wires leave the path below
-  zero, the chain's end has to move closer to the port.
-- The function-mode scan paths from the ports to lanes 0 and 3 at the
-  clock stage's end (-102.4 ps), which the repair at global route took
-  above its worst endpoint. Whether the hold buffers of the shift session
-  lengthened them was not traced.
+- The timing ECO again from route-15's first detailed stage, on a3077a4
+  (``make top-eco``, about four and a half hours), then the third routing
+  stage (``make top-clean``), the final views and a whole sign-off.
+- Hold repair at FF still bounds only the endpoints on the guard list; an
+  endpoint more than 60 ps from its SS bound can lose more than that to
+  hold buffers, as ``scan_in[17]``'s did. With the estimates the buffers'
+  delay is no longer underestimated, but no bound covers those endpoints.
+- The ``scan_out[16]`` path, at -9.3 ps on eco-6's wires. Its chain's last
+  register stands at (93.7, 185.8) um and the port at (266.8, 0.0) um on
+  the south edge, 359 um apart. A scratch walk of that chain in
+  ``5_5_eco.odb`` (8,547 registers) found none nearer the port than
+  173 um, all of those on clk_pkt's gated branches, so moving the chain's
+  end would halve the wire at best and keep the clk_pkt launch, about 115 ps later than the
+  clk_core register that the port's budget refers to.
+- The function-mode scan paths from the ports into the spine and the
+  lanes: the shift session's hold buffers lengthened ``scan_in[17]``'s
+  to -277.3 ps (above); the others were not traced.
