@@ -7,14 +7,13 @@
 # the sessions' at once, then extracts the parasitics. The router's incremental pass over the whole top took
 # 98 minutes on route-13, and routing once pays it once where a routed session each paid it three times.
 # A session with ECO_ROUTE=0 times on ECO_SPEF, the last extraction, without the nets that have no wires in
-# its input (flow/spef_drop.py): those nets' cells changed in an earlier session. Every session first
-# estimates all nets from their placement (estimate_parasitics -placement) and then reads the extraction,
-# which replaces the estimates of the nets it holds; the nets without wires, and every net that a repair
-# creates or changes, are then timed on placement estimates. Timed with pin loads and no wire instead,
-# eco-6's sessions put a BUFx2 skew-trim buffer in front of a staging SRAM's clock pin and BUFx2 hold
-# buffers on a scan input's long wire, which the routed extraction then found at 35 fF and 11 fF
-# (runs/top-fifth-pass.rst). A lane trial showed a buffer's new net at 10.3 fF estimated, against 0 without
-# the estimate, with the routed nets' extracted values unchanged.
+# its input (flow/spef_drop.py): those nets' cells changed in an earlier session, so the timer sees them as
+# it sees the nets a repair creates, with pin loads and no wire. That underestimates a buffer in front of a
+# long wire: eco-6's sessions put a BUFx2 skew-trim buffer in front of a staging SRAM's clock pin and BUFx2
+# hold buffers on a scan input's long wire, which the routed extraction found at 35 fF and 11 fF
+# (runs/top-fifth-pass.rst). Estimating every net from placement before reading the extraction gave a new
+# net its estimated wire in a lane trial, but on the top the slow-corner session then stopped in its repair
+# with EST-0104 (inconsistent parasitics state), so the sessions still time those nets with pin loads only.
 source flow/platform.tcl
 source flow/report.tcl
 set dir $::env(STAGE_DIR)
@@ -65,8 +64,7 @@ if {[llength $unrouted_in] > 0} {
     set spef ${base}_timing.spef
     puts [exec python3 flow/spef_drop.py $dir/$::env(ECO_SPEF) ${base}_unrouted_in.txt $spef]
 }
-puts "eco: $corner [llength $unrouted_in] nets without wires in $::env(ECO_INPUT), timed on placement estimates"
-estimate_parasitics -placement
+puts "eco: $corner [llength $unrouted_in] nets without wires in $::env(ECO_INPUT), timed without wire parasitics"
 read_spef $spef
 if {$spef ne "$dir/$::env(ECO_SPEF)"} {
     file delete $spef

@@ -337,24 +337,31 @@ in front of a long wire looked as fast as one in front of a pin. Besides,
 ``flow/spef_drop.py`` compared the database's spelling of a bus bit's net
 (``alloc_lba\[1\]``) with the SPEF's unescaped names, so 863 of the 8,276
 nets without wires kept their old extracted networks in the FF and shift
-sessions (the timer's STA-1651 warnings). a3077a4 repairs both: names are
-compared unescaped (with a self-test case in the database's spelling, seen
-to fail before the fix), and each ECO session estimates every net from its
-placement before it reads the extraction. In a lane trial the new net of an
+sessions (the timer's STA-1651 warnings). a3077a4 compares the names
+unescaped, with a self-test case in the database's spelling, seen to fail
+before the fix. It also made each ECO session estimate every net from its
+placement before reading the extraction: in a lane trial the new net of an
 inserted buffer then carried 10.3 fF of estimated wire instead of none, and
-the routed nets kept their extracted values. That change is an input of
+the routed nets kept their extracted values. On the top, a scratch run of
+the SS session with that change reproduced eco-6's skew trim (571 buffers,
+clk_pkt 96.9 ps, clk_core 60.9 ps) and then stopped in its repair with
+EST-0104 (inconsistent parasitics state), after the clock root net's wires
+were taken off. The estimate is therefore out again, and the sessions still
+time nets without wires with pin loads only. The name fix is an input of
 every ECO session, so the ECO runs again from the first stage's wires.
 
 What follows
 ------------
 
-- The timing ECO again from route-15's first detailed stage, on a3077a4
-  (``make top-eco``, about four and a half hours), then the third routing
-  stage (``make top-clean``), the final views and a whole sign-off.
+- Timing the nets without wires with their wire: a way past EST-0104, or
+  the ECO's own estimate of a new net's wire, before the ECO runs again
+  from route-15's first detailed stage (``make top-eco``, about four and a
+  half hours), then the third routing stage (``make top-clean``), the
+  final views and a whole sign-off.
 - Hold repair at FF still bounds only the endpoints on the guard list; an
   endpoint more than 60 ps from its SS bound can lose more than that to
-  hold buffers, as ``scan_in[17]``'s did. With the estimates the buffers'
-  delay is no longer underestimated, but no bound covers those endpoints.
+  hold buffers, as ``scan_in[17]``'s did, and no bound covers those
+  endpoints.
 - The ``scan_out[16]`` path, at -9.3 ps on eco-6's wires. Its chain's last
   register stands at (93.7, 185.8) um and the port at (266.8, 0.0) um on
   the south edge, 359 um apart. A scratch walk of that chain in
