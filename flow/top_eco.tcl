@@ -8,12 +8,10 @@
 # 98 minutes on route-13, and routing once pays it once where a routed session each paid it three times.
 # A session with ECO_ROUTE=0 times on ECO_SPEF, the last extraction, without the nets that have no wires in
 # its input (flow/spef_drop.py): those nets' cells changed in an earlier session, so the timer sees them as
-# it sees the nets a repair creates, with pin loads and no wire. That underestimates a buffer in front of a
-# long wire: eco-6's sessions put a BUFx2 skew-trim buffer in front of a staging SRAM's clock pin and BUFx2
-# hold buffers on a scan input's long wire, which the routed extraction found at 35 fF and 11 fF
-# (runs/top-fifth-pass.rst). Estimating every net from placement before reading the extraction gave a new
-# net its estimated wire in a lane trial, but on the top the slow-corner session then stopped in its repair
-# with EST-0104 (inconsistent parasitics state), so the sessions still time those nets with pin loads only.
+# it sees the nets a repair creates: on placement estimates (eco_read_parasitics below). Timed with pin loads
+# and no wire instead, eco-6's sessions put a BUFx2 skew-trim buffer in front of a staging SRAM's clock pin
+# and BUFx2 hold buffers on a scan input's long wire, which the routed extraction found at 35 fF and 11 fF
+# (runs/top-fifth-pass.rst).
 source flow/platform.tcl
 source flow/report.tcl
 set dir $::env(STAGE_DIR)
@@ -56,19 +54,31 @@ proc unrouted_nets {block} {
 set block [ord::get_db_block]
 set unrouted_in [unrouted_nets $block]
 set base $dir/[file rootname $::env(ECO_OUTPUT)]
-set spef $dir/$::env(ECO_SPEF)
-if {[llength $unrouted_in] > 0} {
-    set out [open ${base}_unrouted_in.txt w]
-    puts $out [join $unrouted_in "\n"]
-    close $out
-    set spef ${base}_timing.spef
-    puts [exec python3 flow/spef_drop.py $dir/$::env(ECO_SPEF) ${base}_unrouted_in.txt $spef]
+
+# Time the design on the last extraction, without the nets that have no wires (flow/spef_drop.py), which
+# are estimated from their placement instead: estimate_parasitics -placement first, then read_spef, which
+# replaces the estimates of the nets it holds. Every net that a later repair creates or changes is then
+# estimated too. Run it again after edits made outside the repairs (skew trim, clock rule): the repairs
+# stop with EST-0104 (inconsistent parasitics state) while such edits wait to be estimated.
+proc eco_read_parasitics {label} {
+    global dir base block corner
+    set unrouted [unrouted_nets $block]
+    set spef $dir/$::env(ECO_SPEF)
+    if {[llength $unrouted] > 0} {
+        set out [open ${base}_unrouted_$label.txt w]
+        puts $out [join $unrouted "\n"]
+        close $out
+        set spef ${base}_timing.spef
+        puts [exec python3 flow/spef_drop.py $dir/$::env(ECO_SPEF) ${base}_unrouted_$label.txt $spef]
+    }
+    puts "eco: $corner [llength $unrouted] nets without wires ($label), timed on placement estimates"
+    estimate_parasitics -placement
+    read_spef $spef
+    if {$spef ne "$dir/$::env(ECO_SPEF)"} {
+        file delete $spef
+    }
 }
-puts "eco: $corner [llength $unrouted_in] nets without wires in $::env(ECO_INPUT), timed without wire parasitics"
-read_spef $spef
-if {$spef ne "$dir/$::env(ECO_SPEF)"} {
-    file delete $spef
-}
+eco_read_parasitics in
 report_slack $stage-before
 
 # Note each cell's master and place, to find the nets that the repair touches.
@@ -115,6 +125,7 @@ if {$::env(ECO_SETUP)} {
     # The margins are smaller than the placement stages' (25% of slew, 10% of load): this session times the
     # routed wires' extraction, and eco-5's margins of 25 and 10 added 2,065 buffers in 1,258 nets, most of
     # the 7,133 nets that its slow-corner session sent back to the router.
+    eco_read_parasitics edited
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     set_case_analysis 0 [get_ports test_mode]

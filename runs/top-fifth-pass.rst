@@ -346,18 +346,25 @@ the routed nets kept their extracted values. On the top, a scratch run of
 the SS session with that change reproduced eco-6's skew trim (571 buffers,
 clk_pkt 96.9 ps, clk_core 60.9 ps) and then stopped in its repair with
 EST-0104 (inconsistent parasitics state), after the clock root net's wires
-were taken off. The estimate is therefore out again, and the sessions still
-time nets without wires with pin loads only. The name fix is an input of
-every ECO session, so the ECO runs again from the first stage's wires.
+were taken off: the trim and the clock rule had left nets waiting to be
+estimated, which the repairs refuse. Each session now reads its parasitics
+in one procedure (``eco_read_parasitics``: the nets without wires dropped
+from the extraction, every net estimated from placement, the extraction
+read over the estimates), and the SS session calls it again after the trim
+and the clock rule. A second scratch run of the SS session with it passed
+the repairs' start: 572 nets without wires after the edits, 745 slew and
+36 load violations, 1,075 buffers in 735 nets, and 111 setup endpoints
+below zero where eco-6 saw 73. That run was stopped in its setup repair
+at the end of the working session, so its end figures are not known.
+These changes are inputs of every ECO session, so the ECO runs again from
+the first stage's wires.
 
 What follows
 ------------
 
-- Timing the nets without wires with their wire: a way past EST-0104, or
-  the ECO's own estimate of a new net's wire, before the ECO runs again
-  from route-15's first detailed stage (``make top-eco``, about four and a
-  half hours), then the third routing stage (``make top-clean``), the
-  final views and a whole sign-off.
+- The ECO again from route-15's first detailed stage (``make top-eco``,
+  about four and a half hours), then the third routing stage (``make
+  top-clean``), the final views and a whole sign-off.
 - Hold repair at FF still bounds only the endpoints on the guard list; an
   endpoint more than 60 ps from its SS bound can lose more than that to
   hold buffers, as ``scan_in[17]``'s did, and no bound covers those

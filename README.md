@@ -12,7 +12,7 @@ Raynel-XTS is the receive-side XTS-AES-128 decrypt and verify engine of one 100 
 
 ![The top after its timing ECO's incremental routing pass (eco-5, on route-11's first routing stage): orange marks the 37,465 violations that the router's report lists of 47,261, across the west and centre of the spine](runs/xts_top_eco5.png)
 
-The design is not signed off. The lane partition is signed off: in its 5:2 outline it is routed, repaired by a timing ECO on its routed database and streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (signoff-lane-10 on route-10 at 26a00c5, 26 checks, both modes at SS, TT and FF, runs/signoff-lane-10.txt). route-10 budgets the 245 ps by which the top delivers a lane's clk_pkt pin after its clk_core pin (runs/lane-clock-phase.rst), and runs each scan chain from its clk_pkt flops to its clk_core flops, so that the top's scan budgets meet the favourable clock at both ends (runs/lane-scan-order.rst). The RTL changed four times after its freeze, each time for a reason in runs/rtl-freeze.rst: at 5d08528, so that the rtl check's reader can map it, at 8d3a15e, which gives each lane a copy of the clk_core reset register of its own, at 3ab3b3a, which repairs the fragment buffer (runs/fragment-buffer.rst), and at df88412, which takes the repair's new logic off two paths that missed setup at the top's placement. Three legal streams had released a sector that received every byte and its guard once with status 4: a slot free cleared an entry written in the same cycle, and partial copies of granules that had already arrived whole, or of a complete sector, held entries that other sectors needed. The buffer now keeps a bit for each granule of each open slot, so such a partial takes no entry and an entry is given back when its granule arrives whole; five sub-cases of `test=fragments` each fail on a copy of the RTL without the part of the repair that it checks, and pass with it. The lane's RTL did not change, and its sign-off stands. The top was routed once (route-6, on route-4's lane), with 10,173 router violations left in the spine, and the one whole `signoff run signoff/xts_top.toml` on its final views (signoff-top-1, runs/top-signoff.rst) ends in SIGNOFF FAIL, with routing, DRC, LVS (422 shorts), slack, clock slew, electrical limits and size open. Its third pass (runs/top-third-pass.rst) groups the clock gates by place and balances the lanes' clk_core pins, which takes clk_pkt's latest register from 743.8 to 689.1 ps at SS at placement (cts-16), and reached global route without overflow on route-8's views (route-9, setup -163.6 ps at a lane's scan input); timed with route-10's views, that database's worst scan path is -42.6 ps. Its fourth pass (runs/top-fourth-pass.rst) builds the top on route-10's views with SLVT cells open to the repairs after the tree and unbuffered wires bounded to 150 um: its global route (route-11) meets setup at SS in every clock (clk_core +4.1 ps, clk_pkt +13.4 ps) with no overflow and 2.9% SLVT cells, and its detailed routing's first stage left 9,982 router violations after two iterations. Started on those wires, the router's own schedule only repeats incremental passes for three iterations, so the second stage runs its own router steps, an incremental pass and then repair in the tiles that hold violations, which took the lane's test database from 8,756 violations to 1 in 46 minutes; on the top the incremental pass left 9,248 in 79 minutes, and its first repair step needs about two and a half hours in all (80% of its tiles in 115 minutes, down to 3,586 violations), so that stage is to start at the beginning of a session. Run again from its start (route-12), the incremental pass and the whole 5 by 5 step took the violations to 1,689 in about four hours, but the router's connectivity check then stopped on 79 nets of top-level ports with one pin not reached (DRT-0206), before writing the wires, so nothing of it was kept. Those ports had M4 pins 32 nm wide, a width the kit's M4 spacing table treats as wide metal, and every open net was among those with a violation at its pin; drawn again at 24 nm (route-13), the same stage ended its 5 by 5 step at 1,655 violations with 12 port nets open and was lost again, since the check runs at the end of each step and the catch that keeps the wires stood only around the session's end. Each step now runs under it (runs/top-fourth-pass.rst). The slow-corner ECO now routes the clock root net again under a double-spacing rule, for the dividers' clock slew (a double-width rule broke the kit's rectangles-only rule on the lane's test database). The timing ECO now repairs in three sessions (SS, FF, FF in shift) and routes once, on the first routing stage's wires. Its first run on the top (eco-5, runs/top-eco5.txt) took setup and hold to within 1.5 ps on the parasitics of the first stage, but it took up 15,591 nets, and the router's incremental pass left 47,261 violations (9,982 before); on that database's extraction setup misses by 169.2 ps at SS in clk_pkt, on a functional-mode scan path that the shift session's hold buffers lengthened, and by 12.2 ps in clk_core, and hold by 1.3 ps at FF. The next ECO has to be smaller and has to guard the shift repair with the function mode's SS slack. Every top layout named so far was built from the RTL before the fragment buffer repair, so the top is being built again from df88412, on the lane rebuilt from the same committed files (its figures equal route-10's): its placement (place-17) has clk_core at -84.4 ps and clk_pkt at -77.4 ps at SS with ideal clocks (place-15: -86.0 and -77.5), and the fragment buffer's endpoints at +311 ps or more. Its first clock stage (cts-19) put clk_dma's latest register 0.8 ps over its limit: the tree builder had moved the DMA port's clock gate about 138 um away from the buffer that feeds it. The clock stage now moves each gate group's buffer back to its gates after the tree builder, and cts-20 puts clk_core's latest register at 589.2 ps, clk_pkt's at 696.4 ps (skew 86.2 ps) and clk_dma's at 663.2 ps, all inside their limits (placement parasitics, estimate; runs/top-fifth-pass.rst). Its repair after the tree ends at -71.0 ps (clk_core) and -102.4 ps (clk_pkt, a function-mode scan path to lane 3) at SS, and hold is met at SS, at FF in scan shift and at FF, each in a session of its own; the scan shift session is new to the clock stage and adds 11,564 of the 17,493 hold buffers, which eco-5 had added on the routed database instead. Its global route (route-15) has no overflow, and after its repair, which now keeps the hold buffers, setup at SS is at -1.6 ps (clk_core, one endpoint) and +9.8 ps (clk_pkt), with hold at SS at +20.1 ps or more (estimate, global-route parasitics). The first stage of its detailed routing took 4 hours 9 minutes and left 11,686 router violations, with setup at -46.3 ps in clk_core (a scan chain's last register to `scan_out[16]`) and clk_pkt's skew at 130.1 ps at SS on its extraction. The timing ECO now repairs slew and load with 10% and 5% to spare and guards its fast-corner hold repair with the slow corner's setup slack (`flow/eco_guard.tcl`). Its first two sessions (eco-6) trimmed the skew to 96.9 ps in clk_pkt and 60.9 ps in clk_core, added 1,055 slew and load buffers where eco-5 added 2,065, and met hold at FF with 1,259 buffers, none of the 2,577 guarded endpoints left missing hold. They left 8,276 nets for the routing session, with setup at -25.7 ps at `scan_out[16]` at the end of the SS session. Its third session and its routing (4 hours 2 minutes) left 5,802 router violations with no net open, and scratch timing on its extraction found setup at -14.2 ps in clk_core and -277.3 ps in clk_pkt (a function-mode path from `scan_in[17]` through eleven BUFx2 hold buffers) at SS, and hold at -79.0 ps at FF at a staging SRAM whose clock pin a BUFx2 skew-trim buffer drives through 35 fF of wire. Both buffers were chosen on nets that had no wires and were timed with pin loads only, and the ECO's SPEF filter kept the old extraction of 863 nets whose names the database spells with escaped brackets. The filter now compares names unescaped (a3077a4); an estimate of the wires of nets without wires stopped the slow-corner session with EST-0104 on the top and is out again, so those nets are still timed with pin loads only, and the ECO has to run again from the first stage's wires (runs/top-fifth-pass.rst). The ECO, the third routing stage, the final views and a whole sign-off of the top remain to run. The flow's stages serve the new run, so no script or patch of the earlier layout has been set aside.
+The design is not signed off. The lane partition is signed off: in its 5:2 outline it is routed, repaired by a timing ECO on its routed database and streamed to GDS, and a whole `signoff run signoff/xts_lane.toml` ends in SIGNOFF PASS (signoff-lane-10 on route-10 at 26a00c5, 26 checks, both modes at SS, TT and FF, runs/signoff-lane-10.txt). route-10 budgets the 245 ps by which the top delivers a lane's clk_pkt pin after its clk_core pin (runs/lane-clock-phase.rst), and runs each scan chain from its clk_pkt flops to its clk_core flops, so that the top's scan budgets meet the favourable clock at both ends (runs/lane-scan-order.rst). The RTL changed four times after its freeze, each time for a reason in runs/rtl-freeze.rst: at 5d08528, so that the rtl check's reader can map it, at 8d3a15e, which gives each lane a copy of the clk_core reset register of its own, at 3ab3b3a, which repairs the fragment buffer (runs/fragment-buffer.rst), and at df88412, which takes the repair's new logic off two paths that missed setup at the top's placement. Three legal streams had released a sector that received every byte and its guard once with status 4: a slot free cleared an entry written in the same cycle, and partial copies of granules that had already arrived whole, or of a complete sector, held entries that other sectors needed. The buffer now keeps a bit for each granule of each open slot, so such a partial takes no entry and an entry is given back when its granule arrives whole; five sub-cases of `test=fragments` each fail on a copy of the RTL without the part of the repair that it checks, and pass with it. The lane's RTL did not change, and its sign-off stands. The top was routed once (route-6, on route-4's lane), with 10,173 router violations left in the spine, and the one whole `signoff run signoff/xts_top.toml` on its final views (signoff-top-1, runs/top-signoff.rst) ends in SIGNOFF FAIL, with routing, DRC, LVS (422 shorts), slack, clock slew, electrical limits and size open. Its third pass (runs/top-third-pass.rst) groups the clock gates by place and balances the lanes' clk_core pins, which takes clk_pkt's latest register from 743.8 to 689.1 ps at SS at placement (cts-16), and reached global route without overflow on route-8's views (route-9, setup -163.6 ps at a lane's scan input); timed with route-10's views, that database's worst scan path is -42.6 ps. Its fourth pass (runs/top-fourth-pass.rst) builds the top on route-10's views with SLVT cells open to the repairs after the tree and unbuffered wires bounded to 150 um: its global route (route-11) meets setup at SS in every clock (clk_core +4.1 ps, clk_pkt +13.4 ps) with no overflow and 2.9% SLVT cells, and its detailed routing's first stage left 9,982 router violations after two iterations. Started on those wires, the router's own schedule only repeats incremental passes for three iterations, so the second stage runs its own router steps, an incremental pass and then repair in the tiles that hold violations, which took the lane's test database from 8,756 violations to 1 in 46 minutes; on the top the incremental pass left 9,248 in 79 minutes, and its first repair step needs about two and a half hours in all (80% of its tiles in 115 minutes, down to 3,586 violations), so that stage is to start at the beginning of a session. Run again from its start (route-12), the incremental pass and the whole 5 by 5 step took the violations to 1,689 in about four hours, but the router's connectivity check then stopped on 79 nets of top-level ports with one pin not reached (DRT-0206), before writing the wires, so nothing of it was kept. Those ports had M4 pins 32 nm wide, a width the kit's M4 spacing table treats as wide metal, and every open net was among those with a violation at its pin; drawn again at 24 nm (route-13), the same stage ended its 5 by 5 step at 1,655 violations with 12 port nets open and was lost again, since the check runs at the end of each step and the catch that keeps the wires stood only around the session's end. Each step now runs under it (runs/top-fourth-pass.rst). The slow-corner ECO now routes the clock root net again under a double-spacing rule, for the dividers' clock slew (a double-width rule broke the kit's rectangles-only rule on the lane's test database). The timing ECO now repairs in three sessions (SS, FF, FF in shift) and routes once, on the first routing stage's wires. Its first run on the top (eco-5, runs/top-eco5.txt) took setup and hold to within 1.5 ps on the parasitics of the first stage, but it took up 15,591 nets, and the router's incremental pass left 47,261 violations (9,982 before); on that database's extraction setup misses by 169.2 ps at SS in clk_pkt, on a functional-mode scan path that the shift session's hold buffers lengthened, and by 12.2 ps in clk_core, and hold by 1.3 ps at FF. The next ECO has to be smaller and has to guard the shift repair with the function mode's SS slack. Every top layout named so far was built from the RTL before the fragment buffer repair, so the top is being built again from df88412, on the lane rebuilt from the same committed files (its figures equal route-10's): its placement (place-17) has clk_core at -84.4 ps and clk_pkt at -77.4 ps at SS with ideal clocks (place-15: -86.0 and -77.5), and the fragment buffer's endpoints at +311 ps or more. Its first clock stage (cts-19) put clk_dma's latest register 0.8 ps over its limit: the tree builder had moved the DMA port's clock gate about 138 um away from the buffer that feeds it. The clock stage now moves each gate group's buffer back to its gates after the tree builder, and cts-20 puts clk_core's latest register at 589.2 ps, clk_pkt's at 696.4 ps (skew 86.2 ps) and clk_dma's at 663.2 ps, all inside their limits (placement parasitics, estimate; runs/top-fifth-pass.rst). Its repair after the tree ends at -71.0 ps (clk_core) and -102.4 ps (clk_pkt, a function-mode scan path to lane 3) at SS, and hold is met at SS, at FF in scan shift and at FF, each in a session of its own; the scan shift session is new to the clock stage and adds 11,564 of the 17,493 hold buffers, which eco-5 had added on the routed database instead. Its global route (route-15) has no overflow, and after its repair, which now keeps the hold buffers, setup at SS is at -1.6 ps (clk_core, one endpoint) and +9.8 ps (clk_pkt), with hold at SS at +20.1 ps or more (estimate, global-route parasitics). The first stage of its detailed routing took 4 hours 9 minutes and left 11,686 router violations, with setup at -46.3 ps in clk_core (a scan chain's last register to `scan_out[16]`) and clk_pkt's skew at 130.1 ps at SS on its extraction. The timing ECO now repairs slew and load with 10% and 5% to spare and guards its fast-corner hold repair with the slow corner's setup slack (`flow/eco_guard.tcl`). Its first two sessions (eco-6) trimmed the skew to 96.9 ps in clk_pkt and 60.9 ps in clk_core, added 1,055 slew and load buffers where eco-5 added 2,065, and met hold at FF with 1,259 buffers, none of the 2,577 guarded endpoints left missing hold. They left 8,276 nets for the routing session, with setup at -25.7 ps at `scan_out[16]` at the end of the SS session. Its third session and its routing (4 hours 2 minutes) left 5,802 router violations with no net open, and scratch timing on its extraction found setup at -14.2 ps in clk_core and -277.3 ps in clk_pkt (a function-mode path from `scan_in[17]` through eleven BUFx2 hold buffers) at SS, and hold at -79.0 ps at FF at a staging SRAM whose clock pin a BUFx2 skew-trim buffer drives through 35 fF of wire. Both buffers were chosen on nets that had no wires and were timed with pin loads only, and the ECO's SPEF filter kept the old extraction of 863 nets whose names the database spells with escaped brackets. The filter now compares names unescaped (a3077a4), and each ECO session times the nets without wires, and those its repairs create, on placement estimates under the extraction; the SS session estimates again after its skew trim and clock rule, without which the repairs stopped with EST-0104. The ECO has to run again from the first stage's wires (runs/top-fifth-pass.rst). The ECO, the third routing stage, the final views and a whole sign-off of the top remain to run. The flow's stages serve the new run, so no script or patch of the earlier layout has been set aside.
 
 ## Targets and results
 
@@ -69,7 +69,7 @@ Figures that include the SRAMs rest on their typical-only views and are estimate
 
 Every item that a whole sign-off run would fail is listed in `signoff/pending` with its reason. The main ones:
 
-- The top after the fragment buffer repair. It is built again from df88412 (place-18, cts-20 and route-15, runs/top-fifth-pass.rst) and has reached the first stage of detailed routing and a whole run of its timing ECO (eco-6), whose routing left 5,802 router violations and whose buffers, chosen on nets timed with pin loads only, left setup at -277.3 ps and hold at -79.0 ps. Those nets are to be timed with their wires (an estimate stopped the top's ECO with EST-0104) before the ECO runs again at the beginning of a working session (about four and a half hours), then the third routing stage. Hold repair at FF bounds only the endpoints within 60 ps of their SS bound; others can still lose more than that to hold buffers. The repair adds 1,024 flops and about 830 um2 of logic to the spine (5.6% of the top's synthesized area). The runs below were built from the RTL before the repair, and what they found about the flow (the ECO's size, the routing stages, the port pins) holds for the new run.
+- The top after the fragment buffer repair. It is built again from df88412 (place-18, cts-20 and route-15, runs/top-fifth-pass.rst) and has reached the first stage of detailed routing and a whole run of its timing ECO (eco-6), whose routing left 5,802 router violations and whose buffers, chosen on nets timed with pin loads only, left setup at -277.3 ps and hold at -79.0 ps. The ECO, which now times those nets on placement estimates, runs again at the beginning of a working session (about four and a half hours), then the third routing stage. Hold repair at FF bounds only the endpoints within 60 ps of their SS bound; others can still lose more than that to hold buffers. The repair adds 1,024 flops and about 830 um2 of logic to the spine (5.6% of the top's synthesized area). The runs below were built from the RTL before the repair, and what they found about the flow (the ECO's size, the routing stages, the port pins) holds for the new run.
 - The top on route-10's lane. Its fourth pass meets setup at SS on the global routes (route-11, runs/top-fourth-pass.rst), and its detailed routing's first stage (`5_route_1`, iterations 0 and 1) left 9,982 router violations, fewer than route-6 after three iterations. The second stage in router steps was stopped for time after its incremental pass (9,248) and part of its first repair step (route-11); run again from its start (route-12) it reached 1,689 violations, and the router's connectivity check then stopped on 79 nets of top-level ports (DRT-0206) before the database was written. Those ports' M4 pins were drawn 32 nm wide, which the kit's M4 spacing table treats as wide metal (72 nm), so the router's wires beside them broke it and the repair step ripped up exactly those nets; with the pins drawn again at 24 nm (route-13) the same stage reached 1,655 violations with 12 port nets open, and stopped again, since the check also runs at the end of each step, outside the catch that was to keep the wires. Each step now runs under that catch. The timing ECO now starts on the first stage's wires and routes once; its first run (eco-5) trimmed clk_pkt's skew from 111.0 to 97.2 ps and clk_core's to 65.6 ps (SS, extracted), but took up 15,591 nets and left 47,261 router violations and setup at SS missing by 169.2 ps (runs/top-fourth-pass.rst). A smaller ECO, the third routing stage, the final views, a whole sign-off and the flat reports follow. Flat timing of both levels must then show the lanes' inner crossings met. The lag budget still lengthens the lane's port paths from clk_core-referenced inputs to clk_pkt flops (the reset pin's setup arc rose from 162 to 191 ps on route-8); with the reset register copied beside each lane (8d3a15e) those paths no longer limit the top (runs/top-third-pass.rst).
 - The top's routing. route-6 left 10,173 router violations after three iterations of about 85, 130 and 100 minutes, all in the spine and densest at the key and slot tables; most are end-of-line keep-out and spacing on M2 to M4 (runs/top-route.rst). Binned by their x modulo the 5.4 um pitch of the M5 stripes, 3,695 of them (1,949 with a supply net) lie in the 0.8 um band where the via stacks join the M2 rails to the M5 stripes, about 2,600 above the average of the other bins (runs/top-third-pass.rst); a wider stripe pitch is to be weighed against the static drop. The cell padding of one site, kept since the second pass, addresses the spread pin-access violations and has not yet been routed in detail. The timing ECO on the routed database costs about as much as a routing iteration, so the top must reach detailed routing with timing nearly met (runs/top-signoff.rst).
 - The top's clock trees. On route-6's routed wires clk_pkt's latest register reached 726.8 ps against 714 ps, and 92 clock pins saw more than 60 ps of slew at TT. Grouping the clock gates by place (cts-16) took clk_pkt's latest register at placement from 743.8 to 689.1 ps at SS, with clk_core at 586.9 ps and clk_dma at 677.3 ps (estimates on placement parasitics, runs/top-third-pass.rst); routing adds about 15 ps on clk_pkt (route-6). A clk_core and a divided-clock register at a crossing differed by up to 168 ps against 100 ps on route-5; the divided clocks' pace is set by the lanes' clk_pkt registers (679 ps at SS), so that skew remains to be measured on the routed levels.
@@ -100,7 +100,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, the four-state reset simulation, the self-tests of the routing sessions' open-net list (`tests/open_nets.sh`) and of the timing ECO's SPEF filter (`tests/spef_drop.sh`), each on good and bad inputs, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` at both levels, the lane flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed lane and on the top's synthesized netlist, and ends with a line `N passed, M failed`. It took 19 minutes on a clean checkout of 4aa6e19 (9 passed, 0 failed), with the top's synthesis (15 minutes) running in the background of the other steps, 24 minutes on dbe83e9 at the lowest priority beside the flow's runs (9 passed, 0 failed), 33 minutes on a295923 at the lowest priority, with the open-net list's self-test added (10 passed, 0 failed), 40 minutes on 8d99c33, the fragment buffer repair with four bench sub-cases, 26 minutes on 70ae438, with the fifth sub-case and the repair's second RTL change, 27 minutes on 665e179, and 26 minutes on 7972170, with the sixth and seventh sub-cases of `test=fragments`, each at the lowest priority beside the top's layout runs (11 passed, 0 failed).
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, the four-state reset simulation, the self-tests of the routing sessions' open-net list (`tests/open_nets.sh`) and of the timing ECO's SPEF filter (`tests/spef_drop.sh`), each on good and bad inputs, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` at both levels, the lane flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed lane and on the top's synthesized netlist, and ends with a line `N passed, M failed`. It took 19 minutes on a clean checkout of 4aa6e19 (9 passed, 0 failed), with the top's synthesis (15 minutes) running in the background of the other steps, 24 minutes on dbe83e9 at the lowest priority beside the flow's runs (9 passed, 0 failed), 33 minutes on a295923 at the lowest priority, with the open-net list's self-test added (10 passed, 0 failed), 40 minutes on 8d99c33, the fragment buffer repair with four bench sub-cases, 26 minutes on 70ae438, with the fifth sub-case and the repair's second RTL change, 27 minutes on 665e179, 26 minutes on 7972170, with the sixth and seventh sub-cases of `test=fragments`, and 24 minutes on a3077a4, with the SPEF filter's case for escaped names, each at the lowest priority beside the top's layout runs (11 passed, 0 failed).
 
 | Command | What it does |
 |---|---|
