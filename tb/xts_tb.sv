@@ -1,13 +1,16 @@
 // XTS engine testbench
-module xts_tb;
+module xts_tb #(
+    parameter int NUM_SLOTS = 32
+);
 
     timeunit 1ns;
     timeprecision 1ps;
 
     // Specification figures
-    localparam int NUM_SLOTS = 32;
     // clk_core cycles from the accept of a lone last granule to its retirement, as the interface states
     localparam int INGRESS_TO_RETIRE = 41;
+    // clk_dma cycles from the retirement of a sector's last granule to its first beat, at most
+    localparam int RELEASE_LATENCY = 7;
     localparam int RESET_CYCLES = 16;
     localparam int RESET_OUTPUT_DMA_CYCLES = 4;
     localparam int TIMEOUT_MIN = 7937;
@@ -56,6 +59,11 @@ module xts_tb;
     localparam int STALL_FIRST = 5;
     localparam int STALL_OFFSETS = 20;
     localparam int STALL_KEY = 4;
+
+    // Sectors decided behind a stalled link: clk_pkt cycles from the decision to the next sector's first piece,
+    // and from that sector's last piece to dma_ready rising
+    localparam int DECIDED_GAP = 300;
+    localparam int DECIDED_STALL = 200;
 
     // Lane hold run: ready sectors queued before the load, bank 0 granules and three-granule packets per round,
     // and the shortest pause before each burst, in clk_pkt cycles
@@ -106,7 +114,9 @@ module xts_tb;
     wire  [2:0]   dma_status;
     logic         dma_ready = 1'b0;
 
-    xts_top dut (
+    xts_top #(
+        .NUM_SLOTS(NUM_SLOTS)
+    ) dut (
         .clk_core     (clk_core),
         .div_sync     (div_sync),
         .rst_core_n   (rst_core_n),
@@ -134,6 +144,7 @@ module xts_tb;
 
     // Run control
     string       test_name = "workload";
+    string       fragment_case = "";
     int          seed = 1;
     real         period_ns = 0.9412;
     int          errors = 0;
@@ -722,6 +733,14 @@ module xts_tb;
         return 1'b0;
     endfunction
 
+    function automatic void release_fragments(Track track);
+        for (int g = 0; g < 32; g++)
+            if (track.fragment_mask[g] != 16'h0) begin
+                track.fragment_mask[g] = 16'h0;
+                fragments_used--;
+            end
+    endfunction
+
     function automatic void decide(Track track, int status, longint low, longint high);
         track.state = DECIDED;
         track.allowed = 1 << status;
@@ -731,6 +750,9 @@ module xts_tb;
             track.allowed = track.allowed | (1 << TIMED_OUT);
             track.low = track.expirable_at;
         end
+
+        // Give back the sector's fragment entries, since its later pieces are dropped at ingress
+        release_fragments(track);
     endfunction
 
     // Find or open the sector of a data or PI piece
@@ -827,14 +849,6 @@ module xts_tb;
         end
     endfunction
 
-    function automatic void release_fragments(Track track);
-        for (int g = 0; g < 32; g++)
-            if (track.fragment_mask[g] != 16'h0) begin
-                track.fragment_mask[g] = 16'h0;
-                fragments_used--;
-            end
-    endfunction
-
     function automatic void model_data_beat(Packet packet, int beat);
         int length = packet.payload.size();
         int run_low = packet.offset;
@@ -917,6 +931,10 @@ module xts_tb;
                     track.counted++;
                 if (track.counted == TIMEOUT_MIN)
                     track.expirable_at = pkt_count;
+
+                // Decide an expiry once its latest tick has passed
+                // The tick comes anywhere from TIMEOUT_MIN to TIMEOUT_MAX counted cycles after the sector opened,
+                // so until then the sector stays open and keeps its fragment entries, unless its record is seen first.
                 if (track.counted >= TIMEOUT_MAX + DECIDE_SLACK) begin
                     track.late = 1'b0;
                     decide(track, TIMED_OUT, track.expirable_at, pkt_count);
@@ -960,6 +978,8 @@ module xts_tb;
                 index = i;
         if (index >= 0)
             tracks.delete(index);
+
+        // Give back the entries of a sector whose expiry came before the model decided it
         release_fragments(track);
         history.push_back(track.id);
         while (history.size() > NUM_SLOTS)
@@ -973,6 +993,21 @@ module xts_tb;
         record_status.push_back(status);
         records++;
         release_wait = 0;
+    endfunction
+
+    // Decide an open sector whose status 4 record waits on the link
+    // The stall stops the model's timer short of the latest expiry tick, while the record shows that the tick
+    // has come. The record is matched as dma_beat matches it.
+    function automatic void expiry_seen(logic [15:0] tag, logic [63:0] lba);
+        Track found = null;
+        foreach (tracks[i])
+            if (tracks[i].tag == tag && tracks[i].lba == lba && (found == null || tracks[i].order < found.order))
+                found = tracks[i];
+        if (found != null && found.state == OPEN && found.counted >= TIMEOUT_MIN) begin
+            if (verbose)
+                $display("status 4 record of %s waits on the link at clk_pkt %0d", found.id, pkt_count);
+            decide(found, TIMED_OUT, found.expirable_at, pkt_count);
+        end
     endfunction
 
     // Time a record from the beat that completed its sector
@@ -1236,6 +1271,10 @@ module xts_tb;
         held_status = sample_status;
         held_first = sample_first;
         held_last = sample_last;
+
+        // Take a waiting status 4 record as its sector's expiry
+        if (sample_valid && !ready_before && sample_first && sample_status == TIMED_OUT && !reset_low)
+            expiry_seen(sample_tag, sample_lba);
 
         // Accepted beat
         if (sample_valid && ready_before)
@@ -2568,6 +2607,137 @@ module xts_tb;
                            sector_id(halved), releases_of(halved), status_of(halved)));
     endtask
 
+    // Fragment entries of sectors decided incomplete behind a stalled link
+    // The first sectors hold all but one entry, one in each granule, and are decided while dma_ready is low,
+    // by a key load under their index or at their expiry tick, so that their records wait at the DMA port. The
+    // last sector then needs two entries at once, which it finds only if the decided sectors gave theirs back
+    // at their decision and not at their records.
+    task automatic run_fragment_decided(int status);
+        SectorData held [$];
+        Track first_held;
+        SectorData split;
+        Packet opening;
+        Packet last_piece;
+        longint waited_from;
+        longint decided_pkt;
+        longint ready_pkt;
+        longint ready_edge;
+        int split_record = -1;
+        int decided_count = 0;
+        int used_before = fragments_used;
+        int dropped_before = fragments_dropped;
+        logic [15:0] tag_base = (status == KEY_RELOADED) ? 16'h6800 : 16'h6900;
+
+        $display("fragments: %0d entries held by sectors decided with status %0d behind a stalled link, then a sector that needs two entries",
+                 NUM_SLOTS - 1, status);
+        load_key(1);
+        load_key(2);
+        wait_ingress();
+
+        // Open the held sectors back to back, so that they normally expire on one prescaler tick
+        dma_hold_low = 1'b1;
+        for (int k = 0; k < (NUM_SLOTS + 30) / 32; k++) begin
+            held.push_back(make_sector(tag_base + 16'(k), 8'h00, 64'(100 + k), 1));
+            send(pi_packet(held[k].tag, held[k].cmd, 1, held[k].lba, 1));
+        end
+        split = make_sector(tag_base + 16'h10, 8'h00, 64'd200, 2);
+
+        // Send bytes 4 to 11 of one granule after another, each taking an entry, until one entry is left
+        for (int e = 0; e < NUM_SLOTS - 1; e++) begin
+            SectorData sector = held[e / 32];
+            send(data_packet(sector.tag, sector.cmd, 1, sector.lba, 16 * (e % 32) + 4, 8));
+            send(pi_packet(sector.tag, sector.cmd, 1, sector.lba, 1));
+        end
+        wait_ingress();
+        first_held = find_live(sector_id(held[0]));
+        if (fragments_used != used_before + NUM_SLOTS - 1 || fragments_dropped != dropped_before || first_held == null)
+            fail($sformatf("bench: %0d fragment entries modelled, %0d partials dropped, after the partials of %0d held sectors",
+                           fragments_used - used_before, fragments_dropped - dropped_before, held.size()));
+
+        // Decide the held sectors by a key load under their index, or wait for their expiry tick
+        if (status == KEY_RELOADED) begin
+            $display("fragments: key load for index 1 while the held sectors are open");
+            load_key(1);
+        end else begin
+            $display("fragments: the held sectors wait for their expiry tick while dma_ready is low");
+        end
+        wait_ingress();
+        waited_from = pkt_count;
+        while (first_held != null && first_held.state == OPEN && pkt_count - waited_from < TIMEOUT_MAX + RELEASE_SLACK)
+            wait_pkt(1);
+        decided_pkt = pkt_count;
+
+        // Count the held sectors that the model has decided
+        // A held sector that expires on the first one's tick has its record queued behind the first one's,
+        // where the model cannot see it, so it stays open in the model until its record.
+        foreach (held[k]) begin
+            Track track = find_live(sector_id(held[k]));
+            if (track != null && track.state == DECIDED)
+                decided_count++;
+        end
+        $display("fragments: %0d of %0d held sectors decided in the model at clk_pkt %0d, %0d fragment entries modelled",
+                 decided_count, held.size(), decided_pkt, fragments_used - used_before);
+        if (first_held == null || first_held.state != DECIDED || !first_held.allowed[status])
+            fail($sformatf("fragments: sector %s not decided with status %0d while dma_ready was low", sector_id(held[0]),
+                           status));
+
+        // Hold granules 6 and 12 of the last sector as partials at once
+        opening = pi_packet(split.tag, split.cmd, 2, split.lba, 1);
+        send(opening, DECIDED_GAP);
+        send(data_packet(split.tag, split.cmd, 2, split.lba, 0, 100));
+        send(pi_packet(split.tag, split.cmd, 2, split.lba, 1));
+        send(data_packet(split.tag, split.cmd, 2, split.lba, 200, 312));
+        send(pi_packet(split.tag, split.cmd, 2, split.lba, 1));
+        send(data_packet(split.tag, split.cmd, 2, split.lba, 100, 100));
+        last_piece = pi_packet(split.tag, split.cmd, 2, split.lba, 1);
+        send(last_piece);
+        wait_ingress();
+        if (fragments_dropped != dropped_before)
+            fail($sformatf("bench: the model dropped %0d partials of sector %s", fragments_dropped - dropped_before,
+                           sector_id(split)));
+
+        // Raise dma_ready, then expect the last sector's record right behind the decided sectors' records
+        wait_pkt(DECIDED_STALL);
+        $display("fragments: sector %s sent %0d clk_pkt cycles after the decision, dma_ready rises %0d cycles after its last piece",
+                 sector_id(split), opening.accepted_pkt - decided_pkt, pkt_count - last_piece.accepted_pkt);
+        dma_hold_low = 1'b0;
+        ready_pkt = pkt_count;
+        ready_edge = core_edges;
+        while (releases_of(split) == 0 && pkt_count - ready_pkt < ORDER_DISTANCE)
+            wait_pkt(1);
+        foreach (record_ids[i])
+            if (record_ids[i] == sector_id(split))
+                split_record = i;
+        if (split_record < 0) begin
+            fail($sformatf("fragments: sector %s not released within %0d clk_pkt cycles of dma_ready rising after sectors decided with status %0d",
+                           sector_id(split), ORDER_DISTANCE, status));
+        end else begin
+            // Time the record from the later of dma_ready rising and the accept of the record ahead of it
+            longint link_free = ready_edge;
+            string ahead = "none";
+            longint wait_edges;
+            if (split_record > 0 && record_edges[split_record - 1] > link_free) begin
+                link_free = record_edges[split_record - 1];
+                ahead = record_ids[split_record - 1];
+            end
+            wait_edges = record_edges[split_record] - link_free;
+            $display("fragments: sector %s released %0d clk_dma cycles after the link was free for it, record ahead %s",
+                     sector_id(split), (wait_edges + 3) / 4, ahead);
+            if (wait_edges > 4 * RELEASE_LATENCY)
+                fail($sformatf("fragments: sector %s released %0d clk_dma cycles after the link was free for it, more than %0d",
+                               sector_id(split), (wait_edges + 3) / 4, RELEASE_LATENCY));
+        end
+        wait_records(TIMEOUT_MAX + 4000);
+
+        foreach (held[k])
+            if (status_of(held[k]) != status || releases_of(held[k]) != 1)
+                fail($sformatf("fragments: held sector %s released %0d times, last status %0d, expected status %0d",
+                               sector_id(held[k]), releases_of(held[k]), status_of(held[k]), status));
+        if (status_of(split) != VERIFIED || releases_of(split) != 1)
+            fail($sformatf("fragments: sector %s that needed two entries after sectors decided with status %0d released %0d times, last status %0d",
+                           sector_id(split), status, releases_of(split), status_of(split)));
+    endtask
+
     // Key loads against open, queued and prefetched work
     task automatic run_keys();
         SectorData sector;
@@ -3215,14 +3385,28 @@ module xts_tb;
     initial begin : fragments_run
         wait (start_run);
         if (test_name == "fragments") begin
-            run_fragments();
-            run_fragment_free();
-            run_fragment_complete_copy();
-            run_fragment_landed_copies();
-            run_fragment_returned_entries();
-            run_fragment_merged_copies();
-            run_fragment_free_stalled();
-            run_fragment_return_free();
+            // Run the decided-sector case alone on +fragment_case=decided
+            // The other cases are written for 32 slots, and this one also runs at other slot counts.
+            case (fragment_case)
+                "": begin
+                    run_fragments();
+                    run_fragment_free();
+                    run_fragment_complete_copy();
+                    run_fragment_landed_copies();
+                    run_fragment_returned_entries();
+                    run_fragment_merged_copies();
+                    run_fragment_free_stalled();
+                    run_fragment_return_free();
+                    run_fragment_decided(KEY_RELOADED);
+                    run_fragment_decided(TIMED_OUT);
+                end
+                "decided": begin
+                    run_fragment_decided(KEY_RELOADED);
+                    run_fragment_decided(TIMED_OUT);
+                end
+                default:
+                    fail($sformatf("unknown fragment case %s", fragment_case));
+            endcase
             run_done = 1'b1;
         end
     end
@@ -3282,6 +3466,8 @@ module xts_tb;
             fail($sformatf("unknown test %s", test_name));
             run_done = 1'b1;
         end
+        if (fragment_case != "" && test_name != "fragments")
+            fail($sformatf("fragment case %s given to test %s", fragment_case, test_name));
     end
 
     // Main sequence
@@ -3293,6 +3479,7 @@ module xts_tb;
 
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("fragment_case=%s", fragment_case));
         verbose = $test$plusargs("verbose");
         void'($value$plusargs("period_ns=%f", period_ns));
         seed_mix = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
