@@ -442,8 +442,13 @@ or resource, or states that the order is free.
      - The partial is dropped, and its sector ends by timeout unless a
        later copy completes the granule.
    * - Partial granule that already arrived whole
-     - Dropped at ingress without taking a fragment entry. A partial that
-       already holds an entry gives it back when its granule arrives whole.
+     - Dropped at ingress without taking a fragment entry.
+   * - Return of a fragment entry
+     - An entry is given back when a merge completes its granule, when its
+       granule arrives whole, and one ``clk_pkt`` cycle after its sector is
+       decided (status 2 to 4), while the sector's record may still wait at
+       the DMA port. A partial accepted in the cycle in which its sector is
+       decided gives its entry back in the next cycle.
    * - Key load against open sectors
      - Open sectors under the index get status 3, in free order among
        themselves. Complete sectors keep the old key.

@@ -56,8 +56,10 @@ Units
        and a byte mask. It merges the partial first and last granules of
        packets, keeping the first copy of each byte. A bit for each granule
        of each open slot marks granules that arrived whole or were completed
-       here. A partial of a marked granule takes no entry, and an entry is
-       given back when its granule arrives whole.
+       here. A partial of a marked granule takes no entry. An entry is
+       given back when a merge completes its granule, when its granule
+       arrives whole, and in the cycle after its slot leaves the open
+       state, whatever decided the sector.
    * - Slot manager
      - ``clk_pkt``
      - Looks up (tag, cmd, LBA) in the slot CAM and in the history of
@@ -135,7 +137,7 @@ The release engine takes ready records in order, compares the accumulator
 with the guard, and reads the 32 granules of a verified sector into eight
 512-bit beats, or sends one status beat. When the last beat is accepted on the
 DMA link, it gives ``free_valid``. The front end then clears the slot's bitmap
-row, accumulator and fragment entries, advances its generation, pushes its
+row and accumulator, advances its generation, pushes its
 identity into the history, and appends the slot to the free FIFO. The slot
 can be allocated again 64 ``clk_pkt`` cycles later at the earliest. Together
 with the bound of 256 ``clk_core`` cycles from dispatch to C3, this keeps a

@@ -26,10 +26,7 @@ module xts_fragment_buffer #(
     output logic [5:0]             done_slot,
     output logic [1:0]             done_gen,
     output logic [4:0]             done_granule,
-    output logic [127:0]           done_data,
-
-    input  logic                   free_valid,
-    input  logic [5:0]             free_slot
+    output logic [127:0]           done_data
 );
 
     localparam int SW = $clog2(NUM_SLOTS);
@@ -164,12 +161,14 @@ module xts_fragment_buffer #(
             write_entry[e] = take && !complete && (hit ? match[e] : (vacant && vacant_pick == 6'(e)));
     end
 
-    // Clear entries that are not written in this cycle
-    // A written entry takes a partial of an open slot whose granule is not marked, which nothing
-    // clears, while its stored fields may still name the slot that used it last.
+    // Give back entries that are not written in this cycle
+    // An entry is cleared in every cycle in which its slot is not open, since a decided sector's later
+    // pieces are dropped, and its record may wait at the DMA port for any time. A written entry takes a
+    // partial of an open slot whose granule is not marked, while its stored fields may still name the
+    // slot that used it last.
     always_comb begin
         for (int e = 0; e < N; e++) begin
-            stored_clear[e] = free_valid && entry_slot[e] == free_slot;
+            stored_clear[e] = !slot_open[entry_slot[e][SW-1:0]];
             for (int r = 0; r < 2; r++)
                 if (row_current[r] && entry_slot[e] == row_slot[6*r +: 6] && entry_gen[e] == row_gen[2*r +: 2]
                     && entry_granule[e] == row_granule[5*r +: 5])

@@ -582,9 +582,7 @@ module xts_top #(
         .done_slot   (merged_slot),
         .done_gen    (merged_gen),
         .done_granule(merged_granule),
-        .done_data   (merged_data),
-        .free_valid  (free_valid),
-        .free_slot   (free_slot)
+        .done_data   (merged_data)
     );
 
     xts_granule_queue u_granule_queue (
