@@ -1,10 +1,12 @@
 Fragment buffer repair
 ======================
 
-Three legal streams released a sector that had received all 512 bytes and
+Four legal streams released a sector that had received all 512 bytes and
 its guard once with status 4 at its timeout instead of verified. Each is
-now a sub-case of the bench's ``test=fragments``. All three were in
-``xts_top``; the lane is not affected and its RTL did not change.
+now a sub-case of the bench's ``test=fragments``. All four were in
+``xts_top``; the lane is not affected and its RTL did not change. The
+first three are repaired in 3ab3b3a and df88412, the fourth, a decided
+sector's entries held behind a stalled DMA link, in e17ac92 (last section).
 
 Cases and causes
 ----------------
@@ -36,6 +38,13 @@ Cases and causes
      - Nothing at ingress recorded which granules had arrived, so each copy
        held an entry for the rest of s's life, and t's second partial found
        the buffer full.
+   * - Entries of a decided sector
+     - 31 partials of sector s, s decided with status 3 or 4 while
+       ``dma_ready`` is low, then a sector t that needs two entries at
+       once.
+     - An entry was given back only at its slot's free, after the last
+       beat of the slot's record on the DMA link, so s's entries stayed
+       held while the link stalled.
 
 Repair (3ab3b3a)
 ----------------
@@ -264,3 +273,61 @@ Three parts still have no sub-case:
   ``clk_dma`` cycles by the interface's latency formula, with a context miss
   and a nearby free. That is contention, for which the interface states no
   bound.
+
+Entries of a decided sector (e17ac92)
+-------------------------------------
+
+A fourth legal stream released a sector with status 4 although it had
+received every byte and its guard once. Sector s holds 31 of the 32
+entries with one 8-byte partial in each of granules 0 to 30, and is then
+decided while ``dma_ready`` is low, with status 3 by a key load for its
+index or with status 4 at its expiry tick. A sector t that needs two entries
+at once (granules 6 and 12) follows a few hundred cycles later. The buffer
+gave an entry back only at its slot's free, which waits for the last beat of
+the slot's record on the DMA link, so s's entries stayed held for as long as
+the link stalled, although a decided sector's later pieces are dropped at
+ingress. t's partial of granule 12 found the buffer full and was dropped.
+
+The buffer now clears an entry in every cycle in which its slot is not open
+(``stored_clear``), whatever decided the sector. A partial accepted in the
+cycle in which its sector is decided is written with the slot still open
+and cleared in the next cycle. Every freed slot has left the open state
+before its free, so the compare with the freed slot and the buffer's free
+ports are gone. The other shared stores that hold items of a slot were read
+for the same form: the granule queue's rows reach the dispatcher, which
+drops a row of a slot that is not open or whose generation differs, and the
+retire FIFO's outputs make the same test; the coverage unit's, the slot
+manager's and the ready records' per-slot state is indexed by the slot.
+
+The sub-case (11b8892, committed ahead of the mend) runs the stream twice,
+once for each way of deciding s, and checks that t is released verified
+within the release latency once the link is free for it. ``NUM_SLOTS`` is a
+parameter of the bench, and ``+fragment_case=decided`` runs the sub-case
+alone, where at 64 slots s and a second sector s2 hold 63 of the 64
+entries. Verilator 5.046, ``+test=fragments +seed=1``, on the RTL of
+11b8892::
+
+   ERROR at 70883.3 ns: fragments: sector 6810/00/00000000000000c8 that needed two entries after sectors decided with status 3 released 1 times, last status 4
+   ERROR at 102711.7 ns: fragments: sector 6910/00/00000000000000c8 that needed two entries after sectors decided with status 4 released 1 times, last status 4
+   fragments: 296 records, 253 verified, 8 errors
+   BENCH FAIL
+
+At 64 slots the same eight errors appear (``fragments: 6 records, 0
+verified, 8 errors``). On e17ac92::
+
+   fragments: sector 6810/00/00000000000000c8 released 1 clk_dma cycles after the link was free for it, record ahead 6800/00/0000000000000064
+   fragments: sector 6910/00/00000000000000c8 released 1 clk_dma cycles after the link was free for it, record ahead 6900/00/0000000000000064
+   fragments: 296 records, 255 verified, 0 errors
+   BENCH PASS
+
+and at 64 slots ``fragments: 6 records, 2 verified, 0 errors``. All twelve
+bench runs pass, and ``signoff run signoff/xts_top.toml --only bench``
+passes 15 of 15 items, with sector_cycles 39.2 and release_latency 7. The
+``fragments`` run takes 4.6 s (3.3 s before), most of it the wait for s's
+expiry tick. The bench's model of the buffer now gives a sector's entries
+back when it decides the sector, and takes a status 4 record that waits on
+the stalled link as that sector's expiry, since the stall stops the model's
+timer short of the latest tick.
+
+Synthesis of the top on e17ac92 gives 153,458 cells (152,284 on df88412),
+the read of each entry's slot state costing about 1,200 cells.

@@ -81,6 +81,14 @@ Changes after the freeze
      - A report: at the top's placement on 3ab3b3a the granule bits' clock
        gates missed setup by 63.6 ps and the entries' valid flags by
        57.3 ps at SS (``fragment-buffer.rst``).
+   * - e17ac92
+     - The fragment buffer clears an entry in every cycle in which its
+       slot is not open, in place of the compare with the freed slot, and
+       loses its free ports.
+     - A failing test: a sub-case of ``test=fragments`` (11b8892, committed
+       ahead of the change) in which sectors decided with status 3 or 4
+       behind a stalled DMA link keep their entries and a later sector
+       times out (``fragment-buffer.rst``).
 
 Open against the frozen RTL
 ---------------------------
