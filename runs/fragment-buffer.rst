@@ -301,11 +301,13 @@ manager's and the ready records' per-slot state is indexed by the slot.
 
 The sub-case (11b8892, committed ahead of the mend) runs the stream twice,
 once for each way of deciding s, and checks that t is released verified
-within the release latency once the link is free for it. ``NUM_SLOTS`` is a
-parameter of the bench, and ``+fragment_case=decided`` runs the sub-case
-alone, where at 64 slots s and a second sector s2 hold 63 of the 64
-entries. Verilator 5.046, ``+test=fragments +seed=1``, on the RTL of
-11b8892::
+within the release latency once the link is free for it.
+``+fragment_case=decided`` runs the sub-case alone. At 64 slots s and a
+second sector s2 hold 63 of the 64 entries; the bench runs the design at its
+default of 32, since sign-off's bench may not override a parameter, so the
+64-slot runs use scratch copies of the bench and of ``xts_top`` with both
+defaults set to 64. Verilator 5.046, ``+test=fragments +seed=1``, on the RTL
+of 11b8892::
 
    ERROR at 70883.3 ns: fragments: sector 6810/00/00000000000000c8 that needed two entries after sectors decided with status 3 released 1 times, last status 4
    ERROR at 102711.7 ns: fragments: sector 6910/00/00000000000000c8 that needed two entries after sectors decided with status 4 released 1 times, last status 4

@@ -1,12 +1,11 @@
 // XTS engine testbench
-module xts_tb #(
-    parameter int NUM_SLOTS = 32
-);
+module xts_tb;
 
     timeunit 1ns;
     timeprecision 1ps;
 
     // Specification figures
+    localparam int NUM_SLOTS = 32;
     // clk_core cycles from the accept of a lone last granule to its retirement, as the interface states
     localparam int INGRESS_TO_RETIRE = 41;
     // clk_dma cycles from the retirement of a sector's last granule to its first beat, at most
@@ -114,9 +113,7 @@ module xts_tb #(
     wire  [2:0]   dma_status;
     logic         dma_ready = 1'b0;
 
-    xts_top #(
-        .NUM_SLOTS(NUM_SLOTS)
-    ) dut (
+    xts_top dut (
         .clk_core     (clk_core),
         .div_sync     (div_sync),
         .rst_core_n   (rst_core_n),
