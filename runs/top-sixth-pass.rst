@@ -1,0 +1,31 @@
+Top, sixth pass
+===============
+
+The top built from e17ac92's RTL, which gives a fragment entry back in the
+cycle after its slot leaves the open state (``fragment-buffer.rst``), on the
+flow of f93589d. The build folder was empty at the start, so every stage of
+both levels ran from synthesis. Figures at placement and after the tree rest
+on estimated parasitics and on the typical-only SRAM views, so they are
+estimates.
+
+The lane, rebuilt from committed files
+--------------------------------------
+
+The lane's RTL and flow are those of route-10, and ``make lane-abstract``
+built it again from synthesis (8 threads for routing and the ECO, 4 for the
+rest, about 100 minutes beside a CI run). Its ECO stage (``5_eco.log``) gives
+route-10's figures to the tenth of a picosecond, so its views are those
+that signoff-lane-10 judged::
+
+   eco: SS clk_core setup WNS 19.9 ps TNS 0.0 ps
+   eco: SS clk_pkt setup WNS 50.5 ps TNS 0.0 ps
+   eco: FF clk_core hold WNS 14.0 ps TNS 0.0 ps
+   eco: FF clk_pkt hold WNS 11.9 ps TNS 0.0 ps
+   eco: cells 25739 area 3299.3 um2 utilization 55.3%
+
+Synthesis
+---------
+
+The top's synthesis of e17ac92 (``synth_stat.txt``) has 153,458 cells and
+21,495.2 um2, 46.4% of it sequential, against 152,284 cells on df88412. The
+read of each fragment entry's slot state adds about 1,200 cells.
