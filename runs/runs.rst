@@ -669,3 +669,14 @@ something is in this folder.
      - 5,802 router violations (``xts_top_eco6.png``)
      - 42.5% of the rows, 201,171 cells
      - top-fifth-pass.rst
+   * - place-19
+     - e17ac92 (flow of f93589d), lane rebuilt from an empty build folder (route-10's figures)
+     - ``xts_top``
+     - placement with repair of the RTL with both fragment-buffer mends
+     - -82.4 (clk_core), -75.4 (clk_pkt), +345.0 (clk_dma) at placement
+     - -4.82e4 (clk_core)
+     - not run
+     - not run
+     - not run
+     - 37.8% of the rows, 172,944 cells
+     - top-sixth-pass.rst

@@ -29,3 +29,24 @@ Synthesis
 The top's synthesis of e17ac92 (``synth_stat.txt``) has 153,458 cells and
 21,495.2 um2, 46.4% of it sequential, against 152,284 cells on df88412. The
 read of each fragment entry's slot state adds about 1,200 cells.
+
+Placement (place-19)
+--------------------
+
+``make top-place`` (4 threads, ``4_place.log``)::
+
+   place: cells 172944 (RVT 150938, LVT 22006, SLVT 0, SLVT share 0.0%), macros 14
+   place: rows 37.8% used
+   place: clk_core WNS -82.4 ps TNS -48220.6 ps
+   place: clk_pkt WNS -75.4 ps TNS -5418.9 ps
+   place: clk_dma WNS 345.0 ps TNS 0.0 ps
+
+Against place-18 on df88412 (171,574 cells, 37.6% of the rows, clk_core
+-84.4 ps, clk_pkt -77.4 ps, SS, ideal clocks), the mend costs 1,370 placed
+cells and no slack. The worst clk_core path ends at a register of the
+tweak unit's S-boxes, and the worst clk_pkt path runs from the slot
+manager's state to its pending status (``4_place_setup.rpt``). The fragment
+buffer's paths are not among the worst. The worst clk_dma path in
+the stage's report is the reset crossing from ``u_resets.staged_n`` to
+``dma_rst_n`` (+345.0 ps); place-18's +53.9 ps path was not recorded, so
+the two are not compared.
