@@ -45,8 +45,16 @@ Against place-18 on df88412 (171,574 cells, 37.6% of the rows, clk_core
 -84.4 ps, clk_pkt -77.4 ps, SS, ideal clocks), the mend costs 1,370 placed
 cells and no slack. The worst clk_core path ends at a register of the
 tweak unit's S-boxes, and the worst clk_pkt path runs from the slot
-manager's state to its pending status (``4_place_setup.rpt``). The fragment
-buffer's paths are not among the worst. The worst clk_dma path in
+manager's state to its pending status (``4_place_setup.rpt``). A scratch
+session on ``4_place.odb`` (SS, placement parasitics) reads the fragment
+buffer's endpoints, place-17's in parentheses::
+
+   entries' valid flags        32 pins  worst +250.4 ps  (+325.2)
+   entries' clock gates        32 pins  worst +345.8 ps  (+353.0)
+   granule bits' clock gates   32 pins  worst +364.6 ps  (+311.1)
+
+The valid flags lose 75 ps to the read of each entry's slot state and keep
+250 ps. The worst clk_dma path in
 the stage's report is the reset crossing from ``u_resets.staged_n`` to
 ``dma_rst_n`` (+345.0 ps); place-18's +53.9 ps path was not recorded, so
 the two are not compared.
