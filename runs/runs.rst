@@ -680,3 +680,14 @@ something is in this folder.
      - not run
      - 37.8% of the rows, 172,944 cells
      - top-sixth-pass.rst
+   * - cts-21
+     - e17ac92 (flow of f93589d), on place-19
+     - ``xts_top``
+     - clock stage: clk_core 595.4 ps (skew 40.6), 0.4 ps over its limit, clk_pkt 685.1 ps (81.2), clk_dma 675.8 ps (54.1) at SS (placement parasitics, estimate); the repair after the tree (2 h 2 min), then hold at SS, at FF in scan shift (11,317 buffers) and at FF
+     - -50.2 (clk_core), -20.1 (clk_pkt), SS alone after the hold repair; -58.7 and -73.3 at the repair's end, both corners loaded
+     - -2.21e3 (clk_core)
+     - +21.1 (SS), +14.3 (FF in scan shift), +14.9 (FF)
+     - not run
+     - not run
+     - 42.0% of the rows, 198,046 cells
+     - top-sixth-pass.rst

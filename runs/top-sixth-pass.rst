@@ -58,3 +58,60 @@ The valid flags lose 75 ps to the read of each entry's slot state and keep
 the stage's report is the reset crossing from ``u_resets.staged_n`` to
 ``dma_rst_n`` (+345.0 ps); place-18's +53.9 ps path was not recorded, so
 the two are not compared.
+
+Clock stage (cts-21)
+--------------------
+
+``make top-cts`` on place-19, 4 threads. The tree and its trim
+(``5_1_cts.log``, SS alone, placement parasitics)::
+
+   clock: targets clk_pkt 679 clk_dma 679 clk_core 578 ps
+   clock: branch clk_gates_buf_28 clk_core gates latest 604 ps before its delay
+   clock: after balance, clk_core branches 548 to 595 ps, lanes' registers up to 587 ps
+   clock: after balance, clk_pkt branches 651 to 685 ps, lanes' registers up to 662 ps
+   cts-after-trim: SS clk_pkt insertion 685.1 ps skew 81.2 ps over 28352 registers
+   cts-after-trim: SS clk_core insertion 595.4 ps skew 40.6 ps over 5222 registers
+   cts-after-trim: SS clk_dma insertion 675.8 ps skew 54.1 ps over 636 registers
+
+clk_core's latest register is 0.4 ps over its 595 ps limit on these
+estimates (cts-20: 589.2 ps). One clk_core gate group
+(``clk_gates_buf_28``) already stood at 604 ps before balancing, above the
+578 ps target, which balancing, which only adds delay, cannot lower. The
+routed extraction decides the figure that sign-off judges; if it stays over
+there, the branch's buffers have to be made faster in the timing ECO.
+
+The repair after the tree (``5_2_cts.log``, both corners loaded, 2 h 2 min)
+started from the same crossings as cts-20's, the coverage unit's paths from
+clk_pkt registers::
+
+   cts-after-design-repair: SS clk_core 2939 setup endpoints below 0
+   cts-after-design-repair: -268.6 clk_core u_pkt_phase.slow_toggle$_SDFF_PN0_/QN -> u_coverage.accumulator[351]$_SDFF_PP0_/D
+   cts-after-design-repair: SS clk_pkt 685 setup endpoints below 0
+   cts-after-design-repair: -141.2 clk_pkt u_retire_fifo.out_slot[1]$_DFF_P_/QN -> u_slot_manager.pending_status[40]$_SDFFE_PN0P_/D
+   cts-repair: SS clk_core setup WNS -58.7 ps TNS -2528.0 ps
+   cts-repair: SS clk_pkt setup WNS -73.3 ps TNS -623.0 ps
+   cts-repair: SS clk_dma setup WNS 243.9 ps TNS 0.0 ps
+   cts-repair: cells 181404 area 27696.1 um2 utilization 40.2%
+
+The setup pass made 5,477 resizes (4,809 of them to a faster threshold) and
+630 buffers and ended at -73.5 ps on the function-mode scan path into lane
+3's ``scan_in[1]`` pin, which no move reached (cts-20: -71.0 ps in clk_core
+and -102.4 ps in clk_pkt, on a scan path into the same lane).
+
+Hold, each corner and mode in a session of its own (``5_3_cts.log``,
+``5_4_cts.log``, ``5_cts.log``; 18 minutes for the three)::
+
+   hold-before: SS clk_pkt hold WNS -134.4 ps TNS -53537.4 ps
+   hold: SS clk_pkt hold WNS 21.1 ps TNS 0.0 ps          (4,350 buffers)
+   hold: SS clk_core setup WNS -50.2 ps TNS -2210.5 ps
+   hold: SS clk_pkt setup WNS -20.1 ps TNS -194.3 ps
+   hold-shift-before: FF clk_core hold WNS -77.1 ps TNS -67480.9 ps
+   hold-shift: FF clk_core hold WNS 14.3 ps TNS 0.0 ps   (11,317 buffers)
+   hold-before: FF clk_pkt hold WNS 4.1 ps TNS 0.0 ps
+   hold: FF clk_pkt hold WNS 14.9 ps TNS 0.0 ps          (975 buffers)
+   hold: cells 198046 area 28909.3 um2 utilization 42.0%
+
+With SS alone, setup after the repair reads -50.2 ps in clk_core and
+-20.1 ps in clk_pkt; the repair's own figures mix both corners' latencies
+up to the dividers. Hold is met at SS, at FF in scan shift and at FF, each
+alone, with 16,642 hold buffers (cts-20: 17,493).
