@@ -4,6 +4,8 @@ Raynel-XTS is the receive-side XTS-AES-128 decrypt and verify engine of one 100 
 
 The specification is `doc/specification.rst`, the port-level behaviour is `doc/interface.rst`, and the notes for the integrating team are in `doc/`. The run table and the run records are in `runs/`.
 
+![The top of this tree's RTL at the end of its clock stage (cts-21): the spine's placed cells between the two rows of lanes, with the key and slot tables (west) and the four staging banks (east)](runs/xts_top_cts21.png)
+
 ![The top of df88412's RTL after its timing ECO's routing (eco-6, on route-15's first detailed stage): orange marks the router's 5,802 violations, spread over the spine](runs/xts_top_eco6.png)
 
 ![The lane partition, routed (route-10)](runs/xts_lane_routed.png)
@@ -13,7 +15,7 @@ The specification is `doc/specification.rst`, the port-level behaviour is `doc/i
 The design is not signed off.
 
 - The lane partition is signed off. A whole `signoff run signoff/xts_lane.toml` on route-10 (tree of 26a00c5) ends in SIGNOFF PASS with 26 checks, both modes at SS, TT and FF (signoff-lane-10, runs/signoff-lane-10.txt).
-- The top's RTL is that of this tree. It gives a fragment entry back when its granule completes or arrives whole and one cycle after its slot leaves the open state, and a partial of a granule that has already arrived whole takes no entry (runs/fragment-buffer.rst). The layout of this RTL is being built from synthesis; how far it has come is in runs/top-sixth-pass.rst.
+- The top's RTL is that of this tree. It gives a fragment entry back when its granule completes or arrives whole and one cycle after its slot leaves the open state, and a partial of a granule that has already arrived whole takes no entry (runs/fragment-buffer.rst). The layout of this RTL is being built from synthesis and has reached the end of its clock stage (cts-21, runs/top-sixth-pass.rst).
 - The last top layout that reached final views and a whole sign-off is route-6, built from c1803ea's RTL, before any change to the fragment buffer. Its `signoff run signoff/xts_top.toml` (signoff-top-1) ends in SIGNOFF FAIL, with routing, DRC, LVS, slack, clock slew, electrical limits and size open (runs/top-signoff.rst).
 - The last top layout of df88412's RTL (the fragment buffer without the give-back at a decision) stopped after a whole run of its timing ECO (eco-6, runs/top-fifth-pass.rst). It is not taken further.
 - The flow's stages serve the new layout as they served eco-6's, so no ECO script or metal patch of an earlier layout has been set aside.
@@ -40,8 +42,9 @@ Figures that include the SRAMs rest on their typical-only views and are estimate
 | Lane utilization | 58% final | 55.3% of the core | route-10 |
 | Top outline | 2:1 | 526.7 x 263.4 um | place-10 |
 | Channels between lanes | at most 12 um | 11.5 um | place-10 |
-| Setup at SS, top, placement | placement target -47 ps | clk_core -84.4 ps, clk_pkt -77.4 ps, clk_dma +53.9 ps, ideal clocks | place-18 (df88412) |
-| Top insertion delay and skew, clock stage | clk_core 595 ps, divided 714 ps, skew 100 ps | clk_core 589.2 ps (skew 40.0), clk_pkt 696.4 ps (86.2), clk_dma 663.2 ps (47.8) at SS, placement parasitics, estimate | cts-20 (df88412) |
+| Setup at SS, top, placement | placement target -47 ps | clk_core -82.4 ps, clk_pkt -75.4 ps, clk_dma +345.0 ps, ideal clocks | place-19 |
+| Top insertion delay and skew, clock stage | clk_core 595 ps, divided 714 ps, skew 100 ps | clk_core 595.4 ps, 0.4 ps over (skew 40.6), clk_pkt 685.1 ps (81.2), clk_dma 675.8 ps (54.1) at SS, placement parasitics, estimate | cts-21 |
+| Setup and hold at SS, top, clock stage | WNS 0 after routing | setup clk_core -50.2 ps, clk_pkt -20.1 ps; hold +21.1 ps at SS, +14.3 ps at FF in scan shift, +14.9 ps at FF, each alone, estimate | cts-21 |
 | Setup at SS, top, global route | WNS 0 after routing | clk_core -1.6 ps, clk_pkt +9.8 ps, clk_dma +475.3 ps; hold at SS +20.1 ps; no overflow, 34.5% of the resources | route-15 (df88412), estimate |
 | Top detailed routing | no violation | 5,802 router violations after the ECO's routing, no net open | eco-6 (df88412) |
 | Setup and hold, top, extracted | WNS 0 after routing, hold 0 | setup at SS clk_core -14.2 ps, clk_pkt -277.3 ps (`scan_in[17]` through hold buffers); hold -79.0 ps at FF, -23.9 ps at SS | eco-6 (df88412), flow extraction, estimate |
@@ -51,13 +54,14 @@ Figures that include the SRAMs rest on their typical-only views and are estimate
 | IR drop, top | at most 1.5% | 1.06% (VDD), 1.05% (VSS), static, estimate | signoff-top-1 |
 | DRC and LVS, top | clean | 12 of 15 judged rules fail; 422 shorts | signoff-top-1 |
 | SLVT share | at most 25% | lane 0%; top 2.9% of 172,891 cells | route-10, cts-17 |
-| Cells | about 227,000 placed | about 404,000 (8 x 25,739 in the lanes, 198,150 in the top) | route-10 lane, route-15 top (df88412) |
+| Cells | about 227,000 placed | about 404,000 (8 x 25,739 in the lanes, 198,046 in the top) | route-10 lane, cts-21 top |
 
 ## What is open
 
 Every item that a whole sign-off run would fail is listed in `signoff/pending` with its reason. The main ones:
 
 - The top's layout of this RTL: placement, clock stage, global route, the two detailed routing stages with the timing ECO between them, the final views, a whole sign-off and the flat reports. The first detailed routing stage and the ECO's routing take about four hours each, so each starts at the beginning of a working session.
+- clk_core's latest register stands 0.4 ps over its 595 ps limit at cts-21 (placement parasitics), behind a clock gate group that was already late before balancing. The routed extraction decides it; if it stays over, the ECO must speed up that branch.
 - The timing ECO's hold repair at FF bounds only the endpoints within 60 ps of their SS setup bound, so others can still lose more than that to hold buffers.
 - `scan_out[16]` misses setup by about 9 ps at SS in the function mode on eco-6's extraction. The nearest register of its chain is 173 um from the port, and every register of that chain is on clk_pkt, so moving the chain's end saves only part of the wire (runs/top-fifth-pass.rst).
 - The top's routing in the spine. Most of the router's violations are shorts and end-of-line keep-out on M2 to M6, many at the via stacks that join the M2 rails to the M5 stripes, and a wider stripe pitch is still to be weighed against the static drop (runs/top-third-pass.rst).
