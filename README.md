@@ -92,7 +92,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, the four-state reset simulation, the self-tests of the routing sessions' open-net list (`tests/open_nets.sh`) and of the timing ECO's SPEF filter (`tests/spef_drop.sh`), each on good and bad inputs, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` at both levels, the lane flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed lane and on the top's synthesized netlist. It ends with a line `N passed, M failed`, and took 34 minutes on a clean clone of b50ab7f (11 passed, 0 failed) at the lowest priority beside the lane's layout runs.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, the four-state reset simulation, the self-tests of the routing sessions' open-net list (`tests/open_nets.sh`) and of the timing ECO's SPEF filter (`tests/spef_drop.sh`), each on good and bad inputs, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` at both levels, the lane flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed lane and on the top's synthesized netlist. It ends with a line `N passed, M failed`, and took 27 minutes on a clean clone of 39f4d06 (11 passed, 0 failed) at the lowest priority beside the top's layout runs.
 
 | Command | What it does |
 |---|---|
