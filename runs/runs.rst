@@ -691,3 +691,14 @@ something is in this folder.
      - not run
      - 42.0% of the rows, 198,046 cells
      - top-sixth-pass.rst
+   * - route-16
+     - e17ac92 (flow of f93589d), on cts-21
+     - ``xts_top``
+     - global route without overflow (34.8%), then repair, stopped in its setup repair at the end of the working session; on the global routes clk_core's insertion is 873.9 ps (skew 340.7 ps) at SS, a long clock wire below ``clk_gates_buf_28``
+     - -140.6 (clk_core), -366.7 (clk_pkt, reset to lane 3) before repair; -118.3 at the start of the setup repair
+     - -2.37e4 (clk_core) before repair
+     - -218.8 (SS, clk_core) before repair
+     - 0 (34.8% of M2 to M7)
+     - not run
+     - not recorded
+     - top-sixth-pass.rst

@@ -115,3 +115,48 @@ With SS alone, setup after the repair reads -50.2 ps in clk_core and
 -20.1 ps in clk_pkt; the repair's own figures mix both corners' latencies
 up to the dividers. Hold is met at SS, at FF in scan shift and at FF, each
 alone, with 16,642 hold buffers (cts-20: 17,493).
+
+Global route (route-16), stopped in its repair
+----------------------------------------------
+
+``make top-grt`` on cts-21 routed without overflow (34.8% of the
+resources, 10 extra iterations, 10 minutes), but timing on the global
+routes' parasitics fell far below cts-21's (``5_1_grt.log``)::
+
+   Total         11502300       4004979           34.82%             0 /  0 /  0
+   grt-before-repair: SS clk_core setup WNS -140.6 ps TNS -23694.8 ps
+   grt-before-repair: SS clk_core hold WNS -218.8 ps TNS -25851.1 ps
+   grt-before-repair: SS clk_pkt setup WNS -366.7 ps TNS -30694.6 ps
+   grt-before-repair: SS clk_pkt hold WNS -1.7 ps TNS -1.7 ps
+
+route-15 read hold at +32.7 ps and setup at -156.0 and -78.6 ps at the same
+point. A scratch session on cts-21's database, globally routed with the
+stage's settings, gives the trees on these parasitics::
+
+   scratch-grt: SS clk_pkt insertion 793.6 ps skew 194.9 ps over 28352 registers
+   scratch-grt: SS clk_core insertion 873.9 ps skew 340.7 ps over 5222 registers
+   scratch-grt: SS clk_dma insertion 697.9 ps skew 64.7 ps over 636 registers
+
+against 685.1, 595.4 and 675.8 ps on placement estimates. The worst hold
+path runs from lane 3's CRC output to a coverage register whose clock
+comes through the late clk_core gate group of the clock stage::
+
+   6   83.4   45.2   63.7  384.6 ^ clk_gates_buf_28/Y (BUFx12f_ASAP7_75t_L)
+   1    2.6   42.7  325.0  709.5 ^ clk_delay_buf_343/Y (BUFx4_ASAP7_75t_R)
+   1    3.7   27.9   30.9  740.4 ^ u_coverage.g_held[3].u_gate.u_cell/GCLK (ICGx2_ASAP7_75t_L)
+  ...
+  15   17.1   31.4  116.4  916.4 ^ clkbuf_4_2_0_u_coverage.g_held[3].u_gate.gated_clk/Y (BUFx12f_ASAP7_75t_L)
+                             -218.8   slack (VIOLATED)
+
+The group buffer drives 83.4 fF to six gates, and the wire to the delay
+buffer in front of one of them takes most of the 325 ps on the global
+routes, where the clock stage's estimate (clock wires at M5's resistance)
+had it short. The clock stage therefore has to bound the wire from each
+group buffer to its gates, by splitting a group whose gates lie far apart
+or by buffering the wire, and be timed on global routes before the top is
+routed in detail. The worst setup path is the reset to lane 3's
+``rst_pkt_n`` pin, whose last wire has 1.8 ns of slew on the global routes;
+the stage's own repair of slew and wire length works on such nets, and
+after it setup stood at -118.3 ps at the start of the setup repair. The
+stage was stopped in its setup repair at the end of the working session,
+so its end figures are not known and no database of it was kept.

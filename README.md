@@ -15,7 +15,7 @@ The specification is `doc/specification.rst`, the port-level behaviour is `doc/i
 The design is not signed off.
 
 - The lane partition is signed off. A whole `signoff run signoff/xts_lane.toml` on route-10 (tree of 26a00c5) ends in SIGNOFF PASS with 26 checks, both modes at SS, TT and FF (signoff-lane-10, runs/signoff-lane-10.txt).
-- The top's RTL is that of this tree. It gives a fragment entry back when its granule completes or arrives whole and one cycle after its slot leaves the open state, and a partial of a granule that has already arrived whole takes no entry (runs/fragment-buffer.rst). The layout of this RTL is being built from synthesis and has reached the end of its clock stage (cts-21, runs/top-sixth-pass.rst).
+- The top's RTL is that of this tree. It gives a fragment entry back when its granule completes or arrives whole and one cycle after its slot leaves the open state, and a partial of a granule that has already arrived whole takes no entry (runs/fragment-buffer.rst). The layout of this RTL is being built from synthesis and has reached the end of its clock stage (cts-21). Its global route (route-16) showed that one clk_core gate group's wires are much slower on global routes than the clock stage estimated, so the clock stage runs again before detailed routing (runs/top-sixth-pass.rst).
 - The last top layout that reached final views and a whole sign-off is route-6, built from c1803ea's RTL, before any change to the fragment buffer. Its `signoff run signoff/xts_top.toml` (signoff-top-1) ends in SIGNOFF FAIL, with routing, DRC, LVS, slack, clock slew, electrical limits and size open (runs/top-signoff.rst).
 - The last top layout of df88412's RTL (the fragment buffer without the give-back at a decision) stopped after a whole run of its timing ECO (eco-6, runs/top-fifth-pass.rst). It is not taken further.
 - The flow's stages serve the new layout as they served eco-6's, so no ECO script or metal patch of an earlier layout has been set aside.
@@ -60,8 +60,8 @@ Figures that include the SRAMs rest on their typical-only views and are estimate
 
 Every item that a whole sign-off run would fail is listed in `signoff/pending` with its reason. The main ones:
 
-- The top's layout of this RTL: placement, clock stage, global route, the two detailed routing stages with the timing ECO between them, the final views, a whole sign-off and the flat reports. The first detailed routing stage and the ECO's routing take about four hours each, so each starts at the beginning of a working session.
-- clk_core's latest register stands 0.4 ps over its 595 ps limit at cts-21 (placement parasitics), behind a clock gate group that was already late before balancing. The routed extraction decides it; if it stays over, the ECO must speed up that branch.
+- The top's layout of this RTL after the clock stage: global route, the two detailed routing stages with the timing ECO between them, the final views, a whole sign-off and the flat reports. The first detailed routing stage and the ECO's routing take about four hours each, so each starts at the beginning of a working session.
+- The top's clock stage. At cts-21 clk_core's latest register stands 0.4 ps over its 595 ps limit on placement estimates, and on route-16's global routes clk_core's insertion reaches 873.9 ps with 340.7 ps of skew, and hold at SS misses by 218.8 ps, through one gate group (`clk_gates_buf_28`) whose wires to its six gates the estimate had short. The clock stage must bound the wire from each group buffer to its gates and be timed on global routes.
 - The timing ECO's hold repair at FF bounds only the endpoints within 60 ps of their SS setup bound, so others can still lose more than that to hold buffers.
 - `scan_out[16]` misses setup by about 9 ps at SS in the function mode on eco-6's extraction. The nearest register of its chain is 173 um from the port, and every register of that chain is on clk_pkt, so moving the chain's end saves only part of the wire (runs/top-fifth-pass.rst).
 - The top's routing in the spine. Most of the router's violations are shorts and end-of-line keep-out on M2 to M6, many at the via stacks that join the M2 rails to the M5 stripes, and a wider stripe pitch is still to be weighed against the static drop (runs/top-third-pass.rst).
