@@ -151,7 +151,16 @@ comes through the late clk_core gate group of the clock stage::
 The group buffer drives 83.4 fF to six gates, and the wire to the delay
 buffer in front of one of them takes most of the 325 ps on the global
 routes, where the clock stage's estimate (clock wires at M5's resistance)
-had it short. The clock stage therefore has to bound the wire from each
+had it short. A query of cts-21's database places the group buffer at
+(317.1, 165.2) and its sinks 10.5 to 142.4 um away::
+
+   clk_gates_buf_28 BUFx12f_ASAP7_75t_L at 317.1 165.2
+      sink clk_delay_buf_343 (BUFx4_ASAP7_75t_R) at 401.7 177.4  dist 96.7
+      sink clk_delay_buf_340 (BUFx4_ASAP7_75t_R) at 300.5 189.5  dist 41.0
+      sink u_coverage.g_held\[4\].u_gate.u_cell (ICGx2_ASAP7_75t_L) at 220.9 119.1  dist 142.4
+
+Its gates are the coverage unit's held-granule registers, which the
+placement spread across the east half of the spine. The clock stage therefore has to bound the wire from each
 group buffer to its gates, by splitting a group whose gates lie far apart
 or by buffering the wire, and be timed on global routes before the top is
 routed in detail. The worst setup path is the reset to lane 3's
