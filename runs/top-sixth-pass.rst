@@ -160,7 +160,7 @@ had it short. A query of cts-21's database places the group buffer at
       sink u_coverage.g_held\[4\].u_gate.u_cell (ICGx2_ASAP7_75t_L) at 220.9 119.1  dist 142.4
 
 Its gates are the coverage unit's held-granule registers, which the
-placement spread across the east half of the spine. The clock stage therefore has to bound the wire from each
+placement spread over about 180 um of the spine (x from 221 to 402 um). The clock stage therefore has to bound the wire from each
 group buffer to its gates, by splitting a group whose gates lie far apart
 or by buffering the wire, and be timed on global routes before the top is
 routed in detail. The worst setup path is the reset to lane 3's
